@@ -1,0 +1,17 @@
+# Veranda-LZD build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+BUILD := build
+
+include tools/tools.mk
+include mk/model.mk
+include mk/bench.mk
+include mk/flow.mk
+
+.PHONY: help
+help:
+	@echo "make bench       run the testbench on the RTL"
+	@echo "make model       run the Murphi models (outside CI)"
+	@echo "make place       run the flow through global placement"
+	@echo "make ci          what CI runs"
