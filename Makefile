@@ -6,6 +6,7 @@ BUILD := build
 
 include tools/tools.mk
 include mk/model.mk
+include mk/pymodel.mk
 include mk/bench.mk
 include mk/flow.mk
 

@@ -1,0 +1,52 @@
+{
+  "top": "lzd",
+  "files": [
+    "rtl/lzd_pkg.sv",
+    "rtl/lzd_sync.sv",
+    "rtl/lzd_reset_sync.sv",
+    "rtl/lzd_clock_gate.sv",
+    "rtl/lzd_sram_sp256x128.sv",
+    "rtl/lzd_sram_rf128x64.sv",
+    "rtl/lzd_sram_rf64x64.sv",
+    "rtl/lzd_ring.sv",
+    "rtl/lzd_in_buf.sv",
+    "rtl/lzd_parser.sv",
+    "rtl/lzd_desc_fifo.sv",
+    "rtl/lzd_replay.sv",
+    "rtl/lzd_copy.sv",
+    "rtl/lzd_merge.sv",
+    "rtl/lzd_history.sv",
+    "rtl/lzd_drain.sv",
+    "rtl/lzd_bist.sv",
+    "rtl/lzd_apb.sv",
+    "rtl/lzd_regs.sv",
+    "rtl/lzd_tap.sv",
+    "rtl/lzd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "apb_rst_n", "active": "low", "sync": false},
+    {"port": "trst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "lzd_tb",
+    "files": ["tb/lzd_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases/corpus"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/lz4_block.py",
+  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lzd_func.sdc"]},
+  "goal": {"figure": "output_bytes_per_cycle_at_32_lanes", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

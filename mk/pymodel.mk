@@ -1,0 +1,1 @@
+# Python model targets
