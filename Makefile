@@ -16,3 +16,13 @@ help:
 	@echo "make model       run the Murphi models (outside CI)"
 	@echo "make place       run the flow through global placement"
 	@echo "make ci          what CI runs"
+
+# Continuous integration
+.PHONY: ci
+ci: model-test signoff-ci place eqcheck early flow-check
+	@echo "ci: every step passed"
+
+# Bench, coverage and mutants through sign-off
+.PHONY: signoff-ci
+signoff-ci:
+	signoff run signoff/lzd.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff-ci

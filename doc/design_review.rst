@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete cases
+through it. Each row below is a case that failed on the plan as first written, with the change
+that was made and the test or run that shows the case handled. Bench runs are named by their
+plusargs (see *Veranda-LZD testbench*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - A long match holds the copy engine while the parser fills a 16-entry merge buffer with
+       partial words whose other bytes belong to queued copies, so the next copy finds no entry
+       and nothing can flush. An offset-1 run also reads bank 0 every cycle, so completed bank-0
+       words never flush.
+     - 32 entries sized by occupancy. Chunks issue only with reserved credits, the oldest copy
+       always gets them, and the parser allocates above that reserve. A flush that has waited
+       four cycles holds back the next read of its bank. A period within the lanes is read once.
+     - ``test=hazards`` (long blocking match then sixteen short sequences; offset 1, length
+       1000); Murphi pipeline model
+   * - DR-2
+     - serious
+     - One sequence a cycle caps output at the mean sequence length, about 21 bytes a cycle for
+       4 literals and 17-byte matches, and the plan overstated the bank bound.
+     - The cycle model reports the parser, issue and bank bounds and the retry loss on the fixed
+       corpus before the RTL, and the binding limit is raised first. Bank bound corrected to 24
+       to 28.8 bytes a cycle.
+     - Cycle model run record; ``test=workload`` figure ``output_bytes_per_cycle``
+   * - DR-3
+     - serious
+     - An offset beyond the destination reads the previous block's bytes without an error, offset
+       0 passes, and a match past byte 16,383 wraps and writes bytes twice.
+     - The parser aborts on offset 0, offset above the destination, a run or match past byte
+       16,384, and input that ends inside a sequence. The frame is one beat with ``tkeep`` 0 and
+       ``tlast`` and ``tuser`` set.
+     - ``test=errors``
+   * - DR-4
+     - serious
+     - The ready and valid flops clear a cycle after the synchronized reset, so handshakes pass
+       while the logic goes into reset. An APB access in the first cycle after reset reaches a
+       slave still in reset.
+     - ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are gated with the synchronized
+       reset directly. The fate of a frame cut by a core reset is specified.
+     - ``test=resets``
+   * - DR-5
+     - serious
+     - Registering the bank address in a channel flop adds a cycle, because the macro samples its
+       address itself, so the copy loop takes eight cycles.
+     - The macro's input register is the stage-2 register. The decision flops drive the address
+       pins through the set and BIST multiplexers only.
+     - ``test=hazards`` (a copy that reads the previous copy's output); placed timing of the
+       address path
+   * - DR-6
+     - serious
+     - A copy that depends on the one before it fails its retry at every completion for six
+       cycles, and a retry only on completion can miss a wake-up at the end of a block.
+     - A parked copy carries the tag of the youngest blocker and is retried when that copy's
+       bytes are visible. The oldest parked copy is also retried in any cycle with no new
+       descriptor.
+     - Murphi pipeline model; ``test=hazards`` (last match depending on the copy before it)
+   * - DR-7
+     - minor
+     - Each chunk of a long match at offset 33 to 191 waits a whole copy loop on the chunk before
+       it, so offset 33 and length 1,024 give 4.6 bytes a cycle.
+     - Every chunk reads from the match's first period at a running remainder, cut at the
+       period's end, so only the first chunk can wait.
+     - ``test=hazards`` (offsets 32, 33, 100 and 191 with long lengths)
+   * - DR-8
+     - minor
+     - A synchronized TAP reset leaves Test-Logic-Reset two ``tck`` edges late, so a shift that
+       starts on the first edge is misread.
+     - ``trst_n`` resets the TAP flops directly, and its release is timed against ``tck``.
+     - ``test=resets`` (IDCODE from the first ``tck`` edge after ``trst_n`` rises)
+   * - DR-9
+     - minor
+     - A BIST start during traffic overwrites the input buffer, the descriptor FIFO and the set
+       being drained, and a start from the other port can arrive mid-run.
+     - A start is accepted only while the decoder is idle and no run is in progress, otherwise
+       refused with a status bit, and the streams are held off during BIST.
+     - ``test=bist``
+   * - DR-10
+     - minor
+     - With the clocks asynchronous in every mode, the scan hop between ``apb_clk`` and
+       ``core_clk`` through a lockup latch gets no hold check.
+     - In ``scan_shift`` and ``scan_capture`` both clocks come from one waveform and are timed
+       together.
+     - Sign-off timing in both scan modes; scan shift simulation
+   * - DR-11
+     - minor
+     - At fixed utilization and aspect ratio, 6,400 um\ :sup:`2` of cells gives end regions of
+       13.8 um, whose rows get no taps.
+     - End regions at least 19 um, channels of 14 to 18 um take the difference, and the
+       floorplan is revisited below about 5,600 um\ :sup:`2`.
+     - Floorplan check (``make flow-check``)
+   * - DR-12
+     - serious
+     - With three entries reserved for the oldest copy, a chain of word-aligned matches can
+       hang: copy A leaves a partial word at a word boundary and returns two entries, and copy B,
+       now oldest, needs three with only two free while every held word waits for B.
+     - Four entries are held back for the oldest copy, from the parser and from younger copies.
+     - Murphi pipeline model; ``test=hazards`` (credit case)
+
+The review found these parts of the plan sound: 16 KB per history set, a 32-byte source window
+spanning three different banks, the drain's 512 cycles fitting inside a block's decode, offsets up
+to 31 never waiting on their own bytes, the ring's two-cycle latency with scan flops whose
+inversions cancel, the port budgets, the ring's stage-to-stage wire, the replay decision and the
+read-register path at the slow corner, ring pin density on the edge band, M6 use over the macros
+and port hold buffers. Static IR drop and the SLVT share were not assessed, because strap sizing
+and the Vt mix are design choices.
