@@ -1,0 +1,76 @@
+// Two-port 64x64 register file model
+
+module fakeregfile_64x64 (
+  input  logic wclk,
+  input  logic wen_in,
+  input  logic [5:0] waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic rclk,
+  input  logic ren_in,
+  input  logic [5:0] raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [64];
+  logic [63:0] stuck_mask;
+  logic [63:0] stuck_bits;
+  int stuck_row;
+  string path;
+  string target;
+  int bit_index;
+  int bit_value;
+
+  // Load contents and the optional stuck bit.
+  // Contents start at zero, or random with +macro_random_init.
+  // A stuck bit applies to every row unless +stuck_row names one.
+  initial begin
+    stuck_mask = '0;
+    stuck_bits = '0;
+    stuck_row = -1;
+    rdata_out = '0;
+    for (int row = 0; row < 64; row++) begin
+      memory[row] = '0;
+    end
+    if ($test$plusargs("macro_random_init")) begin
+      for (int row = 0; row < 64; row++) begin
+        memory[row] = {$urandom, $urandom};
+      end
+    end
+    path = $sformatf("%m");
+    bit_index = 0;
+    bit_value = 0;
+    if ($value$plusargs("stuck_macro=%s", target) && target == path) begin
+      void'($value$plusargs("stuck_bit=%d", bit_index));
+      void'($value$plusargs("stuck_value=%d", bit_value));
+      if (bit_index < 0 || bit_index >= 64 || bit_value < 0 || bit_value > 1) begin
+        $fatal(1, "%s: stuck bit %0d or value %0d out of range", path, bit_index, bit_value);
+      end
+      stuck_mask[bit_index] = 1'b1;
+      stuck_bits[bit_index] = bit_value[0];
+      if ($value$plusargs("stuck_row=%d", stuck_row) && (stuck_row < 0 || stuck_row >= 64)) begin
+        $fatal(1, "%s: stuck row %0d out of range", path, stuck_row);
+      end
+      $display("%s: bit %0d stuck at %0d in row %0d, or every row if negative", path, bit_index, bit_value[0], stuck_row);
+    end
+  end
+
+  // Write masked bits
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read the old word when the same row is written
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      if (stuck_row < 0 || stuck_row == int'(raddr_in)) begin
+        rdata_out <= (memory[raddr_in] & ~stuck_mask) | stuck_bits;
+      end else begin
+        rdata_out <= memory[raddr_in];
+      end
+    end
+  end
+
+endmodule

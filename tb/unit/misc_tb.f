@@ -1,0 +1,5 @@
+rtl/lzd_sync.sv
+rtl/lzd_reset_sync.sv
+rtl/lzd_clock_gate.sv
+tb/cells/ICGx1_ASAP7_75t_R.sv
+tb/unit/misc_tb.sv
