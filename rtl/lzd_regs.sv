@@ -1,0 +1,174 @@
+// Core register file
+
+module lzd_regs (
+  input  logic clk,
+  input  logic rst,
+  input  logic req,
+  input  logic [11:0] addr,
+  input  logic write,
+  input  logic [31:0] wdata,
+  input  logic [3:0] strb,
+  output logic ack,
+  output logic [31:0] rdata,
+  output logic slverr,
+  input  logic dec_idle,
+  input  logic status_running,
+  input  logic status_done,
+  input  logic status_pass,
+  input  logic status_refused,
+  input  logic status_source,
+  input  logic [11:0] status_fail,
+  input  logic [11:0][7:0] status_fail_addr,
+  input  logic stat_block,
+  input  logic stat_error,
+  input  logic [2:0] stat_code,
+  input  logic [5:0] stat_bytes,
+  output logic apb_bist_start,
+  output logic bist_refused_clear
+);
+
+  // word offsets
+  localparam logic [9:0] WORD_ID = 10'h000;
+  localparam logic [9:0] WORD_STATUS = 10'h001;
+  localparam logic [9:0] WORD_ERROR = 10'h002;
+  localparam logic [9:0] WORD_BLOCKS = 10'h003;
+  localparam logic [9:0] WORD_ERRORS = 10'h004;
+  localparam logic [9:0] WORD_BYTES = 10'h005;
+  localparam logic [9:0] WORD_BIST_CTRL = 10'h008;
+  localparam logic [9:0] WORD_BIST_STATUS = 10'h009;
+  localparam logic [5:0] WORD_FAIL_ADDR_BASE = 6'h01;
+  localparam logic [31:0] ID_VALUE = 32'h4C5A_0001;
+
+  logic req_sync;
+  logic access;
+  logic [9:0] word;
+  logic write_access;
+  logic any_lane;
+  logic fail_addr_hit;
+  logic [3:0] fail_index;
+  logic mapped;
+  logic [31:0] read_value;
+  logic error_clear;
+  logic block_clear;
+  logic errors_clear;
+  logic bytes_clear;
+  logic error_flag;
+  logic [2:0] error_code;
+  logic [31:0] block_count;
+  logic [31:0] error_count;
+  logic [31:0] byte_count;
+  logic [31:0] block_base;
+  logic [31:0] error_base;
+  logic [31:0] byte_base;
+
+  // request crossing
+  lzd_sync u_req_sync (
+    .clk(clk),
+    .rst(rst),
+    .d(req),
+    .q(req_sync)
+  );
+
+  // The address, data and strobes come from apb_clk flops. They are stable while the
+  // synchronized request is high, and access gates every use of them.
+  assign access = req_sync && !ack;
+  assign word = addr[11:2];
+  assign write_access = access && write;
+  assign any_lane = |strb;
+
+  // decode fail address window
+  assign fail_addr_hit = word[9:4] == WORD_FAIL_ADDR_BASE && word[3:0] < 4'd12;
+  assign fail_index = word[3:0];
+
+  // read mux
+  always_comb begin
+    read_value = '0;
+    mapped = 1'b1;
+    case (word)
+      WORD_ID: read_value = ID_VALUE;
+      WORD_STATUS: read_value = {30'd0, status_running, dec_idle};
+      WORD_ERROR: read_value = {25'd0, error_code, 3'd0, error_flag};
+      WORD_BLOCKS: read_value = block_count;
+      WORD_ERRORS: read_value = error_count;
+      WORD_BYTES: read_value = byte_count;
+      WORD_BIST_CTRL: read_value = '0;
+      WORD_BIST_STATUS: read_value = {4'd0, status_fail, 11'd0, status_source, status_refused, status_pass, status_done, status_running};
+      default: begin
+        if (fail_addr_hit) begin
+          read_value = {24'd0, status_fail_addr[fail_index]};
+        end else begin
+          mapped = 1'b0;
+        end
+      end
+    endcase
+  end
+
+  // write strobes
+  assign error_clear = write_access && word == WORD_ERROR && strb[0] && wdata[0];
+  assign block_clear = write_access && word == WORD_BLOCKS && any_lane;
+  assign errors_clear = write_access && word == WORD_ERRORS && any_lane;
+  assign bytes_clear = write_access && word == WORD_BYTES && any_lane;
+
+  // handshake and read data
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack <= 1'b0;
+    end else if (access) begin
+      ack <= 1'b1;
+    end else if (!req_sync) begin
+      ack <= 1'b0;
+    end
+  end
+
+  // Leave rdata and slverr without reset. A core reset can clear ack while apb_clk is still
+  // sampling them, so they must hold their value through the reset.
+  always_ff @(posedge clk) begin
+    if (access) begin
+      rdata <= read_value;
+      slverr <= !mapped;
+    end
+  end
+
+  // BIST pulses
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      apb_bist_start <= 1'b0;
+      bist_refused_clear <= 1'b0;
+    end else begin
+      apb_bist_start <= write_access && word == WORD_BIST_CTRL && strb[0] && wdata[0];
+      bist_refused_clear <= write_access && word == WORD_BIST_STATUS && strb[0] && wdata[3];
+    end
+  end
+
+  // An abort in the same cycle as a clearing write wins, so that no abort is lost.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_flag <= 1'b0;
+      error_code <= '0;
+    end else if (stat_error) begin
+      error_flag <= 1'b1;
+      error_code <= stat_code;
+    end else if (error_clear) begin
+      error_flag <= 1'b0;
+    end
+  end
+
+  // Add a count from the same cycle to the cleared value.
+  assign block_base = block_clear ? '0 : block_count;
+  assign error_base = errors_clear ? '0 : error_count;
+  assign byte_base = bytes_clear ? '0 : byte_count;
+
+  // counters
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      block_count <= '0;
+      error_count <= '0;
+      byte_count <= '0;
+    end else begin
+      block_count <= block_base + {31'd0, stat_block};
+      error_count <= error_base + {31'd0, stat_error};
+      byte_count <= byte_base + {26'd0, stat_bytes};
+    end
+  end
+
+endmodule

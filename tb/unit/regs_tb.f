@@ -1,0 +1,6 @@
+rtl/lzd_pkg.sv
+rtl/lzd_sync.sv
+rtl/lzd_reset_sync.sv
+rtl/lzd_apb.sv
+rtl/lzd_regs.sv
+tb/unit/regs_tb.sv
