@@ -9,3 +9,6 @@ corpus:
 
 model-test:
 	$(PYTHON) -m pytest -v tests/test_model.py
+
+cycle-model:
+	$(PYTHON) model/cycle_model.py

@@ -162,3 +162,15 @@ def test_corpus_files():
     ratio = len(decoded) / len(blocks)
     print(f"corpus ratio {ratio:.3f}")
     assert abs(ratio - 3.0) <= 0.1
+
+
+def test_cycle_model_one_block():
+    import cycle_model
+
+    blocks = cycle_model.load_corpus()[:1]
+    stats = cycle_model.Simulator(blocks, cycle_model.Config()).run()
+    rate = stats.output_bytes / stats.cycles
+    limits = cycle_model.bounds(stats)
+    print(f"one block: {rate:.2f} bytes a cycle, bounds {limits}")
+    assert stats.output_bytes == BLOCK_BYTES
+    assert rate <= min(limits.values()) * 1.01

@@ -1,0 +1,729 @@
+"""Decoder cycle model"""
+
+import argparse
+import sys
+from collections import defaultdict, deque
+from dataclasses import dataclass, field
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import lz4_block  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+CORPUS_DIR = ROOT / "tests" / "cases" / "corpus"
+WORD_BYTES = 16
+BANKS = 4
+
+
+@dataclass(frozen=True)
+class Config:
+    lanes: int = 32
+
+    # remedies
+    parser_pairs: bool = False
+    window_lengths: bool = False
+    dual_issue: bool = False
+    bank_schedule: bool = False
+
+    # queues, buffers and latencies
+    merge_entries: int = 32
+    merge_reserve: int = 4
+    chunk_credits: int = 3
+    literal_credits: int = 2
+    parser_headroom: int = 0
+    replay_entries: int = 16
+    fifo_depth: int = 256
+    fifo_latency: int = 2
+    flush_age: int = 4
+    input_bytes: int = 16
+    input_buffer: int = 1024
+    literal_bytes: int = 16
+    window_bytes: int = 32
+    visible_after: int = 6
+
+
+@dataclass
+class Copy:
+    number: int
+    block: int
+    dest: int
+    offset: int
+    length: int
+    done: int = 0
+    tag: int = -1
+    woken: bool = False
+
+    @property
+    def source_range(self):
+        start = self.dest - self.offset
+        return start, start + min(self.offset, self.length)
+
+
+@dataclass
+class Chunk:
+    copy: Copy
+    dest: int
+    length: int
+    reads: list
+    last: bool
+
+
+@dataclass
+class Entry:
+    mask: int = 0
+    ready: int = -1
+
+
+@dataclass
+class Stats:
+    cycles: int = 0
+    output_bytes: int = 0
+    sequences: int = 0
+    parser_busy: int = 0
+    parser_pairs: int = 0
+    parser_stall_credit: int = 0
+    parser_stall_fifo: int = 0
+    parser_stall_input: int = 0
+    parser_stall_set: int = 0
+    chunks: int = 0
+    issue_cycles: int = 0
+    dual_issues: int = 0
+    parks: int = 0
+    retries: int = 0
+    retries_failed: int = 0
+    retries_idle_failed: int = 0
+    stall_credit: int = 0
+    stall_bank_hold: int = 0
+    stall_bank: int = 0
+    bank_delays: int = 0
+    stall_replay_full: int = 0
+    bank_reads: int = 0
+    bank_reads_saved: int = 0
+    bank_flushes: int = 0
+    flush_waits: int = 0
+    peak_merge: int = 0
+    peak_merge_reserved: int = 0
+    peak_replay: int = 0
+    peak_fifo: int = 0
+    block_done: list = field(default_factory=list)
+    dual_misses: dict = field(default_factory=lambda: defaultdict(int))
+    copy_idle: dict = field(default_factory=lambda: defaultdict(int))
+
+
+def load_corpus(directory=CORPUS_DIR):
+    """Return the corpus blocks as a list of compressed byte strings."""
+    def read(name):
+        path = directory / name
+        if not path.exists():
+            sys.exit(f"cycle model: {path} is missing; run make corpus")
+        return [int(line, 16) for line in path.read_text().split()]
+
+    index = read("index.memh")
+    data = bytes(read("blocks.memh"))
+    blocks = []
+    position = 0
+    for number in range(0, len(index), 2):
+        blocks.append(data[position:position + index[number]])
+        position += index[number]
+    if position != len(data):
+        sys.exit("cycle model: index.memh does not cover blocks.memh")
+    return blocks
+
+
+def length_bytes(length):
+    return 0 if length < 15 else 1 + (length - 15) // 255
+
+
+def parser_cost(sequence, config):
+    literal_extra = length_bytes(sequence.literals)
+    match_extra = length_bytes(sequence.match - 4) if sequence.match else 0
+    if config.window_lengths:
+        literal_extra = max(literal_extra - 1, 0)
+        match_extra = max(match_extra - 1, 0)
+    literal_cycles = max(1, -(-sequence.literals // config.literal_bytes))
+    return literal_cycles + literal_extra + match_extra
+
+
+def bank_of(block, word):
+    return block % 2, word % BANKS
+
+
+class Simulator:
+    def __init__(self, blocks, config):
+        self.config = config
+        self.stats = Stats()
+        self.blocks = []
+        for compressed in blocks:
+            sequences = lz4_block.parse(compressed)
+            self.blocks.append((compressed, sequences, sum(s.literals + s.match for s in sequences)))
+
+        # parser state
+        self.parse_block = 0
+        self.parse_index = 0
+        self.parse_step = 0
+        self.parse_started = -1
+        self.input_arrived = 0
+        self.input_consumed = 0
+        self.input_total = sum(len(compressed) for compressed, _, _ in self.blocks)
+        self.set_release = [0, 0]
+        self.fifo = deque()
+        self.copy_number = 0
+
+        # copy engine state
+        self.current = None
+        self.parked = []
+        self.unfinished = {}
+        self.events = defaultdict(list)
+        self.reads_at = defaultdict(set)
+        self.held_words = {}
+        self.block_copies = [0] * len(blocks)
+        self.block_end_seen = [False] * len(blocks)
+        self.block_entries = [0] * len(blocks)
+        self.block_complete = [None] * len(blocks)
+        self.drain_free_at = 0
+
+        # merge buffer and history
+        self.entries = {}
+        self.reserved = 0
+        self.flush_queues = defaultdict(deque)
+        self.visible = [[None] * lz4_block.BLOCK_BYTES for _ in blocks]
+
+    # merge buffer
+    def free_entries(self):
+        return self.config.merge_entries - len(self.entries) - self.reserved
+
+    def write_bytes(self, block, start, length, cycle):
+        visible = self.visible[block]
+        for position in range(start, start + length):
+            if visible[position] is not None:
+                raise AssertionError(f"block {block} byte {position} written twice")
+            visible[position] = cycle + 1
+
+        for word in range(start // WORD_BYTES, (start + length - 1) // WORD_BYTES + 1):
+            low = max(start, word * WORD_BYTES) - word * WORD_BYTES
+            high = min(start + length, (word + 1) * WORD_BYTES) - word * WORD_BYTES
+            key = (block, word)
+            entry = self.entries.get(key)
+            if entry is None:
+                entry = self.entries[key] = Entry()
+                self.block_entries[block] += 1
+            entry.mask |= ((1 << high) - 1) ^ ((1 << low) - 1)
+            if entry.mask == 0xFFFF:
+                self.mark_ready(key, entry, cycle + 1)
+
+    def mark_ready(self, key, entry, cycle):
+        entry.ready = cycle
+        self.flush_queues[bank_of(*key)].append(key)
+
+    def flush_banks(self, cycle):
+        reads = self.reads_at.pop(cycle, set())
+        for bank, queue in self.flush_queues.items():
+            if not queue:
+                continue
+            key = queue[0]
+            entry = self.entries[key]
+            if entry.ready > cycle:
+                continue
+            if bank in reads:
+                self.stats.flush_waits += 1
+                continue
+            queue.popleft()
+            del self.entries[key]
+            self.block_entries[key[0]] -= 1
+            self.stats.bank_flushes += 1
+
+    def flush_held(self, bank, read_cycle):
+        # A flush that has waited flush_age cycles takes the bank from the next read.
+        queue = self.flush_queues.get(bank)
+        if not queue:
+            return False
+        return read_cycle - self.entries[queue[0]].ready >= self.config.flush_age
+
+    # copy engine
+    def next_chunk(self, copy):
+        lanes = self.config.lanes
+        start, _ = copy.source_range
+        remainder = copy.done % copy.offset
+        if copy.offset <= lanes:
+            length = min(lanes, copy.length - copy.done)
+            reads = [] if copy.done else [(start, min(copy.offset, copy.length))]
+        else:
+            length = min(lanes, copy.length - copy.done, copy.offset - remainder)
+            reads = [(start + remainder, length)]
+        return Chunk(copy, copy.dest + copy.done, length, reads,
+                     copy.done + length == copy.length)
+
+    def read_words(self, chunk, cycle):
+        """Return the banks that the chunk reads and the words served without a bank access."""
+        words = []
+        for start, length in chunk.reads:
+            for word in range(start // WORD_BYTES, (start + length - 1) // WORD_BYTES + 1):
+                low = max(start, word * WORD_BYTES)
+                high = min(start + length, (word + 1) * WORD_BYTES)
+                words.append((word, low, high))
+
+        banks = []
+        saved = 0
+        block = chunk.copy.block
+        for word, low, high in words:
+            if self.config.bank_schedule and self.word_on_hand(block, word, low, high, cycle):
+                saved += 1
+                continue
+            banks.append(bank_of(block, word))
+        return banks, saved, words
+
+    def word_on_hand(self, block, word, low, high, cycle):
+        visible = self.visible[block]
+        held = self.held_words.get((block, word))
+        if held is not None and all(visible[p] is not None and visible[p] <= held for p in range(low, high)):
+            return True
+        return (block, word) in self.entries and all(
+            visible[p] is not None and visible[p] <= cycle + 1 for p in range(low, high))
+
+    def blocker(self, copy):
+        start, end = copy.source_range
+        youngest = None
+        for other in self.unfinished.values():
+            if other.number >= copy.number or other.block != copy.block:
+                continue
+            if other.dest < end and start < other.dest + other.length:
+                if youngest is None or other.number > youngest.number:
+                    youngest = other
+        return youngest
+
+    def banks_busy(self, banks, read_cycle):
+        reads = self.reads_at.get(read_cycle, ())
+        for bank in banks:
+            if bank in reads:
+                return "bank"
+            if self.flush_held(bank, read_cycle):
+                return "hold"
+        return None
+
+    def try_issue(self, chunk, cycle, second=False):
+        """Issue the chunk if credits and banks allow; returns a stall reason or None."""
+        config = self.config
+        oldest = min(self.unfinished) if self.unfinished else chunk.copy.number
+        need = config.chunk_credits
+        if chunk.copy.number > oldest:
+            need += config.merge_reserve
+        if self.free_entries() < need:
+            return "credit"
+
+        # A second chunk whose read meets a busy bank can take the next cycle, one cycle late.
+        banks, saved, words = self.read_words(chunk, cycle)
+        delay = 0
+        busy = self.banks_busy(banks, cycle + 1)
+        if busy:
+            if not (second and config.bank_schedule) or self.banks_busy(banks, cycle + 2):
+                return busy
+            delay = 1
+
+        # check the source bytes against what is visible
+        visible = self.visible[chunk.copy.block]
+        for start, length in chunk.reads:
+            for position in range(start, start + length):
+                if visible[position] is None or visible[position] > cycle:
+                    raise AssertionError(f"copy {chunk.copy.number} reads byte {position} before it is written")
+
+        # issue
+        self.reserved += config.chunk_credits
+        self.reads_at[cycle + 1 + delay].update(banks)
+        self.stats.bank_reads += len(banks)
+        self.stats.bank_reads_saved += saved
+        self.stats.bank_delays += delay
+        self.stats.chunks += 1
+        self.held_words = {(chunk.copy.block, word): cycle + 1 + delay for word, _, _ in words}
+        self.events[cycle + 5 + delay].append(("write", chunk))
+        if chunk.last:
+            self.events[cycle + config.visible_after + delay].append(("complete", chunk.copy))
+        chunk.copy.done += chunk.length
+        self.unfinished[chunk.copy.number] = chunk.copy
+        return None
+
+    def candidate(self, cycle):
+        woken = [copy for copy in self.parked if copy.woken]
+        if woken:
+            return min(woken, key=lambda copy: copy.number), "woken"
+        if self.fifo and self.fifo[0][0] <= cycle:
+            return self.fifo[0][1], "fifo"
+        if self.parked:
+            return min(self.parked, key=lambda copy: copy.number), "idle"
+        return None, None
+
+    def decide(self, cycle, first):
+        """Run one decision and return the chunk it issued, if any."""
+        stats = self.stats
+        half = self.config.lanes // 2
+
+        # next chunk of the copy in progress
+        if self.current is not None:
+            chunk = self.next_chunk(self.current)
+            if first is not None and chunk.length > half:
+                return self.missed("long")
+            reason = self.try_issue(chunk, cycle, first is not None)
+            if reason is not None:
+                if first is None:
+                    self.count_stall(reason)
+                return self.missed(reason)
+            if chunk.last:
+                self.current = None
+            return chunk
+
+        copy, source = self.candidate(cycle)
+        if copy is None:
+            return self.missed("empty")
+
+        # block end marker
+        if isinstance(copy, int):
+            if first is None:
+                self.fifo.popleft()
+                self.block_end_seen[copy] = True
+            return self.missed("end")
+
+        chunk = self.next_chunk(copy)
+        if first is not None and chunk.length > half:
+            return self.missed("long")
+
+        # replay decision
+        blocker = self.blocker(copy)
+        if blocker is not None:
+            if first is not None:
+                return self.missed("blocked")
+            if source == "fifo":
+                if len(self.parked) >= self.config.replay_entries:
+                    stats.stall_replay_full += 1
+                    self.miss = "replay full"
+                    return None
+                self.fifo.popleft()
+                self.parked.append(copy)
+                self.unfinished[copy.number] = copy
+                stats.parks += 1
+                stats.peak_replay = max(stats.peak_replay, len(self.parked))
+                self.miss = "park"
+            else:
+                stats.retries += 1
+                if source == "woken":
+                    stats.retries_failed += 1
+                    self.miss = "failed retry"
+                else:
+                    stats.retries_idle_failed += 1
+                    self.miss = "empty"
+            copy.tag = blocker.number
+            copy.woken = False
+            return None
+
+        reason = self.try_issue(chunk, cycle, first is not None)
+        if reason is not None:
+            if first is None:
+                self.count_stall(reason)
+            return self.missed(reason)
+        if source == "fifo":
+            self.fifo.popleft()
+        else:
+            self.parked.remove(copy)
+            stats.retries += 1
+        if not chunk.last:
+            self.current = copy
+        return chunk
+
+    def missed(self, reason):
+        self.miss = reason
+
+    def count_stall(self, reason):
+        if reason == "credit":
+            self.stats.stall_credit += 1
+        elif reason == "hold":
+            self.stats.stall_bank_hold += 1
+        else:
+            self.stats.stall_bank += 1
+
+    def copy_engine(self, cycle):
+        self.miss = None
+        first = self.decide(cycle, None)
+        if first is None:
+            self.stats.copy_idle[self.miss] += 1
+            return
+        self.stats.issue_cycles += 1
+
+        # second chunk when both fit in half the lanes
+        if self.config.dual_issue and first.length <= self.config.lanes // 2:
+            self.miss = None
+            if self.decide(cycle, first) is not None:
+                self.stats.dual_issues += 1
+            else:
+                self.stats.dual_misses[self.miss] += 1
+
+    # parser
+    def parser(self, cycle):
+        config = self.config
+        stats = self.stats
+        self.input_arrived = min(self.input_arrived + config.input_bytes,
+                                 self.input_consumed + config.input_buffer, self.input_total)
+        if self.parse_block >= len(self.blocks):
+            return
+        block = self.parse_block
+        if self.parse_index == 0 and self.parse_step == 0 and not self.block_started(block, cycle):
+            stats.parser_stall_set += 1
+            return
+
+        _, sequences, _ = self.blocks[block]
+        if self.parse_index == len(sequences):
+            self.push_end(block, cycle)
+            return
+
+        taken = self.parse_one(block, sequences, cycle, paired=False)
+        if taken == "done" and config.parser_pairs and self.parse_index < len(sequences):
+            if self.parse_one(block, sequences, cycle, paired=True) == "done":
+                stats.parser_pairs += 1
+
+    def block_started(self, block, cycle):
+        release = self.set_release[block % 2]
+        if release is None:
+            return self.parse_started == block
+        if cycle < release:
+            return False
+        self.set_release[block % 2] = None
+        self.parse_started = block
+        return True
+
+    def push_end(self, block, cycle):
+        if len(self.fifo) >= self.config.fifo_depth:
+            self.stats.parser_stall_fifo += 1
+            return
+        self.fifo.append((cycle + self.config.fifo_latency, block))
+        self.parse_block += 1
+        self.parse_index = 0
+        self.parse_step = 0
+
+    def parse_one(self, block, sequences, cycle, paired):
+        config = self.config
+        stats = self.stats
+        sequence = sequences[self.parse_index]
+        cost = parser_cost(sequence, config)
+        compressed = sequence.token_bytes + sequence.literals
+
+        if paired:
+            previous = sequences[self.parse_index - 1]
+            if cost != 1 or parser_cost(previous, config) != 1:
+                return "wait"
+            if previous.token_bytes + previous.literals + compressed > config.window_bytes:
+                return "wait"
+
+        # input bytes for the whole sequence must be in the buffer at its first step
+        if self.parse_step == 0 and self.input_consumed + compressed > self.input_arrived:
+            if not paired:
+                stats.parser_stall_input += 1
+            return "wait"
+
+        # literal write of up to 16 bytes
+        written = self.parse_step * config.literal_bytes
+        if written < sequence.literals:
+            if self.free_entries() < config.merge_reserve + config.literal_credits + config.parser_headroom:
+                if not paired:
+                    stats.parser_stall_credit += 1
+                return "wait"
+
+        last = self.parse_step == cost - 1
+        if last and sequence.match and len(self.fifo) >= config.fifo_depth:
+            if not paired:
+                stats.parser_stall_fifo += 1
+            return "wait"
+
+        if written < sequence.literals:
+            length = min(config.literal_bytes, sequence.literals - written)
+            self.write_bytes(block, sequence.dest - sequence.literals + written, length, cycle)
+        if self.parse_step == 0:
+            self.input_consumed += compressed
+        if not paired:
+            stats.parser_busy += 1
+        self.parse_step += 1
+        if not last:
+            return "busy"
+
+        # descriptor push
+        if sequence.match:
+            copy = Copy(self.copy_number, block, sequence.dest, sequence.offset, sequence.match)
+            self.copy_number += 1
+            self.block_copies[block] += 1
+            self.fifo.append((cycle + config.fifo_latency, copy))
+            stats.peak_fifo = max(stats.peak_fifo, len(self.fifo))
+        stats.sequences += 1
+        self.parse_index += 1
+        self.parse_step = 0
+        return "done"
+
+    # events and block completion
+    def retire(self, cycle):
+        for kind, item in self.events.pop(cycle, []):
+            if kind == "write":
+                self.reserved -= self.config.chunk_credits
+                self.write_bytes(item.copy.block, item.dest, item.length, cycle)
+            else:
+                del self.unfinished[item.number]
+                self.block_copies[item.block] -= 1
+                for copy in self.parked:
+                    if copy.tag == item.number:
+                        copy.woken = True
+
+        for block, end_seen in enumerate(self.block_end_seen):
+            if not end_seen or self.block_complete[block] is not None or self.block_copies[block]:
+                continue
+
+            # flush the last partial word as it is
+            for key, entry in self.entries.items():
+                if key[0] == block and entry.ready < 0:
+                    self.mark_ready(key, entry, cycle)
+            if self.block_entries[block] == 0:
+                self.block_complete[block] = cycle
+                length = self.blocks[block][2]
+                drain_start = max(cycle, self.drain_free_at)
+                self.drain_free_at = drain_start + max(1, -(-length // 32))
+                self.set_release[block % 2] = self.drain_free_at
+
+    def run(self, limit=2_000_000):
+        stats = self.stats
+        cycle = 0
+        progress = (0, 0)
+        idle_since = 0
+        while self.block_complete[-1] is None:
+            self.retire(cycle)
+            self.flush_banks(cycle)
+            self.copy_engine(cycle)
+            self.parser(cycle)
+
+            occupancy = len(self.entries)
+            stats.peak_merge = max(stats.peak_merge, occupancy)
+            stats.peak_merge_reserved = max(stats.peak_merge_reserved, occupancy + self.reserved)
+            if self.free_entries() < 0:
+                raise AssertionError(f"merge buffer over-committed at cycle {cycle}")
+
+            now = (stats.chunks + stats.sequences + stats.bank_flushes, sum(b is not None for b in self.block_complete))
+            if now != progress:
+                progress = now
+                idle_since = cycle
+            elif cycle - idle_since > 5000:
+                raise RuntimeError(f"no progress since cycle {idle_since}: deadlock")
+            cycle += 1
+            if cycle > limit:
+                raise RuntimeError("cycle limit reached")
+
+        stats.cycles = cycle
+        stats.output_bytes = sum(length for _, _, length in self.blocks)
+        stats.block_done = list(self.block_complete)
+        self.check()
+        return stats
+
+    def check(self):
+        for block, (compressed, _, length) in enumerate(self.blocks):
+            missing = sum(value is None for value in self.visible[block][:length])
+            if missing:
+                raise AssertionError(f"block {block}: {missing} bytes never written")
+        if self.entries or self.parked or self.unfinished or self.fifo:
+            raise AssertionError("state left over at the end of the run")
+
+
+def bounds(stats):
+    output = stats.output_bytes
+    return {
+        "sequence": output / stats.sequences,
+        "parser": output / stats.parser_busy,
+        "issue": output / stats.issue_cycles,
+        "bank": output / ((stats.bank_reads + stats.bank_flushes) / BANKS),
+    }
+
+
+def summary(name, stats):
+    limit = bounds(stats)
+    return {
+        "case": name,
+        "rate": stats.output_bytes / stats.cycles,
+        **{f"{key} bound": value for key, value in limit.items()},
+        "lowest": min((key for key in limit if key != "sequence"), key=limit.get),
+        "cycles": stats.cycles,
+        "chunks": stats.chunks,
+        "parks": stats.parks,
+        "failed retries": stats.retries_failed,
+        "copy credit stalls": stats.stall_credit,
+        "parser credit stalls": stats.parser_stall_credit,
+        "bank holds": stats.stall_bank_hold,
+        "peak merge": stats.peak_merge,
+        "peak replay": stats.peak_replay,
+    }
+
+
+PAIRS = dict(parser_pairs=True, parser_headroom=3)
+CASES = [
+    ("16 lanes", Config(lanes=16)),
+    ("24 lanes", Config(lanes=24)),
+    ("32 lanes", Config()),
+    ("32, parser pairs, plan credits", Config(parser_pairs=True)),
+    ("32, parser pairs", Config(**PAIRS)),
+    ("32, parser pairs, window lengths", Config(**PAIRS, window_lengths=True)),
+    ("32, dual issue", Config(dual_issue=True)),
+    ("32, bank schedule", Config(bank_schedule=True)),
+    ("32, parser, dual issue", Config(**PAIRS, window_lengths=True, dual_issue=True)),
+    ("32, parser, dual, bank schedule", Config(**PAIRS, window_lengths=True, dual_issue=True, bank_schedule=True)),
+    ("32, all, 48 merge entries",
+     Config(**PAIRS, window_lengths=True, dual_issue=True, bank_schedule=True, merge_entries=48)),
+]
+
+
+def report_detail(stats):
+    lines = [
+        f"  sequences {stats.sequences}, parser busy {stats.parser_busy} cycles, pairs {stats.parser_pairs}",
+        f"  parser stalls: credit {stats.parser_stall_credit}, fifo {stats.parser_stall_fifo}, "
+        f"input {stats.parser_stall_input}, set {stats.parser_stall_set}",
+        f"  chunks {stats.chunks} in {stats.issue_cycles} issue cycles, dual {stats.dual_issues}",
+        f"  parks {stats.parks}, retries {stats.retries}, failed on wake-up {stats.retries_failed}, "
+        f"failed when idle {stats.retries_idle_failed}, replay full {stats.stall_replay_full}",
+        f"  copy stalls: credit {stats.stall_credit}, bank hold {stats.stall_bank_hold}, "
+        f"bank busy {stats.stall_bank}, second chunks delayed {stats.bank_delays}",
+        f"  bank reads {stats.bank_reads} (saved {stats.bank_reads_saved}), flushes {stats.bank_flushes}, "
+        f"flush waits {stats.flush_waits}",
+        f"  copy engine idle: {dict(sorted(stats.copy_idle.items()))}",
+        f"  second chunk missed: {dict(sorted(stats.dual_misses.items()))}",
+        f"  peaks: merge {stats.peak_merge} entries ({stats.peak_merge_reserved} with credits), "
+        f"replay {stats.peak_replay}, fifo {stats.peak_fifo}",
+    ]
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--corpus", type=Path, default=CORPUS_DIR)
+    parser.add_argument("--case", action="append", help="run only the named cases")
+    arguments = parser.parse_args()
+
+    names = [name for name, _ in CASES]
+    for name in arguments.case or []:
+        if name not in names:
+            sys.exit(f"cycle model: no case named {name!r}; cases are {', '.join(names)}")
+
+    blocks = load_corpus(arguments.corpus)
+    print(f"cycle model: {len(blocks)} blocks, {sum(len(b) for b in blocks)} compressed bytes")
+    rows = []
+    for name, config in CASES:
+        if arguments.case and name not in arguments.case:
+            continue
+        print(f"cycle model: running {name}", flush=True)
+        stats = Simulator(blocks, config).run()
+        row = summary(name, stats)
+        rows.append(row)
+        print(f"  {row['rate']:.2f} bytes a cycle in {stats.cycles} cycles; bounds parser "
+              f"{row['parser bound']:.2f}, issue {row['issue bound']:.2f}, bank {row['bank bound']:.2f}")
+        print("\n".join(report_detail(stats)), flush=True)
+
+    print()
+    # summary table
+    print(f"{'case':<34} {'B/cyc':>6} {'seq':>6} {'parser':>6} {'issue':>6} {'bank':>6} {'lowest':>6} "
+          f"{'replay':>6} {'credit':>6} {'hold':>5} {'merge':>5} {'parked':>6} {'parser credit':>13}")
+    for row in rows:
+        print(f"{row['case']:<34} {row['rate']:>6.2f} {row['sequence bound']:>6.2f} {row['parser bound']:>6.2f} "
+              f"{row['issue bound']:>6.2f} {row['bank bound']:>6.2f} {row['lowest']:>6} "
+              f"{row['failed retries'] + row['parks']:>6} {row['copy credit stalls']:>6} {row['bank holds']:>5} "
+              f"{row['peak merge']:>5} {row['peak replay']:>6} {row['parser credit stalls']:>13}")
+
+
+if __name__ == "__main__":
+    main()
