@@ -66,6 +66,7 @@ class Chunk:
     length: int
     reads: list
     last: bool
+    credits: int = 0
 
 
 @dataclass
@@ -327,7 +328,11 @@ class Simulator:
                     raise AssertionError(f"copy {chunk.copy.number} reads byte {position} before it is written")
 
         # issue
+        # Reserve the full credit, and return what the chunk's new words do not need a cycle later.
         self.reserved += config.chunk_credits
+        chunk.credits = sum((chunk.copy.block, word) not in self.entries
+                            for word in range(chunk.dest // WORD_BYTES, (chunk.dest + chunk.length - 1) // WORD_BYTES + 1))
+        self.events[cycle + 1].append(("return", chunk))
         self.reads_at[cycle + 1 + delay].update(banks)
         self.stats.bank_reads += len(banks)
         self.stats.bank_reads_saved += saved
@@ -556,8 +561,10 @@ class Simulator:
     # events and block completion
     def retire(self, cycle):
         for kind, item in self.events.pop(cycle, []):
-            if kind == "write":
-                self.reserved -= self.config.chunk_credits
+            if kind == "return":
+                self.reserved -= self.config.chunk_credits - item.credits
+            elif kind == "write":
+                self.reserved -= item.credits
                 self.write_bytes(item.copy.block, item.dest, item.length, cycle)
             else:
                 del self.unfinished[item.number]
@@ -653,19 +660,22 @@ def summary(name, stats):
 
 
 PAIRS = dict(parser_pairs=True, parser_headroom=3)
+ALL = dict(PAIRS, window_lengths=True, dual_issue=True, bank_schedule=True)
 CASES = [
     ("16 lanes", Config(lanes=16)),
+    ("16 lanes, parser headroom", Config(lanes=16, parser_headroom=3)),
     ("24 lanes", Config(lanes=24)),
     ("32 lanes", Config()),
-    ("32, parser pairs, plan credits", Config(parser_pairs=True)),
+    ("32, parser pairs, specified credits", Config(parser_pairs=True)),
     ("32, parser pairs", Config(**PAIRS)),
     ("32, parser pairs, window lengths", Config(**PAIRS, window_lengths=True)),
     ("32, dual issue", Config(dual_issue=True)),
     ("32, bank schedule", Config(bank_schedule=True)),
-    ("32, parser, dual issue", Config(**PAIRS, window_lengths=True, dual_issue=True)),
-    ("32, parser, dual, bank schedule", Config(**PAIRS, window_lengths=True, dual_issue=True, bank_schedule=True)),
-    ("32, all, 48 merge entries",
-     Config(**PAIRS, window_lengths=True, dual_issue=True, bank_schedule=True, merge_entries=48)),
+    ("32, parser and dual issue", Config(**PAIRS, window_lengths=True, dual_issue=True)),
+    ("32, all remedies", Config(**ALL)),
+    ("32, all remedies, 48 entries", Config(**ALL, merge_entries=48)),
+    ("24, all remedies", Config(lanes=24, **ALL)),
+    ("16, all remedies", Config(lanes=16, **ALL)),
 ]
 
 
@@ -716,10 +726,10 @@ def main():
 
     print()
     # summary table
-    print(f"{'case':<34} {'B/cyc':>6} {'seq':>6} {'parser':>6} {'issue':>6} {'bank':>6} {'lowest':>6} "
+    print(f"{'case':<36} {'B/cyc':>6} {'seq':>6} {'parser':>6} {'issue':>6} {'bank':>6} {'lowest':>6} "
           f"{'replay':>6} {'credit':>6} {'hold':>5} {'merge':>5} {'parked':>6} {'parser credit':>13}")
     for row in rows:
-        print(f"{row['case']:<34} {row['rate']:>6.2f} {row['sequence bound']:>6.2f} {row['parser bound']:>6.2f} "
+        print(f"{row['case']:<36} {row['rate']:>6.2f} {row['sequence bound']:>6.2f} {row['parser bound']:>6.2f} "
               f"{row['issue bound']:>6.2f} {row['bank bound']:>6.2f} {row['lowest']:>6} "
               f"{row['failed retries'] + row['parks']:>6} {row['copy credit stalls']:>6} {row['bank holds']:>5} "
               f"{row['peak merge']:>5} {row['peak replay']:>6} {row['parser credit stalls']:>13}")
