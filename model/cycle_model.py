@@ -506,13 +506,13 @@ class Simulator:
         stats = self.stats
         sequence = sequences[self.parse_index]
         cost = parser_cost(sequence, config)
-        compressed = sequence.token_bytes + sequence.literals
+        compressed = sequence.control_bytes + sequence.literals
 
         if paired:
             previous = sequences[self.parse_index - 1]
             if cost != 1 or parser_cost(previous, config) != 1:
                 return "wait"
-            if previous.token_bytes + previous.literals + compressed > config.window_bytes:
+            if previous.control_bytes + previous.literals + compressed > config.window_bytes:
                 return "wait"
 
         # input bytes for the whole sequence must be in the buffer at its first step

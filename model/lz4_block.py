@@ -26,7 +26,7 @@ class Sequence:
     match: int
     literal_start: int
     dest: int
-    token_bytes: int
+    control_bytes: int
 
 
 class BlockError(Exception):
