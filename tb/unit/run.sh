@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Unit benches of the wrappers, ring, drain and BIST engine
+# Run the unit benches of the wrappers, ring, drain and BIST engine
 set -u -o pipefail
 
 root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
@@ -41,7 +41,30 @@ run() {
   fi
 }
 
+# Run one bench that must report a failure
+run_expect_fail() {
+  local bench=$1
+  shift
+  local name="$bench $* (must fail)"
+  local log="$work/$bench.$(echo "$*" | tr -c 'A-Za-z0-9_.=\n' '_').log"
+  echo "run  $name"
+  timeout 120 "$work/$bench/V$bench" "$@" > "$log" 2>&1
+  if ! grep -q "BENCH FAIL" "$log"; then
+    echo "MISS $name: no failure reported, see $log"
+    misses+=("$name")
+  fi
+}
+
 build misc_tb && run misc_tb
+
+build ring_tb && run ring_tb
+
+build macro_tb && {
+  run macro_tb
+  run macro_tb +macro_random_init
+  run_expect_fail macro_tb +stuck_macro=macro_tb.u_ram +stuck_bit=100 +stuck_value=1
+  run_expect_fail macro_tb +stuck_macro=macro_tb.u_rf64 +stuck_bit=2 +stuck_value=0 +stuck_row=3
+}
 
 build collar_tb && {
   run collar_tb
@@ -51,6 +74,22 @@ build collar_tb && {
   run collar_tb +stuck_macro=collar_tb.u_rf128.u_macro +stuck_bit=9 +stuck_value=0
   run collar_tb +stuck_macro=collar_tb.u_rf64.u_macro +stuck_bit=0 +stuck_value=0 +stuck_row=63
   run collar_tb +stuck_macro=collar_tb.u_rf64.u_macro +stuck_bit=40 +stuck_value=1 +stuck_row=17
+}
+
+build drain_tb && {
+  run drain_tb
+  run drain_tb +ready_percent=90
+  run drain_tb +ready_percent=50
+  run drain_tb +ready_percent=10
+}
+
+build bist_tb && {
+  run bist_tb
+  run bist_tb +stuck_macro=bist_tb.g_history[5].u_sram.u_macro +stuck_bit=77 +stuck_value=1 +stuck_row=201
+  run bist_tb +stuck_macro=bist_tb.g_history[0].u_sram.u_macro +stuck_bit=0 +stuck_value=0
+  run bist_tb +stuck_macro=bist_tb.g_desc[1].u_sram.u_macro +stuck_bit=3 +stuck_value=0 +stuck_row=127
+  run bist_tb +stuck_macro=bist_tb.g_in[0].u_sram.u_macro +stuck_bit=60 +stuck_value=1
+  run bist_tb +stuck_macro=bist_tb.g_in[1].u_sram.u_macro +stuck_bit=31 +stuck_value=0 +stuck_row=63
 }
 
 if [ ${#misses[@]} -ne 0 ]; then

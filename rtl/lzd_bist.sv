@@ -1,0 +1,196 @@
+// Memory BIST engine
+
+module lzd_bist (
+  input  logic clk,
+  input  logic rst,
+  input  logic dec_idle,
+  input  logic apb_start,
+  input  logic tap_start_toggle,
+  input  logic refused_clear,
+  input  logic [11:0] macro_fail,
+  input  logic [11:0][7:0] macro_fail_addr,
+  output logic bist_mode,
+  output logic bist_clear,
+  output logic bist_valid,
+  output logic bist_write,
+  output logic bist_data,
+  output logic [7:0] bist_addr,
+  output logic status_running,
+  output logic status_done,
+  output logic status_pass,
+  output logic status_refused,
+  output logic status_source,
+  output logic [11:0] status_fail,
+  output logic [11:0][7:0] status_fail_addr,
+  output logic status_toggle
+);
+
+  // March C- elements
+  localparam logic [2:0] LAST_ELEMENT = 3'd5;
+
+  // Cycles from the last operation until the collars' flags are settled
+  localparam logic [1:0] SETTLE = 2'd2;
+
+  // Minimum spacing of status_toggle edges, so that the TAP sees each one
+  localparam logic [5:0] TOGGLE_SPACING = 6'd47;
+
+  logic tap_level;
+  logic tap_level_q;
+  logic tap_start;
+  logic start;
+  logic accept;
+  logic refuse;
+  logic [2:0] element_q;
+  logic phase_q;
+  logic two_ops;
+  logic descending;
+  logic element_end;
+  logic settling_q;
+  logic [1:0] settle_q;
+  logic finish;
+  logic refused_next;
+  logic status_event_q;
+  logic toggle_pending_q;
+  logic [5:0] toggle_wait_q;
+  logic toggle_flip;
+
+  // Detect both edges of the TAP request
+  // The synchronizer is not reset, so a level left high by the TAP does not start a run after a core reset.
+  lzd_sync u_tap_sync (
+    .clk(clk),
+    .rst(1'b0),
+    .d(tap_start_toggle),
+    .q(tap_level)
+  );
+
+  always_ff @(posedge clk) begin
+    tap_level_q <= tap_level;
+  end
+
+  assign tap_start = tap_level != tap_level_q;
+
+  // Accept or refuse a start
+  assign start = apb_start || tap_start;
+  assign accept = start && dec_idle && !status_running;
+  assign refuse = start && !accept;
+
+  // Step through the March elements
+  assign two_ops = element_q != 3'd0 && element_q != LAST_ELEMENT;
+  assign descending = element_q == 3'd3 || element_q == 3'd4;
+  assign element_end = (two_ops ? phase_q : 1'b1) && bist_addr == (descending ? 8'd0 : 8'd255);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bist_valid <= 1'b0;
+      element_q <= '0;
+      phase_q <= 1'b0;
+      bist_addr <= '0;
+    end else if (accept) begin
+      bist_valid <= 1'b1;
+      element_q <= '0;
+      phase_q <= 1'b0;
+      bist_addr <= '0;
+    end else if (bist_valid) begin
+      phase_q <= two_ops && !phase_q;
+      if (element_end) begin
+        bist_valid <= element_q != LAST_ELEMENT;
+        element_q <= element_q + 3'd1;
+        bist_addr <= element_q == 3'd2 || element_q == 3'd3 ? 8'd255 : 8'd0;
+      end else if (!two_ops || phase_q) begin
+        bist_addr <= descending ? bist_addr - 8'd1 : bist_addr + 8'd1;
+      end
+    end
+  end
+
+  // Read, then write the complement in two-operation elements
+  assign bist_write = element_q == 3'd0 || (two_ops && phase_q);
+  assign bist_data = (element_q == 3'd2 || element_q == 3'd4) ? !phase_q : (two_ops && phase_q);
+
+  // Wait for the collars after the last read
+  assign finish = settling_q && settle_q == SETTLE;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settling_q <= 1'b0;
+      settle_q <= '0;
+    end else if (bist_valid && element_q == LAST_ELEMENT && element_end) begin
+      settling_q <= 1'b1;
+      settle_q <= '0;
+    end else if (finish) begin
+      settling_q <= 1'b0;
+    end else if (settling_q) begin
+      settle_q <= settle_q + 2'd1;
+    end
+  end
+
+  // Hand the macros to the collars for the whole run
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bist_mode <= 1'b0;
+      bist_clear <= 1'b0;
+    end else begin
+      bist_mode <= accept || (bist_mode && !finish);
+      bist_clear <= accept;
+    end
+  end
+
+  // Keep the status
+  assign refused_next = refuse || (status_refused && !refused_clear);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_running <= 1'b0;
+      status_done <= 1'b0;
+      status_pass <= 1'b0;
+      status_refused <= 1'b0;
+      status_source <= 1'b0;
+      status_fail <= '0;
+      status_fail_addr <= '0;
+    end else begin
+      status_refused <= refused_next;
+      if (accept) begin
+        status_running <= 1'b1;
+        status_done <= 1'b0;
+        status_pass <= 1'b0;
+        status_source <= tap_start && !apb_start;
+        status_fail <= '0;
+        status_fail_addr <= '0;
+      end else if (finish) begin
+        status_running <= 1'b0;
+        status_done <= 1'b1;
+        status_pass <= macro_fail == '0;
+        status_fail <= macro_fail;
+        status_fail_addr <= macro_fail_addr;
+      end
+    end
+  end
+
+  // Flip status_toggle after each status change
+  // Edges are spaced because the TAP synchronizes the toggle on the slower tck, and two close edges would cancel.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_event_q <= 1'b0;
+    end else begin
+      status_event_q <= accept || finish || refused_next != status_refused;
+    end
+  end
+
+  assign toggle_flip = (status_event_q || toggle_pending_q) && toggle_wait_q == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_toggle <= 1'b0;
+      toggle_pending_q <= 1'b1;
+      toggle_wait_q <= '0;
+    end else begin
+      status_toggle <= status_toggle ^ toggle_flip;
+      toggle_pending_q <= (status_event_q || toggle_pending_q) && !toggle_flip;
+      if (toggle_flip) begin
+        toggle_wait_q <= TOGGLE_SPACING;
+      end else if (toggle_wait_q != '0) begin
+        toggle_wait_q <= toggle_wait_q - 6'd1;
+      end
+    end
+  end
+
+endmodule

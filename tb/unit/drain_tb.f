@@ -1,0 +1,2 @@
+rtl/lzd_drain.sv
+tb/unit/drain_tb.sv

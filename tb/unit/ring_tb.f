@@ -1,0 +1,2 @@
+rtl/lzd_ring.sv
+tb/unit/ring_tb.sv
