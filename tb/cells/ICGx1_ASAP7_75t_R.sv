@@ -9,8 +9,6 @@ module ICGx1_ASAP7_75t_R (
 
   logic enable_latch;
 
-  initial enable_latch = 1'b0;
-
   always_latch begin
     if (!CLK) begin
       enable_latch = ENA | SE;

@@ -135,16 +135,16 @@ module drain_tb;
 
     cycle <= cycle + 1;
 
+    if (m_axis_tvalid && (rst || bist_mode)) begin
+      fail("tvalid high in reset or BIST");
+    end
+
     if (rst) begin
       beat = 0;
       in_frame = 1'b0;
       held_valid = 1'b0;
       release_due = 1'b0;
     end else begin
-      if (m_axis_tvalid && (rst || bist_mode)) begin
-        fail("tvalid high in reset or BIST");
-      end
-
       if (held_valid && !bist_mode) begin
         if (!m_axis_tvalid || m_axis_tdata != held_data || m_axis_tkeep != held_keep || m_axis_tlast != held_last) begin
           fail("stalled beat changed");

@@ -54,24 +54,24 @@ module misc_tb;
 
   // Count on the free clock and sample on the gated one
   // Drive the enables from flops, as the design does.
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     count <= count + 8'd1;
     gate_en <= gate_random;
     test_en <= test_random;
   end
 
-  always_ff @(posedge gclk) begin
+  always @(posedge gclk) begin
     gated_q <= count;
   end
 
   // Model the gated flop from the enables seen before each edge
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (gate_en || test_en) begin
       expect_q <= count;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     history[0] <= {7'd0, sync_d};
     history[1] <= history[0];
     history[2] <= history[1];
