@@ -97,7 +97,7 @@ module lzd_drain (
   assign blk_ready = !active_q;
   assign accept = blk_valid && !active_q;
 
-  // Hand out the last beats of the port register
+  // Hold the port off in reset and BIST
   assign m_axis_tvalid = out_valid_q && !rst && !bist_mode;
   assign pop = m_axis_tvalid && m_axis_tready;
 
