@@ -36,7 +36,8 @@ module lzd_regs (
   localparam logic [9:0] WORD_BYTES = 10'h005;
   localparam logic [9:0] WORD_BIST_CTRL = 10'h008;
   localparam logic [9:0] WORD_BIST_STATUS = 10'h009;
-  localparam logic [5:0] WORD_FAIL_ADDR_BASE = 6'h01;
+  localparam logic [9:0] WORD_FAIL_ADDR = 10'h010;
+  localparam int MACROS = 12;
   localparam logic [31:0] ID_VALUE = 32'h4C5A_0001;
 
   logic req_sync;
@@ -44,8 +45,6 @@ module lzd_regs (
   logic [9:0] word;
   logic write_access;
   logic any_lane;
-  logic fail_addr_hit;
-  logic [3:0] fail_index;
   logic mapped;
   logic [31:0] read_value;
   logic error_clear;
@@ -76,10 +75,6 @@ module lzd_regs (
   assign write_access = access && write;
   assign any_lane = |strb;
 
-  // decode fail address window
-  assign fail_addr_hit = word[9:4] == WORD_FAIL_ADDR_BASE && word[3:0] < 4'd12;
-  assign fail_index = word[3:0];
-
   // read mux
   always_comb begin
     read_value = '0;
@@ -94,10 +89,12 @@ module lzd_regs (
       WORD_BIST_CTRL: read_value = '0;
       WORD_BIST_STATUS: read_value = {4'd0, status_fail, 11'd0, status_source, status_refused, status_pass, status_done, status_running};
       default: begin
-        if (fail_addr_hit) begin
-          read_value = {24'd0, status_fail_addr[fail_index]};
-        end else begin
-          mapped = 1'b0;
+        mapped = 1'b0;
+        for (int i = 0; i < MACROS; i++) begin
+          if (word == WORD_FAIL_ADDR + 10'(i)) begin
+            read_value = {24'd0, status_fail_addr[i]};
+            mapped = 1'b1;
+          end
         end
       end
     endcase

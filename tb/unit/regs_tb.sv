@@ -309,6 +309,9 @@ module regs_tb;
 
     $display("regs_tb: reset");
     reset_both();
+    if ($isunknown({req, ack, apb_pready, apb_prdata, apb_pslverr, apb_bist_start, bist_refused_clear})) begin
+      miss("an output is unknown after reset");
+    end
 
     // reset values
     $display("regs_tb: reset values and read-only registers");
@@ -367,8 +370,14 @@ module regs_tb;
 
     // counter wrap
     $display("regs_tb: counter wrap");
-    u_regs.byte_count = 32'hFFFF_FFF0;
-    u_regs.block_count = 32'hFFFF_FFFF;
+    @(posedge core_clk);
+    #0.1;
+    force u_regs.byte_count = 32'hFFFF_FFF0;
+    force u_regs.block_count = 32'hFFFF_FFFF;
+    @(posedge core_clk);
+    #0.1;
+    release u_regs.byte_count;
+    release u_regs.block_count;
     pulse_block(1, 1'b0, 3'd0, 6'd32);
     apb_check(ADDR_BYTES, 32'h10, 1'b0);
     apb_check(ADDR_BLOCKS, 32'h0, 1'b0);

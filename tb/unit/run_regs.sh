@@ -38,7 +38,7 @@ for bench in "${benches[@]}"; do
   echo "run_regs: $bench: building"
   rm -rf "$dir"
   mkdir -p "$dir"
-  if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal \
+  if ! verilator --binary --timing -j 4 --timescale 1ns/1ps \
       --top-module "$bench" -Mdir "$dir" -f "$list" >"$dir/build.log" 2>&1; then
     echo "run_regs: $bench: build failed, see $dir/build.log"
     tail -n 20 "$dir/build.log"

@@ -4,6 +4,7 @@ module tap_tb;
 
   localparam logic [31:0] IDCODE = 32'h14C5_A001;
   localparam int STATUS_BITS = 112;
+  localparam int SHIFT_BITS = 128;
 
   // instruction codes
   localparam logic [3:0] IR_IDCODE = 4'h1;
@@ -21,7 +22,14 @@ module tap_tb;
   logic test_mode;
   logic bist_start_toggle;
 
-  always #10 tck = !tck;
+  logic tck_enable = 1'b1;
+
+  always begin
+    #10;
+    if (tck_enable) begin
+      tck = !tck;
+    end
+  end
   always #0.5 core_clk = !core_clk;
 
   // core-side status
@@ -81,7 +89,7 @@ module tap_tb;
   endtask
 
   // Run-Test/Idle to Run-Test/Idle through Shift-DR
-  task automatic shift_dr(input int length, input logic [STATUS_BITS-1:0] data_in, output logic [STATUS_BITS-1:0] data_out);
+  task automatic shift_dr(input int length, input logic [SHIFT_BITS-1:0] data_in, output logic [SHIFT_BITS-1:0] data_out);
     data_out = '0;
     move(1'b1);
     move(1'b0);
@@ -115,7 +123,7 @@ module tap_tb;
   endtask
 
   task automatic check_idcode(input string label);
-    logic [STATUS_BITS-1:0] data_out;
+    logic [SHIFT_BITS-1:0] data_out;
     shift_dr(32, '0, data_out);
     if (data_out[31:0] !== IDCODE) begin
       miss($sformatf("%s: IDCODE read 0x%08h", label, data_out[31:0]));
@@ -149,21 +157,26 @@ module tap_tb;
   endfunction
 
   task automatic check_status(input logic [STATUS_BITS-1:0] expected, input string label);
-    logic [STATUS_BITS-1:0] data_out;
+    logic [SHIFT_BITS-1:0] data_out;
     load_ir(IR_BIST_STATUS);
     shift_dr(STATUS_BITS, '0, data_out);
-    if (data_out !== expected) begin
-      miss($sformatf("%s: BIST_STATUS read 0x%028h, expected 0x%028h", label, data_out, expected));
+    if (data_out[STATUS_BITS-1:0] !== expected) begin
+      miss($sformatf("%s: BIST_STATUS read 0x%028h, expected 0x%028h", label, data_out[STATUS_BITS-1:0], expected));
     end
   endtask
 
   initial begin
-    logic [STATUS_BITS-1:0] data_out;
-    logic [STATUS_BITS-1:0] pattern;
+    logic [SHIFT_BITS-1:0] data_out;
+    logic [SHIFT_BITS-1:0] pattern;
     logic [STATUS_BITS-1:0] status_value;
     logic [3:0] captured;
     logic toggle_before;
     int cycles;
+
+    // Fill the status copy with garbage, as at power-up, so that the reload after trst_n is seen.
+    force u_tap.status_copy = random_status();
+    #1;
+    release u_tap.status_copy;
 
     // trst_n then IDCODE on the first rising edge
     $display("tap_tb: trst_n and IDCODE from the first tck edge");
@@ -176,6 +189,9 @@ module tap_tb;
     #1;
     if (u_tap.state !== u_tap.RUN_TEST_IDLE) begin
       miss("first rising edge after trst_n did not leave Test-Logic-Reset");
+    end
+    if ($isunknown({tdo, test_mode, bist_start_toggle})) begin
+      miss("an output is unknown after trst_n");
     end
     check_idcode("after trst_n");
 
@@ -200,11 +216,11 @@ module tap_tb;
     // bypass
     $display("tap_tb: BYPASS on 0xF and unused codes");
     for (int code = 0; code < 16; code++) begin
-      if (code == IR_IDCODE || code == IR_SCAN_CFG || code == IR_BIST_CTRL || code == IR_BIST_STATUS) begin
+      if (4'(code) == IR_IDCODE || 4'(code) == IR_SCAN_CFG || 4'(code) == IR_BIST_CTRL || 4'(code) == IR_BIST_STATUS) begin
         continue;
       end
       load_ir(4'(code));
-      pattern = random_status();
+      pattern = SHIFT_BITS'(random_status());
       shift_dr(40, pattern, data_out);
       if (data_out[39:0] !== {pattern[38:0], 1'b0}) begin
         miss($sformatf("code 0x%h: bypass shifted 0x%010h for 0x%010h", code, data_out[39:0], pattern[39:0]));
@@ -214,19 +230,19 @@ module tap_tb;
     // scan configuration
     $display("tap_tb: SCAN_CFG round trip");
     load_ir(IR_SCAN_CFG);
-    shift_dr(1, 112'd1, data_out);
+    shift_dr(1, 128'd1, data_out);
     if (data_out[0] !== 1'b0 || test_mode !== 1'b1) begin
       miss($sformatf("SCAN_CFG write 1: captured %b, test_mode %b", data_out[0], test_mode));
     end
-    shift_dr(1, 112'd1, data_out);
+    shift_dr(1, 128'd1, data_out);
     if (data_out[0] !== 1'b1 || test_mode !== 1'b1) begin
       miss($sformatf("SCAN_CFG read back: captured %b, test_mode %b", data_out[0], test_mode));
     end
-    shift_dr(1, 112'd0, data_out);
+    shift_dr(1, 128'd0, data_out);
     if (data_out[0] !== 1'b1 || test_mode !== 1'b0) begin
       miss($sformatf("SCAN_CFG write 0: captured %b, test_mode %b", data_out[0], test_mode));
     end
-    shift_dr(1, 112'd1, data_out);
+    shift_dr(1, 128'd1, data_out);
     load_ir(IR_IDCODE);
     if (test_mode !== 1'b1) begin
       miss("test_mode lost on an instruction change");
@@ -236,12 +252,12 @@ module tap_tb;
       miss("test_mode kept through Test-Logic-Reset");
     end
     load_ir(IR_SCAN_CFG);
-    shift_dr(1, 112'd1, data_out);
+    shift_dr(1, 128'd1, data_out);
     @(negedge tck);
     trst_n = 1'b0;
     #1;
-    if (test_mode !== 1'b0 || u_tap.ir !== IR_IDCODE) begin
-      miss("trst_n did not clear test_mode and select IDCODE at once");
+    if (test_mode !== 1'b0 || u_tap.ir !== IR_IDCODE || u_tap.state !== u_tap.TEST_LOGIC_RESET) begin
+      miss("trst_n did not reset the controller, test_mode and the instruction at once");
     end
     #3;
     trst_n = 1'b1;
@@ -251,15 +267,15 @@ module tap_tb;
     $display("tap_tb: BIST_CTRL toggle");
     load_ir(IR_BIST_CTRL);
     toggle_before = bist_start_toggle;
-    shift_dr(1, 112'd1, data_out);
+    shift_dr(1, 128'd1, data_out);
     if (bist_start_toggle !== !toggle_before || data_out[0] !== 1'b0) begin
       miss("BIST_CTRL 1 did not toggle bist_start_toggle");
     end
-    shift_dr(1, 112'd0, data_out);
+    shift_dr(1, 128'd0, data_out);
     if (bist_start_toggle !== !toggle_before) begin
       miss("BIST_CTRL 0 toggled bist_start_toggle");
     end
-    shift_dr(1, 112'd1, data_out);
+    shift_dr(1, 128'd1, data_out);
     if (bist_start_toggle !== toggle_before) begin
       miss("second BIST_CTRL 1 did not toggle back");
     end
@@ -284,20 +300,20 @@ module tap_tb;
     end
 
     // a change without a toggle is not copied
-    pattern = random_status();
-    core_status(pattern, 1'b0);
+    pattern = SHIFT_BITS'(random_status());
+    core_status(pattern[STATUS_BITS-1:0], 1'b0);
     repeat (10) @(posedge tck);
     check_status(status_value, "change without a toggle");
     @(posedge core_clk);
     #0.1;
     status_toggle = !status_toggle;
     repeat (8) @(posedge tck);
-    check_status(pattern, "after the late toggle");
+    check_status(pattern[STATUS_BITS-1:0], "after the late toggle");
 
     // copy after trst_n with the toggle low and a non-zero status
     $display("tap_tb: status copy across trst_n");
     if (status_toggle !== 1'b0) begin
-      core_status(pattern, 1'b1);
+      core_status(pattern[STATUS_BITS-1:0], 1'b1);
       repeat (8) @(posedge tck);
     end
     @(negedge tck);
@@ -306,7 +322,7 @@ module tap_tb;
     trst_n = 1'b1;
     tms = 1'b0;
     repeat (8) @(posedge tck);
-    check_status(pattern, "trst_n with the toggle low");
+    check_status(pattern[STATUS_BITS-1:0], "trst_n with the toggle low");
     status_value = random_status();
     core_status(status_value, 1'b1);
     repeat (8) @(posedge tck);
@@ -317,6 +333,52 @@ module tap_tb;
     tms = 1'b0;
     repeat (8) @(posedge tck);
     check_status(status_value, "trst_n with the toggle high");
+
+    // Garbage in the copy and trst_n with tck stopped, as at power-up without a running tck.
+    status_value = random_status();
+    core_status(status_value, 1'b1);
+    repeat (8) @(posedge tck);
+    if (status_toggle !== 1'b0) begin
+      miss("bench expected the toggle low");
+    end
+    @(negedge tck);
+    tck_enable = 1'b0;
+    force u_tap.status_copy = random_status();
+    #1;
+    release u_tap.status_copy;
+    trst_n = 1'b0;
+    #25;
+    trst_n = 1'b1;
+    #5;
+    tck_enable = 1'b1;
+    tms = 1'b0;
+    repeat (8) @(posedge tck);
+    check_status(status_value, "trst_n with tck stopped");
+
+    // register lengths
+    $display("tap_tb: data register lengths");
+    for (int i = 0; i < 4; i++) begin
+      int length;
+      logic [3:0] code;
+      case (i)
+        0: code = IR_IDCODE;
+        1: code = IR_SCAN_CFG;
+        2: code = IR_BIST_CTRL;
+        default: code = IR_BIST_STATUS;
+      endcase
+      case (i)
+        0: length = 32;
+        1: length = 1;
+        2: length = 1;
+        default: length = STATUS_BITS;
+      endcase
+      load_ir(code);
+      pattern = SHIFT_BITS'(random_status());
+      shift_dr(length + 8, pattern, data_out);
+      if (data_out[length +: 8] !== pattern[7:0]) begin
+        miss($sformatf("instruction 0x%h: register is not %0d bits long", code, length));
+      end
+    end
 
     // final IDCODE
     tms_reset();
