@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# Equivalence of the placed netlist with the RTL
+set -euo pipefail
+
+work=$(realpath "$STAGE_DIR")
+inputs=$work/in
+platform=$PLATFORM_DIR
+rm -rf "$inputs" "$work/report.json" "$work/checker.log"
+mkdir -p "$inputs/lib"
+
+# Copy the libraries below the working folder
+echo "eqcheck: copying libraries"
+libs=()
+for vt in $ASAP7_USE_VT; do
+  for group in INVBUF SIMPLE AO OA SEQ; do
+    for file in "$platform"/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*; do
+      cp "$file" "$inputs/lib/"
+      libs+=("in/lib/$(basename "$file")")
+    done
+  done
+done
+for macro in fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64; do
+  cp "$platform/lib/NLDM/$macro.lib" "$inputs/lib/"
+  libs+=("in/lib/$macro.lib")
+done
+
+# Write the reference without the scan outputs
+echo "eqcheck: writing the reference of the RTL"
+lib_flags=()
+for lib in "${libs[@]}"; do lib_flags+=(--lib "$work/$lib"); done
+gatesyn ref --top "$DESIGN_NAME" "${lib_flags[@]}" --remove-port scan_out \
+  -o "$inputs/ref.v" --findings "$inputs/ref.found" $DESIGN_SOURCES
+cp -r "$SYNTH_DIR/stages" "$inputs/stages"
+
+# Take the scan outputs off a copy of the netlist
+echo "eqcheck: copying the netlist without scan_out"
+python3 - "$PLACE_NETLIST" "$inputs/net.v" <<'PYTHON'
+import re
+import sys
+text = open(sys.argv[1]).read()
+head, body = text.split(");", 1)
+if not re.search(r"\bscan_out\b", head):
+    sys.exit("eqcheck: the netlist has no scan_out port")
+head = re.sub(r",\s*scan_out\b", "", head)
+body, count = re.subn(r"\boutput\s+(\[\d+:\d+\]\s+)?scan_out\s*;", r"wire \1scan_out;", body)
+if count != 1:
+    sys.exit("eqcheck: no declaration of scan_out in the netlist")
+open(sys.argv[2], "w").write(head + ");" + body)
+PYTHON
+
+# Job
+lib_list=$(printf "'%s', " "${libs[@]}")
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$DESIGN_NAME'
+verilog_design2_top: '$DESIGN_NAME'
+liberty_files: [${lib_list%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [core_clk, apb_clk, tck]
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: $NUM_CORES
+budget_wall_s: $EQUIV_BUDGET
+report_json: report.json
+log_file: checker.log
+JOB
+
+# Prove
+echo "eqcheck: proving the placed netlist against the RTL"
+cd "$work"
+status=0
+eqcheck --config job.yaml || status=$?
+echo "eqcheck: exit $status"
+exit $status
