@@ -1,1 +1,97 @@
-# flow targets
+# Flow through global placement
+
+include flow/config.mk
+
+FLOW_BUILD := $(BUILD)/flow
+DESIGN_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC := constraints/lzd_func.sdc
+SDC_FILES := $(FLOW_SDC) constraints/lzd_common.sdc
+
+SYNTH_DIR := $(FLOW_BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).synth.v
+FLOORPLAN_DIR := $(FLOW_BUILD)/floorplan
+FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(DESIGN_NAME).floorplan.odb
+SCAN_DIR := $(FLOW_BUILD)/scan
+SCAN_DB := $(SCAN_DIR)/$(DESIGN_NAME).scan.odb
+PLACE_DIR := $(FLOW_BUILD)/place
+PLACE_DB := $(PLACE_DIR)/$(DESIGN_NAME).place.odb
+PLACE_DEF := $(PLACE_DIR)/$(DESIGN_NAME).place.def
+PLACE_NETLIST := $(PLACE_DIR)/$(DESIGN_NAME).place.v
+EQUIV_DIR := $(FLOW_BUILD)/eqcheck
+EARLY_DIR := $(BUILD)/signoff-early
+
+export FLOORPLAN_DB SCAN_DB SYNTH_NETLIST FLOW_SDC
+
+# Content stamps
+# A stage's stamp holds the hashes of its inputs and settings, and is rewritten only when they change, so a stage reruns on content, not on dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(@D)) changed"; fi
+endef
+
+# Run one stage and keep its log
+define stage
+	@echo "flow: $(1) starts"
+	@mkdir -p $(2)
+	@set -o pipefail; STAGE_DIR=$(abspath $(2)) /usr/bin/time -f "flow: $(1) took %e s, %M kB" \
+		$(3) 2>&1 | tee $(2)/$(1).log || { rm -f $@; exit 1; }
+endef
+
+.PHONY: synth floorplan scan place eqcheck early flow-check flow-stamps
+FORCE:
+
+# synthesis
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(DESIGN_SOURCES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/config.mk,$(DESIGN_SOURCES))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	$(call stage,synth,$(SYNTH_DIR),$(SYNTH_RUN))
+
+synth: $(SYNTH_NETLIST)
+
+# floorplan, pins, taps and power grid
+$(FLOORPLAN_DIR)/inputs.sha: FORCE | $(SYNTH_NETLIST)
+	$(call stamp,$(SYNTH_NETLIST) flow/read_design.tcl flow/floorplan.tcl flow/floorplan.py flow/pins.py flow/pdn.tcl flow/config.mk)
+
+$(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha
+	$(call stage,floorplan,$(FLOORPLAN_DIR),$(PNR_RUN) flow/floorplan.tcl)
+
+floorplan: $(FLOORPLAN_DB)
+
+# scan flop swap
+$(SCAN_DIR)/inputs.sha: FORCE | $(FLOORPLAN_DB)
+	$(call stamp,$(FLOORPLAN_DB) flow/read_design.tcl flow/scan_swap.tcl)
+
+$(SCAN_DB): $(SCAN_DIR)/inputs.sha
+	$(call stage,scan,$(SCAN_DIR),$(PNR_RUN) flow/scan_swap.tcl)
+
+scan: $(SCAN_DB)
+
+# global placement
+$(PLACE_DIR)/inputs.sha: FORCE | $(SCAN_DB)
+	$(call stamp,$(SCAN_DB) $(SDC_FILES) flow/read_design.tcl flow/place.tcl flow/scan_stitch.tcl flow/config.mk)
+
+$(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(PLACE_DIR)/inputs.sha
+	$(call stage,place,$(PLACE_DIR),$(PNR_RUN) flow/place.tcl)
+
+place: $(PLACE_DB)
+
+# equivalence of the placed netlist with the RTL
+$(EQUIV_DIR)/inputs.sha: FORCE | $(PLACE_NETLIST)
+	$(call stamp,$(PLACE_NETLIST) $(DESIGN_SOURCES) tools/eqcheck.sh tools/tools.mk flow/config.mk,$(DESIGN_SOURCES))
+
+$(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha
+	$(call stage,eqcheck,$(EQUIV_DIR),env DESIGN_SOURCES="$(abspath $(DESIGN_SOURCES))" \
+		PLACE_NETLIST=$(abspath $(PLACE_NETLIST)) SYNTH_DIR=$(abspath $(SYNTH_DIR)) $(EQUIV_RUN))
+	@touch $@
+
+eqcheck: $(EQUIV_DIR)/equivalent
+
+# constraints and taps on the placed layout
+early: $(PLACE_DEF)
+	signoff run signoff/lzd.toml --early $(PLACE_DEF) --out $(EARLY_DIR)
+
+# floorplan and scan targets on the placed layout
+flow-check: $(PLACE_DEF)
+	python3 flow/check_floorplan.py $(PLACE_DEF)

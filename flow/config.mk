@@ -1,0 +1,45 @@
+# Veranda-LZD flow settings
+
+# design and kit
+export DESIGN_NAME = lzd
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export NUM_CORES ?= 8
+
+# synthesis
+# SLVT stays below 28% of cells; the slow corner of every Vt is read.
+export ASAP7_USE_VT = RVT LVT SLVT
+# DFFHQx4 and DFFLQx4 have Q where their scan twins have only QN.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICGx*
+export SYNTH_EFFORT ?= 2
+
+# floorplan
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_WIDTH = 1.6
+# Cell area that scan, the clock tree and repair add to the synthesized netlist, as a share of it.
+export AREA_ALLOWANCE = 0.10
+export CORE_MARGIN = 2.16
+export HISTORY_END_MIN = 19.0
+export HISTORY_CHANNEL_MIN = 14.0
+export HISTORY_CHANNEL_MAX = 18.0
+export HISTORY_BACK_GAP = 2.16
+export SMALL_MACRO_CHANNEL = 10.8
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_DISTANCE = 25
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+
+# power grid and bumps
+export BUMP_PITCH = 50.0
+export BUMP_OFFSET = 25.0
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export PLACE_SEED = 1
+
+# equivalence
+export EQUIV_BUDGET = 900

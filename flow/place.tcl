@@ -1,0 +1,32 @@
+# Global placement
+
+set flow_dir [file dirname [info script]]
+set out $::env(STAGE_DIR)
+set platform $::env(PLATFORM_DIR)
+source $flow_dir/read_design.tcl
+read_db $::env(SCAN_DB)
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Place
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# Stitch the chains in placement order
+source $flow_dir/scan_stitch.tcl
+estimate_parasitics -placement
+
+# Report timing, size and use
+report_checks -path_delay max -group_path_count 20 -format end > $out/endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/paths.rpt
+report_worst_slack -max > $out/timing.rpt
+report_tns >> $out/timing.rpt
+report_wns >> $out/timing.rpt
+report_design_area >> $out/timing.rpt
+puts "place: [exec cat $out/timing.rpt]"
+
+write_db $out/$::env(DESIGN_NAME).place.odb
+write_def $out/$::env(DESIGN_NAME).place.def
+write_verilog $out/$::env(DESIGN_NAME).place.v
+puts "place: wrote $out/$::env(DESIGN_NAME).place.odb"

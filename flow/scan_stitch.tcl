@@ -1,0 +1,161 @@
+# Scan chain stitching by placement
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chains 16
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Collect the scan flops by clock
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_source [$inst findITerm CLK]]
+  if {$clock ni {core_clk apb_clk}} {
+    error "scan: [$inst getName] is clocked from '$clock'"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend flops $clock [list $inst $x $y]
+}
+set core_count [llength [dict get $flops core_clk]]
+set apb_count [expr {[dict exists $flops apb_clk] ? [llength [dict get $flops apb_clk]] : 0}]
+puts "scan: $core_count core_clk and $apb_count apb_clk flops"
+
+# Order them in bands from the north-west, west to east and back
+# The APB flops, which sit in the north-west end region, go first, so only one chain crosses clocks.
+set core_box [$block getCoreArea]
+set band_height [expr {([$core_box yMax] - [$core_box yMin]) / (2 * $chains)}]
+proc serpentine {entries top band_height} {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry inst x y
+    set band [expr {int(($top - $y) / $band_height)}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $inst]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+set order {}
+if {$apb_count} {
+  set order [serpentine [dict get $flops apb_clk] [$core_box yMax] $band_height]
+}
+lappend order {*}[serpentine [dict get $flops core_clk] [$core_box yMax] $band_height]
+
+# Net of a port, made if it has none
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Place a new cell on top of a flop until legalization
+proc place_beside {inst flop} {
+  lassign [$flop getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Stitch the chains
+# Scan flops have QN only, so every chain inverts at each flop. A chain never ends on a synchronizer's first stage, which must feed its second stage alone.
+set total [llength $order]
+set latches 0
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $total / $chains}]
+  set last [expr {($chain + 1) * $total / $chains - 1}]
+  set members [lrange $order $first $last]
+  if {[string match *stage1_q* [[lindex $members end] getName]]} {
+    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+  }
+  set previous_net [port_net $block "scan_in\[$chain\]"]
+  set previous_clock ""
+  foreach flop $members {
+    set clock [[[$flop findITerm CLK] getNet] getName]
+    set clock_port [clock_source [$flop findITerm CLK]]
+    if {$previous_clock ne "" && $clock_port ne $previous_clock_port} {
+      # Hold the bit for half a cycle of the launching clock where the chain passes to another clock.
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_$latches"]
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm CLK] connect [$block findNet $previous_clock]
+      set latch_net [odb::dbNet_create $block "scan_lockup_$latches"]
+      [$latch findITerm Q] connect $latch_net
+      place_beside $latch $flop
+      set previous_net $latch_net
+      incr latches
+    }
+    [$flop findITerm SI] connect $previous_net
+    set previous_net [[$flop findITerm QN] getNet]
+    if {$previous_net eq "NULL"} {
+      set previous_net [odb::dbNet_create $block "[$flop getName]_scan"]
+      [$flop findITerm QN] connect $previous_net
+    }
+    set previous_clock $clock
+    set previous_clock_port $clock_port
+  }
+
+  # Drive scan_out from the last flop through a buffer, in place of the RTL's constant
+  set out_net [port_net $block "scan_out\[$chain\]"]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tie [$iterm getInst]
+      $iterm disconnect
+      set used 0
+      foreach other [$tie getITerms] {
+        if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] ni {POWER GROUND}} {
+          incr used
+        }
+      }
+      if {!$used} {
+        odb::dbInst_destroy $tie
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm Y] connect $out_net
+  place_beside $buffer [lindex $members end]
+  puts "scan: chain $chain has [llength $members] flops"
+}
+global_connect
+puts "scan: stitched $total flops into $chains chains with $latches lockup latches"
