@@ -37,7 +37,6 @@ module lzd_regs (
   localparam logic [9:0] WORD_BIST_CTRL = 10'h008;
   localparam logic [9:0] WORD_BIST_STATUS = 10'h009;
   localparam logic [9:0] WORD_FAIL_ADDR = 10'h010;
-  localparam int MACROS = 12;
   localparam logic [31:0] ID_VALUE = 32'h4C5A_0001;
 
   logic req_sync;
@@ -90,7 +89,7 @@ module lzd_regs (
       WORD_BIST_STATUS: read_value = {4'd0, status_fail, 11'd0, status_source, status_refused, status_pass, status_done, status_running};
       default: begin
         mapped = 1'b0;
-        for (int i = 0; i < MACROS; i++) begin
+        for (int i = 0; i < lzd_pkg::BIST_MACROS; i++) begin
           if (word == WORD_FAIL_ADDR + 10'(i)) begin
             read_value = {24'd0, status_fail_addr[i]};
             mapped = 1'b1;

@@ -118,12 +118,11 @@ module lzd_tap (
   assign select_bist_ctrl = ir == IR_BIST_CTRL;
   assign select_bist_status = ir == IR_BIST_STATUS;
 
-  // status copy
-  lzd_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_toggle_sync (
+  // Keep the toggle synchronizer out of trst_n, so that it tracks the real toggle level
+  // through a TAP reset and never shows a false edge.
+  lzd_sync u_toggle_sync (
     .clk(tck),
-    .rst(!trst_n),
+    .rst(1'b0),
     .d(status_toggle),
     .q(toggle_sync)
   );
