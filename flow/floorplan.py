@@ -22,6 +22,10 @@ def snap_down(value, step):
     return math.floor(round(value / step, 6)) * step
 
 
+def on_site(core, x):
+    return core[0] + snap_up(x - core[0], SITE_WIDTH)
+
+
 def main():
     netlist_path, plan_path, tcl_path = sys.argv[1:4]
     with open(netlist_path) as handle:
@@ -51,7 +55,8 @@ def main():
     end_min = setting("HISTORY_END_MIN")
     fixed = 8 * bank["width"] + 3 * back_gap
     channel = (core_width - 2 * end_min - fixed) / 4
-    channel = min(setting("HISTORY_CHANNEL_MAX"), channel)
+    # Leave a site for snapping each macro onto the site grid.
+    channel = min(setting("HISTORY_CHANNEL_MAX") - SITE_WIDTH, channel)
     channel = snap_down(channel, SITE_WIDTH)
     if channel < setting("HISTORY_CHANNEL_MIN"):
         sys.exit(f"floorplan: channels of {channel:.2f} um are under the minimum; the outline must be revisited")
@@ -61,10 +66,10 @@ def main():
     x = core[0] + end_width
     for index in range(4):
         places.append((f"u_history.u_set0_bank{index}.u_macro", x, row_y, "MY"))
-        x += bank["width"] + channel
+        x = on_site(core, x + bank["width"] + channel)
         places.append((f"u_history.u_set1_bank{index}.u_macro", x, row_y, "R0"))
-        x += bank["width"] + back_gap
-    east_end = core[2] - (x - back_gap)
+        x = on_site(core, x + bank["width"] + back_gap)
+    east_end = core[2] - (places[-1][1] + bank["width"])
     print(f"floorplan: history row at y {row_y:.3f}, channels {channel:.3f} um, "
           f"end regions {end_width:.3f} and {east_end:.3f} um")
 
@@ -77,7 +82,7 @@ def main():
     for left, right, start in pairs:
         left_x = snap_down(start, SITE_WIDTH)
         places.append((left, left_x, core[1], "MY"))
-        right_x = left_x + macros[left]["width"] + pair_channel
+        right_x = on_site(core, left_x + macros[left]["width"] + pair_channel)
         places.append((right, right_x, core[1], "R0"))
 
     missing = set(macros) - {place[0] for place in places}

@@ -15,6 +15,10 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::e
 
 # Stitch the chains in placement order
 source $flow_dir/scan_stitch.tcl
+
+# Legalize
+detailed_placement
+check_placement -verbose
 estimate_parasitics -placement
 
 # Report timing, size and use

@@ -93,5 +93,15 @@ early: $(PLACE_DEF)
 	signoff run signoff/lzd.toml --early $(PLACE_DEF) --out $(EARLY_DIR)
 
 # floorplan and scan targets on the placed layout
+# The check must also fail on a copy of the layout with one history macro flipped.
+CHECK_DIR := $(FLOW_BUILD)/check
 flow-check: $(PLACE_DEF)
 	python3 flow/check_floorplan.py $(PLACE_DEF)
+	@mkdir -p $(CHECK_DIR)
+	@sed -E '/^ *- u_history\.u_set1_bank0\.u_macro /s/\) N ;/) FN ;/' $(PLACE_DEF) > $(CHECK_DIR)/flipped.def
+	@! cmp -s $(PLACE_DEF) $(CHECK_DIR)/flipped.def || { echo "flow: no macro was flipped in the bad copy"; exit 1; }
+	@echo "flow: checking the copy with u_history.u_set1_bank0.u_macro flipped, which must fail"
+	@if python3 flow/check_floorplan.py $(CHECK_DIR)/flipped.def > $(CHECK_DIR)/flipped.log; then \
+		echo "flow: the check passed a flipped macro"; exit 1; fi
+	@grep "FAIL history orientation" $(CHECK_DIR)/flipped.log || { echo "flow: the check failed the flipped copy for another reason"; exit 1; }
+	@echo "flow: the check fails the flipped copy, as it must"
