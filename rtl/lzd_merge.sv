@@ -1,0 +1,330 @@
+// Write merge buffer
+
+module lzd_merge (
+  input  logic clk,
+  input  logic rst,
+  input  logic lit_valid,
+  output logic lit_ready,
+  input  logic lit_set,
+  input  logic [13:0] lit_addr,
+  input  logic [127:0] lit_data,
+  input  logic [4:0] lit_count,
+  input  logic [3:0] wr_en,
+  input  logic wr_set,
+  input  logic [3:0][7:0] wr_row,
+  input  logic [3:0][127:0] wr_data,
+  input  logic [3:0][15:0] wr_mask,
+  input  logic [3:0] reserve,
+  output logic [3:0][3:0] avail,
+  input  logic [3:0] lk_en,
+  input  logic lk_set,
+  input  logic [3:0][7:0] lk_row,
+  output logic [3:0][127:0] lk_data,
+  output logic [3:0][15:0] lk_mask,
+  output logic [3:0] fl_en,
+  output logic [3:0] fl_set,
+  output logic [3:0][7:0] fl_row,
+  output logic [3:0][127:0] fl_data,
+  input  logic [3:0] fl_taken,
+  output logic [3:0] fl_urgent,
+  input  logic [1:0] close,
+  output logic [1:0] set_empty,
+  output logic idle
+);
+
+  localparam int DEPTH = lzd_pkg::MERGE_ENTRIES / lzd_pkg::BANKS;
+  localparam int INDEX_W = $clog2(DEPTH);
+  localparam int RESERVE = 2;
+
+  // Entries, kept per bank
+  logic [3:0][DEPTH-1:0] entry_valid;
+  logic [3:0][DEPTH-1:0] entry_flushing;
+  logic [3:0][DEPTH-1:0] entry_set;
+  logic [3:0][DEPTH-1:0][7:0] entry_row;
+  logic [3:0][DEPTH-1:0][127:0] entry_data;
+  logic [3:0][DEPTH-1:0][15:0] entry_mask;
+
+  // Literal stage
+  logic lit_accept;
+  logic [255:0] lit_window;
+  logic [31:0] lit_window_mask;
+  logic [9:0] lit_word;
+  logic [9:0] lit_next_word;
+  logic lq_valid;
+  logic lq_set;
+  logic [3:0] lq_en;
+  logic [3:0][7:0] lq_row;
+  logic [3:0][127:0] lq_data;
+  logic [3:0][15:0] lq_mask;
+
+  // Write matching
+  logic [3:0][DEPTH-1:0] copy_hit;
+  logic [3:0][DEPTH-1:0] lit_hit;
+  logic [3:0][DEPTH-1:0] copy_alloc;
+  logic [3:0][DEPTH-1:0] lit_alloc;
+  logic [3:0][DEPTH-1:0] copy_sel;
+  logic [3:0][DEPTH-1:0] lit_sel;
+  logic [3:0][DEPTH-1:0] first_free;
+  logic [3:0][DEPTH-1:0] second_free;
+  logic [3:0] copy_new;
+  logic [3:0] lit_new;
+  logic [3:0] same_word;
+
+  // Flush selection
+  logic [3:0][DEPTH-1:0] flush_ready;
+  logic [3:0][DEPTH-1:0] flush_pick;
+  logic [3:0] flush_load;
+  logic [3:0][INDEX_W-1:0] flush_index;
+  logic [3:0][INDEX_W-1:0] fl_entry;
+  logic [3:0][1:0] fl_wait;
+
+  // Credits
+  logic [3:0][4:0] avail_next;
+
+  // Literal alignment
+  // Shift the literals to their byte lanes across two words and hand each word to its bank.
+  assign lit_accept = lit_valid && lit_ready;
+  assign lit_window = {128'b0, lit_data} << {lit_addr[3:0], 3'b000};
+  assign lit_window_mask = ((32'h1 << lit_count) - 32'h1) << lit_addr[3:0];
+  assign lit_word = lit_addr[13:4];
+  assign lit_next_word = lit_word + 10'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lq_valid <= 1'b0;
+      lq_en <= '0;
+    end else begin
+      lq_valid <= lit_accept;
+      for (int b = 0; b < 4; b++) begin
+        lq_en[b] <= lit_accept && ((lit_word[1:0] == 2'(b)) || ((lit_next_word[1:0] == 2'(b)) && (lit_window_mask[31:16] != 16'h0)));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lq_set <= lit_set;
+    for (int b = 0; b < 4; b++) begin
+      if (lit_word[1:0] == 2'(b)) begin
+        lq_row[b] <= lit_word[9:2];
+        lq_data[b] <= lit_window[127:0];
+        lq_mask[b] <= lit_window_mask[15:0];
+      end else begin
+        lq_row[b] <= lit_next_word[9:2];
+        lq_data[b] <= lit_window[255:128];
+        lq_mask[b] <= lit_window_mask[31:16];
+      end
+    end
+  end
+
+  // Match writes to entries
+  // A literal and a copy piece of the same new word share one entry, charged to the copy.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic free_seen;
+      logic second_seen;
+      for (int e = 0; e < DEPTH; e++) begin
+        copy_hit[b][e] = entry_valid[b][e] && (entry_set[b][e] == wr_set) && (entry_row[b][e] == wr_row[b]) && wr_en[b];
+        lit_hit[b][e] = entry_valid[b][e] && (entry_set[b][e] == lq_set) && (entry_row[b][e] == lq_row[b]) && lq_en[b];
+      end
+      same_word[b] = wr_en[b] && lq_en[b] && (wr_set == lq_set) && (wr_row[b] == lq_row[b]);
+      copy_new[b] = wr_en[b] && (copy_hit[b] == '0);
+      lit_new[b] = lq_en[b] && (lit_hit[b] == '0) && !same_word[b];
+      free_seen = 1'b0;
+      second_seen = 1'b0;
+      for (int e = 0; e < DEPTH; e++) begin
+        first_free[b][e] = !entry_valid[b][e] && !free_seen;
+        second_free[b][e] = !entry_valid[b][e] && free_seen && !second_seen;
+        second_seen = second_seen || second_free[b][e];
+        free_seen = free_seen || !entry_valid[b][e];
+      end
+      copy_alloc[b] = copy_new[b] ? first_free[b] : '0;
+      if (!lit_new[b]) begin
+        lit_alloc[b] = '0;
+      end else if (copy_new[b]) begin
+        lit_alloc[b] = second_free[b];
+      end else begin
+        lit_alloc[b] = first_free[b];
+      end
+      copy_sel[b] = copy_hit[b] | copy_alloc[b];
+      lit_sel[b] = lit_hit[b] | lit_alloc[b] | (same_word[b] ? copy_alloc[b] : '0);
+    end
+  end
+
+  // Pick a full entry to flush
+  // An entry of a closing set is flushed as it is, because its missing bytes lie past the block end.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic seen;
+      seen = 1'b0;
+      flush_index[b] = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        flush_ready[b][e] = entry_valid[b][e] && !entry_flushing[b][e] && ((entry_mask[b][e] == 16'hffff) || close[entry_set[b][e]]);
+        flush_pick[b][e] = flush_ready[b][e] && !seen;
+        if (flush_pick[b][e]) begin
+          flush_index[b] = INDEX_W'(e);
+        end
+        seen = seen || flush_ready[b][e];
+      end
+      flush_load[b] = (!fl_en[b] || fl_taken[b]) && seen;
+    end
+  end
+
+  // Update entries
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+      entry_flushing <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        for (int e = 0; e < DEPTH; e++) begin
+          if (copy_alloc[b][e] || lit_alloc[b][e]) begin
+            entry_valid[b][e] <= 1'b1;
+            entry_flushing[b][e] <= 1'b0;
+          end else if (fl_en[b] && fl_taken[b] && (fl_entry[b] == INDEX_W'(e))) begin
+            entry_valid[b][e] <= 1'b0;
+            entry_flushing[b][e] <= 1'b0;
+          end else if (flush_load[b] && flush_pick[b][e]) begin
+            entry_flushing[b][e] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (copy_alloc[b][e]) begin
+          entry_set[b][e] <= wr_set;
+          entry_row[b][e] <= wr_row[b];
+        end else if (lit_alloc[b][e]) begin
+          entry_set[b][e] <= lq_set;
+          entry_row[b][e] <= lq_row[b];
+        end
+        if (copy_alloc[b][e] || lit_alloc[b][e]) begin
+          entry_mask[b][e] <= (copy_sel[b][e] ? wr_mask[b] : 16'h0) | (lit_sel[b][e] ? lq_mask[b] : 16'h0);
+        end else begin
+          entry_mask[b][e] <= entry_mask[b][e] | (copy_sel[b][e] ? wr_mask[b] : 16'h0) | (lit_sel[b][e] ? lq_mask[b] : 16'h0);
+        end
+        for (int k = 0; k < 16; k++) begin
+          if (copy_sel[b][e] && wr_mask[b][k]) begin
+            entry_data[b][e][k * 8 +: 8] <= wr_data[b][k * 8 +: 8];
+          end else if (lit_sel[b][e] && lq_mask[b][k]) begin
+            entry_data[b][e][k * 8 +: 8] <= lq_data[b][k * 8 +: 8];
+          end
+        end
+      end
+    end
+  end
+
+  // Flush registers
+  // A flush refused three times in a row raises fl_urgent, so the copy engine skips the bank once.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fl_en <= '0;
+      fl_wait <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (flush_load[b]) begin
+          fl_en[b] <= 1'b1;
+          fl_wait[b] <= '0;
+        end else if (fl_taken[b]) begin
+          fl_en[b] <= 1'b0;
+          fl_wait[b] <= '0;
+        end else if (fl_en[b] && (fl_wait[b] != 2'd3)) begin
+          fl_wait[b] <= fl_wait[b] + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (flush_load[b]) begin
+        fl_entry[b] <= flush_index[b];
+        fl_set[b] <= entry_set[b][flush_index[b]];
+        fl_row[b] <= entry_row[b][flush_index[b]];
+        fl_data[b] <= entry_data[b][flush_index[b]];
+      end
+    end
+  end
+
+  assign fl_urgent = {fl_en[3] && (fl_wait[3] == 2'd3), fl_en[2] && (fl_wait[2] == 2'd3), fl_en[1] && (fl_wait[1] == 2'd3), fl_en[0] && (fl_wait[0] == 2'd3)};
+
+  // Look up copy source words
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      logic [127:0] data;
+      logic [15:0] mask;
+      data = '0;
+      mask = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (lk_en[b] && entry_valid[b][e] && (entry_set[b][e] == lk_set) && (entry_row[b][e] == lk_row[b])) begin
+          data = data | entry_data[b][e];
+          mask = mask | entry_mask[b][e];
+        end
+      end
+      lk_data[b] <= data;
+      lk_mask[b] <= mask;
+    end
+  end
+
+  // Count free entries per bank
+  // A literal reserves one entry in every bank when accepted and returns the unused ones a cycle
+  // later. A chunk's reservation arrives from the copy engine a cycle after its decision.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      avail_next[b] = 5'(avail[b]) - 5'(reserve[b]) - 5'(lit_accept);
+      avail_next[b] = avail_next[b] + 5'(lq_valid && !lit_new[b]);
+      avail_next[b] = avail_next[b] + 5'(wr_en[b] && !copy_new[b]);
+      avail_next[b] = avail_next[b] + 5'(fl_en[b] && fl_taken[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int b = 0; b < 4; b++) begin
+        avail[b] <= 4'(DEPTH);
+      end
+      lit_ready <= 1'b0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        avail[b] <= avail_next[b][3:0];
+      end
+      lit_ready <= (avail_next[0] >= 5'(RESERVE + 2)) && (avail_next[1] >= 5'(RESERVE + 2)) && (avail_next[2] >= 5'(RESERVE + 2)) && (avail_next[3] >= 5'(RESERVE + 2));
+    end
+  end
+
+  // Report empty sets
+  always_comb begin
+    set_empty = 2'b11;
+    for (int b = 0; b < 4; b++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (entry_valid[b][e]) begin
+          set_empty[entry_set[b][e]] = 1'b0;
+        end
+      end
+    end
+    if (lq_valid) begin
+      set_empty[lq_set] = 1'b0;
+    end
+  end
+
+  assign idle = (entry_valid == '0) && !lq_valid;
+
+  // Checks
+  // Every byte is written once, and every new word finds a free entry.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        a_copy_once: assert (rst || !copy_sel[b][e] || ((entry_mask[b][e] & wr_mask[b]) == 16'h0) || copy_alloc[b][e]);
+        a_lit_once: assert (rst || !lit_sel[b][e] || ((entry_mask[b][e] & lq_mask[b]) == 16'h0) || lit_alloc[b][e] || copy_alloc[b][e]);
+      end
+      a_pieces_disjoint: assert (rst || !same_word[b] || ((wr_mask[b] & lq_mask[b]) == 16'h0));
+      a_copy_room: assert (rst || !copy_new[b] || (first_free[b] != '0));
+      a_lit_room: assert (rst || !lit_new[b] || (copy_new[b] ? (second_free[b] != '0) : (first_free[b] != '0)));
+      a_avail_range: assert (rst || (avail_next[b] <= 5'(DEPTH)));
+    end
+  end
+
+endmodule
