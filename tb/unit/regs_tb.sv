@@ -161,7 +161,7 @@ module regs_tb;
   // check pready against the APB reset
   always @(negedge apb_clk) begin
     if (u_apb.rst === 1'b1 && apb_pready !== 1'b0) begin
-      $display("MISS %0t: apb_pready high while the APB domain is in reset", $time);
+      $display("BENCH FAIL %0t: apb_pready high while the APB domain is in reset", $time);
       errors++;
     end
   end
@@ -174,7 +174,7 @@ module regs_tb;
 
   always @(negedge apb_clk) begin
     if (req && req_seen && request_held !== {addr, write, wdata, strb}) begin
-      $display("MISS %0t: request fields changed while req is high", $time);
+      $display("BENCH FAIL %0t: request fields changed while req is high", $time);
       errors++;
     end
     req_seen = req;
@@ -183,7 +183,7 @@ module regs_tb;
 
   always @(negedge core_clk) begin
     if (ack && ack_seen && answer_held !== {rdata, slverr}) begin
-      $display("MISS %0t: rdata or slverr changed while ack is high", $time);
+      $display("BENCH FAIL %0t: rdata or slverr changed while ack is high", $time);
       errors++;
     end
     ack_seen = ack;
@@ -191,7 +191,7 @@ module regs_tb;
   end
 
   task automatic miss(input string text);
-    $display("MISS %0t: %s", $time, text);
+    $display("BENCH FAIL %0t: %s", $time, text);
     errors++;
   endtask
 
@@ -223,7 +223,8 @@ module regs_tb;
         break;
       end
       if (cycles > TIMEOUT_CYCLES) begin
-        $fatal(1, "APB access to 0x%03h timed out", address);
+        $display("BENCH FAIL APB access to 0x%03h timed out", address);
+        $fatal(1, "APB access timed out");
       end
       cycles++;
     end
@@ -628,9 +629,9 @@ module regs_tb;
     apb_check(ADDR_STATUS, 32'h1, 1'b0);
 
     if (errors == 0) begin
-      $display("regs_tb: PASS");
+      $display("BENCH PASS");
     end else begin
-      $display("regs_tb: FAIL, %0d misses", errors);
+      $display("BENCH FAIL %0d misses", errors);
       $fatal(1, "regs_tb failed");
     end
     $finish;
@@ -639,6 +640,7 @@ module regs_tb;
   // overall time limit
   initial begin
     #2ms;
+    $display("BENCH FAIL time limit");
     $fatal(1, "regs_tb: time limit reached");
   end
 

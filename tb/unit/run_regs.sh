@@ -53,8 +53,8 @@ for bench in "${benches[@]}"; do
   if [ "$status" -ne 0 ]; then
     echo "run_regs: $bench: exit status $status"
     failed+=("$bench")
-  elif ! grep -q "^$bench: PASS" "$log"; then
-    echo "run_regs: $bench: no PASS line"
+  elif grep -q "BENCH FAIL" "$log" || [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS" ]; then
+    echo "run_regs: $bench: BENCH PASS is not the last line"
     failed+=("$bench")
   else
     echo "run_regs: $bench: passed"

@@ -63,13 +63,13 @@ module tap_tb;
   // check that tdo moves only on a falling edge
   always @(tdo) begin
     if (trst_n === 1'b1 && tck !== 1'b0) begin
-      $display("MISS %0t: tdo changed while tck is high", $time);
+      $display("BENCH FAIL %0t: tdo changed while tck is high", $time);
       errors++;
     end
   end
 
   task automatic miss(input string text);
-    $display("MISS %0t: %s", $time, text);
+    $display("BENCH FAIL %0t: %s", $time, text);
     errors++;
   endtask
 
@@ -385,9 +385,9 @@ module tap_tb;
     check_idcode("at the end");
 
     if (errors == 0) begin
-      $display("tap_tb: PASS");
+      $display("BENCH PASS");
     end else begin
-      $display("tap_tb: FAIL, %0d misses", errors);
+      $display("BENCH FAIL %0d misses", errors);
       $fatal(1, "tap_tb failed");
     end
     $finish;
@@ -396,6 +396,7 @@ module tap_tb;
   // overall time limit
   initial begin
     #2ms;
+    $display("BENCH FAIL time limit");
     $fatal(1, "tap_tb: time limit reached");
   end
 
