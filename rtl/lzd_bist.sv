@@ -5,7 +5,8 @@ module lzd_bist (
   input  logic rst,
   input  logic dec_idle,
   input  logic apb_start,
-  input  logic tap_start_toggle,
+  input  logic tap_start_req,
+  output logic tap_start_ack,
   input  logic refused_clear,
   input  logic [11:0] macro_fail,
   input  logic [11:0][7:0] macro_fail_addr,
@@ -54,12 +55,13 @@ module lzd_bist (
   logic [5:0] toggle_wait_q;
   logic toggle_flip;
 
-  // Detect both edges of the TAP request
-  // The synchronizer is not reset, so a level left high by the TAP does not start a run after a core reset.
+  // Detect the rising edge of the TAP request
+  // The synchronizer is not reset, so a request left high across a core reset is acknowledged but
+  // does not start a run.
   lzd_sync u_tap_sync (
     .clk(clk),
     .rst(1'b0),
-    .d(tap_start_toggle),
+    .d(tap_start_req),
     .q(tap_level)
   );
 
@@ -67,7 +69,8 @@ module lzd_bist (
     tap_level_q <= tap_level;
   end
 
-  assign tap_start = tap_level != tap_level_q;
+  assign tap_start = tap_level && !tap_level_q;
+  assign tap_start_ack = tap_level;
 
   // Accept or refuse a start
   assign start = apb_start || tap_start;
@@ -166,7 +169,8 @@ module lzd_bist (
   end
 
   // Flip status_toggle after each status change
-  // Edges are spaced because the TAP synchronizes the toggle on the slower tck, and two close edges would cancel.
+  // Edges are spaced because the TAP synchronizes the toggle on the slower tck, and two close edges
+  // would cancel. The first edge after a reset waits too, so a short core reset still shows.
   always_ff @(posedge clk) begin
     if (rst) begin
       status_event_q <= 1'b0;
@@ -181,7 +185,7 @@ module lzd_bist (
     if (rst) begin
       status_toggle <= 1'b0;
       toggle_pending_q <= 1'b1;
-      toggle_wait_q <= '0;
+      toggle_wait_q <= TOGGLE_SPACING;
     end else begin
       status_toggle <= status_toggle ^ toggle_flip;
       toggle_pending_q <= (status_event_q || toggle_pending_q) && !toggle_flip;

@@ -7,7 +7,8 @@ module lzd_tap (
   input  logic tdi,
   output logic tdo,
   output logic test_mode,
-  output logic bist_start_toggle,
+  output logic bist_start_req,
+  input  logic bist_start_ack,
   input  logic status_running,
   input  logic status_done,
   input  logic status_pass,
@@ -58,6 +59,7 @@ module lzd_tap (
   logic select_bist_ctrl;
   logic select_bist_status;
   logic toggle_sync;
+  logic start_ack_sync;
   logic toggle_seen;
 
   // controller
@@ -185,11 +187,22 @@ module lzd_tap (
     end
   end
 
+  // BIST start request
+  // A four-phase request, so that a TAP reset cannot look like a new start to the core.
+  lzd_sync u_start_ack_sync (
+    .clk(tck),
+    .rst(1'b0),
+    .d(bist_start_ack),
+    .q(start_ack_sync)
+  );
+
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      bist_start_toggle <= 1'b0;
+      bist_start_req <= 1'b0;
+    end else if (start_ack_sync) begin
+      bist_start_req <= 1'b0;
     end else if (state == UPDATE_DR && select_bist_ctrl && dr_shift[0]) begin
-      bist_start_toggle <= !bist_start_toggle;
+      bist_start_req <= 1'b1;
     end
   end
 

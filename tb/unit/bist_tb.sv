@@ -6,7 +6,8 @@ module bist_tb;
   logic rst;
   logic dec_idle;
   logic apb_start;
-  logic tap_start_toggle;
+  logic tap_start_req;
+  logic tap_start_ack;
   logic refused_clear;
   logic [11:0] macro_fail;
   logic [11:0][7:0] macro_fail_addr;
@@ -30,7 +31,8 @@ module bist_tb;
     .rst(rst),
     .dec_idle(dec_idle),
     .apb_start(apb_start),
-    .tap_start_toggle(tap_start_toggle),
+    .tap_start_req(tap_start_req),
+    .tap_start_ack(tap_start_ack),
     .refused_clear(refused_clear),
     .macro_fail(macro_fail),
     .macro_fail_addr(macro_fail_addr),
@@ -235,7 +237,7 @@ module bist_tb;
     rst = 1'b1;
     dec_idle = 1'b1;
     apb_start = 1'b0;
-    tap_start_toggle = 1'b0;
+    tap_start_req = 1'b0;
     refused_clear = 1'b0;
 
     // Work out which macro should fail
@@ -288,7 +290,7 @@ module bist_tb;
     repeat (60) @(negedge clk);
     pulse_apb();
     expect_status("start while running", 1, 0, 0, 1, 0);
-    tap_start_toggle = 1'b1;
+    tap_start_req = 1'b1;
     repeat (5) @(negedge clk);
     expect_status("TAP start while running", 1, 0, 0, 1, 0);
     wait_done(cycles);
@@ -311,9 +313,12 @@ module bist_tb;
     repeat (60) @(negedge clk);
     clear_refused();
 
-    $display("start from the TAP, falling edge");
+    $display("start from the TAP after the request falls");
     repeat (60) @(negedge clk);
-    tap_start_toggle = 1'b0;
+    tap_start_req = 1'b0;
+    repeat (10) @(negedge clk);
+    expect_status("TAP request falling", 0, 1, stuck_macro < 0, 0, 0);
+    tap_start_req = 1'b1;
     repeat (4) @(negedge clk);
     expect_status("TAP start", 1, 0, 0, 0, 1);
     wait_done(cycles);
@@ -322,7 +327,9 @@ module bist_tb;
 
     $display("starts from both ports in one cycle");
     repeat (60) @(negedge clk);
-    tap_start_toggle = 1'b1;
+    tap_start_req = 1'b0;
+    repeat (10) @(negedge clk);
+    tap_start_req = 1'b1;
     repeat (2) @(negedge clk);
     if (dut.tap_start !== 1'b1) begin
       fail("bench lost the TAP start alignment");

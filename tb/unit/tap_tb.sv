@@ -20,7 +20,8 @@ module tap_tb;
   logic tdi = 1'b0;
   logic tdo;
   logic test_mode;
-  logic bist_start_toggle;
+  logic bist_start_req;
+  logic bist_start_ack = 1'b0;
 
   logic tck_enable = 1'b1;
 
@@ -50,7 +51,8 @@ module tap_tb;
     .tdi(tdi),
     .tdo(tdo),
     .test_mode(test_mode),
-    .bist_start_toggle(bist_start_toggle),
+    .bist_start_req(bist_start_req),
+    .bist_start_ack(bist_start_ack),
     .status_running(status_running),
     .status_done(status_done),
     .status_pass(status_pass),
@@ -170,7 +172,6 @@ module tap_tb;
     logic [SHIFT_BITS-1:0] pattern;
     logic [STATUS_BITS-1:0] status_value;
     logic [3:0] captured;
-    logic toggle_before;
     int cycles;
 
     // Fill the status copy with garbage, as at power-up, so that the reload after trst_n is seen.
@@ -190,7 +191,7 @@ module tap_tb;
     if (u_tap.state !== u_tap.RUN_TEST_IDLE) begin
       miss("first rising edge after trst_n did not leave Test-Logic-Reset");
     end
-    if ($isunknown({tdo, test_mode, bist_start_toggle})) begin
+    if ($isunknown({tdo, test_mode, bist_start_req})) begin
       miss("an output is unknown after trst_n");
     end
     check_idcode("after trst_n");
@@ -263,22 +264,35 @@ module tap_tb;
     trst_n = 1'b1;
     move(1'b0);
 
-    // BIST start toggle
-    $display("tap_tb: BIST_CTRL toggle");
+    // BIST start request
+    $display("tap_tb: BIST_CTRL request");
     load_ir(IR_BIST_CTRL);
-    toggle_before = bist_start_toggle;
-    shift_dr(1, 128'd1, data_out);
-    if (bist_start_toggle !== !toggle_before || data_out[0] !== 1'b0) begin
-      miss("BIST_CTRL 1 did not toggle bist_start_toggle");
-    end
     shift_dr(1, 128'd0, data_out);
-    if (bist_start_toggle !== !toggle_before) begin
-      miss("BIST_CTRL 0 toggled bist_start_toggle");
+    if (bist_start_req !== 1'b0) begin
+      miss("BIST_CTRL 0 raised bist_start_req");
     end
     shift_dr(1, 128'd1, data_out);
-    if (bist_start_toggle !== toggle_before) begin
-      miss("second BIST_CTRL 1 did not toggle back");
+    if (bist_start_req !== 1'b1 || data_out[0] !== 1'b0) begin
+      miss("BIST_CTRL 1 did not raise bist_start_req");
     end
+    bist_start_ack = 1'b1;
+    repeat (4) @(negedge tck);
+    if (bist_start_req !== 1'b0) begin
+      miss("bist_start_req did not fall after the acknowledge");
+    end
+    bist_start_ack = 1'b0;
+    repeat (3) @(negedge tck);
+    shift_dr(1, 128'd1, data_out);
+    if (bist_start_req !== 1'b1) begin
+      miss("second BIST_CTRL 1 did not raise bist_start_req");
+    end
+    trst_n = 1'b0;
+    #3;
+    if (bist_start_req !== 1'b0) begin
+      miss("trst_n did not clear bist_start_req");
+    end
+    trst_n = 1'b1;
+    move(1'b0);
 
     // BIST status copy
     $display("tap_tb: BIST_STATUS capture");
