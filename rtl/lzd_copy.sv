@@ -16,13 +16,16 @@ module lzd_copy (
   input  logic [3:0][127:0] lk_data,
   input  logic [3:0][15:0] lk_mask,
   output logic [3:0] wr_en,
+  output logic wr_young,
   output logic wr_set,
   output logic [3:0][7:0] wr_row,
   output logic [3:0][127:0] wr_data,
   output logic [3:0][15:0] wr_mask,
   output logic [3:0] reserve,
+  output logic reserve_young,
   input  logic [3:0][3:0] avail,
-  input  logic lit_ready,
+  input  logic [3:0][3:0] shared,
+  input  logic [3:0] lit_claim,
   input  logic [3:0] fl_urgent,
   output logic [1:0] close,
   input  logic [1:0] set_empty,
@@ -60,6 +63,7 @@ module lzd_copy (
   // Chunk in the pipeline
   typedef struct packed {
     logic set;
+    logic young;
     logic read;
     logic [13:0] dest;
     logic [COUNT_W-1:0] count;
@@ -274,8 +278,10 @@ module lzd_copy (
   end
 
   // Decide the active chunk
-  // Only the oldest unfinished copy may use the reserved entries. A possible literal write in the
-  // same cycle and last cycle's chunk, which the merge buffer has not counted yet, are charged first.
+  // Every chunk needs a free entry in each bank it writes. A chunk of any copy but the oldest one
+  // with chunks left also counts against the shared limit, which keeps RESERVE entries of every
+  // bank for the oldest copy. The literal accepted in the same cycle and last cycle's chunk, which
+  // the merge buffer has not counted yet, are charged first.
   assign write_end = 7'(act.dest[3:0]) + 7'(act.count);
   assign read_end = 7'(act.src[3:0]) + 7'(act.rlen);
   assign write_banks = bank_span(act.dest[5:4], write_end);
@@ -283,9 +289,11 @@ module lzd_copy (
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic [4:0] need;
-      need = (act_oldest ? 5'd1 : 5'(RESERVE + 1)) + 5'(reserve[b]) + 5'(lit_ready);
-      credit_fail[b] = write_banks[b] && (5'(avail[b]) < need);
+      logic room;
+      logic share;
+      room = 5'(avail[b]) >= (5'd1 + 5'(reserve[b]) + 5'(lit_claim[b]));
+      share = (5'(shared[b]) + 5'(reserve[b] && reserve_young) + 5'(lit_claim[b])) < 5'(lzd_pkg::MERGE_ENTRIES / lzd_pkg::BANKS - RESERVE);
+      credit_fail[b] = write_banks[b] && !(room && (act_oldest || share));
       bank_hold[b] = read_banks[b] && fl_urgent[b] && rd_en[b];
     end
   end
@@ -372,6 +380,8 @@ module lzd_copy (
     .query_older_ready(cand_older_ready),
     .active_slot(act.slot),
     .active_oldest(act_oldest),
+    .finish(issue && act.last),
+    .finish_slot(act.slot),
     .done(done),
     .done_slot(done_slot),
     .set_busy(set_busy),
@@ -448,6 +458,7 @@ module lzd_copy (
       rd_en <= issue ? read_banks : 4'b0000;
       reserve <= issue ? write_banks : 4'b0000;
     end
+    reserve_young <= !act_oldest;
   end
 
   always_ff @(posedge clk) begin
@@ -458,6 +469,7 @@ module lzd_copy (
     r2_slot <= act.slot;
     r2_last <= act.last;
     r2.set <= act.set;
+    r2.young <= !act_oldest;
     r2.read <= !act.reuse;
     r2_src <= act.src[5:0];
     r2.dest <= act.dest;
@@ -567,6 +579,7 @@ module lzd_copy (
   always_ff @(posedge clk) begin
     r6_set <= r5.set;
     wr_set <= r5.set;
+    wr_young <= r5.young;
     for (int b = 0; b < 4; b++) begin
       wr_row[b] <= r5.dest[13:6] + 8'(2'(b) < r5.dest[5:4]);
       wr_data[b] <= dest_ring[b * 128 +: 128];

@@ -9,13 +9,17 @@ module lzd_merge (
   input  logic [13:0] lit_addr,
   input  logic [127:0] lit_data,
   input  logic [4:0] lit_count,
+  output logic [3:0] lit_claim,
   input  logic [3:0] wr_en,
+  input  logic wr_young,
   input  logic wr_set,
   input  logic [3:0][7:0] wr_row,
   input  logic [3:0][127:0] wr_data,
   input  logic [3:0][15:0] wr_mask,
   input  logic [3:0] reserve,
+  input  logic reserve_young,
   output logic [3:0][3:0] avail,
+  output logic [3:0][3:0] shared,
   input  logic [3:0] lk_en,
   input  logic lk_set,
   input  logic [3:0][7:0] lk_row,
@@ -39,6 +43,7 @@ module lzd_merge (
   // Entries, kept per bank
   logic [3:0][DEPTH-1:0] entry_valid;
   logic [3:0][DEPTH-1:0] entry_flushing;
+  logic [3:0][DEPTH-1:0] entry_shared;
   logic [3:0][DEPTH-1:0] entry_set;
   logic [3:0][DEPTH-1:0][7:0] entry_row;
   logic [3:0][DEPTH-1:0][127:0] entry_data;
@@ -80,6 +85,8 @@ module lzd_merge (
 
   // Credits
   logic [3:0][4:0] avail_next;
+  logic [3:0][4:0] shared_next;
+  logic [3:0] flush_shared;
 
   // Literal alignment
   // Shift the literals to their byte lanes across two words and hand each word to its bank.
@@ -89,15 +96,19 @@ module lzd_merge (
   assign lit_word = lit_addr[13:4];
   assign lit_next_word = lit_word + 10'd1;
 
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      lit_claim[b] = lit_accept && ((lit_word[1:0] == 2'(b)) || ((lit_next_word[1:0] == 2'(b)) && (lit_window_mask[31:16] != 16'h0)));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lq_valid <= 1'b0;
       lq_en <= '0;
     end else begin
       lq_valid <= lit_accept;
-      for (int b = 0; b < 4; b++) begin
-        lq_en[b] <= lit_accept && ((lit_word[1:0] == 2'(b)) || ((lit_next_word[1:0] == 2'(b)) && (lit_window_mask[31:16] != 16'h0)));
-      end
+      lq_en <= lit_claim;
     end
   end
 
@@ -197,9 +208,11 @@ module lzd_merge (
         if (copy_alloc[b][e]) begin
           entry_set[b][e] <= wr_set;
           entry_row[b][e] <= wr_row[b];
+          entry_shared[b][e] <= wr_young;
         end else if (lit_alloc[b][e]) begin
           entry_set[b][e] <= lq_set;
           entry_row[b][e] <= lq_row[b];
+          entry_shared[b][e] <= 1'b1;
         end
         if (copy_alloc[b][e] || lit_alloc[b][e]) begin
           entry_mask[b][e] <= (copy_sel[b][e] ? wr_mask[b] : 16'h0) | (lit_sel[b][e] ? lq_mask[b] : 16'h0);
@@ -269,29 +282,45 @@ module lzd_merge (
     end
   end
 
-  // Count free entries per bank
-  // A literal reserves one entry in every bank when accepted and returns the unused ones a cycle
-  // later. A chunk's reservation arrives from the copy engine a cycle after its decision.
+  // Count entries per bank
+  // avail counts entries neither held nor reserved. shared counts those held or reserved by the
+  // parser and by copies that were not the oldest at their decision. shared never exceeds
+  // DEPTH - RESERVE, so the oldest copy always finds an entry once the other writes have drained.
+  // A literal reserves an entry in each bank it touches when accepted and returns it a cycle later
+  // if its word already has one. A chunk's reservation arrives from the copy engine a cycle after
+  // its decision.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      avail_next[b] = 5'(avail[b]) - 5'(reserve[b]) - 5'(lit_accept);
-      avail_next[b] = avail_next[b] + 5'(lq_valid && !lit_new[b]);
+      flush_shared[b] = fl_en[b] && fl_taken[b] && entry_shared[b][fl_entry[b]];
+      avail_next[b] = 5'(avail[b]) - 5'(reserve[b]) - 5'(lit_claim[b]);
+      avail_next[b] = avail_next[b] + 5'(lq_en[b] && !lit_new[b]);
       avail_next[b] = avail_next[b] + 5'(wr_en[b] && !copy_new[b]);
       avail_next[b] = avail_next[b] + 5'(fl_en[b] && fl_taken[b]);
+      shared_next[b] = 5'(shared[b]) + 5'(reserve[b] && reserve_young) + 5'(lit_claim[b]);
+      shared_next[b] = shared_next[b] - 5'(lq_en[b] && !lit_new[b]);
+      shared_next[b] = shared_next[b] - 5'(wr_en[b] && wr_young && !copy_new[b]);
+      shared_next[b] = shared_next[b] - 5'(flush_shared[b]);
     end
   end
 
+  // Accept literals only with room for one entry per bank
+  // The chunk decided in the same cycle is not known yet and is counted as taking one entry.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int b = 0; b < 4; b++) begin
         avail[b] <= 4'(DEPTH);
+        shared[b] <= '0;
       end
       lit_ready <= 1'b0;
     end else begin
+      lit_ready <= 1'b1;
       for (int b = 0; b < 4; b++) begin
         avail[b] <= avail_next[b][3:0];
+        shared[b] <= shared_next[b][3:0];
+        if ((avail_next[b] < 5'd2) || (shared_next[b] > 5'(DEPTH - RESERVE - 2))) begin
+          lit_ready <= 1'b0;
+        end
       end
-      lit_ready <= (avail_next[0] >= 5'(RESERVE + 2)) && (avail_next[1] >= 5'(RESERVE + 2)) && (avail_next[2] >= 5'(RESERVE + 2)) && (avail_next[3] >= 5'(RESERVE + 2));
     end
   end
 
@@ -324,6 +353,7 @@ module lzd_merge (
       a_copy_room: assert (rst || !copy_new[b] || (first_free[b] != '0));
       a_lit_room: assert (rst || !lit_new[b] || (copy_new[b] ? (second_free[b] != '0) : (first_free[b] != '0)));
       a_avail_range: assert (rst || (avail_next[b] <= 5'(DEPTH)));
+      a_shared_range: assert (rst || (shared_next[b] <= 5'(DEPTH - RESERVE)));
     end
   end
 

@@ -34,6 +34,8 @@ module lzd_replay (
   output logic query_older_ready,
   input  logic [3:0] active_slot,
   output logic active_oldest,
+  input  logic finish,
+  input  logic [3:0] finish_slot,
   input  logic done,
   input  logic [3:0] done_slot,
   output logic [1:0] set_busy,
@@ -48,6 +50,7 @@ module lzd_replay (
   logic [SLOTS-1:0][14:0] slot_dest_end;
   logic [SLOTS-1:0][13:0] slot_start;
   logic [SLOTS-1:0][13:0] slot_src_end;
+  logic [SLOTS-1:0] slot_issued;
   logic [SLOTS-1:0] slot_parked;
   logic [SLOTS-1:0] slot_cleared;
   logic [SLOTS-1:0] slot_woken;
@@ -157,14 +160,16 @@ module lzd_replay (
   end
 
   // Answer age queries
+  // The oldest copy that still has chunks to issue may use the reserved merge-buffer entries.
+  // Copies whose chunks are all in flight hold their entries already.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      logic older_valid;
-      older_valid = 1'b0;
+      logic older_pending;
+      older_pending = 1'b0;
       for (int j = 0; j < SLOTS; j++) begin
-        older_valid = older_valid || (slot_valid[j] && older[j][i]);
+        older_pending = older_pending || (slot_valid[j] && !slot_issued[j] && older[j][i]);
       end
-      oldest[i] = slot_valid[i] && !older_valid;
+      oldest[i] = slot_valid[i] && !slot_issued[i] && !older_pending;
     end
     query_oldest = oldest[query_slot];
     active_oldest = oldest[active_slot];
@@ -178,9 +183,15 @@ module lzd_replay (
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid <= '0;
+      slot_issued <= '0;
       slot_parked <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
+        if (alloc && (free_slot == 4'(i))) begin
+          slot_issued[i] <= 1'b0;
+        end else if (finish && (finish_slot == 4'(i))) begin
+          slot_issued[i] <= 1'b1;
+        end
         if (alloc && (free_slot == 4'(i))) begin
           slot_valid[i] <= 1'b1;
           slot_parked[i] <= 1'b0;
@@ -246,6 +257,7 @@ module lzd_replay (
     a_alloc_free: assert (rst || !alloc || free_valid);
     a_park_valid: assert (rst || !park || slot_valid[park_slot]);
     a_done_valid: assert (rst || !done || slot_valid[done_slot]);
+    a_finish_pending: assert (rst || !finish || (slot_valid[finish_slot] && !slot_issued[finish_slot]));
     a_take_ready: assert (rst || !retry_take || retry_valid);
   end
 

@@ -17,6 +17,7 @@ module copy_tb;
   logic [13:0] lit_addr;
   logic [127:0] lit_data;
   logic [4:0] lit_count;
+  logic [3:0] lit_claim;
   logic desc_valid;
   logic desc_ready;
   desc_t desc;
@@ -32,12 +33,15 @@ module copy_tb;
   logic [3:0][127:0] lk_data;
   logic [3:0][15:0] lk_mask;
   logic [3:0] wr_en;
+  logic wr_young;
   logic wr_set;
   logic [3:0][7:0] wr_row;
   logic [3:0][127:0] wr_data;
   logic [3:0][15:0] wr_mask;
   logic [3:0] reserve;
+  logic reserve_young;
   logic [3:0][3:0] avail;
+  logic [3:0][3:0] shared;
   logic [3:0] fl_urgent;
   logic [1:0] close;
   logic [1:0] set_empty;
@@ -78,13 +82,16 @@ module copy_tb;
     .lk_data(lk_data),
     .lk_mask(lk_mask),
     .wr_en(wr_en),
+    .wr_young(wr_young),
     .wr_set(wr_set),
     .wr_row(wr_row),
     .wr_data(wr_data),
     .wr_mask(wr_mask),
     .reserve(reserve),
+    .reserve_young(reserve_young),
     .avail(avail),
-    .lit_ready(lit_ready),
+    .shared(shared),
+    .lit_claim(lit_claim),
     .fl_urgent(fl_urgent),
     .close(close),
     .set_empty(set_empty),
@@ -105,13 +112,17 @@ module copy_tb;
     .lit_addr(lit_addr),
     .lit_data(lit_data),
     .lit_count(lit_count),
+    .lit_claim(lit_claim),
     .wr_en(wr_en),
+    .wr_young(wr_young),
     .wr_set(wr_set),
     .wr_row(wr_row),
     .wr_data(wr_data),
     .wr_mask(wr_mask),
     .reserve(reserve),
+    .reserve_young(reserve_young),
     .avail(avail),
+    .shared(shared),
     .lk_en(lk_en),
     .lk_set(lk_set),
     .lk_row(lk_row),
