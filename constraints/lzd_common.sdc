@@ -98,7 +98,7 @@ set scan_out [get_ports scan_out*]
 if {$lzd_scan} {
   # The tester drives every core port at 40% of the scan period.
   set tester [expr {0.4 * $core_period}]
-  set core_inputs [concat $ring_in $s_axis_in $m_axis_in $scan_in [get_ports core_rst_n]]
+  set core_inputs [concat $ring_in $s_axis_in $m_axis_in $scan_in]
   set core_outputs [concat $ring_out $s_axis_out $m_axis_out $scan_out]
   set_input_delay {*}$core_outside -max $tester $core_inputs
   set_input_delay {*}$core_outside -min 0 $core_inputs
@@ -147,18 +147,13 @@ set_output_delay {*}$tck_outside -max 8000 [get_ports tdo]
 set_output_delay {*}$tck_outside -min 0 [get_ports tdo]
 
 # asynchronous resets
-if {$lzd_scan} {
-  set_input_delay {*}$apb_outside -max [expr {0.4 * $core_period}] [get_ports apb_rst_n]
-  set_input_delay {*}$apb_outside -min 0 [get_ports apb_rst_n]
-} else {
-  set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-  set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
-  # core_rst_n and apb_rst_n only reach the first stage of their reset synchronizers here. Their paths are bounded by one period of the clock they enter, and hold is not checked.
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
-  set_false_path -hold -from [get_ports core_rst_n]
-  set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
-  set_false_path -hold -from [get_ports apb_rst_n]
-}
+# In the mission modes core_rst_n and apb_rst_n reach only the first stage of their reset synchronizers. In the scan modes test_mode bypasses the synchronizers and the tester holds each reset steady through a capture. Either way their paths are bounded by one period of the clock they enter, and hold is not checked.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
+set_false_path -hold -from [get_ports apb_rst_n]
 
 # clock crossings
 if {!$lzd_scan} {
