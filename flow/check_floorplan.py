@@ -173,7 +173,6 @@ def main():
     ys = row_y + [box(name)[1] for name in macros]
     core_llx = min(xs)
     core_lly = min(ys)
-    site_span = max(x / dbu + 0 for x, _ in rows)
     core_urx = die[2] - (core_llx - die[0])
     core_ury = die[3] - (core_lly - die[1])
     core_width = core_urx - core_llx
@@ -191,6 +190,15 @@ def main():
                 or abs(round((lly - core_lly) / ROW_HEIGHT) * ROW_HEIGHT - (lly - core_lly)) > 1e-6:
             off_grid.append(name)
     result.check("macros on sites", not off_grid, f"{len(off_grid)} off the site grid {off_grid[:3]}")
+
+    # macros inside the core, apart from each other
+    outside = [name for name in macros if not (core_llx - 1e-6 <= box(name)[0] and box(name)[2] <= core_urx + 1e-6
+                                                and core_lly - 1e-6 <= box(name)[1] and box(name)[3] <= core_ury + 1e-6)]
+    names = sorted(macros)
+    overlaps = [(a, b) for i, a in enumerate(names) for b in names[i + 1:]
+                if box(a)[0] < box(b)[2] and box(b)[0] < box(a)[2] and box(a)[1] < box(b)[3] and box(b)[1] < box(a)[3]]
+    result.check("macros legal", not outside and not overlaps,
+                 f"{len(outside)} outside the core, {len(overlaps)} overlapping pairs {overlaps[:2]}")
 
     # history row
     wanted = [f"u_history.u_set{s}_bank{b}.u_macro" for b in range(4) for s in range(2)]

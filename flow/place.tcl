@@ -19,7 +19,21 @@ source $flow_dir/scan_stitch.tcl
 # Legalize
 detailed_placement
 check_placement -verbose
+
+# Stop on an unconnected supply or an unconstrained endpoint
+foreach net {VDD VSS} {
+  if {[check_power_grid -net $net] != 1} {
+    error "place: the $net grid is not connected"
+  }
+}
 estimate_parasitics -placement
+with_output_to_variable setup_problems {
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+}
+if {[string trim $setup_problems] ne ""} {
+  puts $setup_problems
+  error "place: check_setup finds unconstrained or unclocked paths"
+}
 
 # Report timing, size and use
 report_checks -path_delay max -group_path_count 20 -format end > $out/endpoints.rpt

@@ -72,8 +72,11 @@ scan: $(SCAN_DB)
 $(PLACE_DIR)/inputs.sha: FORCE | $(SCAN_DB)
 	$(call stamp,$(SCAN_DB) $(SDC_FILES) flow/read_design.tcl flow/place.tcl flow/scan_stitch.tcl flow/config.mk)
 
+# A constraint that matches nothing is only a warning to the timer, so the log is searched for one.
 $(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(PLACE_DIR)/inputs.sha
 	$(call stage,place,$(PLACE_DIR),$(PNR_RUN) flow/place.tcl)
+	@if grep -E "\[WARNING STA-[0-9]+\] .*(not found|does nothing)" $(PLACE_DIR)/place.log; then \
+		rm -f $(PLACE_DB); echo "flow: a constraint matches nothing"; exit 1; fi
 
 place: $(PLACE_DB)
 
@@ -90,7 +93,7 @@ eqcheck: $(EQUIV_DIR)/equivalent
 
 # constraints and taps on the placed layout
 early: $(PLACE_DEF)
-	signoff run signoff/lzd.toml --early $(PLACE_DEF) --out $(EARLY_DIR)
+	signoff run signoff/lzd.toml --early $(PLACE_DEF) -j $(NUM_CORES) --out $(EARLY_DIR)
 
 # floorplan and scan targets on the placed layout
 # The check must also fail on a copy of the layout with one history macro flipped.
