@@ -45,5 +45,22 @@ report_cell_usage -flat > $out/cells.txt
 report_estimate > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
 write_register_record -flat $out/registers.tsv
+
+# Count cells by Vt
+set vt_counts [dict create R 0 L 0 SL 0]
+set total 0
+foreach cell [get_cells *] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] -> vt]} {
+    dict incr vt_counts $vt
+    incr total
+  }
+}
+set shares [open $out/vt.txt w]
+dict for {vt count} $vt_counts {
+  set line [format "%s %d cells, %.1f%%" $vt $count [expr {100.0 * $count / max($total, 1)}]]
+  puts $shares $line
+  puts "synth: $line"
+}
+close $shares
 write_netlist -flat $out/$top.synth.v
 puts "synth: wrote $out/$top.synth.v"
