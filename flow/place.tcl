@@ -7,6 +7,7 @@ source $flow_dir/read_design.tcl
 read_db $::env(SCAN_DB)
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -43,6 +44,38 @@ report_tns >> $out/timing.rpt
 report_wns >> $out/timing.rpt
 report_design_area >> $out/timing.rpt
 puts "place: [exec cat $out/timing.rpt]"
+
+# Sum the failing endpoints by the units they start and end in
+proc unit_of {pin} {
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0} {
+    return port
+  }
+  set instance [file dirname $name]
+  if {[string first . $instance] < 0} {
+    return top
+  }
+  return [lindex [split $instance .] 0]
+}
+set units [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
+  set slack [get_property $path slack]
+  if {![dict exists $units $key] || $slack < [lindex [dict get $units $key] 1]} {
+    set example "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+    set count [expr {[dict exists $units $key] ? [lindex [dict get $units $key] 0] : 0}]
+    dict set units $key [list $count $slack $example]
+  }
+  dict set units $key [lreplace [dict get $units $key] 0 0 [expr {[lindex [dict get $units $key] 0] + 1}]]
+}
+set report [open $out/units.rpt w]
+puts $report [format "%-36s %9s %10s  %s" "units" "endpoints" "worst ps" "worst path"]
+foreach {key value} [lsort -stride 2 -real -index {1 1} $units] {
+  lassign $value count slack example
+  puts $report [format "%-36s %9d %10.1f  %s" $key $count $slack $example]
+}
+close $report
+puts "place: failing endpoints by unit\n[exec cat $out/units.rpt]"
 
 write_db $out/$::env(DESIGN_NAME).place.odb
 write_def $out/$::env(DESIGN_NAME).place.def
