@@ -113,6 +113,24 @@ def parse_statement(layout, section, words):
         layout["nets"][words[1]] = members
 
 
+def chain_loads(net, nets, net_of, components, scan_flops):
+    """Scan inputs, lockup latches and scan outputs that a net reaches through buffers and inverters."""
+    found = []
+    queue = [net]
+    while queue:
+        for inst, pin in nets.get(queue.pop(), []):
+            master = components.get(inst, ("",))[0]
+            if inst == "PIN" and pin.startswith("scan_out"):
+                found.append((inst, pin))
+            elif pin == "SI" and inst in scan_flops:
+                found.append((inst, pin))
+            elif pin == "D" and master.startswith("DLL"):
+                found.append((inst, pin))
+            elif pin == "A" and master.startswith(("BUF", "INV")) and net_of.get((inst, "Y")):
+                queue.append(net_of[(inst, "Y")])
+    return found
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -343,11 +361,9 @@ def main():
             if net is None:
                 broken.append(chain)
                 break
-            members = nets[net]
-            if ("PIN", f"scan_out[{chain}]") in members:
+            following = chain_loads(net, nets, net_of, components, scan_flops)
+            if any(member == ("PIN", f"scan_out[{chain}]") for member in following):
                 break
-            following = [(inst, pin) for inst, pin in members
-                         if (pin == "SI" and inst in scan_flops) or (pin in ("D", "A") and inst.startswith("scan_"))]
             if len(following) != 1:
                 broken.append(chain)
                 break

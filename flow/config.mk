@@ -38,6 +38,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
+export PORT_BUFFER = BUFx3_ASAP7_75t_R
 export PLACE_DENSITY = 0.60
 export PLACE_SEED = 1
 

@@ -85,6 +85,15 @@ def main():
         right_x = on_site(core, left_x + macros[left]["width"] + pair_channel)
         places.append((right, right_x, core[1], "R0"))
 
+    # ring stages in the end regions beside the history row
+    halo = setting("MACRO_ROWS_HALO_X")
+    first_bank = places[0][1]
+    last_bank = places[7][1] + bank["width"]
+    fences = [
+        ("west", [core[0], row_y, snap_down(first_bank - halo, SITE_WIDTH), core[3]], "u_ring.stage1_*"),
+        ("east", [on_site(core, last_bank + halo), row_y, core[2], core[3]], "u_ring.stage2_*"),
+    ]
+
     missing = set(macros) - {place[0] for place in places}
     if missing:
         sys.exit(f"floorplan: no place for {sorted(missing)}")
@@ -101,6 +110,7 @@ def main():
         "history_channel": channel,
         "history_end_west": end_width,
         "history_end_east": east_end,
+        "ring_fences": {side: box for side, box, _ in fences},
         "macros": [{"name": name, "x": round(x, 4), "y": round(y, 4), "orientation": orient,
                     "width": macros[name]["width"], "height": macros[name]["height"]}
                    for name, x, y, orient in places],
@@ -113,6 +123,10 @@ def main():
         handle.write("set macro_places {\n")
         for name, x, y, orient in places:
             handle.write(f"  {name} {x:.3f} {y:.3f} {orient}\n")
+        handle.write("}\n")
+        handle.write("set ring_fences {\n")
+        for side, box, pattern in fences:
+            handle.write(f"  {side} {{{box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f}}} {pattern}\n")
         handle.write("}\n")
     print(f"floorplan: wrote {plan_path}")
 

@@ -66,6 +66,28 @@ tapcell -distance $::env(TAPCELL_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME)
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
 
+# Fence the ring stages into the end regions
+# Stage 1 sits by the west pins and stage 2 by the east pins, so that only the stage-to-stage wire crosses the row.
+foreach {side box pattern} $ring_fences {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block ring_$side]
+  lassign [lmap value $box { ord::microns_to_dbu $value }] x1 y1 x2 y2
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region ring_$side]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {!$members} {
+    error "floorplan: no flops match $pattern"
+  }
+  puts "floorplan: $members flops fenced at the $side end"
+}
+
 # Keep cells out of the macro halos
 foreach {name x y orientation} $macro_places {
   set inst [[ord::get_db_block] findInst $name]

@@ -21,7 +21,7 @@ set core_box [[ord::get_db_block] getCoreArea]
 set core_x [ord::dbu_to_microns [$core_box xMin]]
 set core_y [ord::dbu_to_microns [$core_box yMin]]
 set mesh_width 1.6
-set mesh_first [expr {$::env(BUMP_OFFSET) - 3.0 - $mesh_width / 2}]
+set mesh_first [expr {$::env(BUMP_OFFSET) - 3.0}]
 set mesh_pitch [expr {$::env(BUMP_PITCH) / 2}]
 set mesh_spacing [expr {6.0 - $mesh_width}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \

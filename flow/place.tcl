@@ -8,8 +8,28 @@ read_db $::env(SCAN_DB)
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
+# The platform gives M8 and M9 no resistance, which stops any drop analysis of the mesh.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Buffer the ports
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+
+# Fence the ring ports' buffers with their stages
+set block [ord::get_db_block]
+foreach {side pattern} {west ring_in_* east ring_out_*} {
+  set group [$block findGroup ring_$side]
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      $group addInst [$iterm getInst]
+    }
+  }
+}
 
 # Place
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
@@ -17,7 +37,9 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::e
 # Stitch the chains in placement order
 source $flow_dir/scan_stitch.tcl
 
-# Legalize
+# Buffer long and heavy nets, scan_en among them, then legalize
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement -verbose
 

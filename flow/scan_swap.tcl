@@ -22,6 +22,7 @@ if {$scan_enable_net eq "NULL"} {
 # odb swaps masters only between cells of the same pins, so the flop is rebuilt and its nets moved over.
 proc replace_flop {block inst scan_master scan_enable_net} {
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -39,6 +40,9 @@ proc replace_flop {block inst scan_master scan_enable_net} {
     $iterm connect $net
   }
   [$scan findITerm SE] connect $scan_enable_net
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
 }
 
 # Swap every core and APB flop for its scan twin
