@@ -200,6 +200,10 @@ module lzd
   logic [3:0] reserve;
   logic [3:0][3:0] avail;
   logic [3:0] fl_urgent;
+  logic wr_young;
+  logic reserve_young;
+  logic [3:0][3:0] shared_count;
+  logic [3:0] lit_claim;
   logic [1:0] close;
   logic [1:0] set_empty;
   logic blk_valid;
@@ -231,7 +235,10 @@ module lzd
     .wr_mask(wr_mask),
     .reserve(reserve),
     .avail(avail),
-    .lit_ready(lit_ready),
+    .wr_young(wr_young),
+    .reserve_young(reserve_young),
+    .shared(shared_count),
+    .lit_claim(lit_claim),
     .fl_urgent(fl_urgent),
     .close(close),
     .set_empty(set_empty),
@@ -267,6 +274,10 @@ module lzd
     .wr_mask(wr_mask),
     .reserve(reserve),
     .avail(avail),
+    .lit_claim(lit_claim),
+    .wr_young(wr_young),
+    .reserve_young(reserve_young),
+    .shared(shared_count),
     .lk_en(lk_en),
     .lk_set(lk_set),
     .lk_row(lk_row),
