@@ -3,7 +3,7 @@
 module lzd_parser
   import lzd_pkg::*;
 #(
-  parameter int WINDOW_SLOTS = 2
+  parameter int WINDOW_SLOTS = 4
 ) (
   input  logic clk,
   input  logic rst,
@@ -49,77 +49,132 @@ module lzd_parser
     ST_FINISH
   } state_t;
 
-  // Window and block state
+  typedef enum logic [2:0] {
+    MOVE_HOLD,
+    MOVE_TOKEN,
+    MOVE_ONE,
+    MOVE_TWO,
+    MOVE_RUN,
+    MOVE_TAIL
+  } move_t;
+
+  // Window
   logic [WINDOW_SLOTS-1:0][127:0] window;
+  logic [WINDOW_BYTES-1:0][7:0] window_bytes;
   logic [PTR_W-1:0] head;
   logic [PTR_W-1:0] tail;
+  logic [PTR_W-1:0] avail;
   logic last_loaded;
   logic load;
-  logic [PTR_W-1:0] avail;
   logic [VIEW_BYTES-1:0][7:0] view;
 
+  // Token lengths at every window position
+  logic [WINDOW_BYTES-1:0][4:0] position_need;
+  logic [WINDOW_BYTES-1:0][INDEX_W:0] position_next;
+  logic [4:0] need;
+  logic [INDEX_W:0] next_index;
+  logic [PTR_W-1:0] token_head;
+  logic fits;
+
+  // Position stage
   state_t state;
+  state_t next_state;
+  move_t move;
   logic parse_set;
-  logic [14:0] dest;
+  logic [2:0] abort_code;
   logic [14:0] lit_left;
   logic lit_big;
-  logic [14:0] match_len;
-  logic match_big;
   logic [3:0] match_nibble;
-  logic [15:0] offset;
-  logic [2:0] abort_code;
-
-  // Step decode
-  logic step_want;
-  logic step_fire;
-  logic advance;
-  state_t step_state;
-  logic [4:0] step_take;
-  logic [2:0] step_error;
-  logic step_lit;
-  logic step_lit_skip;
-  logic [4:0] step_lit_count;
-  logic [4:0] step_offset_index;
-  logic step_entry;
-  logic step_check_offset;
-  logic step_check_length;
-  logic step_push;
-  logic [1:0] step_kind;
-  logic [14:0] step_entry_dest;
-  logic [14:0] step_entry_length;
-  logic step_entry_big;
-  logic [14:0] step_dest;
-  logic [14:0] step_lit_left;
-  logic step_lit_big;
-  logic [14:0] step_match_len;
-  logic step_match_big;
-  logic step_save_offset;
-
+  logic [7:0] token;
   logic [3:0] token_lit;
   logic [3:0] token_match;
-  logic [7:0] first_byte;
-  logic [15:0] view_offset;
-  logic [4:0] lit_cap;
-  logic [4:0] chunk;
-  logic run_done;
-  logic token_lit_over;
-  logic run_over;
   logic [15:0] lit_sum;
-  logic [15:0] match_sum;
+  logic [4:0] lit_cap;
+  logic [PTR_W-1:0] run_head;
+  logic drained;
+  logic start_fire;
+  logic finish_fire;
+  logic [PTR_W-1:0] loaded_avail;
+  logic want;
+  logic emit;
+  logic advance;
+  logic cancel;
+  logic fire;
+  logic [14:0] next_lit_left;
+  logic next_lit_big;
+
+  // Step record fields
+  logic [3:0] record_match;
+  logic [7:0] record_spec;
+  logic [4:0] record_length;
+  logic [15:0] record_offset;
+  logic rec_offset;
+  logic rec_spec;
+  logic rec_ext;
+  logic rec_trunc;
+  logic rec_end;
+  logic rec_abort;
+
+  // Step record
+  logic step_valid;
+  logic [4:0] step_lits;
+  logic [127:0] step_data;
+  logic step_check_run;
+  logic [14:0] step_run;
+  logic step_run_big;
+  logic step_offset;
+  logic [15:0] step_offset_value;
+  logic step_spec;
+  logic [7:0] step_spec_byte;
+  logic step_match_ext;
+  logic [4:0] step_length;
+  logic [5:0] step_total;
+  logic [7:0] step_byte;
+  logic step_ext;
+  logic step_trunc;
+  logic step_end;
+  logic step_abort;
+  logic [2:0] step_code;
+  logic step_set;
+
+  // Extract stage
+  logic [14:0] dest;
+  logic [14:0] match_len;
+  logic match_big;
+  logic [14:0] saved_offset;
+  logic [14:0] match_dest;
+  logic [15:0] ext_sum;
+  logic [15:0] step_end_dest;
+  logic [15:0] ext_end_dest;
+  logic run_over;
+  logic [2:0] step_error;
+  logic step_moves;
+  logic spec_miss;
+  logic redirect;
+  logic lit_free;
+  logic entry_load;
+  logic entry_push;
+  logic [1:0] entry_kind;
+  logic [2:0] entry_error;
+  logic [2:0] entry_fault;
+  logic [14:0] entry_dest;
+  logic [14:0] entry_offset;
+  logic [14:0] entry_length;
+  logic [14:0] next_dest;
+  logic [14:0] next_match_len;
+  logic next_match_big;
 
   // Check stage
   logic check_valid;
-  logic check_offset;
-  logic check_length;
   logic check_push;
   logic [1:0] check_kind;
   logic check_set;
   logic [2:0] check_error;
-  logic [14:0] check_dest;
-  logic [15:0] check_offset_value;
-  logic [14:0] check_length_value;
-  logic check_big;
   logic [2:0] check_fault;
+  logic [14:0] check_dest;
+  logic [14:0] check_offset_value;
+  logic [14:0] check_length_value;
+  logic [2:0] fault;
   logic check_free;
 
   // Descriptor output
@@ -129,10 +184,10 @@ module lzd_parser
   logic out_free;
   logic out_load;
 
-  // Load input beats into whole slots
+  // Load whole beats into free slots
   assign in_ready = !last_loaded && !((tail[PTR_W-1] != head[PTR_W-1]) && (tail[PTR_W-2:4] == head[PTR_W-2:4]));
   assign load = in_valid && in_ready;
-  assign avail = tail - head;
+  assign window_bytes = window;
 
   always_ff @(posedge clk) begin
     if (load) begin
@@ -140,259 +195,212 @@ module lzd_parser
     end
   end
 
-  // Rotate the window to the read position
+  // Decode a token at every position
+  // The position loop then only selects the precomputed next token position.
+  always_comb begin
+    for (int p = 0; p < WINDOW_BYTES; p++) begin
+      position_need[p] = 5'(window_bytes[p][7:4]) + ((window_bytes[p][3:0] == 4'd15) ? 5'd4 : 5'd3);
+      position_next[p] = (INDEX_W + 1)'(p) + (INDEX_W + 1)'(position_need[p]);
+    end
+  end
+
+  assign need = position_need[head[INDEX_W-1:0]];
+  assign next_index = position_next[head[INDEX_W-1:0]];
+  assign token_head = {head[PTR_W-1] ^ next_index[INDEX_W], next_index[INDEX_W-1:0]};
+  assign fits = avail >= PTR_W'(need);
+
+  // Read the bytes at the position
   always_comb begin
     logic [2*WINDOW_BYTES*8-1:0] doubled;
     doubled = {window, window};
     view = (VIEW_BYTES * 8)'(doubled >> {head[INDEX_W-1:0], 3'b000});
   end
 
-  // Decode the byte at the read position
-  assign first_byte = view[0];
-  assign token_lit = first_byte[7:4];
-  assign token_match = first_byte[3:0];
-  assign token_lit_over = 16'(dest) + 16'(token_lit) > LIMIT;
-  assign lit_sum = 16'(lit_left) + 16'(first_byte);
-  assign match_sum = 16'(match_len) + 16'(first_byte);
+  assign token = window_bytes[head[INDEX_W-1:0]];
+  assign token_lit = token[7:4];
+  assign token_match = token[3:0];
+  assign lit_sum = 16'(lit_left) + 16'(token);
 
   // Size the next piece of a long literal run
+  // A piece waits until all of it is in the window, so its size never depends on the fill level.
   assign lit_cap = (lit_big || (lit_left >= 15'd16)) ? 5'd16 : lit_left[4:0];
-  assign chunk = (avail < PTR_W'(lit_cap)) ? 5'(avail) : lit_cap;
-  assign run_done = !lit_big && (lit_left == 15'(chunk));
-  assign run_over = lit_big || (16'(dest) + 16'(lit_left) > LIMIT);
+  assign run_head = head + PTR_W'(lit_cap);
 
-  // Pick the offset bytes
-  assign view_offset = {view[step_offset_index + 5'd1], view[step_offset_index]};
-
-  // Work out one step from the current state
+  // Work out the next step of the position stage
   always_comb begin
-    step_want = 1'b0;
-    step_state = state;
-    step_take = 5'd0;
-    step_error = ERR_NONE;
-    step_lit = 1'b0;
-    step_lit_skip = 1'b0;
-    step_lit_count = 5'd0;
-    step_offset_index = 5'd0;
-    step_entry = 1'b0;
-    step_check_offset = 1'b0;
-    step_check_length = 1'b0;
-    step_push = 1'b0;
-    step_kind = DESC_MATCH;
-    step_entry_dest = dest;
-    step_entry_length = 15'd0;
-    step_entry_big = 1'b0;
-    step_dest = dest;
-    step_lit_left = lit_left;
-    step_lit_big = lit_big;
-    step_match_len = match_len;
-    step_match_big = match_big;
-    step_save_offset = 1'b0;
+    want = 1'b0;
+    emit = 1'b0;
+    next_state = state;
+    move = MOVE_HOLD;
+    next_lit_left = lit_left;
+    next_lit_big = lit_big;
+    rec_offset = 1'b0;
+    rec_spec = 1'b0;
+    rec_ext = 1'b0;
+    rec_trunc = 1'b0;
+    rec_end = 1'b0;
+    rec_abort = 1'b0;
 
     case (state)
       ST_START: begin
-        step_want = (avail != '0) || last_loaded;
-        step_state = ST_TOKEN;
-        step_dest = 15'd0;
+        want = ((avail != '0) || last_loaded) && !set_busy[parse_set];
+        next_state = ST_TOKEN;
       end
 
       ST_TOKEN: begin
         if (avail == '0) begin
-          step_want = last_loaded;
-          step_state = ST_FINISH;
+          want = last_loaded;
+          next_state = ST_FINISH;
         end else if (token_lit == 4'd15) begin
-          step_want = 1'b1;
-          step_take = 5'd1;
-          step_state = ST_LIT_EXT;
-          step_lit_left = 15'd15;
-          step_lit_big = 1'b0;
-        end else if (token_lit_over) begin
-          step_want = 1'b1;
-          step_error = ERR_OVERRUN;
-          step_state = ST_DISCARD;
-        end else if (avail <= PTR_W'(token_lit)) begin
-          step_want = last_loaded;
-          step_error = ERR_TRUNCATED;
-          step_state = ST_DISCARD;
-        end else begin
-          step_want = 1'b1;
-          step_lit = token_lit != 4'd0;
-          step_lit_skip = 1'b1;
-          step_lit_count = 5'(token_lit);
-          step_offset_index = 5'(token_lit) + 5'd1;
-          step_entry_dest = dest + 15'(token_lit);
-          if (avail >= PTR_W'(token_lit) + PTR_W'(3)) begin
-            step_take = 5'(token_lit) + 5'd3;
-            step_entry = 1'b1;
-            step_check_offset = 1'b1;
-            if (token_match == 4'd15) begin
-              step_state = ST_MATCH_EXT;
-              step_dest = step_entry_dest;
-              step_match_len = 15'd19;
-              step_match_big = 1'b0;
-              step_save_offset = 1'b1;
-            end else begin
-              step_state = ST_TOKEN;
-              step_check_length = 1'b1;
-              step_push = 1'b1;
-              step_entry_length = 15'(token_match) + 15'd4;
-              step_dest = step_entry_dest + step_entry_length;
-            end
-          end else if (last_loaded && (avail == PTR_W'(token_lit) + PTR_W'(2))) begin
-            step_lit = 1'b0;
-            step_error = ERR_TRUNCATED;
-            step_state = ST_DISCARD;
+          want = 1'b1;
+          move = MOVE_ONE;
+          next_state = ST_LIT_EXT;
+          next_lit_left = 15'd15;
+          next_lit_big = 1'b0;
+        end else if (fits) begin
+          want = 1'b1;
+          emit = 1'b1;
+          move = MOVE_TOKEN;
+          rec_offset = 1'b1;
+          rec_spec = token_match == 4'd15;
+        end else if (last_loaded) begin
+          // The input ends inside this sequence, so the position moves to the end.
+          want = 1'b1;
+          emit = 1'b1;
+          move = MOVE_TAIL;
+          if ((avail <= PTR_W'(token_lit)) || (avail == PTR_W'(token_lit) + PTR_W'(2))) begin
+            rec_trunc = 1'b1;
+            next_state = ST_DISCARD;
+          end else if (avail == PTR_W'(token_lit) + PTR_W'(1)) begin
+            next_state = ST_FINISH;
           end else begin
-            step_take = 5'(token_lit) + 5'd1;
-            step_state = ST_OFFSET;
-            step_dest = step_entry_dest;
+            rec_offset = 1'b1;
+            next_state = ST_MATCH_EXT;
           end
         end
       end
 
       ST_LIT_EXT: begin
         if (avail == '0) begin
-          step_want = last_loaded;
-          step_error = ERR_TRUNCATED;
-          step_state = ST_DISCARD;
+          want = last_loaded;
+          emit = 1'b1;
+          rec_trunc = 1'b1;
+          next_state = ST_DISCARD;
         end else begin
-          step_want = 1'b1;
-          step_take = 5'd1;
-          step_lit_left = lit_sum[14:0];
-          step_lit_big = lit_big || lit_sum[15];
-          if (first_byte != 8'd255) begin
-            step_state = ST_LITS;
+          want = 1'b1;
+          move = MOVE_ONE;
+          next_lit_left = lit_sum[14:0];
+          next_lit_big = lit_big || lit_sum[15];
+          if (token != 8'd255) begin
+            next_state = ST_LITS;
           end
         end
       end
 
       ST_LITS: begin
-        if (run_over) begin
-          step_want = 1'b1;
-          step_error = ERR_OVERRUN;
-          step_state = ST_DISCARD;
-        end else if (avail == '0) begin
-          step_want = last_loaded;
-          step_error = ERR_TRUNCATED;
-          step_state = ST_DISCARD;
-        end else begin
-          step_want = 1'b1;
-          step_lit = 1'b1;
-          step_lit_count = chunk;
-          step_offset_index = chunk;
-          step_entry_dest = dest + 15'(chunk);
-          step_dest = step_entry_dest;
-          step_lit_left = lit_left - 15'(chunk);
-          step_take = chunk;
-          if (run_done) begin
-            step_state = ST_OFFSET;
-            if (avail >= PTR_W'(chunk) + PTR_W'(2)) begin
-              step_take = chunk + 5'd2;
-              step_entry = 1'b1;
-              step_check_offset = 1'b1;
-              if (match_nibble == 4'd15) begin
-                step_state = ST_MATCH_EXT;
-                step_match_len = 15'd19;
-                step_match_big = 1'b0;
-                step_save_offset = 1'b1;
-              end else begin
-                step_state = ST_TOKEN;
-                step_check_length = 1'b1;
-                step_push = 1'b1;
-                step_entry_length = 15'(match_nibble) + 15'd4;
-                step_dest = step_entry_dest + step_entry_length;
-              end
-            end
-          end
+        want = (avail >= PTR_W'(lit_cap)) || last_loaded;
+        emit = 1'b1;
+        move = MOVE_RUN;
+        next_lit_left = lit_left - 15'(lit_cap);
+        if (avail < PTR_W'(lit_cap)) begin
+          move = MOVE_TAIL;
+          rec_trunc = 1'b1;
+          next_state = ST_DISCARD;
+        end else if (!lit_big && (lit_left[14:5] == '0) && (lit_left[4:0] == lit_cap)) begin
+          next_state = ST_OFFSET;
         end
       end
 
       ST_OFFSET: begin
         if (avail >= PTR_W'(2)) begin
-          step_want = 1'b1;
-          step_take = 5'd2;
-          step_entry = 1'b1;
-          step_check_offset = 1'b1;
-          if (match_nibble == 4'd15) begin
-            step_state = ST_MATCH_EXT;
-            step_match_len = 15'd19;
-            step_match_big = 1'b0;
-            step_save_offset = 1'b1;
-          end else begin
-            step_state = ST_TOKEN;
-            step_check_length = 1'b1;
-            step_push = 1'b1;
-            step_entry_length = 15'(match_nibble) + 15'd4;
-            step_dest = dest + step_entry_length;
-          end
+          want = 1'b1;
+          emit = 1'b1;
+          move = MOVE_TWO;
+          rec_offset = 1'b1;
+          next_state = (match_nibble == 4'd15) ? ST_MATCH_EXT : ST_TOKEN;
         end else if (avail == '0) begin
-          step_want = last_loaded;
-          step_state = ST_FINISH;
+          want = last_loaded;
+          next_state = ST_FINISH;
         end else begin
-          step_want = last_loaded;
-          step_error = ERR_TRUNCATED;
-          step_state = ST_DISCARD;
+          want = last_loaded;
+          emit = 1'b1;
+          rec_trunc = 1'b1;
+          next_state = ST_DISCARD;
         end
       end
 
       ST_MATCH_EXT: begin
+        want = (avail != '0) || last_loaded;
+        emit = 1'b1;
         if (avail == '0) begin
-          step_want = last_loaded;
-          step_error = ERR_TRUNCATED;
-          step_state = ST_DISCARD;
+          rec_trunc = 1'b1;
+          next_state = ST_DISCARD;
         end else begin
-          step_want = 1'b1;
-          step_take = 5'd1;
-          step_match_len = match_sum[14:0];
-          step_match_big = match_big || match_sum[15];
-          if (first_byte != 8'd255) begin
-            step_state = ST_TOKEN;
-            step_entry = 1'b1;
-            step_check_length = 1'b1;
-            step_push = 1'b1;
-            step_entry_length = step_match_len;
-            step_entry_big = step_match_big;
-            step_dest = dest + step_match_len;
+          move = MOVE_ONE;
+          rec_ext = 1'b1;
+          if (token != 8'd255) begin
+            next_state = ST_TOKEN;
           end
         end
       end
 
       ST_DISCARD: begin
-        step_want = last_loaded;
-        step_state = ST_FINISH;
+        want = last_loaded;
+        next_state = ST_FINISH;
       end
 
       ST_FINISH: begin
-        step_want = 1'b1;
-        step_state = ST_START;
-        step_entry = 1'b1;
-        step_push = 1'b1;
-        step_kind = (abort_code != ERR_NONE) ? DESC_ABORT : DESC_END;
+        want = drained;
+        emit = 1'b1;
+        rec_end = abort_code == ERR_NONE;
+        rec_abort = abort_code != ERR_NONE;
+        next_state = ST_START;
       end
 
       default: begin
-        step_want = 1'b0;
+        want = 1'b0;
       end
     endcase
+  end
 
-    if (state == ST_START) begin
-      step_want = step_want && !set_busy[parse_set];
+  // Stall on the extract stage, cancel on a redirect or a fault
+  assign drained = !step_valid && !check_valid;
+  assign advance = !step_valid || step_moves;
+  assign cancel = (fault != ERR_NONE) || redirect;
+  assign fire = want && advance && !cancel;
+  assign start_fire = (state == ST_START) && want && advance && !cancel;
+  assign finish_fire = (state == ST_FINISH) && drained && !cancel;
+
+  // Keep the fill level in a register beside the pointers
+  // It always equals tail - head, and holding it saves a subtraction in front of every check.
+  assign loaded_avail = avail + (load ? PTR_W'(in_bytes) : '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      avail <= '0;
+    end else if (finish_fire) begin
+      avail <= '0;
+    end else if ((state == ST_DISCARD) || (fire && (move == MOVE_TAIL))) begin
+      avail <= load ? PTR_W'(in_bytes) : '0;
+    end else if (fire && (move == MOVE_TOKEN)) begin
+      avail <= loaded_avail - PTR_W'(need);
+    end else if (fire && (move == MOVE_ONE)) begin
+      avail <= loaded_avail - PTR_W'(1);
+    end else if (fire && (move == MOVE_TWO)) begin
+      avail <= loaded_avail - PTR_W'(2);
+    end else if (fire && (move == MOVE_RUN)) begin
+      avail <= loaded_avail - PTR_W'(lit_cap);
+    end else begin
+      avail <= loaded_avail;
     end
   end
 
-  // Stall on a full literal or check stage
-  assign check_free = !check_valid || !check_push || out_free;
-  assign advance = (!lit_valid || lit_ready) && check_free;
-  assign step_fire = step_want && advance && (check_fault == ERR_NONE);
-
-  // Advance the block state
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= ST_START;
       head <= '0;
       tail <= '0;
       last_loaded <= 1'b0;
-      abort_code <= ERR_NONE;
       parse_set <= 1'b0;
     end else begin
       if (load) begin
@@ -402,44 +410,44 @@ module lzd_parser
         last_loaded <= 1'b1;
       end
 
-      if (check_fault != ERR_NONE) begin
+      if (fault != ERR_NONE) begin
         state <= ST_DISCARD;
-        abort_code <= check_fault;
-      end else if (step_fire) begin
-        state <= step_state;
-        head <= head + PTR_W'(step_take);
-        if (step_error != ERR_NONE) begin
-          abort_code <= step_error;
-        end
-        if (state == ST_FINISH) begin
-          head <= '0;
-          tail <= '0;
-          last_loaded <= 1'b0;
-          abort_code <= ERR_NONE;
-          parse_set <= !parse_set;
-        end
+      end else if (redirect) begin
+        state <= ST_MATCH_EXT;
+      end else if (fire) begin
+        state <= next_state;
+        case (move)
+          MOVE_TOKEN: head <= token_head;
+          MOVE_ONE: head <= head + PTR_W'(1);
+          MOVE_TWO: head <= head + PTR_W'(2);
+          MOVE_RUN: head <= run_head;
+          MOVE_TAIL: head <= tail;
+          default: head <= head;
+        endcase
       end
 
       // Drop everything loaded while the block is discarded
       if (state == ST_DISCARD) begin
         head <= tail;
       end
+
+      // Start the next block from an empty window
+      if (finish_fire) begin
+        head <= '0;
+        tail <= '0;
+        last_loaded <= 1'b0;
+        parse_set <= !parse_set;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step_fire) begin
-      dest <= step_dest;
-      lit_left <= step_lit_left;
-      lit_big <= step_lit_big;
-      match_len <= step_match_len;
-      match_big <= step_match_big;
+    if (fire) begin
+      lit_left <= next_lit_left;
+      lit_big <= next_lit_big;
     end
-    if (step_fire && (state == ST_TOKEN)) begin
+    if (fire && (state == ST_TOKEN)) begin
       match_nibble <= token_match;
-    end
-    if (step_fire && step_save_offset) begin
-      offset <= view_offset;
     end
   end
 
@@ -449,7 +457,7 @@ module lzd_parser
       set_busy <= 2'b00;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (step_fire && (state == ST_START) && (parse_set == 1'(s))) begin
+        if (start_fire && (parse_set == 1'(s))) begin
           set_busy[s] <= 1'b1;
         end else if (release_valid && (release_set == 1'(s))) begin
           set_busy[s] <= 1'b0;
@@ -458,11 +466,160 @@ module lzd_parser
     end
   end
 
+  // Prepare the record fields that depend on the state only
+  assign record_match = (state == ST_TOKEN) ? token_match : match_nibble;
+  assign record_spec = view[5'(token_lit) + 5'd3];
+  assign record_length = (record_match == 4'd15) ? 5'd19 : 5'(record_match) + 5'd4;
+  assign record_offset = (state == ST_TOKEN) ? {view[5'(token_lit) + 5'd2], view[5'(token_lit) + 5'd1]} : {view[1], view[0]};
+
+  // Step record
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step_valid <= 1'b0;
+    end else if (fault != ERR_NONE) begin
+      step_valid <= 1'b0;
+    end else if (advance) begin
+      step_valid <= fire && emit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      step_lits <= (state == ST_TOKEN) ? 5'(token_lit) : ((state == ST_LITS) ? lit_cap : 5'd0);
+      step_data <= (state == ST_TOKEN) ? view[16:1] : view[15:0];
+      step_check_run <= (state == ST_TOKEN) || (state == ST_LITS);
+      step_run <= (state == ST_TOKEN) ? 15'(token_lit) : lit_left;
+      step_run_big <= (state == ST_LITS) && lit_big;
+      step_offset <= rec_offset;
+      step_offset_value <= record_offset;
+      step_spec <= rec_spec;
+      step_spec_byte <= record_spec;
+      step_match_ext <= record_match == 4'd15;
+      step_length <= record_length;
+      step_total <= 6'(record_length) + ((state == ST_TOKEN) ? 6'(token_lit) : 6'd0);
+      step_byte <= token;
+      step_ext <= rec_ext;
+      step_trunc <= rec_trunc;
+      step_end <= rec_end;
+      step_abort <= rec_abort;
+      step_code <= abort_code;
+      step_set <= parse_set;
+    end
+  end
+
+  // Check the literal run against the block end
+  assign run_over = step_check_run && (step_run_big || (16'(dest) + 16'(step_run) > LIMIT));
+
+  always_comb begin
+    step_error = ERR_NONE;
+    if (run_over) begin
+      step_error = ERR_OVERRUN;
+    end else if (step_trunc) begin
+      step_error = ERR_TRUNCATED;
+    end
+  end
+
+  // Move the step into the literal and check registers
+  assign lit_free = !lit_valid || lit_ready;
+  assign step_moves = step_valid && lit_free && check_free;
+  assign spec_miss = step_spec && (step_spec_byte == 8'd255);
+  // A literal run past the end or a cut input reaches the check stage as a fault one cycle
+  // later, and the step behind it is dropped there, so neither cancels the position stage.
+  assign redirect = step_moves && spec_miss;
+
+  // Add up destinations and check them in parallel
+  logic [7:0] spec_add;
+  logic [15:0] offset_limit;
+  logic offset_zero;
+  logic offset_range;
+  logic token_over;
+  logic ext_over;
+
+  assign spec_add = step_spec ? step_spec_byte : 8'd0;
+  assign match_dest = dest + 15'(step_lits);
+  assign ext_sum = 16'(match_len) + 16'(step_byte);
+  assign step_end_dest = 16'(dest) + 16'(step_total) + 16'(spec_add);
+  assign ext_end_dest = 16'(dest) + 16'(match_len) + 16'(step_byte);
+  assign offset_limit = 16'(dest) + 16'(step_lits);
+  assign offset_zero = step_offset_value == 16'd0;
+  assign offset_range = step_offset_value > offset_limit;
+  assign token_over = step_end_dest > LIMIT;
+  assign ext_over = match_big || ext_sum[15] || (ext_end_dest > LIMIT);
+
+  always_comb begin
+    entry_load = 1'b0;
+    entry_push = 1'b0;
+    entry_kind = DESC_MATCH;
+    entry_error = ERR_NONE;
+    entry_fault = ERR_NONE;
+    entry_dest = match_dest;
+    entry_offset = step_offset_value[14:0];
+    entry_length = 15'(step_length) + 15'(spec_add);
+    next_dest = match_dest;
+    next_match_len = match_len;
+    next_match_big = match_big;
+
+    if (step_error != ERR_NONE) begin
+      entry_load = 1'b1;
+      entry_fault = step_error;
+    end else if (step_end || step_abort) begin
+      entry_load = 1'b1;
+      entry_push = 1'b1;
+      entry_kind = step_end ? DESC_END : DESC_ABORT;
+      entry_error = step_code;
+      entry_dest = dest;
+      next_dest = 15'd0;
+    end else if (step_offset) begin
+      entry_load = 1'b1;
+      if (offset_zero) begin
+        entry_fault = ERR_OFFSET_ZERO;
+      end else if (offset_range) begin
+        entry_fault = ERR_OFFSET_RANGE;
+      end
+      if (!step_match_ext || (step_spec && !spec_miss)) begin
+        entry_push = 1'b1;
+        next_dest = step_end_dest[14:0];
+        if (!offset_zero && !offset_range && token_over) begin
+          entry_fault = ERR_OVERRUN;
+        end
+      end else begin
+        next_match_len = step_spec ? 15'd274 : 15'd19;
+        next_match_big = 1'b0;
+      end
+    end else if (step_ext) begin
+      entry_dest = dest;
+      entry_offset = saved_offset;
+      entry_length = ext_sum[14:0];
+      next_dest = dest;
+      next_match_len = ext_sum[14:0];
+      next_match_big = match_big || ext_sum[15];
+      if (step_byte != 8'd255) begin
+        entry_load = 1'b1;
+        entry_push = 1'b1;
+        next_dest = ext_end_dest[14:0];
+        if (ext_over) begin
+          entry_fault = ERR_OVERRUN;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_moves && (fault == ERR_NONE)) begin
+      dest <= next_dest;
+      match_len <= next_match_len;
+      match_big <= next_match_big;
+    end
+    if (step_moves && step_offset) begin
+      saved_offset <= step_offset_value[14:0];
+    end
+  end
+
   // Literal write register
   always_ff @(posedge clk) begin
     if (rst) begin
       lit_valid <= 1'b0;
-    end else if (step_fire && step_lit) begin
+    end else if (step_moves && (step_lits != 5'd0) && !run_over && !step_trunc && (fault == ERR_NONE)) begin
       lit_valid <= 1'b1;
     end else if (lit_ready) begin
       lit_valid <= 1'b0;
@@ -470,49 +627,49 @@ module lzd_parser
   end
 
   always_ff @(posedge clk) begin
-    if (step_fire && step_lit) begin
-      lit_set <= parse_set;
+    if (lit_free) begin
+      lit_set <= step_set;
       lit_addr <= dest[13:0];
-      lit_count <= step_lit_count;
-      lit_data <= step_lit_skip ? view[16:1] : view[15:0];
+      lit_count <= step_lits;
+      lit_data <= step_data;
     end
   end
 
   // Check stage
+  assign check_free = !check_valid || !check_push || out_free;
+  assign fault = check_valid ? check_fault : ERR_NONE;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       check_valid <= 1'b0;
-    end else if (step_fire && step_entry) begin
-      check_valid <= 1'b1;
-    end else if (check_free || (check_fault != ERR_NONE)) begin
+    end else if (fault != ERR_NONE) begin
       check_valid <= 1'b0;
+    end else if (check_free) begin
+      check_valid <= step_moves && entry_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step_fire && step_entry) begin
-      check_offset <= step_check_offset;
-      check_length <= step_check_length;
-      check_push <= step_push;
-      check_kind <= step_kind;
-      check_set <= parse_set;
-      check_error <= abort_code;
-      check_dest <= step_entry_dest;
-      check_offset_value <= step_check_offset ? view_offset : offset;
-      check_length_value <= step_entry_length;
-      check_big <= step_entry_big;
+    if (check_free) begin
+      check_push <= entry_push;
+      check_kind <= entry_kind;
+      check_set <= step_set;
+      check_error <= entry_error;
+      check_fault <= entry_fault;
+      check_dest <= entry_dest;
+      check_offset_value <= entry_offset;
+      check_length_value <= entry_length;
     end
   end
 
-  // Check offsets and match ends
-  always_comb begin
-    check_fault = ERR_NONE;
-    if (check_valid && check_offset && (check_offset_value == 16'd0)) begin
-      check_fault = ERR_OFFSET_ZERO;
-    end else if (check_valid && check_offset && (check_offset_value > 16'(check_dest))) begin
-      check_fault = ERR_OFFSET_RANGE;
-    end else if (check_valid && check_length && (check_big || (16'(check_dest) + 16'(check_length_value) > LIMIT))) begin
-      check_fault = ERR_OVERRUN;
+  // Keep the first fault of the block for its abort descriptor
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      abort_code <= ERR_NONE;
+    end else if ((fault != ERR_NONE) && (abort_code == ERR_NONE)) begin
+      abort_code <= fault;
+    end else if (finish_fire) begin
+      abort_code <= ERR_NONE;
     end
   end
 
@@ -543,17 +700,17 @@ module lzd_parser
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
+    if (out_free) begin
       out_desc.unused <= '0;
       out_desc.kind <= check_kind;
       out_desc.set <= check_set;
       out_desc.error <= (check_kind == DESC_ABORT) ? check_error : ERR_NONE;
       out_desc.dest <= (check_kind == DESC_ABORT) ? 15'd0 : check_dest;
-      out_desc.offset <= (check_kind == DESC_MATCH) ? check_offset_value[14:0] : 15'd0;
-      out_desc.length <= check_length_value;
+      out_desc.offset <= (check_kind == DESC_MATCH) ? check_offset_value : 15'd0;
+      out_desc.length <= (check_kind == DESC_MATCH) ? check_length_value : 15'd0;
     end
   end
 
-  assign idle = (state == ST_START) && (avail == '0) && !last_loaded && !lit_valid && !check_valid && !out_valid;
+  assign idle = (state == ST_START) && (avail == '0) && !last_loaded && !step_valid && !check_valid && !out_valid && !lit_valid;
 
 endmodule

@@ -1,7 +1,7 @@
 // Front end unit testbench
 
 module front_tb #(
-  parameter int WINDOW_SLOTS = 2
+  parameter int WINDOW_SLOTS = 4
 );
   timeunit 1ns;
   timeprecision 1ps;
