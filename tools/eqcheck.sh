@@ -32,6 +32,14 @@ gatesyn ref --top "$DESIGN_NAME" "${lib_flags[@]}" --remove-port scan_out \
   -o "$inputs/ref.v" --findings "$inputs/ref.found" $DESIGN_SOURCES
 cp -r "$SYNTH_DIR/stages" "$inputs/stages"
 
+# Let an x of the RTL take any value where the reference's findings name one, as out-of-range reads do
+golden_x=free
+if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$inputs/ref.found"; then
+  golden_x=dont_care
+  echo "eqcheck: the RTL holds x or undriven values, so golden_x is dont_care:"
+  grep -E '^(x|undriven|full_case|parallel_case) ' "$inputs/ref.found" | sed 's/^/eqcheck:   /'
+fi
+
 # Take the scan outputs off a copy of the netlist
 echo "eqcheck: copying the netlist without scan_out"
 python3 - "$PLACE_NETLIST" "$inputs/net.v" <<'PYTHON'
@@ -58,7 +66,7 @@ verilog_design1_top: '$DESIGN_NAME'
 verilog_design2_top: '$DESIGN_NAME'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: [core_clk, apb_clk, tck]
 control_rule: off
