@@ -34,8 +34,8 @@ define murphi_run
 	fi
 endef
 
-.PHONY: model model-tools model-pipeline model-plan-retry
-model: model-pipeline model-plan-retry
+.PHONY: model model-tools model-pipeline model-messages model-reserve model-plan-retry
+model: model-pipeline model-messages model-reserve model-plan-retry
 	@echo "model: all verdicts as expected"
 
 model-tools:
@@ -47,6 +47,15 @@ model-tools:
 # Copy pipeline with the specified rules
 model-pipeline: model-tools
 	$(call murphi_run,pipeline,copy_pipeline,,)
+
+# Messages between the units, in any order
+model-messages: model-tools
+	$(call murphi_run,messages,copy_messages,,)
+
+# Reserve of three entries, one chunk's worth
+model-reserve: model-tools
+	$(call murphi_run,pipeline_reserve3,copy_pipeline,-e 's/RESERVE: 4;/RESERVE: 3;/',)
+	$(call murphi_run,messages_reserve3,copy_messages,-e 's/RESERVE: 4;/RESERVE: 3;/',)
 
 # Oldest parked copy retried only when the FIFO is empty: lost wake-up hangs
 model-plan-retry: model-tools

@@ -10,7 +10,6 @@ const
   ENTRIES: 8;
   RESERVE: 4;
   RETRY_ON_REFUSAL: true;
-  RESERVE_FIRST_CHUNK: true;
   QUEUE_SLOTS: 2;
   FIFO_SLOTS: 2;
   COPIES: 3;
@@ -182,7 +181,6 @@ end;
 function credit_need(c: CopyId; oldest: CopyCount): 0..20;
 begin
   if c = oldest then return CHUNK_WORDS; endif;
-  if RESERVE_FIRST_CHUNK & copies[c].issued > 0 then return CHUNK_WORDS; endif;
   return CHUNK_WORDS + RESERVE;
 end;
 
