@@ -49,15 +49,6 @@ module lzd_parser
     ST_FINISH
   } state_t;
 
-  typedef enum logic [2:0] {
-    MOVE_HOLD,
-    MOVE_TOKEN,
-    MOVE_ONE,
-    MOVE_TWO,
-    MOVE_RUN,
-    MOVE_TAIL
-  } move_t;
-
   // Window
   logic [WINDOW_SLOTS-1:0][127:0] window;
   logic [WINDOW_BYTES-1:0][7:0] window_bytes;
@@ -79,7 +70,6 @@ module lzd_parser
   // Position stage
   state_t state;
   state_t next_state;
-  move_t move;
   logic parse_set;
   logic [2:0] abort_code;
   logic [14:0] lit_left;
@@ -100,8 +90,12 @@ module lzd_parser
   logic advance;
   logic cancel;
   logic fire;
-  logic [14:0] next_lit_left;
-  logic next_lit_big;
+  logic go;
+  logic move_token;
+  logic move_one;
+  logic move_two;
+  logic move_run;
+  logic move_tail;
 
   // Step record fields
   logic [3:0] record_match;
@@ -231,9 +225,6 @@ module lzd_parser
     want = 1'b0;
     emit = 1'b0;
     next_state = state;
-    move = MOVE_HOLD;
-    next_lit_left = lit_left;
-    next_lit_big = lit_big;
     rec_offset = 1'b0;
     rec_spec = 1'b0;
     rec_ext = 1'b0;
@@ -253,21 +244,15 @@ module lzd_parser
           next_state = ST_FINISH;
         end else if (token_lit == 4'd15) begin
           want = 1'b1;
-          move = MOVE_ONE;
           next_state = ST_LIT_EXT;
-          next_lit_left = 15'd15;
-          next_lit_big = 1'b0;
         end else if (fits) begin
           want = 1'b1;
           emit = 1'b1;
-          move = MOVE_TOKEN;
           rec_offset = 1'b1;
           rec_spec = token_match == 4'd15;
         end else if (last_loaded) begin
-          // The input ends inside this sequence, so the position moves to the end.
           want = 1'b1;
           emit = 1'b1;
-          move = MOVE_TAIL;
           if ((avail <= PTR_W'(token_lit)) || (avail == PTR_W'(token_lit) + PTR_W'(2))) begin
             rec_trunc = 1'b1;
             next_state = ST_DISCARD;
@@ -288,9 +273,6 @@ module lzd_parser
           next_state = ST_DISCARD;
         end else begin
           want = 1'b1;
-          move = MOVE_ONE;
-          next_lit_left = lit_sum[14:0];
-          next_lit_big = lit_big || lit_sum[15];
           if (token != 8'd255) begin
             next_state = ST_LITS;
           end
@@ -300,10 +282,7 @@ module lzd_parser
       ST_LITS: begin
         want = (avail >= PTR_W'(lit_cap)) || last_loaded;
         emit = 1'b1;
-        move = MOVE_RUN;
-        next_lit_left = lit_left - 15'(lit_cap);
         if (avail < PTR_W'(lit_cap)) begin
-          move = MOVE_TAIL;
           rec_trunc = 1'b1;
           next_state = ST_DISCARD;
         end else if (!lit_big && (lit_left[14:5] == '0) && (lit_left[4:0] == lit_cap)) begin
@@ -315,7 +294,6 @@ module lzd_parser
         if (avail >= PTR_W'(2)) begin
           want = 1'b1;
           emit = 1'b1;
-          move = MOVE_TWO;
           rec_offset = 1'b1;
           next_state = (match_nibble == 4'd15) ? ST_MATCH_EXT : ST_TOKEN;
         end else if (avail == '0) begin
@@ -336,7 +314,6 @@ module lzd_parser
           rec_trunc = 1'b1;
           next_state = ST_DISCARD;
         end else begin
-          move = MOVE_ONE;
           rec_ext = 1'b1;
           if (token != 8'd255) begin
             next_state = ST_TOKEN;
@@ -367,9 +344,18 @@ module lzd_parser
   assign drained = !step_valid && !check_valid;
   assign advance = !step_valid || step_moves;
   assign cancel = (fault != ERR_NONE) || redirect;
-  assign fire = want && advance && !cancel;
-  assign start_fire = (state == ST_START) && want && advance && !cancel;
+  assign go = advance && !cancel;
+  assign fire = want && go;
+  assign start_fire = (state == ST_START) && want && go;
   assign finish_fire = (state == ST_FINISH) && drained && !cancel;
+
+  // Decide how far the position moves
+  // Each move has its own condition so that none of them waits on the full step decode.
+  assign move_token = go && (state == ST_TOKEN) && (token_lit != 4'd15) && fits;
+  assign move_one = go && (avail != '0) && (((state == ST_TOKEN) && (token_lit == 4'd15)) || (state == ST_LIT_EXT) || (state == ST_MATCH_EXT));
+  assign move_two = go && (state == ST_OFFSET) && (avail >= PTR_W'(2));
+  assign move_run = go && (state == ST_LITS) && (avail >= PTR_W'(lit_cap));
+  assign move_tail = go && last_loaded && ((state == ST_TOKEN) && (avail != '0) && (token_lit != 4'd15) && !fits || (state == ST_LITS) && (avail < PTR_W'(lit_cap)));
 
   // Keep the fill level in a register beside the pointers
   // It always equals tail - head, and holding it saves a subtraction in front of every check.
@@ -380,15 +366,15 @@ module lzd_parser
       avail <= '0;
     end else if (finish_fire) begin
       avail <= '0;
-    end else if ((state == ST_DISCARD) || (fire && (move == MOVE_TAIL))) begin
+    end else if ((state == ST_DISCARD) || move_tail) begin
       avail <= load ? PTR_W'(in_bytes) : '0;
-    end else if (fire && (move == MOVE_TOKEN)) begin
+    end else if (move_token) begin
       avail <= loaded_avail - PTR_W'(need);
-    end else if (fire && (move == MOVE_ONE)) begin
+    end else if (move_one) begin
       avail <= loaded_avail - PTR_W'(1);
-    end else if (fire && (move == MOVE_TWO)) begin
+    end else if (move_two) begin
       avail <= loaded_avail - PTR_W'(2);
-    end else if (fire && (move == MOVE_RUN)) begin
+    end else if (move_run) begin
       avail <= loaded_avail - PTR_W'(lit_cap);
     end else begin
       avail <= loaded_avail;
@@ -416,18 +402,17 @@ module lzd_parser
         state <= ST_MATCH_EXT;
       end else if (fire) begin
         state <= next_state;
-        case (move)
-          MOVE_TOKEN: head <= token_head;
-          MOVE_ONE: head <= head + PTR_W'(1);
-          MOVE_TWO: head <= head + PTR_W'(2);
-          MOVE_RUN: head <= run_head;
-          MOVE_TAIL: head <= tail;
-          default: head <= head;
-        endcase
       end
 
-      // Drop everything loaded while the block is discarded
-      if (state == ST_DISCARD) begin
+      if (move_token) begin
+        head <= token_head;
+      end else if (move_one) begin
+        head <= head + PTR_W'(1);
+      end else if (move_two) begin
+        head <= head + PTR_W'(2);
+      end else if (move_run) begin
+        head <= run_head;
+      end else if (move_tail || (state == ST_DISCARD)) begin
         head <= tail;
       end
 
@@ -441,12 +426,18 @@ module lzd_parser
     end
   end
 
+  // Count down the literal run
   always_ff @(posedge clk) begin
-    if (fire) begin
-      lit_left <= next_lit_left;
-      lit_big <= next_lit_big;
+    if (move_one && (state == ST_TOKEN)) begin
+      lit_left <= 15'd15;
+      lit_big <= 1'b0;
+    end else if (move_one && (state == ST_LIT_EXT)) begin
+      lit_left <= lit_sum[14:0];
+      lit_big <= lit_big || lit_sum[15];
+    end else if (move_run) begin
+      lit_left <= lit_left - 15'(lit_cap);
     end
-    if (fire && (state == ST_TOKEN)) begin
+    if (go && (state == ST_TOKEN)) begin
       match_nibble <= token_match;
     end
   end
@@ -546,63 +537,55 @@ module lzd_parser
   assign token_over = step_end_dest > LIMIT;
   assign ext_over = match_big || ext_sum[15] || (ext_end_dest > LIMIT);
 
+  // Select the descriptor fields from the step kind alone
+  logic token_push;
+  logic ext_push;
+
+  assign token_push = step_offset && (!step_match_ext || (step_spec && !spec_miss));
+  assign ext_push = step_ext && (step_byte != 8'd255);
+  assign entry_kind = step_end ? DESC_END : (step_abort ? DESC_ABORT : DESC_MATCH);
+  assign entry_error = step_code;
+  assign entry_dest = match_dest;
+  assign entry_offset = step_ext ? saved_offset : step_offset_value[14:0];
+  assign entry_length = step_ext ? ext_sum[14:0] : 15'(step_length) + 15'(spec_add);
+  assign entry_push = token_push || ext_push || step_end || step_abort;
+
+  // Move the destination on, ignoring faults because a fault ends the block
   always_comb begin
-    entry_load = 1'b0;
-    entry_push = 1'b0;
-    entry_kind = DESC_MATCH;
-    entry_error = ERR_NONE;
-    entry_fault = ERR_NONE;
-    entry_dest = match_dest;
-    entry_offset = step_offset_value[14:0];
-    entry_length = 15'(step_length) + 15'(spec_add);
     next_dest = match_dest;
     next_match_len = match_len;
     next_match_big = match_big;
-
-    if (step_error != ERR_NONE) begin
-      entry_load = 1'b1;
-      entry_fault = step_error;
-    end else if (step_end || step_abort) begin
-      entry_load = 1'b1;
-      entry_push = 1'b1;
-      entry_kind = step_end ? DESC_END : DESC_ABORT;
-      entry_error = step_code;
-      entry_dest = dest;
+    if (step_end || step_abort) begin
       next_dest = 15'd0;
-    end else if (step_offset) begin
-      entry_load = 1'b1;
-      if (offset_zero) begin
-        entry_fault = ERR_OFFSET_ZERO;
-      end else if (offset_range) begin
-        entry_fault = ERR_OFFSET_RANGE;
-      end
-      if (!step_match_ext || (step_spec && !spec_miss)) begin
-        entry_push = 1'b1;
-        next_dest = step_end_dest[14:0];
-        if (!offset_zero && !offset_range && token_over) begin
-          entry_fault = ERR_OVERRUN;
-        end
-      end else begin
-        next_match_len = step_spec ? 15'd274 : 15'd19;
-        next_match_big = 1'b0;
-      end
+    end else if (token_push) begin
+      next_dest = step_end_dest[14:0];
+    end else if (ext_push) begin
+      next_dest = ext_end_dest[14:0];
+    end
+    if (step_offset && !token_push) begin
+      next_match_len = step_spec ? 15'd274 : 15'd19;
+      next_match_big = 1'b0;
     end else if (step_ext) begin
-      entry_dest = dest;
-      entry_offset = saved_offset;
-      entry_length = ext_sum[14:0];
-      next_dest = dest;
       next_match_len = ext_sum[14:0];
       next_match_big = match_big || ext_sum[15];
-      if (step_byte != 8'd255) begin
-        entry_load = 1'b1;
-        entry_push = 1'b1;
-        next_dest = ext_end_dest[14:0];
-        if (ext_over) begin
-          entry_fault = ERR_OVERRUN;
-        end
-      end
     end
   end
+
+  // Check offsets and match ends in stream order
+  always_comb begin
+    entry_fault = ERR_NONE;
+    if (step_error != ERR_NONE) begin
+      entry_fault = step_error;
+    end else if (step_offset && offset_zero) begin
+      entry_fault = ERR_OFFSET_ZERO;
+    end else if (step_offset && offset_range) begin
+      entry_fault = ERR_OFFSET_RANGE;
+    end else if ((token_push && token_over) || (ext_push && ext_over)) begin
+      entry_fault = ERR_OVERRUN;
+    end
+  end
+
+  assign entry_load = (step_error != ERR_NONE) || step_offset || ext_push || step_end || step_abort;
 
   always_ff @(posedge clk) begin
     if (step_moves && (fault == ERR_NONE)) begin
