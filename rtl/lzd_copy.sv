@@ -23,6 +23,8 @@ module lzd_copy (
   output logic [3:0][15:0] wr_mask,
   output logic [3:0] reserve,
   output logic reserve_young,
+  output logic reserve_set,
+  output logic [3:0][7:0] reserve_row,
   input  logic [3:0][3:0] avail,
   input  logic [3:0][3:0] shared,
   input  logic [3:0] lit_claim,
@@ -99,6 +101,8 @@ module lzd_copy (
   logic cand_cleared;
   logic cand_pass;
   logic cand_oldest;
+  logic cand_oldest_after;
+  logic spare_oldest_after;
   logic cand_older_ready;
   logic cand_go;
   logic cand_hold;
@@ -377,9 +381,11 @@ module lzd_copy (
     .retry_take(load_retry),
     .query_slot(cand_slot),
     .query_oldest(cand_oldest),
+    .query_oldest_after(cand_oldest_after),
     .query_older_ready(cand_older_ready),
+    .spare_slot(spare.slot),
+    .spare_oldest_after(spare_oldest_after),
     .active_slot(act.slot),
-    .active_oldest(act_oldest),
     .finish(issue && act.last),
     .finish_slot(act.slot),
     .done(done),
@@ -424,6 +430,21 @@ module lzd_copy (
     end
   end
 
+  // Track whether the active copy is the oldest with chunks left
+  // This changes only when another copy becomes active, because only the active copy issues
+  // chunks and every new copy is younger.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      act_oldest <= 1'b0;
+    end else if (swap) begin
+      act_oldest <= 1'b1;
+    end else if (act_free && spare_valid) begin
+      act_oldest <= spare_oldest_after;
+    end else if (act_free) begin
+      act_oldest <= act_valid ? cand_oldest_after : cand_oldest;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       act_valid <= 1'b0;
@@ -459,6 +480,10 @@ module lzd_copy (
       reserve <= issue ? write_banks : 4'b0000;
     end
     reserve_young <= !act_oldest;
+    reserve_set <= act.set;
+    for (int b = 0; b < 4; b++) begin
+      reserve_row[b] <= act.dest[13:6] + 8'(2'(b) < act.dest[5:4]);
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -31,9 +31,11 @@ module lzd_replay (
   input  logic retry_take,
   input  logic [3:0] query_slot,
   output logic query_oldest,
+  output logic query_oldest_after,
   output logic query_older_ready,
+  input  logic [3:0] spare_slot,
+  output logic spare_oldest_after,
   input  logic [3:0] active_slot,
-  output logic active_oldest,
   input  logic finish,
   input  logic [3:0] finish_slot,
   input  logic done,
@@ -67,7 +69,7 @@ module lzd_replay (
   logic [SLOTS-1:0] youngest;
   logic [SLOTS-1:0] ready;
   logic [SLOTS-1:0] pick;
-  logic [SLOTS-1:0] oldest;
+  logic [SLOTS-1:0] pending;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -161,22 +163,26 @@ module lzd_replay (
 
   // Answer age queries
   // The oldest copy that still has chunks to issue may use the reserved merge-buffer entries.
-  // Copies whose chunks are all in flight hold their entries already.
+  // Copies whose chunks are all in flight hold their entries already. The answers ending in
+  // after leave out the active copy, for use when it issues its last chunk.
   always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      logic older_pending;
-      older_pending = 1'b0;
-      for (int j = 0; j < SLOTS; j++) begin
-        older_pending = older_pending || (slot_valid[j] && !slot_issued[j] && older[j][i]);
-      end
-      oldest[i] = slot_valid[i] && !slot_issued[i] && !older_pending;
-    end
-    query_oldest = oldest[query_slot];
-    active_oldest = oldest[active_slot];
+    logic older_pending;
+    logic older_other;
+    logic spare_older_other;
+    pending = slot_valid & ~slot_issued;
+    older_pending = 1'b0;
+    older_other = 1'b0;
+    spare_older_other = 1'b0;
     query_older_ready = 1'b0;
     for (int j = 0; j < SLOTS; j++) begin
+      older_pending = older_pending || (pending[j] && older[j][query_slot]);
+      older_other = older_other || (pending[j] && (active_slot != 4'(j)) && older[j][query_slot]);
+      spare_older_other = spare_older_other || (pending[j] && (active_slot != 4'(j)) && older[j][spare_slot]);
       query_older_ready = query_older_ready || (ready[j] && older[j][query_slot]);
     end
+    query_oldest = !older_pending;
+    query_oldest_after = !older_other;
+    spare_oldest_after = !spare_older_other;
   end
 
   // Update slots

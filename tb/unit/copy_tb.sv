@@ -40,6 +40,8 @@ module copy_tb;
   logic [3:0][15:0] wr_mask;
   logic [3:0] reserve;
   logic reserve_young;
+  logic reserve_set;
+  logic [3:0][7:0] reserve_row;
   logic [3:0][3:0] avail;
   logic [3:0][3:0] shared;
   logic [3:0] fl_urgent;
@@ -89,6 +91,8 @@ module copy_tb;
     .wr_mask(wr_mask),
     .reserve(reserve),
     .reserve_young(reserve_young),
+    .reserve_set(reserve_set),
+    .reserve_row(reserve_row),
     .avail(avail),
     .shared(shared),
     .lit_claim(lit_claim),
@@ -121,6 +125,8 @@ module copy_tb;
     .wr_mask(wr_mask),
     .reserve(reserve),
     .reserve_young(reserve_young),
+    .reserve_set(reserve_set),
+    .reserve_row(reserve_row),
     .avail(avail),
     .shared(shared),
     .lk_en(lk_en),
@@ -595,6 +601,16 @@ module copy_tb;
             fail($sformatf("chunk decided in cycle %0d reads unwritten byte %0d of set %0d", check.cycle, check.src + i, check.set));
             break;
           end
+        end
+      end
+      if (u_copy.act_valid) begin
+        logic older_pending;
+        older_pending = 1'b0;
+        for (int j = 0; j < REPLAY_ENTRIES; j++) begin
+          older_pending = older_pending || (u_copy.u_replay.pending[j] && u_copy.u_replay.older[j][u_copy.act.slot]);
+        end
+        if (u_copy.act_oldest == older_pending) begin
+          fail($sformatf("active copy in slot %0d is marked oldest %0d", u_copy.act.slot, u_copy.act_oldest));
         end
       end
       if (u_copy.issue) begin
