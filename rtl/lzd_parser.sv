@@ -41,10 +41,10 @@ module lzd_parser
   typedef enum logic [2:0] {
     ST_START,
     ST_TOKEN,
-    ST_LIT_EXT,
+    ST_LIT_EXTRA,
     ST_LITS,
     ST_OFFSET,
-    ST_MATCH_EXT,
+    ST_MATCH_EXTRA,
     ST_DISCARD,
     ST_FINISH
   } state_t;
@@ -54,7 +54,7 @@ module lzd_parser
   logic [WINDOW_BYTES-1:0][7:0] window_bytes;
   logic [PTR_W-1:0] head;
   logic [PTR_W-1:0] tail;
-  logic [PTR_W-1:0] avail;
+  logic [PTR_W-1:0] fill;
   logic last_loaded;
   logic load;
   logic [VIEW_BYTES-1:0][7:0] view;
@@ -76,15 +76,15 @@ module lzd_parser
   logic lit_big;
   logic [3:0] match_nibble;
   logic [7:0] token;
-  logic [3:0] token_lit;
+  logic [3:0] token_literal;
   logic [3:0] token_match;
   logic [15:0] lit_sum;
-  logic [4:0] lit_cap;
+  logic [4:0] lit_piece;
   logic [PTR_W-1:0] run_head;
   logic drained;
   logic start_fire;
   logic finish_fire;
-  logic [PTR_W-1:0] loaded_avail;
+  logic [PTR_W-1:0] loaded_fill;
   logic want;
   logic emit;
   logic advance;
@@ -99,33 +99,33 @@ module lzd_parser
 
   // Step record fields
   logic [3:0] record_match;
-  logic [7:0] record_spec;
+  logic [7:0] record_guess;
   logic [4:0] record_length;
   logic [15:0] record_offset;
-  logic rec_offset;
-  logic rec_spec;
-  logic rec_ext;
-  logic rec_trunc;
-  logic rec_end;
-  logic rec_abort;
+  logic emit_offset;
+  logic emit_guess;
+  logic emit_extra;
+  logic emit_truncated;
+  logic emit_end;
+  logic emit_abort;
 
   // Step record
   logic step_valid;
-  logic [4:0] step_lits;
+  logic [4:0] step_literals;
   logic [127:0] step_data;
   logic step_check_run;
   logic [14:0] step_run;
   logic step_run_big;
   logic step_offset;
   logic [15:0] step_offset_value;
-  logic step_spec;
-  logic [7:0] step_spec_byte;
-  logic step_match_ext;
+  logic step_guess;
+  logic [7:0] step_guess_byte;
+  logic step_match_extra;
   logic [4:0] step_length;
   logic [5:0] step_total;
   logic [7:0] step_byte;
-  logic step_ext;
-  logic step_trunc;
+  logic step_extra;
+  logic step_truncated;
   logic step_end;
   logic step_abort;
   logic [2:0] step_code;
@@ -137,13 +137,21 @@ module lzd_parser
   logic match_big;
   logic [14:0] saved_offset;
   logic [14:0] match_dest;
-  logic [15:0] ext_sum;
+  logic [15:0] extra_sum;
   logic [15:0] step_end_dest;
-  logic [15:0] ext_end_dest;
+  logic [15:0] extra_end_dest;
+  logic [7:0] guess_add;
+  logic [15:0] offset_limit;
+  logic offset_zero;
+  logic offset_range;
+  logic token_over;
+  logic extra_over;
+  logic token_push;
+  logic extra_push;
   logic run_over;
   logic [2:0] step_error;
   logic step_moves;
-  logic spec_miss;
+  logic guess_miss;
   logic redirect;
   logic lit_free;
   logic entry_load;
@@ -201,7 +209,7 @@ module lzd_parser
   assign need = position_need[head[INDEX_W-1:0]];
   assign next_index = position_next[head[INDEX_W-1:0]];
   assign token_head = {head[PTR_W-1] ^ next_index[INDEX_W], next_index[INDEX_W-1:0]};
-  assign fits = avail >= PTR_W'(need);
+  assign fits = fill >= PTR_W'(need);
 
   // Read the bytes at the position
   always_comb begin
@@ -211,65 +219,65 @@ module lzd_parser
   end
 
   assign token = window_bytes[head[INDEX_W-1:0]];
-  assign token_lit = token[7:4];
+  assign token_literal = token[7:4];
   assign token_match = token[3:0];
   assign lit_sum = 16'(lit_left) + 16'(token);
 
   // Size the next piece of a long literal run
   // A piece waits until all of it is in the window, so its size never depends on the fill level.
-  assign lit_cap = (lit_big || (lit_left >= 15'd16)) ? 5'd16 : lit_left[4:0];
-  assign run_head = head + PTR_W'(lit_cap);
+  assign lit_piece = (lit_big || (lit_left >= 15'd16)) ? 5'd16 : lit_left[4:0];
+  assign run_head = head + PTR_W'(lit_piece);
 
   // Work out the next step of the position stage
   always_comb begin
     want = 1'b0;
     emit = 1'b0;
     next_state = state;
-    rec_offset = 1'b0;
-    rec_spec = 1'b0;
-    rec_ext = 1'b0;
-    rec_trunc = 1'b0;
-    rec_end = 1'b0;
-    rec_abort = 1'b0;
+    emit_offset = 1'b0;
+    emit_guess = 1'b0;
+    emit_extra = 1'b0;
+    emit_truncated = 1'b0;
+    emit_end = 1'b0;
+    emit_abort = 1'b0;
 
     case (state)
       ST_START: begin
-        want = ((avail != '0) || last_loaded) && !set_busy[parse_set];
+        want = ((fill != '0) || last_loaded) && !set_busy[parse_set];
         next_state = ST_TOKEN;
       end
 
       ST_TOKEN: begin
-        if (avail == '0) begin
+        if (fill == '0) begin
           want = last_loaded;
           next_state = ST_FINISH;
-        end else if (token_lit == 4'd15) begin
+        end else if (token_literal == 4'd15) begin
           want = 1'b1;
-          next_state = ST_LIT_EXT;
+          next_state = ST_LIT_EXTRA;
         end else if (fits) begin
           want = 1'b1;
           emit = 1'b1;
-          rec_offset = 1'b1;
-          rec_spec = token_match == 4'd15;
+          emit_offset = 1'b1;
+          emit_guess = token_match == 4'd15;
         end else if (last_loaded) begin
           want = 1'b1;
           emit = 1'b1;
-          if ((avail <= PTR_W'(token_lit)) || (avail == PTR_W'(token_lit) + PTR_W'(2))) begin
-            rec_trunc = 1'b1;
+          if ((fill <= PTR_W'(token_literal)) || (fill == PTR_W'(token_literal) + PTR_W'(2))) begin
+            emit_truncated = 1'b1;
             next_state = ST_DISCARD;
-          end else if (avail == PTR_W'(token_lit) + PTR_W'(1)) begin
+          end else if (fill == PTR_W'(token_literal) + PTR_W'(1)) begin
             next_state = ST_FINISH;
           end else begin
-            rec_offset = 1'b1;
-            next_state = ST_MATCH_EXT;
+            emit_offset = 1'b1;
+            next_state = ST_MATCH_EXTRA;
           end
         end
       end
 
-      ST_LIT_EXT: begin
-        if (avail == '0) begin
+      ST_LIT_EXTRA: begin
+        if (fill == '0) begin
           want = last_loaded;
           emit = 1'b1;
-          rec_trunc = 1'b1;
+          emit_truncated = 1'b1;
           next_state = ST_DISCARD;
         end else begin
           want = 1'b1;
@@ -280,41 +288,41 @@ module lzd_parser
       end
 
       ST_LITS: begin
-        want = (avail >= PTR_W'(lit_cap)) || last_loaded;
+        want = (fill >= PTR_W'(lit_piece)) || last_loaded;
         emit = 1'b1;
-        if (avail < PTR_W'(lit_cap)) begin
-          rec_trunc = 1'b1;
+        if (fill < PTR_W'(lit_piece)) begin
+          emit_truncated = 1'b1;
           next_state = ST_DISCARD;
-        end else if (!lit_big && (lit_left[14:5] == '0) && (lit_left[4:0] == lit_cap)) begin
+        end else if (!lit_big && (lit_left[14:5] == '0) && (lit_left[4:0] == lit_piece)) begin
           next_state = ST_OFFSET;
         end
       end
 
       ST_OFFSET: begin
-        if (avail >= PTR_W'(2)) begin
+        if (fill >= PTR_W'(2)) begin
           want = 1'b1;
           emit = 1'b1;
-          rec_offset = 1'b1;
-          next_state = (match_nibble == 4'd15) ? ST_MATCH_EXT : ST_TOKEN;
-        end else if (avail == '0) begin
+          emit_offset = 1'b1;
+          next_state = (match_nibble == 4'd15) ? ST_MATCH_EXTRA : ST_TOKEN;
+        end else if (fill == '0) begin
           want = last_loaded;
           next_state = ST_FINISH;
         end else begin
           want = last_loaded;
           emit = 1'b1;
-          rec_trunc = 1'b1;
+          emit_truncated = 1'b1;
           next_state = ST_DISCARD;
         end
       end
 
-      ST_MATCH_EXT: begin
-        want = (avail != '0) || last_loaded;
+      ST_MATCH_EXTRA: begin
+        want = (fill != '0) || last_loaded;
         emit = 1'b1;
-        if (avail == '0) begin
-          rec_trunc = 1'b1;
+        if (fill == '0) begin
+          emit_truncated = 1'b1;
           next_state = ST_DISCARD;
         end else begin
-          rec_ext = 1'b1;
+          emit_extra = 1'b1;
           if (token != 8'd255) begin
             next_state = ST_TOKEN;
           end
@@ -329,8 +337,8 @@ module lzd_parser
       ST_FINISH: begin
         want = drained;
         emit = 1'b1;
-        rec_end = abort_code == ERR_NONE;
-        rec_abort = abort_code != ERR_NONE;
+        emit_end = abort_code == ERR_NONE;
+        emit_abort = abort_code != ERR_NONE;
         next_state = ST_START;
       end
 
@@ -341,6 +349,8 @@ module lzd_parser
   end
 
   // Stall on the extract stage, cancel on a redirect or a fault
+  // A missed guess redirects the position stage at once. Literal runs past the end and cut
+  // input reach it one cycle later as faults from the check stage, which drop the step behind.
   assign drained = !step_valid && !check_valid;
   assign advance = !step_valid || step_moves;
   assign cancel = (fault != ERR_NONE) || redirect;
@@ -351,33 +361,33 @@ module lzd_parser
 
   // Decide how far the position moves
   // Each move has its own condition so that none of them waits on the full step decode.
-  assign move_token = go && (state == ST_TOKEN) && (token_lit != 4'd15) && fits;
-  assign move_one = go && (avail != '0) && (((state == ST_TOKEN) && (token_lit == 4'd15)) || (state == ST_LIT_EXT) || (state == ST_MATCH_EXT));
-  assign move_two = go && (state == ST_OFFSET) && (avail >= PTR_W'(2));
-  assign move_run = go && (state == ST_LITS) && (avail >= PTR_W'(lit_cap));
-  assign move_tail = go && last_loaded && ((state == ST_TOKEN) && (avail != '0) && (token_lit != 4'd15) && !fits || (state == ST_LITS) && (avail < PTR_W'(lit_cap)));
+  assign move_token = go && (state == ST_TOKEN) && (token_literal != 4'd15) && fits;
+  assign move_one = go && (fill != '0) && (((state == ST_TOKEN) && (token_literal == 4'd15)) || (state == ST_LIT_EXTRA) || (state == ST_MATCH_EXTRA));
+  assign move_two = go && (state == ST_OFFSET) && (fill >= PTR_W'(2));
+  assign move_run = go && (state == ST_LITS) && (fill >= PTR_W'(lit_piece));
+  assign move_tail = go && last_loaded && ((state == ST_TOKEN) && (fill != '0) && (token_literal != 4'd15) && !fits || (state == ST_LITS) && (fill < PTR_W'(lit_piece)));
 
   // Keep the fill level in a register beside the pointers
   // It always equals tail - head, and holding it saves a subtraction in front of every check.
-  assign loaded_avail = avail + (load ? PTR_W'(in_bytes) : '0);
+  assign loaded_fill = fill + (load ? PTR_W'(in_bytes) : '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      avail <= '0;
+      fill <= '0;
     end else if (finish_fire) begin
-      avail <= '0;
+      fill <= '0;
     end else if ((state == ST_DISCARD) || move_tail) begin
-      avail <= load ? PTR_W'(in_bytes) : '0;
+      fill <= load ? PTR_W'(in_bytes) : '0;
     end else if (move_token) begin
-      avail <= loaded_avail - PTR_W'(need);
+      fill <= loaded_fill - PTR_W'(need);
     end else if (move_one) begin
-      avail <= loaded_avail - PTR_W'(1);
+      fill <= loaded_fill - PTR_W'(1);
     end else if (move_two) begin
-      avail <= loaded_avail - PTR_W'(2);
+      fill <= loaded_fill - PTR_W'(2);
     end else if (move_run) begin
-      avail <= loaded_avail - PTR_W'(lit_cap);
+      fill <= loaded_fill - PTR_W'(lit_piece);
     end else begin
-      avail <= loaded_avail;
+      fill <= loaded_fill;
     end
   end
 
@@ -399,7 +409,7 @@ module lzd_parser
       if (fault != ERR_NONE) begin
         state <= ST_DISCARD;
       end else if (redirect) begin
-        state <= ST_MATCH_EXT;
+        state <= ST_MATCH_EXTRA;
       end else if (fire) begin
         state <= next_state;
       end
@@ -431,11 +441,11 @@ module lzd_parser
     if (move_one && (state == ST_TOKEN)) begin
       lit_left <= 15'd15;
       lit_big <= 1'b0;
-    end else if (move_one && (state == ST_LIT_EXT)) begin
+    end else if (move_one && (state == ST_LIT_EXTRA)) begin
       lit_left <= lit_sum[14:0];
       lit_big <= lit_big || lit_sum[15];
     end else if (move_run) begin
-      lit_left <= lit_left - 15'(lit_cap);
+      lit_left <= lit_left - 15'(lit_piece);
     end
     if (go && (state == ST_TOKEN)) begin
       match_nibble <= token_match;
@@ -459,9 +469,9 @@ module lzd_parser
 
   // Prepare the record fields that depend on the state only
   assign record_match = (state == ST_TOKEN) ? token_match : match_nibble;
-  assign record_spec = view[5'(token_lit) + 5'd3];
+  assign record_guess = view[5'(token_literal) + 5'd3];
   assign record_length = (record_match == 4'd15) ? 5'd19 : 5'(record_match) + 5'd4;
-  assign record_offset = (state == ST_TOKEN) ? {view[5'(token_lit) + 5'd2], view[5'(token_lit) + 5'd1]} : {view[1], view[0]};
+  assign record_offset = (state == ST_TOKEN) ? {view[5'(token_literal) + 5'd2], view[5'(token_literal) + 5'd1]} : {view[1], view[0]};
 
   // Step record
   always_ff @(posedge clk) begin
@@ -476,23 +486,23 @@ module lzd_parser
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      step_lits <= (state == ST_TOKEN) ? 5'(token_lit) : ((state == ST_LITS) ? lit_cap : 5'd0);
+      step_literals <= (state == ST_TOKEN) ? 5'(token_literal) : ((state == ST_LITS) ? lit_piece : 5'd0);
       step_data <= (state == ST_TOKEN) ? view[16:1] : view[15:0];
       step_check_run <= (state == ST_TOKEN) || (state == ST_LITS);
-      step_run <= (state == ST_TOKEN) ? 15'(token_lit) : lit_left;
+      step_run <= (state == ST_TOKEN) ? 15'(token_literal) : lit_left;
       step_run_big <= (state == ST_LITS) && lit_big;
-      step_offset <= rec_offset;
+      step_offset <= emit_offset;
       step_offset_value <= record_offset;
-      step_spec <= rec_spec;
-      step_spec_byte <= record_spec;
-      step_match_ext <= record_match == 4'd15;
+      step_guess <= emit_guess;
+      step_guess_byte <= record_guess;
+      step_match_extra <= record_match == 4'd15;
       step_length <= record_length;
-      step_total <= 6'(record_length) + ((state == ST_TOKEN) ? 6'(token_lit) : 6'd0);
+      step_total <= 6'(record_length) + ((state == ST_TOKEN) ? 6'(token_literal) : 6'd0);
       step_byte <= token;
-      step_ext <= rec_ext;
-      step_trunc <= rec_trunc;
-      step_end <= rec_end;
-      step_abort <= rec_abort;
+      step_extra <= emit_extra;
+      step_truncated <= emit_truncated;
+      step_end <= emit_end;
+      step_abort <= emit_abort;
       step_code <= abort_code;
       step_set <= parse_set;
     end
@@ -505,7 +515,7 @@ module lzd_parser
     step_error = ERR_NONE;
     if (run_over) begin
       step_error = ERR_OVERRUN;
-    end else if (step_trunc) begin
+    end else if (step_truncated) begin
       step_error = ERR_TRUNCATED;
     end
   end
@@ -513,42 +523,30 @@ module lzd_parser
   // Move the step into the literal and check registers
   assign lit_free = !lit_valid || lit_ready;
   assign step_moves = step_valid && lit_free && check_free;
-  assign spec_miss = step_spec && (step_spec_byte == 8'd255);
-  // A literal run past the end or a cut input reaches the check stage as a fault one cycle
-  // later, and the step behind it is dropped there, so neither cancels the position stage.
-  assign redirect = step_moves && spec_miss;
+  assign guess_miss = step_guess && (step_guess_byte == 8'd255);
+  assign redirect = step_moves && guess_miss;
 
   // Add up destinations and check them in parallel
-  logic [7:0] spec_add;
-  logic [15:0] offset_limit;
-  logic offset_zero;
-  logic offset_range;
-  logic token_over;
-  logic ext_over;
-
-  assign spec_add = step_spec ? step_spec_byte : 8'd0;
-  assign match_dest = dest + 15'(step_lits);
-  assign ext_sum = 16'(match_len) + 16'(step_byte);
-  assign step_end_dest = 16'(dest) + 16'(step_total) + 16'(spec_add);
-  assign ext_end_dest = 16'(dest) + 16'(match_len) + 16'(step_byte);
-  assign offset_limit = 16'(dest) + 16'(step_lits);
+  assign guess_add = step_guess ? step_guess_byte : 8'd0;
+  assign match_dest = dest + 15'(step_literals);
+  assign extra_sum = 16'(match_len) + 16'(step_byte);
+  assign step_end_dest = 16'(dest) + 16'(step_total) + 16'(guess_add);
+  assign extra_end_dest = 16'(dest) + 16'(match_len) + 16'(step_byte);
+  assign offset_limit = 16'(dest) + 16'(step_literals);
   assign offset_zero = step_offset_value == 16'd0;
   assign offset_range = step_offset_value > offset_limit;
   assign token_over = step_end_dest > LIMIT;
-  assign ext_over = match_big || ext_sum[15] || (ext_end_dest > LIMIT);
+  assign extra_over = match_big || extra_sum[15] || (extra_end_dest > LIMIT);
 
   // Select the descriptor fields from the step kind alone
-  logic token_push;
-  logic ext_push;
-
-  assign token_push = step_offset && (!step_match_ext || (step_spec && !spec_miss));
-  assign ext_push = step_ext && (step_byte != 8'd255);
+  assign token_push = step_offset && (!step_match_extra || (step_guess && !guess_miss));
+  assign extra_push = step_extra && (step_byte != 8'd255);
   assign entry_kind = step_end ? DESC_END : (step_abort ? DESC_ABORT : DESC_MATCH);
   assign entry_error = step_code;
   assign entry_dest = match_dest;
-  assign entry_offset = step_ext ? saved_offset : step_offset_value[14:0];
-  assign entry_length = step_ext ? ext_sum[14:0] : 15'(step_length) + 15'(spec_add);
-  assign entry_push = token_push || ext_push || step_end || step_abort;
+  assign entry_offset = step_extra ? saved_offset : step_offset_value[14:0];
+  assign entry_length = step_extra ? extra_sum[14:0] : 15'(step_length) + 15'(guess_add);
+  assign entry_push = token_push || extra_push || step_end || step_abort;
 
   // Move the destination on, ignoring faults because a fault ends the block
   always_comb begin
@@ -559,15 +557,15 @@ module lzd_parser
       next_dest = 15'd0;
     end else if (token_push) begin
       next_dest = step_end_dest[14:0];
-    end else if (ext_push) begin
-      next_dest = ext_end_dest[14:0];
+    end else if (extra_push) begin
+      next_dest = extra_end_dest[14:0];
     end
     if (step_offset && !token_push) begin
-      next_match_len = step_spec ? 15'd274 : 15'd19;
+      next_match_len = step_guess ? 15'd274 : 15'd19;
       next_match_big = 1'b0;
-    end else if (step_ext) begin
-      next_match_len = ext_sum[14:0];
-      next_match_big = match_big || ext_sum[15];
+    end else if (step_extra) begin
+      next_match_len = extra_sum[14:0];
+      next_match_big = match_big || extra_sum[15];
     end
   end
 
@@ -580,12 +578,12 @@ module lzd_parser
       entry_fault = ERR_OFFSET_ZERO;
     end else if (step_offset && offset_range) begin
       entry_fault = ERR_OFFSET_RANGE;
-    end else if ((token_push && token_over) || (ext_push && ext_over)) begin
+    end else if ((token_push && token_over) || (extra_push && extra_over)) begin
       entry_fault = ERR_OVERRUN;
     end
   end
 
-  assign entry_load = (step_error != ERR_NONE) || step_offset || ext_push || step_end || step_abort;
+  assign entry_load = (step_error != ERR_NONE) || step_offset || extra_push || step_end || step_abort;
 
   always_ff @(posedge clk) begin
     if (step_moves && (fault == ERR_NONE)) begin
@@ -602,7 +600,7 @@ module lzd_parser
   always_ff @(posedge clk) begin
     if (rst) begin
       lit_valid <= 1'b0;
-    end else if (step_moves && (step_lits != 5'd0) && !run_over && !step_trunc && (fault == ERR_NONE)) begin
+    end else if (step_moves && (step_literals != 5'd0) && !run_over && !step_truncated && (fault == ERR_NONE)) begin
       lit_valid <= 1'b1;
     end else if (lit_ready) begin
       lit_valid <= 1'b0;
@@ -613,7 +611,7 @@ module lzd_parser
     if (lit_free) begin
       lit_set <= step_set;
       lit_addr <= dest[13:0];
-      lit_count <= step_lits;
+      lit_count <= step_literals;
       lit_data <= step_data;
     end
   end
@@ -694,6 +692,6 @@ module lzd_parser
     end
   end
 
-  assign idle = (state == ST_START) && (avail == '0) && !last_loaded && !step_valid && !check_valid && !out_valid && !lit_valid;
+  assign idle = (state == ST_START) && (fill == '0) && !last_loaded && !step_valid && !check_valid && !out_valid && !lit_valid;
 
 endmodule

@@ -517,6 +517,32 @@ module front_tb #(
     put(0);
     close_block();
 
+    // exact limit on the token, guessed and literal-only paths, then one byte over
+    open_block("token match ends at the limit");
+    put_sequence(16370, 1, 5, 0);
+    put_sequence(0, 1, 9, 0);
+    close_block();
+
+    open_block("guessed match ends at the limit");
+    put_sequence(16360, 1, 5, 0);
+    put_sequence(0, 1, 19, 0);
+    close_block();
+
+    open_block("literals end at the limit");
+    put_sequence(16370, 1, 10, 0);
+    put_sequence(4, 0, 0, 7);
+    close_block();
+
+    open_block("token match one byte over");
+    put_sequence(16370, 1, 5, 0);
+    put_sequence(0, 1, 10, 0);
+    close_block();
+
+    open_block("guessed match one byte over");
+    put_sequence(16360, 1, 5, 0);
+    put_sequence(0, 1, 20, 0);
+    close_block();
+
     open_block("error then garbage");
     put('h10);
     put('h41);
@@ -579,7 +605,7 @@ module front_tb #(
 
   always @(posedge clk) begin
     lit_ready <= $urandom_range(0, 99) >= lit_stall_percent;
-    if (stall_left != 0) begin
+    if (stall_left != 0 && pop_stall_percent != 0) begin
       stall_left <= stall_left - 1;
       out_ready <= 1'b0;
     end else begin
@@ -587,6 +613,17 @@ module front_tb #(
       if (pop_stall_percent != 0 && $urandom_range(0, 1999) == 0) begin
         stall_left <= $urandom_range(300, 600);
       end
+    end
+  end
+
+  // Stall the output long enough to fill the descriptor FIFO once, in the first random block
+  int long_stall_block = -1;
+  bit long_stall_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (!long_stall_done && desc_block == long_stall_block && match_index[long_stall_block] > 0) begin
+      long_stall_done <= 1'b1;
+      stall_left <= 2000;
     end
   end
 
@@ -724,6 +761,25 @@ module front_tb #(
     end
   end
 
+  // Count the cases the bench must reach
+  int fifo_full_cycles = 0;
+  int input_full_cycles = 0;
+  int literal_wait_cycles = 0;
+  int set_wait_cycles = 0;
+  int guess_misses = 0;
+  int aborts [8];
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (desc_valid && !desc_ready) fifo_full_cycles++;
+      if (s_axis_tvalid && !s_axis_tready && !hold) input_full_cycles++;
+      if (u_parser.out_valid && u_parser.out_wait) literal_wait_cycles++;
+      if ((u_parser.state == 3'd0) && u_parser.want == 1'b0 && (set_busy == 2'b11)) set_wait_cycles++;
+      if (u_parser.redirect) guess_misses++;
+      if (desc_valid && desc_ready && desc.kind == DESC_ABORT) aborts[desc.error]++;
+    end
+  end
+
   // Check the stream holds off in reset and hold
   always @(posedge clk) begin
     if ((rst || hold) && s_axis_tready) begin
@@ -784,6 +840,7 @@ module front_tb #(
     release_valid = 1'b0;
     release_set = 1'b0;
 
+    for (int code = 0; code < 8; code++) aborts[code] = 0;
     for (int b = 0; b < MAX_BLOCKS; b++) begin
       block_failed[b] = 0;
       match_index[b] = 0;
@@ -792,6 +849,7 @@ module front_tb #(
 
     // Build the block list
     add_edge_cases();
+    long_stall_block = block_count;
     for (int i = 0; i < 40; i++) add_random($sformatf("random short %0d", i), $urandom_range(1, 16384), 0, 1'($urandom_range(0, 1)));
     for (int i = 0; i < 12; i++) add_random($sformatf("random long %0d", i), $urandom_range(1, 16384), 1, 1'($urandom_range(0, 1)));
     for (int i = 0; i < 120; i++) add_damaged($sformatf("damaged %0d", i), $urandom_range(0, 1));
@@ -842,6 +900,17 @@ module front_tb #(
     // Idle at the end
     if (!in_buf_idle || !parser_idle || !fifo_idle) begin
       fail(-1, $sformatf("not idle at the end: in_buf %0d parser %0d fifo %0d", in_buf_idle, parser_idle, fifo_idle));
+    end
+
+    // Coverage
+    $display("coverage: FIFO full %0d, input full %0d, descriptor waits on literals %0d, set waits %0d, guess misses %0d",
+             fifo_full_cycles, input_full_cycles, literal_wait_cycles, set_wait_cycles, guess_misses);
+    $display("coverage: aborts OFFSET_ZERO %0d, OFFSET_RANGE %0d, OVERRUN %0d, TRUNCATED %0d", aborts[1], aborts[2], aborts[3], aborts[4]);
+    if (fifo_full_cycles == 0 || input_full_cycles == 0 || literal_wait_cycles == 0 || set_wait_cycles == 0 || guess_misses == 0) begin
+      fail(-1, "a coverage counter stayed at zero");
+    end
+    for (int code = 1; code <= 4; code++) begin
+      if (aborts[code] == 0) fail(-1, $sformatf("no abort with code %0d", code));
     end
 
     // Per-block results

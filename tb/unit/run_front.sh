@@ -106,7 +106,7 @@ for seed in $seeds; do
   echo "front: seed $seed"
   timeout 600 "$work/obj/Vfront_tb" +seed="$seed" +corpus=tests/cases/corpus +lz4="$work/lz4" > "$log" 2>&1
   status=$?
-  grep -E "^(phase|FIGURE|MISS|BENCH FAIL|front:)" "$log" | sed 's/^/  /'
+  grep -E "^(phase|FIGURE|MISS|BENCH FAIL|front:|coverage:)" "$log" | sed 's/^/  /'
   if [ $status -ne 0 ] || [ "$(grep -v "^- " "$log" | tail -n 1)" != "BENCH PASS" ]; then
     echo "MISS seed $seed: status $status, see $log"
     misses+=("seed $seed")
