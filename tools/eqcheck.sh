@@ -5,7 +5,7 @@ set -euo pipefail
 work=$(realpath "$STAGE_DIR")
 inputs=$work/in
 platform=$PLATFORM_DIR
-rm -rf "$inputs" "$work/report.json" "$work/checker.log"
+rm -rf "$inputs"
 mkdir -p "$inputs/lib"
 
 # Copy the libraries below the working folder
@@ -40,48 +40,65 @@ if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$inputs/ref.found"; then
   grep -E '^(x|undriven|full_case|parallel_case) ' "$inputs/ref.found" | sed 's/^/eqcheck:   /'
 fi
 
-# Take the scan outputs off a copy of the netlist
-echo "eqcheck: copying the netlist without scan_out"
-python3 - "$PLACE_NETLIST" "$inputs/net.v" <<'PYTHON'
+# Take the scan outputs off copies of the synthesized and placed netlists
+strip_scan_out() {
+  python3 - "$1" "$2" <<'PYTHON'
 import re
 import sys
 text = open(sys.argv[1]).read()
 head, body = text.split(");", 1)
 if not re.search(r"\bscan_out\b", head):
-    sys.exit("eqcheck: the netlist has no scan_out port")
+    sys.exit(f"eqcheck: {sys.argv[1]} has no scan_out port")
 head = re.sub(r",\s*scan_out\b", "", head)
 body, count = re.subn(r"\boutput\s+(\[\d+:\d+\]\s+)?scan_out\s*;", r"wire \1scan_out;", body)
 if count != 1:
-    sys.exit("eqcheck: no declaration of scan_out in the netlist")
+    sys.exit(f"eqcheck: no declaration of scan_out in {sys.argv[1]}")
 open(sys.argv[2], "w").write(head + ");" + body)
 PYTHON
+}
+echo "eqcheck: copying the netlists without scan_out"
+strip_scan_out "$SYNTH_DIR/$DESIGN_NAME.synth.v" "$inputs/synth.v"
+strip_scan_out "$PLACE_NETLIST" "$inputs/place.v"
 
-# Job
+# Jobs
+# The placed netlist is proved against the synthesized one, and that one against the RTL. Both proofs pass through the same synthesized netlist, so together they prove the placed netlist against the RTL, and each stays quick where timing repair has rebuilt logic.
 lib_list=$(printf "'%s', " "${libs[@]}")
-cat > "$work/job.yaml" <<JOB
+write_job() {
+  cat > "$work/$1.yaml" <<JOB
 input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+  - $2
+  - $3
 verilog_design1_top: '$DESIGN_NAME'
 verilog_design2_top: '$DESIGN_NAME'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: $golden_x
-coarse_cells: true
+golden_x: $4
+coarse_cells: $5
 clock: [core_clk, apb_clk, tck]
 control_rule: off
 constants: {scan_en: 0}
-hints: ['in/stages']
 threads: $NUM_CORES
 budget_wall_s: $EQUIV_BUDGET
-report_json: report.json
-log_file: checker.log
+report_json: $1.json
+log_file: $1.checker.log
 JOB
+  if [ -n "$6" ]; then
+    echo "hints: ['$6']" >> "$work/$1.yaml"
+  fi
+}
+write_job rtl_synth "['in/ref.v', 'in/ref.v.boxes']" "['in/synth.v', 'in/ref.v.boxes']" "$golden_x" true in/stages
+write_job synth_place "'in/synth.v'" "'in/place.v'" free false ""
 
 # Prove
-echo "eqcheck: proving the placed netlist against the RTL"
 cd "$work"
-status=0
-eqcheck --config job.yaml || status=$?
-echo "eqcheck: exit $status"
-exit $status
+for job in rtl_synth synth_place; do
+  echo "eqcheck: proving $job"
+  rm -f "$job.json" "$job.checker.log"
+  status=0
+  eqcheck --config "$job.yaml" || status=$?
+  echo "eqcheck: $job exit $status"
+  if [ "$status" -ne 0 ]; then
+    exit "$status"
+  fi
+done
+echo "eqcheck: the placed netlist equals the RTL"
