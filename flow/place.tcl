@@ -37,9 +37,10 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::e
 # Stitch the chains in placement order
 source $flow_dir/scan_stitch.tcl
 
-# Buffer long and heavy nets, scan_en among them, then legalize
+# Buffer long and heavy nets, scan_en among them, repair setup and legalize
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

@@ -82,7 +82,7 @@ place: $(PLACE_DB)
 
 # equivalence of the placed netlist with the RTL
 $(EQUIV_DIR)/inputs.sha: FORCE | $(PLACE_NETLIST)
-	$(call stamp,$(PLACE_NETLIST) $(DESIGN_SOURCES) tools/eqcheck.sh tools/tools.mk flow/config.mk,$(DESIGN_SOURCES))
+	$(call stamp,$(PLACE_NETLIST) $(SYNTH_NETLIST) $(DESIGN_SOURCES) tools/eqcheck.sh tools/tools.mk flow/config.mk,$(DESIGN_SOURCES))
 
 $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha
 	$(call stage,eqcheck,$(EQUIV_DIR),env DESIGN_SOURCES="$(abspath $(DESIGN_SOURCES))" \
