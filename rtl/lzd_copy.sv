@@ -396,19 +396,25 @@ module lzd_copy (
 
   // Advance the active copy by one chunk
   // A period longer than the lanes is read again for every chunk and cut at its end. A short
-  // period is read once and its replicated pattern is reused.
+  // period is read once and its replicated pattern is reused. Only a chunk that is not the last
+  // advances, so a long period's chunk takes all lanes unless it ends the period. The next
+  // chunk's limit is found from the current state to keep the subtraction out of its path.
   always_comb begin
     advance = act;
     advance.dest = act.dest + 14'(act.count);
     advance.remain = act.remain - 14'(act.count);
     advance.reuse = act.short_period;
-    wrap = act.left == 14'(act.count);
+    wrap = act.left <= 14'(LANES);
     if (act.short_period) begin
       advance_limit = act.period;
     end else begin
       advance.src = wrap ? act.start : act.src + 14'(act.count);
       advance.left = wrap ? act.period : act.left - 14'(act.count);
-      advance_limit = (advance.left < 14'(LANES)) ? advance.left : 14'(LANES);
+      if (wrap || (act.left > 14'(2 * LANES))) begin
+        advance_limit = 14'(LANES);
+      end else begin
+        advance_limit = act.left - 14'(LANES);
+      end
     end
     advance.last = advance.remain <= advance_limit;
     advance.count = advance.last ? COUNT_W'(advance.remain) : COUNT_W'(advance_limit);

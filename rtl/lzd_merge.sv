@@ -39,7 +39,6 @@ module lzd_merge (
 );
 
   localparam int DEPTH = lzd_pkg::MERGE_ENTRIES / lzd_pkg::BANKS;
-  localparam int INDEX_W = $clog2(DEPTH);
   localparam int RESERVE = 2;
   localparam int LITERAL_ROOM = 3;
 
@@ -47,6 +46,7 @@ module lzd_merge (
   logic [3:0][DEPTH-1:0] entry_valid;
   logic [3:0][DEPTH-1:0] entry_flushing;
   logic [3:0][DEPTH-1:0] entry_shared;
+  logic [3:0][DEPTH-1:0] entry_full;
   logic [3:0][DEPTH-1:0] entry_set;
   logic [3:0][DEPTH-1:0][7:0] entry_row;
   logic [3:0][DEPTH-1:0][127:0] entry_data;
@@ -83,8 +83,8 @@ module lzd_merge (
   logic [3:0][DEPTH-1:0] flush_ready;
   logic [3:0][DEPTH-1:0] flush_pick;
   logic [3:0] flush_load;
-  logic [3:0][INDEX_W-1:0] flush_index;
-  logic [3:0][INDEX_W-1:0] fl_entry;
+  logic [3:0][DEPTH-1:0][15:0] mask_next;
+  logic [3:0][DEPTH-1:0] fl_entry;
   logic [3:0][1:0] fl_wait;
 
   // Credits
@@ -176,13 +176,9 @@ module lzd_merge (
     for (int b = 0; b < 4; b++) begin
       logic seen;
       seen = 1'b0;
-      flush_index[b] = '0;
       for (int e = 0; e < DEPTH; e++) begin
-        flush_ready[b][e] = entry_valid[b][e] && !entry_flushing[b][e] && ((entry_mask[b][e] == 16'hffff) || close[entry_set[b][e]]);
+        flush_ready[b][e] = entry_valid[b][e] && !entry_flushing[b][e] && (entry_full[b][e] || close[entry_set[b][e]]);
         flush_pick[b][e] = flush_ready[b][e] && !seen;
-        if (flush_pick[b][e]) begin
-          flush_index[b] = INDEX_W'(e);
-        end
         seen = seen || flush_ready[b][e];
       end
       flush_load[b] = (!fl_en[b] || fl_taken[b]) && seen;
@@ -190,6 +186,17 @@ module lzd_merge (
   end
 
   // Update entries
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        mask_next[b][e] = (copy_sel[b][e] ? wr_mask[b] : 16'h0) | (lit_sel[b][e] ? lq_mask[b] : 16'h0);
+        if (!copy_alloc[b][e] && !lit_alloc[b][e]) begin
+          mask_next[b][e] = mask_next[b][e] | entry_mask[b][e];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
@@ -200,7 +207,7 @@ module lzd_merge (
           if (copy_alloc[b][e] || lit_alloc[b][e]) begin
             entry_valid[b][e] <= 1'b1;
             entry_flushing[b][e] <= 1'b0;
-          end else if (fl_en[b] && fl_taken[b] && (fl_entry[b] == INDEX_W'(e))) begin
+          end else if (fl_en[b] && fl_taken[b] && fl_entry[b][e]) begin
             entry_valid[b][e] <= 1'b0;
             entry_flushing[b][e] <= 1'b0;
           end else if (flush_load[b] && flush_pick[b][e]) begin
@@ -223,11 +230,8 @@ module lzd_merge (
           entry_row[b][e] <= lq_row[b];
           entry_shared[b][e] <= 1'b1;
         end
-        if (copy_alloc[b][e] || lit_alloc[b][e]) begin
-          entry_mask[b][e] <= (copy_sel[b][e] ? wr_mask[b] : 16'h0) | (lit_sel[b][e] ? lq_mask[b] : 16'h0);
-        end else begin
-          entry_mask[b][e] <= entry_mask[b][e] | (copy_sel[b][e] ? wr_mask[b] : 16'h0) | (lit_sel[b][e] ? lq_mask[b] : 16'h0);
-        end
+        entry_mask[b][e] <= mask_next[b][e];
+        entry_full[b][e] <= mask_next[b][e] == 16'hffff;
         for (int k = 0; k < 16; k++) begin
           if (copy_sel[b][e] && wr_mask[b][k]) begin
             entry_data[b][e][k * 8 +: 8] <= wr_data[b][k * 8 +: 8];
@@ -263,10 +267,23 @@ module lzd_merge (
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       if (flush_load[b]) begin
-        fl_entry[b] <= flush_index[b];
-        fl_set[b] <= entry_set[b][flush_index[b]];
-        fl_row[b] <= entry_row[b][flush_index[b]];
-        fl_data[b] <= entry_data[b][flush_index[b]];
+        logic flush_set;
+        logic [7:0] flush_row;
+        logic [127:0] flush_data;
+        flush_set = 1'b0;
+        flush_row = '0;
+        flush_data = '0;
+        for (int e = 0; e < DEPTH; e++) begin
+          if (flush_pick[b][e]) begin
+            flush_set = flush_set | entry_set[b][e];
+            flush_row = flush_row | entry_row[b][e];
+            flush_data = flush_data | entry_data[b][e];
+          end
+        end
+        fl_entry[b] <= flush_pick[b];
+        fl_set[b] <= flush_set;
+        fl_row[b] <= flush_row;
+        fl_data[b] <= flush_data;
       end
     end
   end
@@ -321,7 +338,7 @@ module lzd_merge (
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      flush_shared[b] = fl_en[b] && fl_taken[b] && entry_shared[b][fl_entry[b]];
+      flush_shared[b] = fl_en[b] && fl_taken[b] && ((entry_shared[b] & fl_entry[b]) != '0);
       avail_next[b] = 5'(avail[b]) - 5'(reserve_kept[b]) - 5'(lit_claim[b]);
       avail_next[b] = avail_next[b] + 5'(lq_en[b] && !lit_new[b]);
       avail_next[b] = avail_next[b] + 5'(wr_en[b] && kept_pipe[3][b] && !copy_new[b]);
