@@ -586,8 +586,15 @@ module lzd_parser
   assign entry_load = (step_error != ERR_NONE) || step_offset || extra_push || step_end || step_abort;
 
   always_ff @(posedge clk) begin
-    if (step_moves && (fault == ERR_NONE)) begin
+    if (rst) begin
+      dest <= 15'd0;
+    end else if (step_moves && (fault == ERR_NONE)) begin
       dest <= next_dest;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_moves && (fault == ERR_NONE)) begin
       match_len <= next_match_len;
       match_big <= next_match_big;
     end

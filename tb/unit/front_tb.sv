@@ -780,6 +780,19 @@ module front_tb #(
     end
   end
 
+  // Check that no control output is unknown after reset
+  always @(posedge clk) begin
+    if (!rst) begin
+      if ($isunknown({s_axis_tready, in_valid, in_ready, lit_valid, desc_valid, out_valid, set_busy, in_buf_idle, parser_idle, fifo_idle})) begin
+        fail(-1, "unknown control output");
+      end
+      if (in_valid && $isunknown({in_bytes, in_last})) fail(-1, "unknown input beat size");
+      if (lit_valid && $isunknown({lit_set, lit_addr, lit_count})) fail(-1, "unknown literal write address");
+      if (desc_valid && $isunknown({desc.kind, desc.set, desc.error, desc.dest, desc.offset, desc.length})) fail(-1, "unknown descriptor");
+      if (out_valid && $isunknown(out_desc)) fail(-1, "unknown FIFO output");
+    end
+  end
+
   // Check the stream holds off in reset and hold
   always @(posedge clk) begin
     if ((rst || hold) && s_axis_tready) begin

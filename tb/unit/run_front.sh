@@ -92,7 +92,7 @@ PY
 
 # Build
 echo "front: building the bench"
-if ! verilator --binary --timing -j 4 -Wno-fatal --assert --top-module front_tb \
+if ! verilator --binary --timing -j 4 -Wno-fatal --assert --x-assign unique --x-initial unique --top-module front_tb \
     -Mdir "$work/obj" -f tb/unit/front.f > "$work/build.log" 2>&1; then
   echo "FRONT FAIL: build failed, see $work/build.log"
   tail -n 20 "$work/build.log"
@@ -104,7 +104,7 @@ misses=()
 for seed in $seeds; do
   log="$work/seed$seed.log"
   echo "front: seed $seed"
-  timeout 600 "$work/obj/Vfront_tb" +seed="$seed" +corpus=tests/cases/corpus +lz4="$work/lz4" > "$log" 2>&1
+  timeout 600 "$work/obj/Vfront_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" +seed="$seed" +corpus=tests/cases/corpus +lz4="$work/lz4" > "$log" 2>&1
   status=$?
   grep -E "^(phase|FIGURE|MISS|BENCH FAIL|front:|coverage:)" "$log" | sed 's/^/  /'
   if [ $status -ne 0 ] || [ "$(grep -v "^- " "$log" | tail -n 1)" != "BENCH PASS" ]; then
