@@ -833,6 +833,8 @@ module front_tb #(
     int mark;
     int corpus_first;
     int corpus_last;
+    int literal_first;
+    int literal_last;
     int lz4_first;
     int lz4_last;
     string corpus_dir;
@@ -874,6 +876,13 @@ module front_tb #(
     corpus_first = block_count;
     if ($value$plusargs("corpus=%s", corpus_dir)) add_corpus(corpus_dir, "corpus");
     corpus_last = block_count;
+    literal_first = block_count;
+    for (int i = 0; i < 4; i++) begin
+      open_block($sformatf("literal rate %0d", i));
+      put_sequence(16384, 0, 0, 0);
+      close_block();
+    end
+    literal_last = block_count;
     $display("%0d blocks, %0d compressed bytes", block_count, stream_used);
 
     // Reset, with the stream offered during it
@@ -907,6 +916,15 @@ module front_tb #(
       $display("FIGURE parser_sequences_per_cycle %.3f (%0d sequences in %0d cycles)", rate, sequences, cycles);
       $display("FIGURE parser_output_bytes_per_cycle %.2f", real'(16384 * (corpus_last - corpus_first)) / real'(cycles));
     end
+
+    // Literal-only blocks at full rate to measure the input path
+    gap_percent = 0;
+    lit_stall_percent = 0;
+    pop_stall_percent = 0;
+    release_delay_max = 0;
+    run_blocks(literal_first, literal_last, "literals");
+    cycles = block_end_cycle[literal_last - 1] - block_first_cycle[literal_first];
+    $display("FIGURE input_bytes_per_cycle %.2f (%0d bytes in %0d cycles)", real'(stream_used - block_start[literal_first]) / real'(cycles), stream_used - block_start[literal_first], cycles);
 
     repeat (20) @(posedge clk);
 
