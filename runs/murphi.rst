@@ -287,6 +287,15 @@ Neither model reaches it. With a reserve of three, both models pass at every siz
      - literal runs 0 to 1, length 4, offset 1 to 8
      - pass
      - pass
+   * - 24 bytes, 4 copies
+     - 6, 7, 8
+     - literal runs 0 to 2, length 4 to 6, offset 1 to 12
+     - no error in the first 17.9 million states, cut at 15 min
+     - no error in the first 17.5 million states (7 entries), cut at 15 min
+
+The 24-byte runs were made by hand with one thread each and without the liveness pass, and they are
+not part of ``make model``. Because rumur searches breadth first, the cut runs rule out a hang reached
+in fewer steps than they explored, but not a longer one.
 
 The hang needs the merge buffer less three entries to be held by partial words that wait for B or a
 later copy, and a small block cannot hold that many once the buffer is large enough for a younger copy
