@@ -236,6 +236,11 @@ module copy_tb;
   } read_check_t;
   read_check_t read_checks[$];
 
+  // Decision cycle of every copy's last chunk, by set and end address
+  int last_issue [int];
+  int dependent_gap_max;
+  int dependent_gap_count;
+
   task automatic fail(input string message);
     errors++;
     if (errors <= 20) begin
@@ -614,6 +619,17 @@ module copy_tb;
         end
       end
       if (u_copy.issue) begin
+        int key;
+        key = int'(u_copy.act.set) * 32768 + int'(u_copy.act.dest);
+        if (last_issue.exists(key) && ((cycle - last_issue[key]) < 40) && (int'(u_copy.act.src) + int'(u_copy.act.rlen) > int'(u_copy.act.dest) - 4) && !u_copy.act.reuse) begin
+          dependent_gap_count++;
+          if ((cycle - last_issue[key]) > dependent_gap_max) begin
+            dependent_gap_max = cycle - last_issue[key];
+          end
+        end
+        if (u_copy.act.last) begin
+          last_issue[int'(u_copy.act.set) * 32768 + int'(u_copy.act.dest) + int'(u_copy.act.count)] = cycle;
+        end
         chunks++;
         chunk_bytes += int'(u_copy.act.count);
         if (!u_copy.act.reuse) begin
@@ -738,6 +754,8 @@ module copy_tb;
     end
 
     if ((only == "all") || (only == "last_dep")) begin
+      dependent_gap_max = 0;
+      dependent_gap_count = 0;
       for (int n = 0; n < 8; n++) begin
         begin_block();
         add_literals(50 + n, 0);
@@ -746,6 +764,11 @@ module copy_tb;
         end_block(0);
       end
       run_test("last_dep");
+      $display("last_dep: %0d copies read the copy just before them", dependent_gap_count);
+      $display("FIGURE last_dep_dependent_decision_gap %0d", dependent_gap_max);
+      if ((dependent_gap_count < 8) || (dependent_gap_max > 6)) begin
+        fail($sformatf("dependent copies: %0d seen, largest gap %0d cycles from the source's last chunk", dependent_gap_count, dependent_gap_max));
+      end
     end
 
     if ((only == "all") || (only == "blocking")) begin

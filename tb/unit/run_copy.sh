@@ -42,19 +42,42 @@ if ! verilator --binary --timing -j 4 -Wno-fatal --top-module copy_tb -Mdir "$wo
   exit 1
 fi
 
-# Run every test with each seed
-for seed in $seeds; do
-  log="$work/seed$seed.log"
-  echo "run  copy_tb seed $seed"
-  timeout 300 "$work/obj/Vcopy_tb" "+verilator+seed+$seed" > "$log" 2>&1
-  status=$?
+# Build the bench again with 16 lanes, the smallest width the design allows
+echo "build copy_tb with 16 lanes"
+mkdir -p "$work/lanes16"
+sed 's/parameter int COPY_LANES = [0-9]*;/parameter int COPY_LANES = 16;/' rtl/lzd_pkg.sv > "$work/lanes16/lzd_pkg.sv"
+if ! grep -q "COPY_LANES = 16;" "$work/lanes16/lzd_pkg.sv"; then
+  echo "COPY FAIL: COPY_LANES not found in rtl/lzd_pkg.sv"
+  exit 1
+fi
+sed "s#rtl/lzd_pkg.sv#$work/lanes16/lzd_pkg.sv#" tb/unit/copy.f > "$work/lanes16/copy.f"
+if ! verilator --binary --timing -j 4 -Wno-fatal --top-module copy_tb -Mdir "$work/lanes16/obj" -f "$work/lanes16/copy.f" > "$work/lanes16/build.log" 2>&1; then
+  echo "COPY FAIL: build with 16 lanes failed, see $work/lanes16/build.log"
+  exit 1
+fi
+
+# Run one bench binary and judge its log
+run() {
+  local name=$1
+  local binary=$2
+  local seed=$3
+  local log="$work/$name.log"
+  echo "run  $name"
+  timeout 300 "$binary" "+verilator+seed+$seed" > "$log" 2>&1
+  local status=$?
   grep "^test .* cycles\|^FIGURE" "$log" | sed 's/^/  /'
   if [ $status -ne 0 ] || [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
-    echo "MISS seed $seed: status $status, see $log"
+    echo "MISS $name: status $status, see $log"
     grep "BENCH FAIL" "$log" | head -n 5
-    misses+=("seed $seed")
+    misses+=("$name")
   fi
+}
+
+# Run every test with each seed, and once with 16 lanes
+for seed in $seeds; do
+  run "seed$seed" "$work/obj/Vcopy_tb" "$seed"
 done
+run "lanes16" "$work/lanes16/obj/Vcopy_tb" 1
 
 if [ ${#misses[@]} -ne 0 ]; then
   echo "COPY FAIL: ${misses[*]}"
