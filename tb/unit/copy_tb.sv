@@ -648,6 +648,29 @@ module copy_tb;
     cycle <= cycle + 1;
   end
 
+  // Check that no control signal between the units is unknown after reset
+  always @(posedge clk) begin
+    if (!rst && (cycle > 8)) begin
+      if ($isunknown({desc_ready, rd_en, lk_en, wr_en, reserve, reserve_young, lit_ready, lit_claim, avail, shared, fl_en, fl_taken, fl_urgent, close, set_empty, blk_valid, copy_idle, merge_idle})) begin
+        fail("a control signal between the units is unknown");
+      end
+      if (blk_valid && $isunknown({blk_set, blk_length, blk_error})) begin
+        fail("the block end is unknown");
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (rd_en[b] && $isunknown({rd_set, rd_row[b]})) begin
+          fail($sformatf("the read address of bank %0d is unknown", b));
+        end
+        if (fl_en[b] && $isunknown({fl_set[b], fl_row[b]})) begin
+          fail($sformatf("the flush address of bank %0d is unknown", b));
+        end
+        if (wr_en[b] && $isunknown({wr_set, wr_row[b], wr_mask[b]})) begin
+          fail($sformatf("the write of bank %0d is unknown", b));
+        end
+      end
+    end
+  end
+
   // Run one test to completion
   task automatic run_test(input string name);
     int limit;
