@@ -60,8 +60,8 @@ module lzd_parser
   logic [VIEW_BYTES-1:0][7:0] view;
 
   // Token lengths at every window position
-  logic [WINDOW_BYTES-1:0][4:0] position_need;
-  logic [WINDOW_BYTES-1:0][INDEX_W:0] position_next;
+  logic [4:0] position_need [WINDOW_BYTES];
+  logic [INDEX_W:0] position_next [WINDOW_BYTES];
   logic [4:0] need;
   logic [INDEX_W:0] next_index;
   logic [PTR_W-1:0] token_head;
