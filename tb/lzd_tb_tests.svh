@@ -1,0 +1,955 @@
+// Test sequences
+
+  function automatic void queue_good_block(input int size);
+    codec.clear();
+    codec.random_sequences(size, 1'b0, 1'b0);
+    void'(queue_block(CODE_OK, 1'b0, "good"));
+  endfunction
+
+  // workload
+  localparam int CORPUS_BYTES = 1 << 20;
+  localparam int CORPUS_BLOCKS = 256;
+  logic [7:0] corpus_comp[CORPUS_BYTES];
+  logic [7:0] corpus_dec[CORPUS_BYTES];
+  logic [31:0] corpus_index[2 * CORPUS_BLOCKS];
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic test_workload();
+    string folder;
+    int blocks;
+    int comp_position;
+    int dec_position;
+    int comp_length;
+    int dec_length;
+    longint cycles;
+    folder = "tests/cases/corpus";
+    void'($value$plusargs("corpus=%s", folder));
+    foreach (corpus_index[i]) corpus_index[i] = '1;
+    if (!file_exists({folder, "/index.memh"}) || !file_exists({folder, "/blocks.memh"})
+        || !file_exists({folder, "/decoded.memh"})) begin
+      fail($sformatf("workload: corpus files missing in %s", folder));
+      return;
+    end
+    $readmemh({folder, "/index.memh"}, corpus_index);
+    $readmemh({folder, "/blocks.memh"}, corpus_comp);
+    $readmemh({folder, "/decoded.memh"}, corpus_dec);
+    blocks = 0;
+    while (blocks < CORPUS_BLOCKS && corpus_index[2 * blocks] != '1) blocks++;
+    if (blocks == 0) begin
+      fail("workload: corpus index is empty");
+      return;
+    end
+    start_up();
+
+    // queue every block back to back
+    comp_position = 0;
+    dec_position = 0;
+    for (int block = 0; block < blocks; block++) begin
+      comp_length = int'(corpus_index[2 * block]);
+      dec_length = int'(corpus_index[2 * block + 1]);
+      if (dec_length > BLOCK_LIMIT || comp_position + comp_length > CORPUS_BYTES
+          || dec_position + dec_length > CORPUS_BYTES) begin
+        fail($sformatf("workload: corpus block %0d has lengths %0d and %0d", block, comp_length,
+                       dec_length));
+        return;
+      end
+      codec.clear();
+      for (int i = 0; i < comp_length; i++) codec.raw(corpus_comp[comp_position + i]);
+      for (int i = 0; i < dec_length; i++) codec.dec.push_back(corpus_dec[dec_position + i]);
+      comp_position += comp_length;
+      dec_position += dec_length;
+      void'(queue_block(CODE_OK, 1'b0, $sformatf("corpus block %0d", block)));
+    end
+    note($sformatf("%0d corpus blocks, %0d compressed bytes, %0d decoded bytes", blocks,
+                   comp_position, dec_position));
+
+    wait_idle(20000, "workload");
+    cycles = last_out_cycle - first_in_cycle + 1;
+    note($sformatf("%0d bytes in %0d cycles from the first input beat to the last output beat",
+                   out_data_bytes, cycles));
+    $display("FIGURE output_bytes_per_cycle %0.2f", real'(out_data_bytes) / real'(cycles));
+    $display("FIGURE copy_lanes 32");
+    $display("FIGURE cycles %0d", cycles);
+    check_counters("workload");
+    check_error_register("workload");
+    apb_expect(REG_STATUS, 32'h1, '1, "workload: STATUS");
+  endtask
+
+  // random blocks
+  task automatic test_random();
+    string label;
+    int block;
+    start_up();
+
+    // fixed corner cases
+    codec.clear();
+    void'(queue_block(CODE_OK, 1'b0, "empty"));
+    codec.clear();
+    void'(queue_block(CODE_OK, 1'b0, "empty"));
+    codec.literal_block(30);
+    void'(queue_block(CODE_OK, 1'b1, "30 literals and an empty last beat"));
+    codec.literal_block(1);
+    void'(queue_block(CODE_OK, 1'b0, "one literal"));
+    codec.literal_block(BLOCK_LIMIT);
+    void'(queue_block(CODE_OK, 1'b0, "16384 literals"));
+    codec.clear();
+    codec.random_sequences(BLOCK_LIMIT, 1'b1, 1'b0);
+    void'(queue_block(CODE_OK, 1'b0, "full"));
+    codec.clear();
+    codec.raw(8'h1F);
+    codec.raw(8'h41);
+    codec.raw(8'h01);
+    codec.raw(8'h00);
+    codec.raw(8'h00);
+    codec.dec.push_back(8'h41);
+    for (int i = 0; i < 19; i++) codec.dec.push_back(8'h41);
+    void'(queue_block(CODE_OK, 1'b0, "offset 1 length 19 then no literals"));
+    codec.literal_block(46);
+    void'(queue_block(CODE_OK, 1'b1, "46 literals and an empty last beat"));
+
+    // random blocks
+    for (int i = 0; i < 30; i++) begin
+      label = codec.random_block();
+      block = queue_block(CODE_OK, codec.chance(50), label);
+    end
+    note($sformatf("%0d blocks queued back to back", next_block));
+    wait_idle(20000, "random");
+    check_counters("random");
+    check_error_register("random");
+    apb_expect(REG_STATUS, 32'h1, '1, "random: STATUS");
+  endtask
+
+  // stalls
+  task automatic test_stalls();
+    string name;
+    int code;
+    start_up();
+    stall_mode = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      if (i == 7 || i == 15) begin
+        code = codec.error_block(i == 7 ? 11 : 2, name);
+        void'(queue_block(code, 1'b0, name));
+      end else begin
+        codec.clear();
+        codec.random_sequences(codec.range(1, 6000), 1'b0, codec.chance(30));
+        void'(queue_block(CODE_OK, codec.chance(50), "random"));
+      end
+    end
+    note("24 blocks with random tvalid and tready");
+    wait_idle(20000, "stalls");
+    stall_mode = 1'b0;
+    in_valid_percent = 100;
+    out_ready_percent = 100;
+    check_counters("stalls");
+
+    // Two blocks must be taken whole while the output is stalled.
+    note("two blocks with m_axis_tready low");
+    out_quiet = 1'b1;
+    wait_cycles(4);
+    for (int i = 0; i < 2; i++) begin
+      codec.clear();
+      codec.random_sequences(BLOCK_LIMIT, 1'b1, 1'b0);
+      void'(queue_block(CODE_OK, 1'b0, "full"));
+    end
+    for (int waited = 0; src_length.size() > 0; waited++) begin
+      if (waited > 20000) begin
+        fail("stalls: two blocks not taken in 20000 cycles with the output stalled");
+        break;
+      end
+      @(negedge core_clk);
+    end
+    wait_cycles(200);
+    in_valid_percent = 100;
+    out_ready_percent = 30;
+    out_quiet = 1'b0;
+    wait_idle(20000, "stalls");
+    out_ready_percent = 100;
+    check_counters("stalls");
+  endtask
+
+  // malformed blocks
+  task automatic test_errors();
+    string name;
+    int code;
+    logic [31:0] value;
+    start_up();
+    for (int index = 0; index < ERROR_CASES; index++) begin
+      code = codec.error_block(index, name);
+      note($sformatf("case %0d: %s, code %0d", index, name, code));
+      void'(queue_block(code, index == 16, name));
+      queue_good_block(codec.range(100, 3000));
+      wait_idle(20000, name);
+      check_error_register(name);
+      check_counters(name);
+
+      // clear the error flag on every other case
+      if (index % 2 == 1) begin
+        apb_write(REG_ERROR, 32'h1, 4'b1110);
+        apb_write(REG_ERROR, 32'hFFFF_FFFE, 4'b1111);
+        check_error_register({name, ": ERROR after writes that must not clear it"});
+        clear_error_register();
+        check_error_register({name, ": ERROR after clearing"});
+      end
+    end
+
+    // The code field follows the latest abort.
+    note("aborted blocks back to back");
+    code = codec.error_block(2, name);
+    void'(queue_block(code, 1'b0, name));
+    queue_good_block(500);
+    code = codec.error_block(12, name);
+    void'(queue_block(code, 1'b0, name));
+    code = codec.error_block(1, name);
+    void'(queue_block(code, 1'b0, name));
+    codec.clear();
+    void'(queue_block(CODE_OK, 1'b0, "empty"));
+    queue_good_block(2000);
+    wait_idle(20000, "aborted blocks back to back");
+    check_error_register("latest abort");
+    check_counters("aborted blocks back to back");
+
+    // counters clear on any write
+    clear_counters();
+    check_counters("after clearing");
+    clear_error_register();
+    check_error_register("after clearing");
+    queue_good_block(700);
+    code = codec.error_block(3, name);
+    void'(queue_block(code, 1'b0, name));
+    wait_idle(20000, "after clearing");
+    check_counters("after clearing");
+    check_error_register("after clearing");
+  endtask
+
+  // resets
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [127:0] bits;
+    logic sampled;
+    string name;
+    int code;
+    bit slave_error;
+    bit aborted;
+    int cycles;
+    start_up();
+
+    // Put every core register away from its reset value.
+    queue_good_block(3000);
+    code = codec.error_block(0, name);
+    void'(queue_block(code, 1'b0, name));
+    wait_idle(20000, "before core reset");
+    apb_write(REG_BIST_CTRL, 32'h1);
+    wait_bist_done_quiet("before core reset");
+    apb_expect(REG_BIST_STATUS, 32'h6, '1, "before core reset: BIST_STATUS");
+    check_counters("before core reset");
+    check_error_register("before core reset");
+
+    // core reset during input
+    note("core reset while a block is coming in");
+    codec.literal_block(12000);
+    void'(queue_block(CODE_OK, 1'b0, "12000 literals"));
+    while (input_beats < 300) @(negedge core_clk);
+    #(core_period * 0.1);
+    core_rst_n = 1'b0;
+    wait_core_reset_active();
+    wait_cycles(60);
+    apb_access(REG_ID, 1'b0, '0, 4'b0000, 1'b1, value);
+    apb_access(REG_BIST_CTRL, 1'b1, 32'h1, 4'b1111, 1'b1, value);
+    apb_access(REG_BLOCKS, 1'b1, 32'h0, 4'b1111, 1'b1, value);
+    tap_expect_idcode("TAP during core reset");
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    while (core_in_reset()) @(negedge core_clk);
+
+    // Offer a block in the first cycle after the reset ends.
+    queue_good_block(5000);
+    wait_idle(20000, "first block after core reset");
+    check_counters("after core reset");
+    check_error_register("after core reset");
+    apb_expect(REG_BIST_STATUS, 32'h0, '1, "after core reset: BIST_STATUS");
+    for (int i = 0; i < 12; i++) begin
+      apb_expect(REG_BIST_FAIL_ADDR + 12'(4 * i), 32'h0, '1, "after core reset: BIST_FAIL_ADDR");
+    end
+    apb_expect(REG_STATUS, 32'h1, '1, "after core reset: STATUS");
+
+    // core reset during output
+    note("core reset in the middle of an output frame");
+    out_ready_percent = 40;
+    queue_good_block(BLOCK_LIMIT);
+    queue_good_block(8000);
+    while (out_beat < 20) @(negedge core_clk);
+    #(core_period * 0.1);
+    core_rst_n = 1'b0;
+    wait_core_reset_active();
+    src_hold_in_reset = 1'b1;
+    queue_good_block(4000);
+    wait_cycles(30);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_idle(20000, "block offered during core reset");
+    src_hold_in_reset = 1'b0;
+    out_ready_percent = 100;
+    check_counters("after second core reset");
+
+    // core reset stops BIST
+    note("core reset during BIST");
+    apb_write(REG_BIST_CTRL, 32'h1);
+    apb_expect(REG_BIST_STATUS, 32'h1, '1, "BIST running");
+    wait_cycles(300);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_core_reset_active();
+    wait_cycles(10);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    while (core_in_reset()) @(negedge core_clk);
+    wait_cycles(4000);
+    apb_expect(REG_BIST_STATUS, 32'h0, '1, "BIST_STATUS after core reset during BIST");
+    apb_expect(REG_STATUS, 32'h1, '1, "STATUS after core reset during BIST");
+    queue_good_block(6000);
+    wait_idle(20000, "block after BIST cut by reset");
+
+    // APB reset during an access, with traffic running
+    note("APB reset during an access");
+    out_ready_percent = 60;
+    for (int i = 0; i < 4; i++) queue_good_block(codec.range(2000, BLOCK_LIMIT));
+    apb_post(REG_BLOCKS, 1'b0, '0, 4'b0000);
+    wait (apb_penable === 1'b1);
+    @(negedge apb_clk);
+    #1;
+    apb_rst_n = 1'b0;
+    wait (apb_completions == apb_requests);
+    if (!apb_result_aborted) fail("APB reset: the access was not abandoned");
+    repeat (6) @(negedge apb_clk);
+    #1;
+    apb_rst_n = 1'b1;
+    apb_expect(REG_ID, ID_VALUE, '1, "first access after APB reset");
+    wait_idle(40000, "traffic across APB reset");
+    out_ready_percent = 100;
+    check_counters("after APB reset");
+
+    // TAP reset during a shift
+    note("TAP reset during a shift");
+    out_ready_percent = 70;
+    for (int i = 0; i < 3; i++) queue_good_block(codec.range(2000, BLOCK_LIMIT));
+    tap_add_instruction(IR_BIST_STATUS);
+    tap_add_moves("100");
+    for (int i = 0; i < 40; i++) tap_add(1'b0, 1'b1);
+    tap_go();
+    @(negedge tck);
+    #1;
+    trst_n = 1'b0;
+    repeat (2) @(negedge tck);
+    #0.5;
+    trst_n = 1'b1;
+    tap_add_moves("0100");
+    tap_add_shift(32, '0);
+    tap_add_moves("10");
+    tap_go(1'b1);
+    bits = tap_bits(4, 32);
+    if (bits[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE shifted from the first tck edge after trst_n: 0x%08h", bits[31:0]));
+    end
+    wait_idle(40000, "traffic across TAP reset");
+    out_ready_percent = 100;
+    check_counters("after TAP reset");
+
+    // TAP reset clears SCAN_CFG
+    note("TAP reset clears SCAN_CFG");
+    tap_instruction(IR_SCAN_CFG);
+    tap_data(1, 128'h1, bits);
+    test_mode_set = 1'b1;
+    tap_data(1, 128'h1, bits);
+    if (bits[0] !== 1'b1) fail("SCAN_CFG does not read back 1");
+    @(negedge tck);
+    #1;
+    trst_n = 1'b0;
+    test_mode_set = 1'b0;
+    repeat (2) @(negedge tck);
+    #1;
+    trst_n = 1'b1;
+    tap_add_moves("0");
+    tap_go();
+    tap_instruction(IR_SCAN_CFG);
+    tap_data(1, 128'h0, bits);
+    if (bits[0] !== 1'b0) fail("SCAN_CFG reads 1 after trst_n");
+
+    // With test_mode set the resets skip their synchronizers.
+    note("core reset with test_mode set");
+    tap_data(1, 128'h1, bits);
+    test_mode_set = 1'b1;
+    wait_cycles(20);
+    @(negedge core_clk);
+    #(core_period * 0.1);
+    core_rst_n = 1'b0;
+    #(core_period * 0.2);
+    if (s_axis_tready) fail("s_axis_tready high right after core_rst_n fell with test_mode set");
+    wait_cycles(10);
+    core_rst_n = 1'b1;
+    tap_data(1, 128'h0, bits);
+    test_mode_set = 1'b0;
+    if (bits[0] !== 1'b1) fail("SCAN_CFG does not read back 1");
+    wait_cycles(20);
+    queue_good_block(3000);
+    wait_idle(20000, "after test_mode");
+    check_counters("after test_mode");
+  endtask
+
+  // registers and TAP
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [127:0] bits;
+    logic [11:0] unmapped[$];
+    string name;
+    int code;
+    start_up();
+
+    // reset values
+    note("reset values");
+    apb_expect(REG_ID, ID_VALUE, '1, "ID");
+    apb_expect(REG_STATUS, 32'h1, '1, "STATUS");
+    apb_expect(REG_ERROR, 32'h0, '1, "ERROR");
+    check_counters("reset values");
+    apb_expect(REG_BIST_CTRL, 32'h0, '1, "BIST_CTRL");
+    apb_expect(REG_BIST_STATUS, 32'h0, '1, "BIST_STATUS");
+    for (int i = 0; i < 12; i++) begin
+      apb_expect(REG_BIST_FAIL_ADDR + 12'(4 * i), 32'h0, '1, $sformatf("BIST_FAIL_ADDR %0d", i));
+    end
+    apb_expect(12'h001, ID_VALUE, '1, "ID at 0x001");
+    apb_expect(12'h002, ID_VALUE, '1, "ID at 0x002");
+    apb_expect(12'h003, ID_VALUE, '1, "ID at 0x003");
+    apb_expect(12'h017, 32'h0, '1, "BYTES at 0x017");
+
+    // counters
+    note("counters");
+    queue_good_block(4000);
+    code = codec.error_block(13, name);
+    void'(queue_block(code, 1'b0, name));
+    queue_good_block(BLOCK_LIMIT);
+    codec.clear();
+    void'(queue_block(CODE_OK, 1'b0, "empty"));
+    wait_idle(20000, "counters");
+    check_counters("counters");
+    check_error_register("counters");
+
+    // read-only registers ignore writes
+    note("writes to read-only registers");
+    apb_write(REG_ID, 32'h0);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    apb_write(REG_BIST_FAIL_ADDR, 32'hFFFF_FFFF);
+    apb_write(REG_BIST_FAIL_ADDR + 12'd44, 32'hFFFF_FFFF);
+    apb_expect(REG_ID, ID_VALUE, '1, "ID after a write");
+    apb_expect(REG_STATUS, 32'h1, '1, "STATUS after a write");
+    apb_expect(REG_BIST_FAIL_ADDR, 32'h0, '1, "BIST_FAIL_ADDR 0 after a write");
+    apb_expect(REG_BIST_FAIL_ADDR + 12'd44, 32'h0, '1, "BIST_FAIL_ADDR 11 after a write");
+
+    // unmapped addresses
+    note("unmapped addresses");
+    unmapped = '{12'h018, 12'h01C, 12'h028, 12'h02C, 12'h030, 12'h038, 12'h03C, 12'h070, 12'h074,
+                 12'h07C, 12'h080, 12'h08C, 12'h10C, 12'h20C, 12'h40C, 12'h80C, 12'h810, 12'h814,
+                 12'h808, 12'h824, 12'hC20, 12'hFFC};
+    foreach (unmapped[i]) begin
+      apb_access(unmapped[i], 1'b0, '0, 4'b0000, 1'b1, value);
+      if (value !== 32'h0) fail($sformatf("unmapped 0x%03h reads 0x%08h", unmapped[i], value));
+      apb_access(unmapped[i], 1'b1, 32'hFFFF_FFFF, 4'b1111, 1'b1, value);
+    end
+    check_counters("after unmapped writes");
+    check_error_register("after unmapped writes");
+    apb_expect(REG_BIST_STATUS, 32'h0, '1, "BIST_STATUS after unmapped writes");
+
+    // strobes
+    note("byte strobes");
+    apb_write(REG_ERROR, 32'h1, 4'b1110);
+    apb_write(REG_ERROR, 32'h1, 4'b0000);
+    check_error_register("ERROR after writes without lane 0");
+    apb_write(REG_ERROR, 32'h0, 4'b1111);
+    check_error_register("ERROR after writing 0");
+    clear_error_register();
+    check_error_register("ERROR after clearing");
+    apb_write(REG_BIST_CTRL, 32'h1, 4'b1110);
+    apb_write(REG_BIST_CTRL, 32'hFFFF_FFFE, 4'b1111);
+    wait_cycles(100);
+    apb_expect(REG_BIST_STATUS, 32'h0, '1, "BIST_STATUS after writes that start nothing");
+    apb_expect(REG_STATUS, 32'h1, '1, "STATUS after writes that start nothing");
+
+    // counters clear on writes, each alone
+    note("counter clears");
+    apb_write(REG_BLOCKS, 32'h0);
+    model_blocks = '0;
+    check_counters("BLOCKS cleared");
+    apb_write(REG_ERRORS, 32'hFFFF_FFFF);
+    model_errors = '0;
+    check_counters("ERRORS cleared");
+    apb_write(12'h016, 32'h5);
+    model_bytes = '0;
+    check_counters("BYTES cleared at 0x016");
+    queue_good_block(900);
+    wait_idle(20000, "after clears");
+    check_counters("after clears");
+
+    // TAP
+    note("TAP registers");
+    tap_reset_tms();
+    tap_data(32, '0, bits);
+    if (bits[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after reset: 0x%08h", bits[31:0]));
+    for (int code_value = 0; code_value < 16; code_value++) begin
+      if (code_value == 1 || (code_value >= 8 && code_value <= 10)) continue;
+      tap_instruction(4'(code_value));
+      tap_data(17, 128'h1_A5C3, bits);
+      if (bits[16:0] !== {16'hA5C3, 1'b0}) begin
+        fail($sformatf("BYPASS under code 0x%0h shifts out 0x%05h", code_value, bits[16:0]));
+      end
+    end
+    tap_expect_idcode("IDCODE after BYPASS");
+    tap_instruction(IR_SCAN_CFG);
+    tap_data(1, 128'h1, bits);
+    if (bits[0] !== 1'b0) fail("SCAN_CFG captures 1 after reset");
+    test_mode_set = 1'b1;
+    tap_data(1, 128'h0, bits);
+    test_mode_set = 1'b0;
+    if (bits[0] !== 1'b1) fail("SCAN_CFG does not read back 1");
+    tap_data(1, 128'h0, bits);
+    if (bits[0] !== 1'b0) fail("SCAN_CFG does not read back 0");
+    tap_instruction(IR_BIST_CTRL);
+    tap_data(1, 128'h0, bits);
+    if (bits[0] !== 1'b0) fail("TAP BIST_CTRL does not capture 0");
+    tap_read_bist_status(bits[111:0]);
+    if (bits[111:0] !== '0) fail($sformatf("TAP BIST_STATUS after reset: 0x%028h", bits[111:0]));
+    apb_expect(REG_BIST_STATUS, 32'h0, '1, "BIST_STATUS after TAP writes of 0");
+    tap_reset_tms();
+    tap_data(32, '0, bits);
+    if (bits[31:0] !== IDCODE_VALUE) fail("IDCODE not selected by Test-Logic-Reset");
+    queue_good_block(1500);
+    wait_idle(20000, "after TAP");
+    check_counters("after TAP");
+  endtask
+
+  // BIST helpers
+  // Poll until BIST is done and check that both streams were held off
+  // between the first and the last poll that saw it running.
+  realtime bist_first_running;
+  realtime bist_last_running;
+  int bist_polls;
+
+  function automatic bit bist_poll_done(input logic [31:0] value, input realtime poll_start,
+                                        input string what);
+    bist_polls++;
+    if (value[0]) begin
+      if (bist_first_running < 0.0) bist_first_running = $realtime;
+      bist_last_running = poll_start;
+    end
+    if (value[1] && !value[0]) return 1'b1;
+    if (bist_polls > 400) begin
+      fail($sformatf("%s: BIST not done after %0d polls (BIST_STATUS 0x%08h)", what, bist_polls,
+                     value));
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void bist_check_held_off(input string what);
+    record_activity = 1'b0;
+    foreach (activity_times[i]) begin
+      if (activity_times[i] > bist_first_running && activity_times[i] < bist_last_running) begin
+        fail($sformatf("%s: s_axis_tready or m_axis_tvalid high at %0.3f ns while BIST ran", what,
+                       activity_times[i]));
+        break;
+      end
+    end
+  endfunction
+
+  task automatic wait_bist_done(input string what, output int polls);
+    logic [31:0] value;
+    realtime poll_start;
+    bist_first_running = -1.0;
+    bist_last_running = -1.0;
+    bist_polls = 0;
+    activity_times.delete();
+    record_activity = 1'b1;
+    do begin
+      poll_start = $realtime;
+      apb_read(REG_BIST_STATUS, value);
+    end while (!bist_poll_done(value, poll_start, what));
+    bist_check_held_off(what);
+    polls = bist_polls;
+  endtask
+
+  task automatic wait_bist_done_quiet(input string what);
+    int polls;
+    wait_bist_done(what, polls);
+  endtask
+
+  task automatic tap_bist_start();
+    logic [127:0] bits;
+    tap_add_instruction(IR_BIST_CTRL);
+    tap_add_moves("100");
+    tap_add_shift(1, 128'h1);
+    tap_add_moves("10");
+    tap_go();
+    tap_check_capture(4);
+    if (tap_result_tdo[13] !== 1'b0) fail("TAP BIST_CTRL does not capture 0");
+  endtask
+
+  task automatic tap_expect_bist_status(input logic [111:0] expected, input string what);
+    logic [111:0] status;
+    repeat (10) @(negedge tck);
+    tap_read_bist_status(status);
+    if (status !== expected) begin
+      fail($sformatf("%s: TAP BIST_STATUS 0x%028h, expected 0x%028h", what, status, expected));
+    end
+  endtask
+
+  // Park the TAP in Pause-DR of BIST_CTRL with a 1 shifted in
+  task automatic tap_park_bist_start();
+    tap_add_instruction(IR_BIST_CTRL);
+    tap_add_moves("100");
+    tap_add(1'b1, 1'b1);
+    tap_add_moves("0");
+    tap_go();
+    tap_check_capture(4);
+  endtask
+
+  // Leave Pause-DR through Update-DR. The step into Update-DR is driven one tck period after the call.
+  task automatic tap_release_bist_start(output realtime update_time);
+    tap_add_moves("110");
+    tap_go();
+    update_time = tap_first_fall + 2 * TCK_HALF;
+  endtask
+
+  // BIST
+  task automatic test_bist();
+    logic [31:0] value;
+    logic [127:0] bits;
+    int polls;
+    longint start_cycle;
+    realtime apb_latency;
+    realtime tap_latency;
+    realtime apb_time;
+    realtime tap_time;
+    realtime target;
+    realtime next_fall;
+    int outcome_source;
+    int outcome_refused;
+    start_up();
+
+    // reset values
+    apb_expect(REG_BIST_STATUS, 32'h0, '1, "BIST_STATUS after reset");
+    tap_expect_bist_status('0, "after reset");
+
+    // start from APB with a block waiting at the input
+    note("BIST from APB");
+    start_cycle = cycle;
+    apb_write(REG_BIST_CTRL, 32'h1);
+    apb_expect(REG_BIST_STATUS, 32'h1, '1, "BIST_STATUS while running");
+    apb_expect(REG_STATUS, 32'h2, 32'h2, "STATUS while BIST runs");
+    queue_good_block(5000);
+    wait_bist_done("BIST from APB", polls);
+    note($sformatf("BIST done after about %0d core cycles", cycle - start_cycle));
+    apb_expect(REG_BIST_STATUS, 32'h6, '1, "BIST_STATUS after a passing run from APB");
+    for (int i = 0; i < 12; i++) begin
+      apb_expect(REG_BIST_FAIL_ADDR + 12'(4 * i), 32'h0, '1, "BIST_FAIL_ADDR after a passing run");
+    end
+    apb_expect(REG_STATUS, 32'h0, 32'h2, "STATUS after BIST");
+    wait_idle(20000, "block held during BIST");
+    tap_expect_bist_status(112'h6, "after a passing run from APB");
+
+    // start from the TAP
+    note("BIST from the TAP");
+    tap_bist_start();
+    tap_expect_bist_status(112'h1, "while running from the TAP");
+    wait_bist_done("BIST from the TAP", polls);
+    apb_expect(REG_BIST_STATUS, 32'h16, '1, "BIST_STATUS after a passing run from the TAP");
+    tap_expect_bist_status(112'h6, "after a passing run from the TAP");
+    queue_good_block(BLOCK_LIMIT);
+    wait_idle(20000, "after BIST from the TAP");
+
+    // refused while decoding
+    note("starts refused while a frame waits");
+    out_quiet = 1'b1;
+    queue_good_block(BLOCK_LIMIT);
+    while (!m_axis_tvalid) @(negedge core_clk);
+    apb_write(REG_BIST_CTRL, 32'h1);
+    apb_expect(REG_BIST_STATUS, 32'h1E, '1, "BIST_STATUS after an APB start while decoding");
+    apb_write(REG_BIST_STATUS, 32'h8, 4'b1110);
+    apb_expect(REG_BIST_STATUS, 32'h1E, '1, "BIST_STATUS after a write without lane 0");
+    apb_write(REG_BIST_STATUS, 32'hFFFF_FFF7, 4'b1111);
+    apb_expect(REG_BIST_STATUS, 32'h1E, '1, "BIST_STATUS after a write of 0 to bit 3");
+    apb_write(REG_BIST_STATUS, 32'h8, 4'b0001);
+    apb_expect(REG_BIST_STATUS, 32'h16, '1, "BIST_STATUS after clearing refused");
+    tap_bist_start();
+    apb_expect(REG_BIST_STATUS, 32'h1E, '1, "BIST_STATUS after a TAP start while decoding");
+    tap_expect_bist_status(112'hE, "after a refused TAP start");
+    out_quiet = 1'b0;
+    wait_idle(20000, "frame held during refused starts");
+    apb_write(REG_BIST_STATUS, 32'h8, 4'b0001);
+    apb_expect(REG_BIST_STATUS, 32'h16, '1, "BIST_STATUS after clearing refused");
+
+    // refused while running
+    note("start refused while BIST runs");
+    apb_write(REG_BIST_CTRL, 32'h1);
+    apb_expect(REG_BIST_STATUS, 32'h1, '1, "BIST_STATUS while running");
+    tap_bist_start();
+    wait_bist_done("BIST with a second start", polls);
+    apb_expect(REG_BIST_STATUS, 32'hE, '1, "BIST_STATUS after a start refused while running");
+    apb_write(REG_BIST_STATUS, 32'h8, 4'b0001);
+
+    // Find each port's delay from its start to the fall of s_axis_tready.
+    note("latency of each port's start");
+    wait_cycles(20);
+    if (!s_axis_tready) fail("s_axis_tready low while the decoder is idle");
+    watch_ready_fall = 1'b1;
+    apb_write(REG_BIST_CTRL, 32'h1);
+    apb_time = apb_setup_time;
+    wait_bist_done_quiet("latency from APB");
+    apb_latency = ready_fall_time - apb_time;
+    tap_park_bist_start();
+    wait_cycles(20);
+    if (!s_axis_tready) fail("s_axis_tready low while the decoder is idle");
+    watch_ready_fall = 1'b1;
+    tap_release_bist_start(tap_time);
+    wait_bist_done_quiet("latency from the TAP");
+    tap_latency = ready_fall_time - tap_time;
+    note($sformatf("start to s_axis_tready low: %0.3f ns from APB, %0.3f ns from the TAP",
+                   apb_latency, tap_latency));
+
+    // Start from both ports in the same core cycle, and one cycle apart either way.
+    for (int shift = -1; shift <= 1; shift++) begin
+      apb_write(REG_BIST_STATUS, 32'h8, 4'b0001);
+      tap_park_bist_start();
+      @(negedge apb_clk);
+      apb_time = $realtime + 30 * 2 * APB_HALF;
+      target = apb_time + apb_latency - tap_latency + shift * core_period;
+      @(negedge tck);
+      next_fall = $realtime + 2 * TCK_HALF;
+      tck_stretch = target - 2 * TCK_HALF - next_fall;
+      while (tck_stretch >= 2 * TCK_HALF) tck_stretch -= 2 * TCK_HALF;
+      fork
+        begin
+          #(apb_time - $realtime - 1.0);
+          apb_write(REG_BIST_CTRL, 32'h1);
+          if (apb_setup_time != apb_time) fail("bench: APB start missed its time");
+        end
+        begin
+          #(target - 2 * TCK_HALF - $realtime - 1.0);
+          tap_release_bist_start(tap_time);
+          if (tap_time - target > 0.001 || target - tap_time > 0.001) begin
+            fail($sformatf("bench: TAP start at %0.3f ns, wanted %0.3f ns", tap_time, target));
+          end
+        end
+      join
+      wait_bist_done_quiet("starts from both ports");
+      apb_read(REG_BIST_STATUS, value);
+      outcome_refused = value[3];
+      outcome_source = value[4];
+      note($sformatf("TAP start %0d cycle(s) after the APB start: BIST_STATUS 0x%08h", shift, value));
+      if ((value & 32'hFFFF_FFE7) !== 32'h6) fail("BIST_STATUS after starts from both ports");
+      if (shift == 0 && (outcome_refused != 0 || outcome_source != 0)) begin
+        fail("starts in the same core cycle were not taken as one start from APB");
+      end
+      if (shift == -1 && (outcome_refused != 1 || outcome_source != 1)) begin
+        fail("TAP start one cycle ahead: expected the TAP start taken and the APB start refused");
+      end
+      if (shift == 1 && (outcome_refused != 1 || outcome_source != 0)) begin
+        fail("APB start one cycle ahead: expected the APB start taken and the TAP start refused");
+      end
+    end
+
+    // decoding after BIST
+    apb_write(REG_BIST_STATUS, 32'h8, 4'b0001);
+    for (int i = 0; i < 3; i++) queue_good_block(BLOCK_LIMIT);
+    wait_idle(20000, "after BIST");
+    check_counters("after BIST");
+  endtask
+
+  // stuck bit
+  // March C- with one bit stuck in every word: return the address of the first failing read
+  function automatic int march_first_failure(input int words, input int stuck_value);
+    bit memory[];
+    bit expected;
+    memory = new[words];
+    for (int address = 0; address < words; address++) memory[address] = stuck_value[0];
+    for (int element = 1; element <= 5; element++) begin
+      expected = element == 1 || element == 3;
+      for (int step = 0; step < words; step++) begin
+        int address;
+        address = element <= 2 ? step : words - 1 - step;
+        if (memory[address] != expected) return address;
+        memory[address] = stuck_value[0];
+      end
+    end
+    for (int address = 0; address < words; address++) begin
+      if (memory[address] != 1'b0) return address;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit path_has(input string path, input string key);
+    for (int i = 0; i + key.len() <= path.len(); i++) begin
+      if (path.substr(i, i + key.len() - 1) == key) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int path_digit(input string path, input string key);
+    for (int i = 0; i + key.len() < path.len(); i++) begin
+      if (path.substr(i, i + key.len() - 1) == key) return path.getc(i + key.len()) - "0";
+    end
+    return -1;
+  endfunction
+
+  task automatic test_bist_stuck();
+    string path;
+    int stuck_value;
+    int macro;
+    int words;
+    int address;
+    int polls;
+    logic [31:0] expected;
+    logic [111:0] tap_expected;
+    path = "";
+    stuck_value = 0;
+    macro = -1;
+    void'($value$plusargs("stuck_macro=%s", path));
+    void'($value$plusargs("stuck_value=%d", stuck_value));
+    if (path_has(path, "u_history")) macro = 4 * path_digit(path, "_set") + path_digit(path, "_bank");
+    if (path_has(path, "u_desc_fifo")) macro = 8 + path_digit(path, "u_ram");
+    if (path_has(path, "u_in_buf")) macro = 10 + path_digit(path, "u_ram");
+    void'($value$plusargs("stuck_number=%d", macro));
+    if (macro < 0 || macro > 11) begin
+      fail($sformatf("bist_stuck: no macro number for +stuck_macro=%s", path));
+      return;
+    end
+    words = macro < 8 ? 256 : (macro < 10 ? 128 : 64);
+    address = march_first_failure(words, stuck_value);
+    note($sformatf("macro %0d (%s), stuck at %0d, first failing address %0d", macro, path,
+                   stuck_value, address));
+    start_up();
+
+    expected = 32'h2 | (32'h1 << (16 + macro));
+    tap_expected = 112'h2 | (112'h1 << (4 + macro)) | (112'(address) << (16 + 8 * macro));
+    apb_write(REG_BIST_CTRL, 32'h1);
+    wait_bist_done("stuck bit from APB", polls);
+    apb_expect(REG_BIST_STATUS, expected, '1, "BIST_STATUS with a stuck bit");
+    for (int i = 0; i < 12; i++) begin
+      apb_expect(REG_BIST_FAIL_ADDR + 12'(4 * i), i == macro ? 32'(address) : 32'h0, '1,
+                 $sformatf("BIST_FAIL_ADDR %0d", i));
+    end
+    tap_expect_bist_status(tap_expected, "stuck bit");
+
+    // again from the TAP
+    tap_bist_start();
+    wait_bist_done("stuck bit from the TAP", polls);
+    apb_expect(REG_BIST_STATUS, expected | 32'h10, '1, "BIST_STATUS with a stuck bit from the TAP");
+    tap_expect_bist_status(tap_expected, "stuck bit from the TAP");
+  endtask
+
+  // hazards
+  task automatic run_hazard(input string label);
+    int block;
+    longint cycles;
+    block = queue_block(CODE_OK, 1'b0, label);
+    wait_idle(20000, label);
+    cycles = block_done_cycle[block] - block_first_cycle[block] + 1;
+    note($sformatf("%s: %0d bytes in %0d cycles (%0.2f bytes a cycle)", label, codec.dec.size(),
+                   cycles, real'(codec.dec.size()) / real'(cycles)));
+  endtask
+
+  task automatic test_hazards();
+    int destination;
+    int length;
+    int offsets[4];
+    start_up();
+
+    // DR-1: a long match that holds the copy engine, then short sequences that wait on it
+    codec.clear();
+    codec.sequence_of(64, 64, 3000);
+    destination = codec.dec.size();
+    for (int i = 0; i < 16; i++) begin
+      codec.sequence_of(codec.range(1, 3), codec.dec.size() + 3 - destination + codec.range(100, 2000),
+                   codec.range(5, 7));
+    end
+    codec.final_literals(7);
+    run_hazard("DR-1 long match then 16 short dependent sequences");
+
+    codec.clear();
+    codec.sequence_of(64, 64, 3000);
+    for (int i = 0; i < 16; i++) begin
+      codec.sequence_of(3, codec.dec.size() + 3 - codec.range(0, 60), codec.range(5, 7));
+    end
+    codec.final_literals(7);
+    run_hazard("DR-1 long match then 16 short independent sequences");
+
+    codec.clear();
+    codec.sequence_of(1, 1, 1000);
+    codec.final_literals(5);
+    run_hazard("DR-1 offset 1 length 1000");
+
+    codec.clear();
+    codec.sequence_of(1, 1, 1000);
+    codec.sequence_of(16, 1, 1000);
+    codec.sequence_of(3, 1, 1000);
+    run_hazard("DR-1 three offset-1 runs of 1000");
+
+    // DR-5: each copy reads the output of the copy just before it
+    codec.clear();
+    codec.sequence_of(40, 40, 32);
+    for (int i = 0; i < 8; i++) codec.sequence_of(0, 32, 32);
+    for (int i = 0; i < 8; i++) codec.sequence_of(0, 20, 20);
+    for (int i = 0; i < 8; i++) codec.sequence_of(0, codec.range(4, 9), codec.range(4, 9));
+    codec.final_literals(2);
+    run_hazard("DR-5 copies reading the copy before");
+
+    // DR-6: the last match depends on the copy before it
+    codec.clear();
+    codec.sequence_of(50, 50, 40);
+    codec.sequence_of(0, 40, 40);
+    run_hazard("DR-6 last match reads the copy before");
+
+    codec.clear();
+    codec.sequence_of(50, 50, 40);
+    codec.sequence_of(1, 41, 40);
+    run_hazard("DR-6 last match after one literal");
+
+    codec.clear();
+    codec.sequence_of(20, 7, 6);
+    codec.sequence_of(0, 4, 4);
+    run_hazard("DR-6 short last match in the same word");
+
+    // DR-7: long overlapping matches
+    offsets = '{32, 33, 100, 191};
+    foreach (offsets[i]) begin
+      codec.clear();
+      codec.sequence_of(offsets[i], offsets[i], 8000);
+      codec.final_literals(1);
+      run_hazard($sformatf("DR-7 offset %0d length 8000", offsets[i]));
+    end
+    codec.clear();
+    for (int i = 0; i < 4; i++) codec.sequence_of(i == 0 ? 191 : 0, offsets[i], 2000);
+    run_hazard("DR-7 offsets 32, 33, 100 and 191 in one block");
+
+    // credits: word-aligned chain of 32-byte copies with dependent partial words
+    for (int i = 0; i < 3; i++) begin
+      codec.chain_block();
+      run_hazard("credit chain");
+    end
+
+    // everything back to back
+    note("hazard blocks back to back");
+    for (int i = 0; i < 6; i++) begin
+      codec.chain_block();
+      void'(queue_block(CODE_OK, 1'b0, "credit chain"));
+      codec.clear();
+      codec.sequence_of(1, 1, 1000);
+      codec.sequence_of(64, 64, 3000);
+      void'(queue_block(CODE_OK, 1'b0, "DR-1 and DR-7"));
+    end
+    wait_idle(20000, "hazards back to back");
+    check_counters("hazards");
+  endtask
