@@ -216,6 +216,9 @@ module copy_tb;
   int cur_base;
   int piece_max;
   int lit_gap_percent;
+  int desc_gap_percent;
+  int drain_wait_max;
+  int drain_wait;
 
   // Measurement
   int chunks;
@@ -488,7 +491,7 @@ module copy_tb;
     if (rst) begin
       desc_next <= 0;
     end else begin
-      if ((desc_next < desc_ops.size()) && (desc_ops[desc_next].lit_need <= lits_accepted) && (desc_ops[desc_next].block < (blocks_released + 2)) && (fifo.size() < DESC_DEPTH)) begin
+      if ((desc_next < desc_ops.size()) && (desc_ops[desc_next].lit_need <= lits_accepted) && (desc_ops[desc_next].block < (blocks_released + 2)) && (fifo.size() < DESC_DEPTH) && ($urandom_range(99) >= desc_gap_percent)) begin
         fifo_entry_t entry;
         entry.desc = desc_ops[desc_next].desc;
         entry.visible = cycle + FIFO_LATENCY;
@@ -516,6 +519,7 @@ module copy_tb;
       blk_ready <= 1'b0;
       drn_en <= '0;
       drain_busy <= 1'b0;
+      drain_wait <= 0;
       pipe_valid <= '0;
       blocks_done <= 0;
       blocks_released <= 0;
@@ -539,7 +543,10 @@ module copy_tb;
         end
       end
 
-      if (!drain_busy && blk_valid && !blk_ready) begin
+      if (!drain_busy && blk_valid && !blk_ready && (drain_wait > 0)) begin
+        drain_wait <= drain_wait - 1;
+      end else if (!drain_busy && blk_valid && !blk_ready) begin
+        drain_wait <= $urandom_range(drain_wait_max);
         blk_ready <= 1'b1;
         if (blocks_done >= block_set.size()) begin
           fail("block end without a block");
@@ -713,6 +720,8 @@ module copy_tb;
     blocks_made = 0;
     piece_max = 16;
     lit_gap_percent = 0;
+    desc_gap_percent = 0;
+    drain_wait_max = 0;
     total_cycles = 0;
     total_bytes = 0;
     total_chunks = 0;
@@ -858,6 +867,38 @@ module copy_tb;
         end_block(1 + (n % 4));
       end
       run_test("aborts");
+    end
+
+    if ((only == "all") || (only == "stalls")) begin
+      lit_gap_percent = 40;
+      desc_gap_percent = 40;
+      drain_wait_max = 60;
+      for (int n = 0; n < 30; n++) begin
+        piece_max = $urandom_range(16, 1);
+        if (n % 5 == 4) begin
+          begin_block();
+          add_literals($urandom_range(40, 1), 0);
+          add_match($urandom_range(cur_len, 1), $urandom_range(60, 4));
+          end_block(1 + (n % 4));
+        end else begin
+          random_block($urandom_range(1500, 1), 5, 0);
+        end
+      end
+      for (int n = 0; n < 30; n++) begin
+        begin_block();
+        if (n % 3 != 0) begin
+          add_literals($urandom_range(12, 1), 0);
+        end
+        if ((n % 3 == 2) && (cur_len >= 1)) begin
+          add_match($urandom_range(cur_len, 1), $urandom_range(20, 4));
+        end
+        end_block(0);
+      end
+      run_test("stalls");
+      lit_gap_percent = 0;
+      desc_gap_percent = 0;
+      drain_wait_max = 0;
+      piece_max = 16;
     end
 
     if ((only == "all") || (only == "big")) begin
