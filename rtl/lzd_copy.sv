@@ -191,7 +191,7 @@ module lzd_copy (
   logic end_closing;
   logic end_drained;
 
-  // Bytes a short period fills: the largest multiple of the offset within the lanes
+  // Fill the lanes with whole periods of a short offset
   function automatic logic [COUNT_W-1:0] repeat_bytes(input logic [13:0] offset);
     repeat_bytes = '0;
     for (int k = 1; k <= LANES; k++) begin
