@@ -247,14 +247,20 @@ its synchronized reset is asserted.
        ``trst_n`` rises is served.
 
 APB accesses that start while the core is in reset, as seen on ``apb_clk`` through a two-flop
-synchronizer, end with ``apb_pslverr`` set and have no effect. An access already handed to the
-core when its reset starts completes after the reset ends, on the reset values.
+synchronizer, end with ``apb_pslverr`` set after two cycles (setup and one access cycle), read 0
+and have no effect. Because of the synchronizer, an access whose setup phase falls within two
+``apb_clk`` edges after the core reset ends can still be refused this way, and an access that
+starts up to two edges after the core reset starts can still be handed to the core. An access
+already handed to the core when its reset starts is performed again after the reset ends, so a
+write takes effect on the reset values and a read returns either the value from before the
+reset or the reset value.
 
 APB registers
 -------------
 
-Every access takes at least four ``apb_clk`` cycles, because each crosses into the core domain
-and back. A write changes only the fields in byte lanes whose ``apb_pstrb`` bit is set. An access
+An access takes five ``apb_clk`` cycles from its setup phase after an idle bus, and six back to
+back, because each crosses into the core domain and back. The first access after an APB reset
+takes two more. A write changes only the fields in byte lanes whose ``apb_pstrb`` bit is set. An access
 to an address not listed ends with ``apb_pslverr`` set, reads 0 and has no effect.
 
 .. list-table::
