@@ -2,9 +2,7 @@
 
 module lzd_parser
   import lzd_pkg::*;
-#(
-  parameter int WINDOW_SLOTS = 4
-) (
+(
   input  logic clk,
   input  logic rst,
 
@@ -32,6 +30,10 @@ module lzd_parser
   output logic idle
 );
 
+  // Use four beats of window
+  // A token can need 18 bytes and a beat slot is refilled only after the read position has left
+  // it, so two slots could hold as little as 17 usable bytes and would stall for ever.
+  localparam int WINDOW_SLOTS = 4;
   localparam int WINDOW_BYTES = 16 * WINDOW_SLOTS;
   localparam int INDEX_W = $clog2(WINDOW_BYTES);
   localparam int PTR_W = INDEX_W + 1;

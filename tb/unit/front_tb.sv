@@ -1,8 +1,6 @@
 // Front end unit testbench
 
-module front_tb #(
-  parameter int WINDOW_SLOTS = 4
-);
+module front_tb;
   timeunit 1ns;
   timeprecision 1ps;
   import lzd_pkg::*;
@@ -83,9 +81,7 @@ module front_tb #(
     .bist_fail_addr(in_buf_fail_addr)
   );
 
-  lzd_parser #(
-    .WINDOW_SLOTS(WINDOW_SLOTS)
-  ) u_parser (
+  lzd_parser u_parser (
     .clk(clk),
     .rst(rst),
     .in_valid(in_valid),
