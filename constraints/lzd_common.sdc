@@ -123,11 +123,14 @@ if {$lzd_scan} {
   set_output_delay {*}$core_outside -max 550 $m_axis_out
   set_output_delay {*}$core_outside -min 0 $m_axis_out
 
-  # scan ports, idle in these modes
-  set_input_delay {*}$core_outside -max 400 $scan_in
-  set_input_delay {*}$core_outside -min 0 $scan_in
-  set_output_delay {*}$core_outside -max 400 $scan_out
-  set_output_delay {*}$core_outside -min 0 $scan_out
+  # scan ports
+  # The chains stay in capture in these modes and the limits give the scan ports no budget here, so their paths keep only a bound of one core period and no hold check.
+  set_input_delay {*}$core_outside 0 $scan_in
+  set_output_delay {*}$core_outside 0 $scan_out
+  set_max_delay $core_period -ignore_clock_latency -from $scan_in
+  set_false_path -hold -from $scan_in
+  set_max_delay $core_period -ignore_clock_latency -to $scan_out
+  set_false_path -hold -to $scan_out
 }
 
 # APB
