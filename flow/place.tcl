@@ -68,6 +68,28 @@ report_wns >> $out/timing.rpt
 report_design_area >> $out/timing.rpt
 puts "place: [exec cat $out/timing.rpt]"
 
+# Count the placed instances
+set counts [dict create instances 0 taps 0 macros 0 flops 0 {buffers and inverters} 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  dict incr counts instances
+  if {[string match TAPCELL* $master]} {
+    dict incr counts taps
+  } elseif {[[$inst getMaster] isBlock]} {
+    dict incr counts macros
+  } elseif {[regexp {^(SDF|DFF|DHL|DLL)} $master]} {
+    dict incr counts flops
+  } elseif {[regexp {^(BUF|INV)} $master]} {
+    dict incr counts {buffers and inverters}
+  }
+}
+set cells [open $out/cells.rpt w]
+dict for {kind count} $counts {
+  puts $cells [format "%-10s %7d" $kind $count]
+}
+close $cells
+puts "place: [join [lmap {kind count} $counts { string cat "$count $kind" }] {, }]"
+
 # Sum the failing endpoints by the units they start and end in
 proc unit_of {pin} {
   set name [get_full_name $pin]

@@ -38,7 +38,7 @@ define stage
 		$(3) 2>&1 | tee $(2)/$(1).log || { rm -f $@; exit 1; }
 endef
 
-.PHONY: synth floorplan scan place eqcheck early flow-check flow-stamps
+.PHONY: synth floorplan scan place place-modes eqcheck early flow-check
 FORCE:
 
 # synthesis
@@ -79,6 +79,19 @@ $(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(PLACE_DIR)/inputs.sha
 		rm -f $(PLACE_DB); echo "flow: a constraint matches nothing"; exit 1; fi
 
 place: $(PLACE_DB)
+
+# timing of every mode on the placed layout, before the clock tree
+MODES := func scan_shift scan_capture bist tap
+MODES_DIR := $(PLACE_DIR)/modes
+.PRECIOUS: $(MODES_DIR)/%.sha $(MODES_DIR)/%.rpt
+$(MODES_DIR)/%.sha: FORCE | $(PLACE_DB)
+	$(call stamp,$(PLACE_DB) constraints/lzd_$*.sdc $(SDC_FILES) flow/read_design.tcl flow/report_mode.tcl)
+
+$(MODES_DIR)/%.rpt: $(MODES_DIR)/%.sha
+	$(call stage,$*,$(MODES_DIR),env TIMING_MODE=$* PLACE_DB=$(abspath $(PLACE_DB)) $(PNR_RUN) flow/report_mode.tcl)
+
+place-modes: $(foreach mode,$(MODES),$(MODES_DIR)/$(mode).rpt)
+	@cat $^
 
 # equivalence of the placed netlist with the RTL
 $(EQUIV_DIR)/inputs.sha: FORCE | $(PLACE_NETLIST)
