@@ -23,8 +23,6 @@ module lzd_copy (
   output logic [3:0][15:0] wr_mask,
   output logic [3:0] reserve,
   output logic reserve_young,
-  output logic reserve_set,
-  output logic [3:0][7:0] reserve_row,
   input  logic [3:0][3:0] avail,
   input  logic [3:0][3:0] shared,
   input  logic [3:0] lit_claim,
@@ -486,10 +484,6 @@ module lzd_copy (
       reserve <= issue ? write_banks : 4'b0000;
     end
     reserve_young <= !act_oldest;
-    reserve_set <= act.set;
-    for (int b = 0; b < 4; b++) begin
-      reserve_row[b] <= act.dest[13:6] + 8'(2'(b) < act.dest[5:4]);
-    end
   end
 
   always_ff @(posedge clk) begin

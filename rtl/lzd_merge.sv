@@ -18,8 +18,6 @@ module lzd_merge (
   input  logic [3:0][15:0] wr_mask,
   input  logic [3:0] reserve,
   input  logic reserve_young,
-  input  logic reserve_set,
-  input  logic [3:0][7:0] reserve_row,
   output logic [3:0][3:0] avail,
   output logic [3:0][3:0] shared,
   input  logic [3:0] lk_en,
@@ -40,7 +38,6 @@ module lzd_merge (
 
   localparam int DEPTH = lzd_pkg::MERGE_ENTRIES / lzd_pkg::BANKS;
   localparam int RESERVE = 2;
-  localparam int LITERAL_ROOM = 3;
 
   // Entries, kept per bank
   logic [3:0][DEPTH-1:0] entry_valid;
@@ -91,9 +88,7 @@ module lzd_merge (
   logic [3:0][4:0] avail_next;
   logic [3:0][4:0] shared_next;
   logic [3:0] flush_shared;
-  logic [3:0] reserve_hit;
-  logic [3:0] reserve_kept;
-  logic [3:0][3:0] kept_pipe;
+
 
   // Literal alignment
   // Shift the literals to their byte lanes across two words and hand each word to its bank.
@@ -315,45 +310,22 @@ module lzd_merge (
   // A literal reserves an entry in each bank it touches when accepted and returns it a cycle later
   // if its word already has one. A chunk's reservation arrives from the copy engine a cycle after
   // its decision.
-  // Return a reservation at once when its word has an entry
-  // That entry still lacks the chunk's bytes, so it can neither fill nor flush before the chunk
-  // writes four cycles later. kept_pipe follows the kept reservations to the write stage.
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      reserve_hit[b] = 1'b0;
-      for (int e = 0; e < DEPTH; e++) begin
-        reserve_hit[b] = reserve_hit[b] || (entry_valid[b][e] && (entry_set[b][e] == reserve_set) && (entry_row[b][e] == reserve_row[b]));
-      end
-      reserve_kept[b] = reserve[b] && !reserve_hit[b];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      kept_pipe <= '0;
-    end else begin
-      kept_pipe <= {kept_pipe[2:0], reserve_kept};
-    end
-  end
-
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       flush_shared[b] = fl_en[b] && fl_taken[b] && ((entry_shared[b] & fl_entry[b]) != '0);
-      avail_next[b] = 5'(avail[b]) - 5'(reserve_kept[b]) - 5'(lit_claim[b]);
+      avail_next[b] = 5'(avail[b]) - 5'(reserve[b]) - 5'(lit_claim[b]);
       avail_next[b] = avail_next[b] + 5'(lq_en[b] && !lit_new[b]);
-      avail_next[b] = avail_next[b] + 5'(wr_en[b] && kept_pipe[3][b] && !copy_new[b]);
+      avail_next[b] = avail_next[b] + 5'(wr_en[b] && !copy_new[b]);
       avail_next[b] = avail_next[b] + 5'(fl_en[b] && fl_taken[b]);
-      shared_next[b] = 5'(shared[b]) + 5'(reserve_kept[b] && reserve_young) + 5'(lit_claim[b]);
+      shared_next[b] = 5'(shared[b]) + 5'(reserve[b] && reserve_young) + 5'(lit_claim[b]);
       shared_next[b] = shared_next[b] - 5'(lq_en[b] && !lit_new[b]);
-      shared_next[b] = shared_next[b] - 5'(wr_en[b] && wr_young && kept_pipe[3][b] && !copy_new[b]);
+      shared_next[b] = shared_next[b] - 5'(wr_en[b] && wr_young && !copy_new[b]);
       shared_next[b] = shared_next[b] - 5'(flush_shared[b]);
     end
   end
 
   // Accept literals only with room for one entry per bank
   // The chunk decided in the same cycle is not known yet and is counted as taking one entry.
-  // LITERAL_ROOM keeps one entry more than that free for the copy engine, which stalls less on
-  // the corpus (11.5 to 12.3 bytes a cycle) than with the parser filling the bank.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int b = 0; b < 4; b++) begin
@@ -366,7 +338,7 @@ module lzd_merge (
       for (int b = 0; b < 4; b++) begin
         avail[b] <= avail_next[b][3:0];
         shared[b] <= shared_next[b][3:0];
-        if ((avail_next[b] < 5'(LITERAL_ROOM)) || (shared_next[b] > 5'(DEPTH - RESERVE - 2))) begin
+        if ((avail_next[b] < 5'd2) || (shared_next[b] > 5'(DEPTH - RESERVE - 2))) begin
           lit_ready <= 1'b0;
         end
       end
@@ -399,7 +371,6 @@ module lzd_merge (
         a_lit_once: assert (rst || !lit_sel[b][e] || ((entry_mask[b][e] & lq_mask[b]) == 16'h0) || lit_alloc[b][e] || copy_alloc[b][e]);
       end
       a_pieces_disjoint: assert (rst || !same_word[b] || ((wr_mask[b] & lq_mask[b]) == 16'h0));
-      a_hit_kept: assert (rst || !wr_en[b] || kept_pipe[3][b] || !copy_new[b]);
       a_copy_room: assert (rst || !copy_new[b] || (first_free[b] != '0));
       a_lit_room: assert (rst || !lit_new[b] || (copy_new[b] ? (second_free[b] != '0) : (first_free[b] != '0)));
       a_avail_range: assert (rst || (avail_next[b] <= 5'(DEPTH)));

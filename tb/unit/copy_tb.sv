@@ -40,8 +40,6 @@ module copy_tb;
   logic [3:0][15:0] wr_mask;
   logic [3:0] reserve;
   logic reserve_young;
-  logic reserve_set;
-  logic [3:0][7:0] reserve_row;
   logic [3:0][3:0] avail;
   logic [3:0][3:0] shared;
   logic [3:0] fl_urgent;
@@ -91,8 +89,6 @@ module copy_tb;
     .wr_mask(wr_mask),
     .reserve(reserve),
     .reserve_young(reserve_young),
-    .reserve_set(reserve_set),
-    .reserve_row(reserve_row),
     .avail(avail),
     .shared(shared),
     .lit_claim(lit_claim),
@@ -125,8 +121,6 @@ module copy_tb;
     .wr_mask(wr_mask),
     .reserve(reserve),
     .reserve_young(reserve_young),
-    .reserve_set(reserve_set),
-    .reserve_row(reserve_row),
     .avail(avail),
     .shared(shared),
     .lk_en(lk_en),
