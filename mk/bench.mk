@@ -17,8 +17,8 @@ BENCH_RUNS ?= \
   test=resets,seed=5 \
   test=regs,seed=6 \
   test=bist,seed=7 \
-  test=bist_stuck,stuck_macro=lzd_tb.dut.u_history.u_set1_bank2.u_macro,stuck_bit=77,stuck_value=1 \
-  test=bist_stuck,stuck_macro=lzd_tb.dut.u_desc_fifo.u_ram1.u_macro,stuck_bit=5,stuck_value=0 \
+  test=bist_stuck,stuck_macro=lzd_tb.dut.u_history.u_set1_bank2.u_macro,stuck_bit=77,stuck_value=1,stuck_row=167 \
+  test=bist_stuck,stuck_macro=lzd_tb.dut.u_desc_fifo.u_ram1.u_macro,stuck_bit=5,stuck_value=0,stuck_row=85 \
   test=hazards,seed=8
 
 BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

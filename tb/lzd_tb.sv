@@ -601,9 +601,10 @@ module lzd_tb;
   `include "lzd_tb_tests.svh"
 
   // run
-  realtime time_limit = 5000000.0;
+  realtime time_limit = 300000.0;
 
   task automatic run_watchdog();
+    wait (checks_on);
     #(time_limit);
     fail($sformatf("watchdog: %s did not finish within %0.0f ns", test_name, time_limit));
     $display("BENCH FAIL watchdog");
@@ -639,6 +640,13 @@ module lzd_tb;
         checks_on = 1'b1;
       end
     join_none
+
+    case (test_name)
+      "workload", "regs": time_limit = 100000.0;
+      "bist_stuck": time_limit = 60000.0;
+      "bist", "hazards": time_limit = 150000.0;
+      default: time_limit = 300000.0;
+    endcase
 
     case (test_name)
       "workload": test_workload();

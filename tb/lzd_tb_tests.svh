@@ -769,23 +769,27 @@
   endtask
 
   // stuck bit
-  // March C- with one bit stuck in every word: return the address of the first failing read
-  function automatic int march_first_failure(input int words, input int stuck_value);
+  // Run March C- on a memory of words with one bit stuck in row stuck_row,
+  // or in every row when it is negative, and return the first failing address.
+  function automatic int march_first_failure(input int words, input int stuck_value,
+                                             input int stuck_row);
     bit memory[];
     bit expected;
+    int address;
     memory = new[words];
-    for (int address = 0; address < words; address++) memory[address] = stuck_value[0];
-    for (int element = 1; element <= 5; element++) begin
-      expected = element == 1 || element == 3;
+    for (int element = 0; element <= 5; element++) begin
+      expected = element == 2 || element == 4;
       for (int step = 0; step < words; step++) begin
-        int address;
-        address = element <= 2 ? step : words - 1 - step;
-        if (memory[address] != expected) return address;
-        memory[address] = stuck_value[0];
+        address = element <= 2 || element == 5 ? step : words - 1 - step;
+        if (element > 0) begin
+          if (stuck_row < 0 || stuck_row == address) begin
+            if (stuck_value[0] != expected) return address;
+          end else if (memory[address] != expected) begin
+            return address;
+          end
+        end
+        if (element < 5) memory[address] = element == 1 || element == 3;
       end
-    end
-    for (int address = 0; address < words; address++) begin
-      if (memory[address] != 1'b0) return address;
     end
     return -1;
   endfunction
@@ -807,6 +811,7 @@
   task automatic test_bist_stuck();
     string path;
     int stuck_value;
+    int stuck_row;
     int macro;
     int words;
     int address;
@@ -815,9 +820,11 @@
     logic [111:0] tap_expected;
     path = "";
     stuck_value = 0;
+    stuck_row = -1;
     macro = -1;
     void'($value$plusargs("stuck_macro=%s", path));
     void'($value$plusargs("stuck_value=%d", stuck_value));
+    void'($value$plusargs("stuck_row=%d", stuck_row));
     if (path_has(path, "u_history")) macro = 4 * path_digit(path, "_set") + path_digit(path, "_bank");
     if (path_has(path, "u_desc_fifo")) macro = 8 + path_digit(path, "u_ram");
     if (path_has(path, "u_in_buf")) macro = 10 + path_digit(path, "u_ram");
@@ -827,9 +834,9 @@
       return;
     end
     words = macro < 8 ? 256 : (macro < 10 ? 128 : 64);
-    address = march_first_failure(words, stuck_value);
-    note($sformatf("macro %0d (%s), stuck at %0d, first failing address %0d", macro, path,
-                   stuck_value, address));
+    address = march_first_failure(words, stuck_value, stuck_row);
+    note($sformatf("macro %0d (%s), row %0d stuck at %0d, first failing address %0d", macro, path,
+                   stuck_row, stuck_value, address));
     start_up();
 
     expected = 32'h2 | (32'h1 << (16 + macro));
