@@ -71,7 +71,6 @@ module lzd_tb;
   // The three clocks start at unrelated phases so that no edges meet.
   real tck_stretch = 0.0;
   realtime tck_fall_time = 0.0;
-  realtime apb_fall_time = 0.0;
 
   task automatic run_core_clock();
     forever begin
@@ -85,7 +84,6 @@ module lzd_tb;
     forever begin
       apb_clk = 1'b1;
       #(APB_HALF);
-      apb_fall_time = $realtime;
       apb_clk = 1'b0;
       #(APB_HALF);
     end
@@ -589,8 +587,8 @@ module lzd_tb;
     wait_idle(20000, "end of run");
     wait_cycles(20);
     if (error_count == 0 && checks_on) begin
-      note($sformatf("%0d frames checked, %0d APB accesses, %0d core cycles", frames_done,
-                     apb_accesses, cycle));
+      note($sformatf("%0d frames checked, %0d APB accesses of %0d to %0d cycles, %0d core cycles",
+                     frames_done, apb_accesses, apb_fewest_cycles, apb_most_cycles, cycle));
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", error_count);

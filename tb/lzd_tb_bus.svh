@@ -38,6 +38,8 @@
   int apb_result_cycles = 0;
   realtime apb_setup_time = 0.0;
   int apb_accesses = 0;
+  int apb_fewest_cycles = 0;
+  int apb_most_cycles = 0;
 
   // Drive one APB4 transfer. It is abandoned as soon as apb_rst_n is low.
   task automatic apb_transfer();
@@ -114,6 +116,10 @@
       fail($sformatf("APB %s of 0x%03h: PSLVERR %0d, expected %0d", kind, apb_request_address,
                      apb_result_error, expect_error));
     end
+    if (apb_fewest_cycles == 0 || apb_result_cycles < apb_fewest_cycles) begin
+      apb_fewest_cycles = apb_result_cycles;
+    end
+    if (apb_result_cycles > apb_most_cycles) apb_most_cycles = apb_result_cycles;
     if (apb_result_cycles < 4) begin
       fail($sformatf("APB %s of 0x%03h took %0d cycles, at least 4 expected", kind,
                      apb_request_address, apb_result_cycles));

@@ -264,12 +264,11 @@
     apb_access(REG_BIST_CTRL, 1'b1, 32'h1, 4'b1111, 1'b1, value);
     apb_access(REG_BLOCKS, 1'b1, 32'h0, 4'b1111, 1'b1, value);
     tap_expect_idcode("TAP during core reset");
+
+    // The source holds this block back until the cycle in which the reset ends.
+    queue_good_block(5000);
     @(negedge core_clk);
     core_rst_n = 1'b1;
-    while (core_in_reset()) @(negedge core_clk);
-
-    // Offer a block in the first cycle after the reset ends.
-    queue_good_block(5000);
     wait_idle(20000, "first block after core reset");
     check_counters("after core reset");
     check_error_register("after core reset");
@@ -675,6 +674,7 @@
     out_quiet = 1'b1;
     queue_good_block(BLOCK_LIMIT);
     while (!m_axis_tvalid) @(negedge core_clk);
+    apb_expect(REG_STATUS, 32'h0, '1, "STATUS while a frame waits");
     apb_write(REG_BIST_CTRL, 32'h1);
     apb_expect(REG_BIST_STATUS, 32'h1E, '1, "BIST_STATUS after an APB start while decoding");
     apb_write(REG_BIST_STATUS, 32'h8, 4'b1110);
