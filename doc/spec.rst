@@ -76,6 +76,44 @@ it out while the next block decodes into the other set.
 The number of copy byte lanes is the package parameter ``COPY_LANES``. The throughput target
 scales with it: 24 bytes a cycle at 32 lanes.
 
+Input buffer and parser
+-----------------------
+
+The input buffer stores 64 beats in its two macros (low and high 64 bits) with the byte count and
+end flag of each beat in flops beside them, and a three-beat prefetch queue in front of the
+parser. A beat reaches the parser four cycles after it is accepted. ``s_axis_tready`` is high
+while the buffer has room, unless the core is in reset or BIST runs. The byte count of the last
+beat is taken from its highest set ``s_axis_tkeep`` bit.
+
+The parser keeps a 64-byte window of four beats. A token with its extra length bytes, literals
+and offset can need 18 bytes, and a beat slot refills only after the read position has left it,
+so a 32-byte window could leave too few bytes for one sequence. The parser has four stages:
+
+#. Position. The length of a token at every window position is decoded in parallel, so that the
+   loop from one token to the next only selects the next position. In the common case a whole
+   sequence is taken in one cycle: the token, up to 14 literals, the offset and one extra
+   match-length byte taken as a guess. Longer literal runs go at 16 bytes a cycle, and each
+   further extra length byte takes a cycle.
+#. Extract. The literal write is issued, the destination is added up, and the offset and block
+   end checks are computed.
+#. Check. The first fault of the block is applied: the step behind it is dropped and the position
+   stage is sent to discard the rest of the block. A guessed match-length byte that turns out to
+   be 255 redirects the position stage at the cost of one cycle.
+#. Descriptor. The descriptor is held until its literal write has been accepted, so that a
+   descriptor, the end of block included, is always pushed in a cycle after its literals.
+
+A block takes a history set when its first beat is in the window and the set has been released
+by the drain. When several faults are possible, the first that the parser meets wins: a literal
+run past byte 16,384 before truncation inside that run, and an offset fault before truncation
+inside the match-length bytes. An input that ends right after a token whose literal field is 0
+ends the block normally. The literal writes of an aborted block up to its fault may reach the
+history, always inside the block and never twice to a byte, and the faulting match gets no
+descriptor.
+
+The descriptor FIFO holds 256 entries in its two macros, even entries in one and odd in the
+other, with a three-entry prefetch on the pop side. A descriptor reaches the copy engine four
+cycles after it is pushed.
+
 Block checks
 ------------
 
@@ -104,8 +142,13 @@ block is written exactly once, so every entry completes. At the end of a block t
 holds the last partial word is flushed as it is. Copy reads look up the buffer as well as the
 bank and take the buffer's valid bytes, so a source byte is visible as soon as it is written.
 
-Bank reads have priority over flushes, but a flush that has waited four cycles holds back the
-next read of its bank. The copy engine sees the hold one cycle ahead, at its decision.
+The buffer is split into four partitions of eight entries, one for each bank, so that each
+flush port and each lookup selects among eight entries rather than 32. In each cycle a partition
+takes at most one piece of a copy's chunk and one literal piece, and when both are for the same
+new word they share one entry. A full entry moves to the partition's flush register. A bank read
+wins over a flush to the same macro, and a flush that has been refused three times raises an
+urgent flag, so that the copy engine's decision avoids that bank for one cycle and no flush waits
+more than four cycles. When a block ends, every entry of its set is flushed as it stands.
 
 Merge-buffer size
 ~~~~~~~~~~~~~~~~~
@@ -114,24 +157,31 @@ At the target a sequence leaves about 1.5 partial words, each held for about nin
 its other bytes arrive and it is flushed, and sequences arrive at about 0.75 a cycle. The mean
 occupancy is therefore about 1.5 x 9 x 0.75 = 10 entries. The parser runs ahead of the copy
 engine, and a blocked copy holds its neighbours' partial words longer, so 32 entries are
-provided.
+provided. The cycle model saw a peak of 22 on the corpus, and 48 entries gave no gain.
 
 Credits
 ~~~~~~~
 
 Entries are handed out by credit, so that the buffer can never fill with words that wait on
-copies queued behind a blocked one. A chunk of a copy touches at most three words, so it issues
-only when three entries are reserved for it at the replay decision. Unused reservations are
-returned when the chunk's writes are known.
+copies queued behind a blocked one. A chunk needs one free entry in each partition that it
+writes, and it reserves them at its replay decision.
 
-Four entries (``MERGE_RESERVE``) are held back for the oldest unfinished copy, from the parser and
-from younger copies. Three are not enough. Take a chain of 32-byte matches at word boundaries,
-each reading the one before, while the parser runs ahead until only three entries are free.
-Copy A writes 12 bytes at a word boundary, keeps one entry for its partial word and returns two.
-Copy B follows with no literals between, is now the oldest copy and needs three entries, but only
-two are free, and every held word waits for B or a later copy, so nothing can flush. The fourth
-entry covers the partial word that the previous copy leaves at the boundary. The parser allocates
-only while the free entries exceed the reserve and what the issued chunks hold.
+The plan held three entries of a shared pool back for the oldest unfinished copy. That can hang.
+Take a chain of 32-byte matches at word boundaries, each reading the one before, while the parser
+runs ahead until only three entries are free. Copy A writes 12 bytes at a word boundary, keeps
+one entry for its partial word and returns two. Copy B follows with no literals between, is now
+the oldest copy and needs three entries, but only two are free, and every held word waits for B
+or a later copy, so nothing can flush. One more entry is needed for the partial word that the
+previous copy leaves at the boundary.
+
+With partitions the same rule is kept per bank. Entries held or reserved by the parser and by
+younger copies stay at or below six in each partition, which leaves two in each partition for
+the oldest copy that still has chunks to issue: one for its chunk and one for the boundary word
+of the previous copy. Once everything in flight has drained, at most one entry of a partition is
+held for a former oldest copy, so at least one is always free for the oldest copy, and it cannot
+be starved. The parser's ``lit_ready`` is registered and needs two free entries in every
+partition with the shared count at most four. A younger copy that is refused credits is moved
+aside to a spare register, so that the oldest copy can take the decision slot.
 
 Copy engine
 -----------
@@ -155,6 +205,18 @@ visible, and the oldest parked copy is also retried in any cycle with no new des
 wake-up that coincides with parking is not lost. When the queue is full, no descriptor is popped
 until it has room.
 
+In the RTL every unfinished copy (parked, waiting, active or with chunks in flight) holds one of
+the 16 slots of the replay table, and its whole destination range counts as unwritten until its
+last chunk reaches stage 3. The decision compares the candidate's first period with the
+registered range of every valid slot of the same set, one comparator level and an OR tree, and
+finds the youngest blocker through a 16 x 16 age matrix. A parked copy watches its blocker's slot
+in every cycle, and a freed slot is reused only a cycle later, so a wake-up cannot be lost.
+Retries go ahead of new descriptors, oldest first.
+
+A period that fits in the lanes is read once and replicated, and each chunk then covers the
+largest multiple of the offset that fits in the lanes. A longer period is read again for each
+chunk and cut at the period's end.
+
 The parser writes a sequence's literals before it queues the sequence's match, so bytes below the
 current descriptor's destination are unwritten only inside unfinished copies' ranges. A copy's
 source always lies below its own destination and destinations increase, so a copy never writes a
@@ -163,7 +225,11 @@ byte that an earlier copy still has to read. Only read-after-write hazards exist
 Copy loop
 ~~~~~~~~~
 
-From the decision to the bytes being visible to a dependent copy takes seven cycles.
+From the decision to the bytes being written takes six cycles, within the limit of seven cycles
+from a copy's decision to its bytes being visible to a dependent copy. The RTL releases a copy's slot
+when its last chunk reaches stage 3, because the merge-buffer lookup of a later chunk is made in
+its own stage 3, after the earlier chunk's write. A dependent copy is therefore decided four
+cycles after the last chunk of its source.
 
 .. list-table::
    :header-rows: 1
@@ -173,10 +239,10 @@ From the decision to the bytes being visible to a dependent copy takes seven cyc
    * - 1
      - replay decision against the watermark, the in-flight and parked ranges, and the credits
    * - 2
-     - bank address through the set and BIST multiplexers to the macro pins, sampled by the macro
-       itself; merge-buffer lookup
+     - bank address through the set, flush and BIST multiplexers to the macro pins, sampled by the
+       macro itself
    * - 3
-     - macro read, read data registered in the channel
+     - macro read, read data registered in the channel, merge-buffer lookup
    * - 4
      - source rotate across the three-word window
    * - 5
@@ -184,7 +250,7 @@ From the decision to the bytes being visible to a dependent copy takes seven cyc
    * - 6
      - write into the merge buffer
    * - 7
-     - a dependent copy's replay decision sees the bytes
+     - the written bytes can be looked up
 
 The macro's own input register is the stage-2 register, so the path from the decision flops to
 the macro's address pins, about 80 um up the channel, must close in one cycle. With the macro's
@@ -202,12 +268,44 @@ Three limits apply, and the smallest decides:
   two or three source words. A sequence of 30 to 36 output bytes costs about five accesses, so
   four banks bound the rate at 4 / 5 x 30 to 36, that is 24 to 28.8 bytes a cycle.
 
-Against the target of 24 the margin is small, and it is zero for sequences under about 30 bytes.
-The cycle model reports each bound on the fixed corpus (see the run record *Cycle model on the
-corpus*).
+Against the target of 24 the margin is small for sequences of 30 to 36 bytes, and it is zero for
+shorter ones. The fixed 3:1 corpus (eight 16 KB blocks of generated log and table records, made
+by the standard LZ4 compressor at its default level) has much shorter sequences: 1.26 literals
+and a 12.2-byte match on average, 13.4 bytes in all. A ratio of 3:1 with about one literal per
+sequence leaves room for little else, because each sequence also costs a token and a two-byte
+offset. The parser bound is then 13.4 bytes a cycle, and the four single-port banks bound every
+variant at 21 to 22 bytes a cycle.
+
+.. list-table:: Cycle model on the corpus, 32 lanes (run record *Cycle model on the corpus*)
+   :header-rows: 1
+
+   * - Variant
+     - Bytes a cycle
+   * - one sequence and one chunk a cycle
+     - 11.25
+   * - parser taking two sequences a cycle
+     - 12.87
+   * - and two chunks a cycle when both fit in half the lanes
+     - 15.20
+   * - and the improved bank schedule
+     - 16.03
+
+The target of 24 bytes a cycle therefore cannot be met on this corpus with four single-port
+banks, whatever the parser and issue rates. It would need about 4.5 bank accesses a cycle. The
+design keeps one sequence and one chunk a cycle, and the shortfall is listed as an open target.
 
 The drain reads two words a cycle from the other set, so it never contends with decoding. A
 block of 16 KB drains in 512 cycles.
+
+Drain
+-----
+
+The drain starts a frame when the copy engine reports a finished set. It reads words ``2k`` and
+``2k + 1`` in each cycle from banks ``2k mod 4`` and ``2k + 1 mod 4`` of that set, and holds the
+read data in a three-entry skid buffer behind the port register, so that back-pressure never
+loses a beat and a full-rate frame has no gaps. The first beat is valid five cycles after the
+drain takes the block, and frames are separated by one idle cycle. Bytes outside
+``m_axis_tkeep`` are 0. When the last beat is taken, the set is released to the parser.
 
 Clocks and resets
 -----------------
@@ -332,6 +430,20 @@ first stage. Clock gates take ``scan_en`` on their test enable.
 BIST runs March C- on all 12 macros at once. Each macro reports pass or fail and its first
 failing address, readable over APB and in the TAP's ``BIST_STATUS``. The start rules are given in
 *Veranda-LZD interface*, section Memory BIST.
+
+BIST runs March C- on all 12 macros at once, 2,560 operations over 256 addresses. Each collar
+registers the broadcast operation once, the macro clocks in the next cycle, and the read data is
+compared in the cycle after that. The 128- and 64-word collars ignore addresses at or above their
+depth. ``status_done`` rises 2,564 cycles after the cycle that accepted the start. The fail flags
+and addresses are loaded at the end of the run. While ``scan_en`` is high, the 256x128 collars
+hold the macro's chip enable low, so that shifting cannot write the history.
+
+The TAP's BIST start is a four-phase request to the core, so that a TAP reset cannot look like a
+start. A request that is pending across a core reset is acknowledged and dropped. The core's BIST
+status reaches the TAP through a status toggle whose edges are at least 48 core cycles apart,
+the first one after a core reset included, and the TAP copies the held status on each
+synchronized edge.
+
 
 Memories
 --------
