@@ -14,6 +14,7 @@ SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 CHAIN_SPREAD = 0.02
 CHAINS = 16
+SLVT_SHARE = 28.0
 
 
 class Failures:
@@ -77,7 +78,8 @@ def read_def(path):
                     section = words[0]
                     statement = []
                 elif words[0] == "ROW":
-                    layout.setdefault("rows", []).append((int(words[3]), int(words[4])))
+                    end = int(words[3]) + int(words[7]) * int(words[11])
+                    layout.setdefault("rows", []).append((int(words[3]), int(words[4]), end))
                 continue
             statement += words
             if statement[-1] != ";":
@@ -156,9 +158,9 @@ def main():
 
     # core from the rows
     rows = layout.get("rows", [])
-    row_x = [x / dbu for x, _ in rows]
-    row_y = [y / dbu for _, y in rows]
-    row_tops = [y + ROW_HEIGHT for y in row_y]
+    row_x = [x / dbu for x, _, _ in rows]
+    row_y = [y / dbu for _, y, _ in rows]
+    row_ends = [end / dbu for _, _, end in rows]
     die = [value / dbu for value in layout["die"]]
     macros = {name: value for name, value in components.items() if value[0] in
               ("fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64")}
@@ -187,12 +189,10 @@ def main():
         result.check("rows", False, "the layout has no rows")
         return finish(result)
     # Rows are cut around macros, so the core spans the rows and the macros.
-    xs = row_x + [box(name)[0] for name in macros]
-    ys = row_y + [box(name)[1] for name in macros]
-    core_llx = min(xs)
-    core_lly = min(ys)
-    core_urx = die[2] - (core_llx - die[0])
-    core_ury = die[3] - (core_lly - die[1])
+    core_llx = min(row_x + [box(name)[0] for name in macros])
+    core_lly = min(row_y + [box(name)[1] for name in macros])
+    core_urx = max(row_ends + [box(name)[2] for name in macros])
+    core_ury = max([y + ROW_HEIGHT for y in row_y] + [box(name)[3] for name in macros])
     core_width = core_urx - core_llx
     core_height = core_ury - core_lly
     aspect = core_width / core_height
@@ -284,6 +284,13 @@ def main():
     target = float(settings["CORE_UTILIZATION"])
     result.check("utilization", target - 8 <= utilization <= target + 1,
                  f"{utilization:.1f}% of the core ({cell_area:.0f} um2 of cells, {macro_area:.0f} of macros), target {target}%")
+
+    # threshold voltage share
+    logic = [master for _, master, _, _, _, _ in cells if not master.startswith("TAPCELL")]
+    slvt = sum(1 for master in logic if master.endswith("_SL"))
+    share = 100 * slvt / max(len(logic), 1)
+    result.check("SLVT share", logic and share <= SLVT_SHARE,
+                 f"{slvt} of {len(logic)} cells, {share:.1f}%, at most {SLVT_SHARE}%")
 
     # taps
     taps = {}

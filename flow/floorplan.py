@@ -40,7 +40,8 @@ def main():
     utilization = setting("CORE_UTILIZATION") / 100
     aspect = setting("CORE_ASPECT_WIDTH")
     width = math.sqrt(aspect * (cell_area + macro_area) / utilization)
-    core_width = snap_up(width, SITE_WIDTH)
+    # The floorplan command trims the die to whole pairs of sites, so the core width is kept to them.
+    core_width = snap_up(width, 2 * SITE_WIDTH)
     core_height = snap_up(width / aspect, ROW_HEIGHT)
     margin = setting("CORE_MARGIN")
     core = [margin, margin, margin + core_width, margin + core_height]

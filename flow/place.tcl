@@ -69,10 +69,13 @@ report_design_area >> $out/timing.rpt
 puts "place: [exec cat $out/timing.rpt]"
 
 # Count the placed instances
-set counts [dict create instances 0 taps 0 macros 0 flops 0 {buffers and inverters} 0]
+set counts [dict create instances 0 taps 0 macros 0 flops 0 {buffers and inverters} 0 SLVT 0]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   dict incr counts instances
+  if {[string match *_SL $master]} {
+    dict incr counts SLVT
+  }
   if {[string match TAPCELL* $master]} {
     dict incr counts taps
   } elseif {[[$inst getMaster] isBlock]} {
