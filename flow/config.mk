@@ -3,6 +3,8 @@
 # design and kit
 export DESIGN_NAME = lzd
 export PLATFORM = asap7
+# The flow scripts' folder, where the environment does not name it
+FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export NUM_CORES ?= 8
 
@@ -41,6 +43,8 @@ export MAX_ROUTING_LAYER = M7
 export PORT_BUFFER = BUFx3_ASAP7_75t_R
 export PLACE_DENSITY = 0.60
 export PLACE_SEED = 1
+# Endpoints under this slack (ps) are listed by unit after placement.
+export TIGHT_SLACK = 50
 
 # equivalence
 export EQUIV_BUDGET = 900

@@ -93,7 +93,7 @@ dict for {kind count} $counts {
 close $cells
 puts "place: [join [lmap {kind count} $counts { string cat "$count $kind" }] {, }]"
 
-# Sum the failing endpoints by the units they start and end in
+# Sum the tight endpoints by the units they start and end in
 proc unit_of {pin} {
   set name [get_full_name $pin]
   if {[string first / $name] < 0} {
@@ -106,7 +106,7 @@ proc unit_of {pin} {
   return [lindex [split $instance .] 0]
 }
 set units [dict create]
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(TIGHT_SLACK)] {
   set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
   set slack [get_property $path slack]
   if {![dict exists $units $key] || $slack < [lindex [dict get $units $key] 1]} {
@@ -123,7 +123,7 @@ foreach {key value} [lsort -stride 2 -real -index {1 1} $units] {
   puts $report [format "%-36s %9d %10.1f  %s" $key $count $slack $example]
 }
 close $report
-puts "place: failing endpoints by unit\n[exec cat $out/units.rpt]"
+puts "place: endpoints under $::env(TIGHT_SLACK) ps of slack by unit\n[exec cat $out/units.rpt]"
 
 write_db $out/$::env(DESIGN_NAME).place.odb
 write_def $out/$::env(DESIGN_NAME).place.def
