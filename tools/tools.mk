@@ -19,4 +19,5 @@ SYNTH_RUN = env SYNTH_TOP=$(DESIGN_NAME) \
 PNR_RUN = $(PNR_TOOL) -exit -no_init -threads $(NUM_CORES)
 
 # equivalence of the placed netlist with the RTL
-EQUIV_RUN = bash tools/eqcheck.sh
+EQUIV_SCRIPT := tools/eqcheck.sh
+EQUIV_RUN = bash $(EQUIV_SCRIPT)
