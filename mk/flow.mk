@@ -17,7 +17,7 @@ PLACE_DIR := $(FLOW_BUILD)/place
 PLACE_DB := $(PLACE_DIR)/$(DESIGN_NAME).place.odb
 PLACE_DEF := $(PLACE_DIR)/$(DESIGN_NAME).place.def
 PLACE_NETLIST := $(PLACE_DIR)/$(DESIGN_NAME).place.v
-EQUIV_DIR := $(FLOW_BUILD)/eqcheck
+EQUIV_DIR := $(FLOW_BUILD)/equivalence
 EARLY_DIR := $(BUILD)/signoff-early
 
 export FLOORPLAN_DB SCAN_DB SYNTH_NETLIST FLOW_SDC
@@ -95,10 +95,10 @@ place-modes: $(foreach mode,$(MODES),$(MODES_DIR)/$(mode).rpt)
 
 # equivalence of the placed netlist with the RTL
 $(EQUIV_DIR)/inputs.sha: FORCE | $(PLACE_NETLIST)
-	$(call stamp,$(PLACE_NETLIST) $(SYNTH_NETLIST) $(DESIGN_SOURCES) tools/eqcheck.sh tools/tools.mk flow/config.mk,$(DESIGN_SOURCES))
+	$(call stamp,$(PLACE_NETLIST) $(SYNTH_NETLIST) $(DESIGN_SOURCES) $(EQUIV_SCRIPT) tools/tools.mk flow/config.mk,$(DESIGN_SOURCES))
 
 $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha
-	$(call stage,eqcheck,$(EQUIV_DIR),env DESIGN_SOURCES="$(abspath $(DESIGN_SOURCES))" \
+	$(call stage,equivalence,$(EQUIV_DIR),env DESIGN_SOURCES="$(abspath $(DESIGN_SOURCES))" \
 		PLACE_NETLIST=$(abspath $(PLACE_NETLIST)) SYNTH_DIR=$(abspath $(SYNTH_DIR)) $(EQUIV_RUN))
 	@touch $@
 
