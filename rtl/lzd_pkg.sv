@@ -3,7 +3,7 @@
 package lzd_pkg;
 
   // datapath sizes
-  parameter int COPY_LANES = 32;
+  parameter int COPY_LANES = 16;
   parameter int BLOCK_BYTES = 16384;
   parameter int BYTE_ADDR_W = 14;
   parameter int WORD_ADDR_W = 10;
