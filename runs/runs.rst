@@ -1,0 +1,60 @@
+Runs
+====
+
+One row a run that decided something. Timing is at the SS corner with 5% OCV and the
+specification's uncertainty, in the ``func`` mode unless stated. Hold, overflow and DRC are given
+once the clock tree and routing exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell and macro area (um2)
+     - Record
+   * - cycle model, corpus
+     - 6f814b7
+     - model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Cycle model on the corpus*
+   * - Murphi, copy protocol
+     - c2dceb5
+     - model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Murphi models of the copy protocol*
+   * - place, 32 lanes
+     - f5a8b09
+     - global placement
+     - +26.3
+     - 0
+     - not timed (ideal clocks)
+     - not routed
+     - not routed
+     - 25,171
+     - *Copy lane count*
+   * - place, 16 lanes
+     - 1394f7f
+     - global placement
+     - +39.8
+     - 0
+     - not timed (ideal clocks)
+     - not routed
+     - not routed
+     - 24,560
+     - *Copy lane count*
