@@ -49,3 +49,70 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after synthesis; scan_out is tied low in the RTL"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the last bit of a chain segment for half a cycle where the chain passes from one clock to another"
+
+# Crossings: two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req"]
+reason = "APB request level of the four-phase handshake into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack"]
+reason = "acknowledge level of the four-phase handshake back to apb_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2_q"]
+reason = "core reset state, seen by the APB front end to refuse accesses"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start_req"]
+reason = "BIST start request from the TAP"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.u_tap_sync.stage2_q", "u_bist.status_toggle"]
+reason = "BIST start acknowledge and status toggle back to tck"
+
+# Crossings: held data qualified by a synchronized level
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.addr", "u_apb.write", "u_apb.wdata", "u_apb.strb"]
+reason = "held by the APB front end while the request is high, sampled after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata", "u_regs.slverr"]
+reason = "held by the register file while the acknowledge is high, taken after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.status_*"]
+reason = "held BIST status, copied on tck only on a synchronized edge of the status toggle"
+
+# Crossings: static configuration
+[[crossing]]
+scheme = "static"
+from = ["u_tap.test_mode"]
+reason = "SCAN_CFG is set through the TAP before scan and does not change in mission mode"
+
+# Crossings: resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func", "bist", "tap"]
+reason = "asynchronous resets, each through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["scan_shift", "scan_capture"]
+reason = "test_mode bypasses the reset synchronizers so that the tester controls reset directly"
