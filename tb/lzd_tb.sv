@@ -130,26 +130,26 @@ module lzd_tb;
   endfunction
 
   // input stream source
-  int src_length[$];
-  bit src_trailing[$];
-  int src_block[$];
-  bit [7:0] src_bytes[$];
-  int src_sent = 0;
-  bit src_busy = 1'b0;
-  int src_beat_bytes = 0;
-  bit src_beat_last = 1'b0;
+  int source_length[$];
+  bit source_trailing[$];
+  int source_block[$];
+  bit [7:0] source_bytes[$];
+  int source_sent = 0;
+  bit source_busy = 1'b0;
+  int source_beat_bytes = 0;
+  bit source_beat_last = 1'b0;
   int in_valid_percent = 100;
-  bit src_hold_in_reset = 1'b0;
+  bit source_hold_in_reset = 1'b0;
 
   // output stream sink
   localparam int KIND_DATA = 0;
   localparam int KIND_EMPTY = 1;
   localparam int KIND_ABORT = 2;
 
-  int exp_kind[$];
-  int exp_length[$];
-  int exp_block[$];
-  bit [7:0] exp_bytes[$];
+  int frame_kind[$];
+  int frame_length[$];
+  int frame_block[$];
+  bit [7:0] frame_bytes[$];
   int out_taken = 0;
   int out_beat = 0;
   int out_ready_percent = 100;
@@ -172,7 +172,7 @@ module lzd_tb;
   longint out_data_bytes = 0;
   longint block_first_cycle[int];
   longint block_done_cycle[int];
-  int exp_code_of_block[int];
+  int block_code[int];
   longint input_beats = 0;
   int core_resets_seen = 0;
   bit core_reset_active = 1'b0;
@@ -205,39 +205,39 @@ module lzd_tb;
                      difference));
     end
 
-    src_length.push_back(codec.comp.size());
-    src_trailing.push_back(trailing);
-    src_block.push_back(block);
-    foreach (codec.comp[i]) src_bytes.push_back(codec.comp[i]);
+    source_length.push_back(codec.compressed.size());
+    source_trailing.push_back(trailing);
+    source_block.push_back(block);
+    foreach (codec.compressed[i]) source_bytes.push_back(codec.compressed[i]);
 
-    exp_block.push_back(block);
+    frame_block.push_back(block);
     if (code != CODE_OK) begin
-      exp_kind.push_back(KIND_ABORT);
-      exp_length.push_back(0);
+      frame_kind.push_back(KIND_ABORT);
+      frame_length.push_back(0);
     end else if (codec.decoded.size() == 0) begin
-      exp_kind.push_back(KIND_EMPTY);
-      exp_length.push_back(0);
+      frame_kind.push_back(KIND_EMPTY);
+      frame_length.push_back(0);
     end else begin
-      exp_kind.push_back(KIND_DATA);
-      exp_length.push_back(codec.decoded.size());
-      foreach (codec.decoded[i]) exp_bytes.push_back(codec.decoded[i]);
+      frame_kind.push_back(KIND_DATA);
+      frame_length.push_back(codec.decoded.size());
+      foreach (codec.decoded[i]) frame_bytes.push_back(codec.decoded[i]);
     end
-    exp_code_of_block[block] = code;
+    block_code[block] = code;
     return block;
   endfunction
 
   // Drop every block inside the core when its reset takes effect
   function automatic void lose_all_blocks();
-    src_length.delete();
-    src_trailing.delete();
-    src_block.delete();
-    src_bytes.delete();
-    src_sent = 0;
-    src_busy = 1'b0;
-    exp_kind.delete();
-    exp_length.delete();
-    exp_block.delete();
-    exp_bytes.delete();
+    source_length.delete();
+    source_trailing.delete();
+    source_block.delete();
+    source_bytes.delete();
+    source_sent = 0;
+    source_busy = 1'b0;
+    frame_kind.delete();
+    frame_length.delete();
+    frame_block.delete();
+    frame_bytes.delete();
     out_taken = 0;
     out_beat = 0;
     out_stalled = 1'b0;
@@ -248,7 +248,7 @@ module lzd_tb;
     model_last_code = '0;
   endfunction
 
-  // core cycle: drive after the falling edge
+  // drive after the falling edge
   function automatic void drive_ring();
     logic [575:0] value;
     for (int word = 0; word < 18; word++) value[32 * word +: 32] = next_random(ring_state);
@@ -263,21 +263,21 @@ module lzd_tb;
     int count;
     bit last;
     logic [127:0] data;
-    if (src_busy) return;
-    if (src_length.size() > 0 && (!core_in_reset() || src_hold_in_reset)
+    if (source_busy) return;
+    if (source_length.size() > 0 && (!core_in_reset() || source_hold_in_reset)
         && int'(next_random(stall_state) % 100) < in_valid_percent) begin
-      left = src_length[0] - src_sent;
+      left = source_length[0] - source_sent;
       count = left < 16 ? left : 16;
-      last = (left <= 16) && !(left == 16 && src_trailing[0]);
+      last = (left <= 16) && !(left == 16 && source_trailing[0]);
       for (int i = 0; i < 4; i++) data[32 * i +: 32] = next_random(stall_state);
-      for (int i = 0; i < count; i++) data[8 * i +: 8] = src_bytes[i];
+      for (int i = 0; i < count; i++) data[8 * i +: 8] = source_bytes[i];
       s_axis_tdata = data;
       s_axis_tkeep = 16'((17'd1 << count) - 17'd1);
       s_axis_tlast = last;
       s_axis_tvalid = 1'b1;
-      src_busy = 1'b1;
-      src_beat_bytes = count;
-      src_beat_last = last;
+      source_busy = 1'b1;
+      source_beat_bytes = count;
+      source_beat_last = last;
     end else begin
       for (int i = 0; i < 4; i++) s_axis_tdata[32 * i +: 32] = next_random(stall_state);
       s_axis_tkeep = 16'(next_random(stall_state));
@@ -314,7 +314,7 @@ module lzd_tb;
     endcase
   endfunction
 
-  // core cycle: check before the rising edge
+  // check before the rising edge
   function automatic void check_ring();
     logic [575:0] expected;
     logic [575:0] actual;
@@ -334,37 +334,37 @@ module lzd_tb;
   endfunction
 
   function automatic void take_input_beat();
-    if (src_sent == 0) begin
-      block_first_cycle[src_block[0]] = cycle;
+    if (source_sent == 0) begin
+      block_first_cycle[source_block[0]] = cycle;
       if (first_in_cycle < 0) first_in_cycle = cycle;
     end
-    for (int i = 0; i < src_beat_bytes; i++) void'(src_bytes.pop_front());
-    src_sent += src_beat_bytes;
-    src_busy = 1'b0;
+    for (int i = 0; i < source_beat_bytes; i++) void'(source_bytes.pop_front());
+    source_sent += source_beat_bytes;
+    source_busy = 1'b0;
     input_beats++;
-    if (src_beat_last) begin
-      void'(src_length.pop_front());
-      void'(src_trailing.pop_front());
-      void'(src_block.pop_front());
-      src_sent = 0;
+    if (source_beat_last) begin
+      void'(source_length.pop_front());
+      void'(source_trailing.pop_front());
+      void'(source_block.pop_front());
+      source_sent = 0;
     end
   endfunction
 
   function automatic void finish_frame(input int kind, input int length);
-    block_done_cycle[exp_block[0]] = cycle;
+    block_done_cycle[frame_block[0]] = cycle;
     last_out_cycle = cycle;
     model_blocks = model_blocks + 1;
     if (kind == KIND_ABORT) begin
       model_errors = model_errors + 1;
       model_error_flag = 1'b1;
-      model_last_code = 3'(exp_code_of_block[exp_block[0]]);
+      model_last_code = 3'(block_code[frame_block[0]]);
     end else begin
       model_bytes = model_bytes + 32'(length);
     end
     frames_done++;
-    void'(exp_kind.pop_front());
-    void'(exp_length.pop_front());
-    void'(exp_block.pop_front());
+    void'(frame_kind.pop_front());
+    void'(frame_length.pop_front());
+    void'(frame_block.pop_front());
     out_taken = 0;
     out_beat = 0;
   endfunction
@@ -377,9 +377,9 @@ module lzd_tb;
     int count;
     bit last;
     logic [31:0] keep;
-    kind = exp_kind[0];
-    length = exp_length[0];
-    block = exp_block[0];
+    kind = frame_kind[0];
+    length = frame_length[0];
+    block = frame_block[0];
 
     if (kind != KIND_DATA) begin
       if (m_axis_tkeep !== '0 || m_axis_tlast !== 1'b1 || m_axis_tdata !== '0
@@ -401,13 +401,13 @@ module lzd_tb;
                      block, out_beat, m_axis_tkeep, m_axis_tlast, m_axis_tuser, keep, last));
     end
     for (int i = 0; i < count; i++) begin
-      if (m_axis_tdata[8 * i +: 8] !== exp_bytes[i]) begin
+      if (m_axis_tdata[8 * i +: 8] !== frame_bytes[i]) begin
         fail($sformatf("block %0d beat %0d byte %0d (frame byte %0d): 0x%02h, expected 0x%02h",
-                       block, out_beat, i, out_taken + i, m_axis_tdata[8 * i +: 8], exp_bytes[i]));
+                       block, out_beat, i, out_taken + i, m_axis_tdata[8 * i +: 8], frame_bytes[i]));
         break;
       end
     end
-    for (int i = 0; i < count; i++) void'(exp_bytes.pop_front());
+    for (int i = 0; i < count; i++) void'(frame_bytes.pop_front());
     out_taken += count;
     out_beat++;
     out_data_bytes += count;
@@ -417,7 +417,7 @@ module lzd_tb;
   function automatic void sample_cycle();
     check_ring();
 
-    // reset
+    // check the reset hold-off
     if (core_in_reset()) begin
       if (checks_on && s_axis_tready) fail("s_axis_tready high while the core is in reset");
       if (checks_on && m_axis_tvalid) fail("m_axis_tvalid high while the core is in reset");
@@ -431,7 +431,7 @@ module lzd_tb;
     core_reset_active = 1'b0;
     if (!checks_on) return;
 
-    // streams held off
+    // check the BIST hold-off
     if (streams_off && (s_axis_tready || m_axis_tvalid)) begin
       fail($sformatf("streams not held off: s_axis_tready %0d m_axis_tvalid %0d", s_axis_tready,
                      m_axis_tvalid));
@@ -442,17 +442,17 @@ module lzd_tb;
       ready_fall_time = $realtime;
     end
 
-    // input
+    // take the input beat
     if (s_axis_tvalid && s_axis_tready) take_input_beat();
 
-    // output
+    // check the output beat
     if (out_stalled) begin
       if (!m_axis_tvalid) fail("m_axis_tvalid dropped before the beat was taken");
       else if ({m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser} !== out_stalled_beat) begin
         fail("m_axis beat changed before it was taken");
       end
     end
-    if (m_axis_tvalid && exp_kind.size() == 0) begin
+    if (m_axis_tvalid && frame_kind.size() == 0) begin
       fail($sformatf("m_axis_tvalid with no frame expected (tkeep 0x%08h tlast %0d tuser %0d)",
                      m_axis_tkeep, m_axis_tlast, m_axis_tuser));
     end else if (m_axis_tvalid && m_axis_tready) begin
@@ -508,7 +508,7 @@ module lzd_tb;
   // Return 1 once nothing is queued or due, or when progress stops
   function automatic bit idle_watch_step(input string what);
     longint progress;
-    if (src_length.size() == 0 && exp_kind.size() == 0) return 1'b1;
+    if (source_length.size() == 0 && frame_kind.size() == 0) return 1'b1;
     progress = input_beats + out_data_bytes + frames_done;
     if (progress != idle_last_progress) begin
       idle_last_progress = progress;
@@ -516,8 +516,8 @@ module lzd_tb;
     end
     if (cycle - idle_last_change > idle_limit) begin
       fail($sformatf("%s: no progress for %0d cycles, %0d blocks waiting at the input, %0d frames due, block %0d at beat %0d",
-                     what, idle_limit, src_length.size(), exp_kind.size(),
-                     exp_block.size() > 0 ? exp_block[0] : -1, out_beat));
+                     what, idle_limit, source_length.size(), frame_kind.size(),
+                     frame_block.size() > 0 ? frame_block[0] : -1, out_beat));
       return 1'b1;
     end
     return 1'b0;
@@ -542,7 +542,7 @@ module lzd_tb;
     apb_expect(REG_BYTES, model_bytes, '1, {what, ": BYTES"});
   endtask
 
-  // Reserved bits of ERROR are taken to read 0; the code field is left
+  // Reserved bits of ERROR are taken to read 0. The code field is left
   // unchecked once bit 0 has been cleared.
   task automatic check_error_register(input string what);
     if (model_error_flag) apb_expect(REG_ERROR, {25'b0, model_last_code, 4'b0001}, '1, what);

@@ -108,7 +108,7 @@
     apb_requests++;
   endfunction
 
-  function automatic logic [31:0] apb_judge(input bit expect_error);
+  function automatic logic [31:0] apb_judge(input bit expect_error, input bit core_refuses);
     string kind;
     kind = apb_request_write ? "write" : "read";
     if (apb_result_aborted) fail($sformatf("APB %s of 0x%03h abandoned", kind, apb_request_address));
@@ -120,7 +120,12 @@
       apb_fewest_cycles = apb_result_cycles;
     end
     if (apb_result_cycles > apb_most_cycles) apb_most_cycles = apb_result_cycles;
-    if (apb_result_cycles < 4) begin
+    // An access refused during a core reset does not cross into the core,
+    // so the four-cycle minimum is reported for it but not enforced.
+    if (apb_result_cycles < 4 && core_refuses) begin
+      note($sformatf("APB %s of 0x%03h refused in %0d cycles during a core reset", kind,
+                     apb_request_address, apb_result_cycles));
+    end else if (apb_result_cycles < 4) begin
       fail($sformatf("APB %s of 0x%03h took %0d cycles, at least 4 expected", kind,
                      apb_request_address, apb_result_cycles));
     end
@@ -129,10 +134,10 @@
 
   task automatic apb_access(input logic [11:0] address, input bit write, input logic [31:0] data,
                             input logic [3:0] strobe, input bit expect_error,
-                            output logic [31:0] read_data);
+                            output logic [31:0] read_data, input bit core_refuses = 1'b0);
     apb_post(address, write, data, strobe);
     wait (apb_completions == apb_requests);
-    read_data = apb_judge(expect_error);
+    read_data = apb_judge(expect_error, core_refuses);
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
@@ -198,6 +203,28 @@
     tap_request_tms[tap_length] = tms_value;
     tap_request_tdi[tap_length] = tdi_value;
     tap_length++;
+  endfunction
+
+  // Add a step whose sampled tdo must equal expected
+  logic [TAP_STEPS-1:0] tap_expect_tdo = '0;
+  logic [TAP_STEPS-1:0] tap_expect_mask = '0;
+
+  function automatic void tap_add_checked(input logic tms_value, input logic tdi_value,
+                                          input logic expected);
+    tap_expect_tdo[tap_length] = expected;
+    tap_expect_mask[tap_length] = 1'b1;
+    tap_add(tms_value, tdi_value);
+  endfunction
+
+  function automatic void tap_check_expected(input string what);
+    for (int i = 0; i < TAP_STEPS; i++) begin
+      if (tap_expect_mask[i] && tap_result_tdo[i] !== tap_expect_tdo[i]) begin
+        fail($sformatf("%s: tdo %0d at step %0d, expected %0d", what, tap_result_tdo[i], i,
+                       tap_expect_tdo[i]));
+        break;
+      end
+    end
+    tap_expect_mask = '0;
   endfunction
 
   function automatic void tap_add_moves(input string moves);

@@ -14,8 +14,8 @@
   // expanded at every call.
   class Lz4Codec;
     longint unsigned state = 64'h9E37_79B9_7F4A_7C15;
-    bit [7:0] comp[$];
-    bit [7:0] dec[$];
+    bit [7:0] compressed[$];
+    bit [7:0] plain[$];
     bit [7:0] decoded[$];
 
     function void set_seed(int seed);
@@ -43,8 +43,8 @@
 
     // encoder
     function void clear();
-      comp.delete();
-      dec.delete();
+      compressed.delete();
+      plain.delete();
     endfunction
 
     function void push_length(int value);
@@ -52,27 +52,27 @@
       if (value < 15) return;
       rest = value - 15;
       while (rest >= 255) begin
-        comp.push_back(8'hFF);
+        compressed.push_back(8'hFF);
         rest -= 255;
       end
-      comp.push_back(8'(rest));
+      compressed.push_back(8'(rest));
     endfunction
 
     function void literals(int count);
       bit [7:0] value;
       for (int i = 0; i < count; i++) begin
         value = 8'(next());
-        comp.push_back(value);
-        dec.push_back(value);
+        compressed.push_back(value);
+        plain.push_back(value);
       end
     endfunction
 
     function void junk(int count);
-      for (int i = 0; i < count; i++) comp.push_back(8'(next()));
+      for (int i = 0; i < count; i++) compressed.push_back(8'(next()));
     endfunction
 
     function void raw(int value);
-      comp.push_back(8'(value));
+      compressed.push_back(8'(value));
     endfunction
 
     // Append a sequence with a match. The caller keeps the offset within the destination.
@@ -85,8 +85,8 @@
       raw(offset & 255);
       raw(offset >> 8);
       push_length(match_length - 4);
-      start = dec.size() - offset;
-      for (int i = 0; i < match_length; i++) dec.push_back(dec[start + i]);
+      start = plain.size() - offset;
+      for (int i = 0; i < match_length; i++) plain.push_back(plain[start + i]);
     endfunction
 
     // Append a last sequence of literals only. Its match field is random, because the decoder ignores it.
@@ -142,25 +142,25 @@
       int offset;
       int match_length;
       forever begin
-        room = size - dec.size();
+        room = size - plain.size();
         if (room == 0) begin
           if (chance(30)) final_literals(0);
           return;
         end
-        if (!exact && dec.size() > 0 && chance(1)) begin
+        if (!exact && plain.size() > 0 && chance(1)) begin
           if (chance(50)) final_literals(range(0, room < 40 ? room : 40));
           return;
         end
         literal_count = pick_literal_count();
-        if (dec.size() == 0 && literal_count == 0) literal_count = range(1, 20);
+        if (plain.size() == 0 && literal_count == 0) literal_count = range(1, 20);
         if (literal_count > room) literal_count = room;
         if (room - literal_count < 4) begin
           final_literals(room);
           return;
         end
         if (short_offsets) offset = range(1, 40);
-        else offset = pick_offset(dec.size() + literal_count);
-        if (offset > dec.size() + literal_count) offset = dec.size() + literal_count;
+        else offset = pick_offset(plain.size() + literal_count);
+        if (offset > plain.size() + literal_count) offset = plain.size() + literal_count;
         match_length = pick_match_length();
         if (match_length > room - literal_count) match_length = room - literal_count;
         sequence_of(literal_count, offset, match_length);
@@ -173,21 +173,21 @@
       int literal_count;
       int match_length;
       forever begin
-        room = size - dec.size();
+        room = size - plain.size();
         if (room <= 0) return;
         if (room <= 40) begin
           literal_count = room - 4;
-          if (dec.size() == 0 && literal_count == 0) literal_count = 1;
+          if (plain.size() == 0 && literal_count == 0) literal_count = 1;
           match_length = room - literal_count;
         end else begin
           literal_count = pick_literal_count();
-          if (dec.size() == 0 && literal_count == 0) literal_count = range(1, 16);
+          if (plain.size() == 0 && literal_count == 0) literal_count = range(1, 16);
           if (literal_count > room - 4) literal_count = room - 4;
           match_length = pick_match_length();
           if (match_length > room - literal_count) match_length = room - literal_count;
           if (room - literal_count - match_length < 4) match_length = room - literal_count;
         end
-        sequence_of(literal_count, pick_offset(dec.size() + literal_count), match_length);
+        sequence_of(literal_count, pick_offset(plain.size() + literal_count), match_length);
       end
     endfunction
 
@@ -234,9 +234,9 @@
       for (int i = 0; i < 20; i++) begin
         literal_count = range(1, 7);
         source = 32 * range(1, 12) + range(0, 20);
-        sequence_of(literal_count, dec.size() + literal_count - source, range(4, 12));
+        sequence_of(literal_count, plain.size() + literal_count - source, range(4, 12));
       end
-      sequence_of((16 - (dec.size() + 4) % 16) % 16, 1, 4);
+      sequence_of((16 - (plain.size() + 4) % 16) % 16, 1, 4);
       sequence_of(0, 20, 12);
       sequence_of(0, 7, 9);
       sequence_of(0, 48, 16);
@@ -271,8 +271,8 @@
           prefix(range(300, 700));
           raw(8'h51);
           junk(5);
-          raw((dec.size() + 6) & 255);
-          raw((dec.size() + 6) >> 8);
+          raw((plain.size() + 6) & 255);
+          raw((plain.size() + 6) >> 8);
           junk(30);
           return CODE_OFFSET_RANGE;
         end
@@ -376,7 +376,7 @@
           prefix(range(200, 400));
           raw(8'hF0);
           raw(85);
-          junk((16 - (comp.size() % 16)) % 16 + 16);
+          junk((16 - (compressed.size() % 16)) % 16 + 16);
           return CODE_TRUNCATED;
         end
         default: begin
@@ -396,15 +396,15 @@
     function int read_length(inout int position, inout int value);
       bit [7:0] extra;
       do begin
-        if (position >= comp.size()) return CODE_TRUNCATED;
-        extra = comp[position];
+        if (position >= compressed.size()) return CODE_TRUNCATED;
+        extra = compressed[position];
         position++;
         value += int'(extra);
       end while (extra == 8'hFF);
       return CODE_OK;
     endfunction
 
-    // Decode comp into decoded and return its code. When a literal run both
+    // Decode compressed into decoded and return its code. When a literal run both
     // overruns the block and is cut by the end of the input, OVERRUN is returned.
     function int decode();
       int position;
@@ -416,8 +416,8 @@
       decoded.delete();
       position = 0;
       forever begin
-        if (position == comp.size()) return CODE_OK;
-        token = comp[position];
+        if (position == compressed.size()) return CODE_OK;
+        token = compressed[position];
         position++;
 
         // literals
@@ -427,14 +427,14 @@
           if (code != CODE_OK) return code;
         end
         if (decoded.size() + literal_count > BLOCK_LIMIT) return CODE_OVERRUN;
-        if (position + literal_count > comp.size()) return CODE_TRUNCATED;
-        for (int i = 0; i < literal_count; i++) decoded.push_back(comp[position + i]);
+        if (position + literal_count > compressed.size()) return CODE_TRUNCATED;
+        for (int i = 0; i < literal_count; i++) decoded.push_back(compressed[position + i]);
         position += literal_count;
-        if (position == comp.size()) return CODE_OK;
+        if (position == compressed.size()) return CODE_OK;
 
         // offset
-        if (position + 1 == comp.size()) return CODE_TRUNCATED;
-        offset = int'(comp[position]) | (int'(comp[position + 1]) << 8);
+        if (position + 1 == compressed.size()) return CODE_TRUNCATED;
+        offset = int'(compressed[position]) | (int'(compressed[position + 1]) << 8);
         position += 2;
         if (offset == 0) return CODE_OFFSET_ZERO;
         if (offset > decoded.size()) return CODE_OFFSET_RANGE;
@@ -451,10 +451,10 @@
       end
     endfunction
 
-    // Return the first byte where decoded and dec differ, or -1
+    // Return the first byte where decoded and plain differ, or -1
     function int first_difference();
-      if (decoded.size() != dec.size()) return decoded.size() < dec.size() ? decoded.size() : dec.size();
-      foreach (decoded[i]) if (decoded[i] != dec[i]) return i;
+      if (decoded.size() != plain.size()) return decoded.size() < plain.size() ? decoded.size() : plain.size();
+      foreach (decoded[i]) if (decoded[i] != plain[i]) return i;
       return -1;
     endfunction
   endclass

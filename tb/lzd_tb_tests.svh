@@ -9,8 +9,8 @@
   // workload
   localparam int CORPUS_BYTES = 1 << 20;
   localparam int CORPUS_BLOCKS = 256;
-  logic [7:0] corpus_comp[CORPUS_BYTES];
-  logic [7:0] corpus_dec[CORPUS_BYTES];
+  logic [7:0] corpus_compressed[CORPUS_BYTES];
+  logic [7:0] corpus_plain[CORPUS_BYTES];
   logic [31:0] corpus_index[2 * CORPUS_BLOCKS];
 
   function automatic bit file_exists(input string path);
@@ -24,10 +24,10 @@
   task automatic test_workload();
     string folder;
     int blocks;
-    int comp_position;
-    int dec_position;
-    int comp_length;
-    int dec_length;
+    int compressed_position;
+    int plain_position;
+    int compressed_length;
+    int plain_length;
     longint cycles;
     folder = "tests/cases/corpus";
     void'($value$plusargs("corpus=%s", folder));
@@ -38,8 +38,8 @@
       return;
     end
     $readmemh({folder, "/index.memh"}, corpus_index);
-    $readmemh({folder, "/blocks.memh"}, corpus_comp);
-    $readmemh({folder, "/decoded.memh"}, corpus_dec);
+    $readmemh({folder, "/blocks.memh"}, corpus_compressed);
+    $readmemh({folder, "/decoded.memh"}, corpus_plain);
     blocks = 0;
     while (blocks < CORPUS_BLOCKS && corpus_index[2 * blocks] != '1) blocks++;
     if (blocks == 0) begin
@@ -49,26 +49,26 @@
     start_up();
 
     // queue every block back to back
-    comp_position = 0;
-    dec_position = 0;
+    compressed_position = 0;
+    plain_position = 0;
     for (int block = 0; block < blocks; block++) begin
-      comp_length = int'(corpus_index[2 * block]);
-      dec_length = int'(corpus_index[2 * block + 1]);
-      if (dec_length > BLOCK_LIMIT || comp_position + comp_length > CORPUS_BYTES
-          || dec_position + dec_length > CORPUS_BYTES) begin
-        fail($sformatf("workload: corpus block %0d has lengths %0d and %0d", block, comp_length,
-                       dec_length));
+      compressed_length = int'(corpus_index[2 * block]);
+      plain_length = int'(corpus_index[2 * block + 1]);
+      if (plain_length > BLOCK_LIMIT || compressed_position + compressed_length > CORPUS_BYTES
+          || plain_position + plain_length > CORPUS_BYTES) begin
+        fail($sformatf("workload: corpus block %0d has lengths %0d and %0d", block, compressed_length,
+                       plain_length));
         return;
       end
       codec.clear();
-      for (int i = 0; i < comp_length; i++) codec.raw(corpus_comp[comp_position + i]);
-      for (int i = 0; i < dec_length; i++) codec.dec.push_back(corpus_dec[dec_position + i]);
-      comp_position += comp_length;
-      dec_position += dec_length;
+      for (int i = 0; i < compressed_length; i++) codec.raw(corpus_compressed[compressed_position + i]);
+      for (int i = 0; i < plain_length; i++) codec.plain.push_back(corpus_plain[plain_position + i]);
+      compressed_position += compressed_length;
+      plain_position += plain_length;
       void'(queue_block(CODE_OK, 1'b0, $sformatf("corpus block %0d", block)));
     end
     note($sformatf("%0d corpus blocks, %0d compressed bytes, %0d decoded bytes", blocks,
-                   comp_position, dec_position));
+                   compressed_position, plain_position));
 
     wait_idle(20000, "workload");
     cycles = last_out_cycle - first_in_cycle + 1;
@@ -88,7 +88,7 @@
     int block;
     start_up();
 
-    // fixed corner cases
+    // queue the corner cases
     codec.clear();
     void'(queue_block(CODE_OK, 1'b0, "empty"));
     codec.clear();
@@ -108,13 +108,13 @@
     codec.raw(8'h01);
     codec.raw(8'h00);
     codec.raw(8'h00);
-    codec.dec.push_back(8'h41);
-    for (int i = 0; i < 19; i++) codec.dec.push_back(8'h41);
+    codec.plain.push_back(8'h41);
+    for (int i = 0; i < 19; i++) codec.plain.push_back(8'h41);
     void'(queue_block(CODE_OK, 1'b0, "offset 1 length 19 then no literals"));
     codec.literal_block(46);
     void'(queue_block(CODE_OK, 1'b1, "46 literals and an empty last beat"));
 
-    // random blocks
+    // queue random blocks
     for (int i = 0; i < 30; i++) begin
       label = codec.random_block();
       block = queue_block(CODE_OK, codec.chance(50), label);
@@ -158,7 +158,7 @@
       codec.random_sequences(BLOCK_LIMIT, 1'b1, 1'b0);
       void'(queue_block(CODE_OK, 1'b0, "full"));
     end
-    for (int waited = 0; src_length.size() > 0; waited++) begin
+    for (int waited = 0; source_length.size() > 0; waited++) begin
       if (waited > 20000) begin
         fail("stalls: two blocks not taken in 20000 cycles with the output stalled");
         break;
@@ -189,7 +189,7 @@
       check_error_register(name);
       check_counters(name);
 
-      // clear the error flag on every other case
+      // clear the error flag in every other case
       if (index % 2 == 1) begin
         apb_write(REG_ERROR, 32'h1, 4'b1110);
         apb_write(REG_ERROR, 32'hFFFF_FFFE, 4'b1111);
@@ -215,7 +215,7 @@
     check_error_register("latest abort");
     check_counters("aborted blocks back to back");
 
-    // counters clear on any write
+    // clear the counters
     clear_counters();
     check_counters("after clearing");
     clear_error_register();
@@ -251,7 +251,7 @@
     check_counters("before core reset");
     check_error_register("before core reset");
 
-    // core reset during input
+    // reset the core during input
     note("core reset while a block is coming in");
     codec.literal_block(12000);
     void'(queue_block(CODE_OK, 1'b0, "12000 literals"));
@@ -260,9 +260,9 @@
     core_rst_n = 1'b0;
     wait_core_reset_active();
     wait_cycles(60);
-    apb_access(REG_ID, 1'b0, '0, 4'b0000, 1'b1, value);
-    apb_access(REG_BIST_CTRL, 1'b1, 32'h1, 4'b1111, 1'b1, value);
-    apb_access(REG_BLOCKS, 1'b1, 32'h0, 4'b1111, 1'b1, value);
+    apb_access(REG_ID, 1'b0, '0, 4'b0000, 1'b1, value, 1'b1);
+    apb_access(REG_BIST_CTRL, 1'b1, 32'h1, 4'b1111, 1'b1, value, 1'b1);
+    apb_access(REG_BLOCKS, 1'b1, 32'h0, 4'b1111, 1'b1, value, 1'b1);
     tap_expect_idcode("TAP during core reset");
 
     // The source holds this block back until the cycle in which the reset ends.
@@ -278,7 +278,7 @@
     end
     apb_expect(REG_STATUS, 32'h1, '1, "after core reset: STATUS");
 
-    // core reset during output
+    // reset the core during output
     note("core reset in the middle of an output frame");
     out_ready_percent = 40;
     queue_good_block(BLOCK_LIMIT);
@@ -287,17 +287,17 @@
     #(core_period * 0.1);
     core_rst_n = 1'b0;
     wait_core_reset_active();
-    src_hold_in_reset = 1'b1;
+    source_hold_in_reset = 1'b1;
     queue_good_block(4000);
     wait_cycles(30);
     @(negedge core_clk);
     core_rst_n = 1'b1;
     wait_idle(20000, "block offered during core reset");
-    src_hold_in_reset = 1'b0;
+    source_hold_in_reset = 1'b0;
     out_ready_percent = 100;
     check_counters("after second core reset");
 
-    // core reset stops BIST
+    // stop BIST by a core reset
     note("core reset during BIST");
     apb_write(REG_BIST_CTRL, 32'h1);
     apb_expect(REG_BIST_STATUS, 32'h1, '1, "BIST running");
@@ -315,7 +315,7 @@
     queue_good_block(6000);
     wait_idle(20000, "block after BIST cut by reset");
 
-    // APB reset during an access, with traffic running
+    // reset APB during an access
     note("APB reset during an access");
     out_ready_percent = 60;
     for (int i = 0; i < 4; i++) queue_good_block(codec.range(2000, BLOCK_LIMIT));
@@ -334,7 +334,7 @@
     out_ready_percent = 100;
     check_counters("after APB reset");
 
-    // TAP reset during a shift
+    // reset the TAP during a shift
     note("TAP reset during a shift");
     out_ready_percent = 70;
     for (int i = 0; i < 3; i++) queue_good_block(codec.range(2000, BLOCK_LIMIT));
@@ -360,7 +360,7 @@
     out_ready_percent = 100;
     check_counters("after TAP reset");
 
-    // TAP reset clears SCAN_CFG
+    // clear SCAN_CFG by a TAP reset
     note("TAP reset clears SCAN_CFG");
     tap_instruction(IR_SCAN_CFG);
     tap_data(1, 128'h1, bits);
@@ -410,7 +410,7 @@
     int code;
     start_up();
 
-    // reset values
+    // check the reset values
     note("reset values");
     apb_expect(REG_ID, ID_VALUE, '1, "ID");
     apb_expect(REG_STATUS, 32'h1, '1, "STATUS");
@@ -426,7 +426,7 @@
     apb_expect(12'h003, ID_VALUE, '1, "ID at 0x003");
     apb_expect(12'h017, 32'h0, '1, "BYTES at 0x017");
 
-    // counters
+    // count frames
     note("counters");
     queue_good_block(4000);
     code = codec.error_block(13, name);
@@ -438,7 +438,7 @@
     check_counters("counters");
     check_error_register("counters");
 
-    // read-only registers ignore writes
+    // write the read-only registers
     note("writes to read-only registers");
     apb_write(REG_ID, 32'h0);
     apb_write(REG_STATUS, 32'hFFFF_FFFF);
@@ -449,7 +449,7 @@
     apb_expect(REG_BIST_FAIL_ADDR, 32'h0, '1, "BIST_FAIL_ADDR 0 after a write");
     apb_expect(REG_BIST_FAIL_ADDR + 12'd44, 32'h0, '1, "BIST_FAIL_ADDR 11 after a write");
 
-    // unmapped addresses
+    // access unmapped addresses
     note("unmapped addresses");
     unmapped = '{12'h018, 12'h01C, 12'h028, 12'h02C, 12'h030, 12'h038, 12'h03C, 12'h070, 12'h074,
                  12'h07C, 12'h080, 12'h08C, 12'h10C, 12'h20C, 12'h40C, 12'h80C, 12'h810, 12'h814,
@@ -463,7 +463,7 @@
     check_error_register("after unmapped writes");
     apb_expect(REG_BIST_STATUS, 32'h0, '1, "BIST_STATUS after unmapped writes");
 
-    // strobes
+    // write with partial strobes
     note("byte strobes");
     apb_write(REG_ERROR, 32'h1, 4'b1110);
     apb_write(REG_ERROR, 32'h1, 4'b0000);
@@ -478,7 +478,7 @@
     apb_expect(REG_BIST_STATUS, 32'h0, '1, "BIST_STATUS after writes that start nothing");
     apb_expect(REG_STATUS, 32'h1, '1, "STATUS after writes that start nothing");
 
-    // counters clear on writes, each alone
+    // clear each counter alone
     note("counter clears");
     apb_write(REG_BLOCKS, 32'h0);
     model_blocks = '0;
@@ -493,7 +493,7 @@
     wait_idle(20000, "after clears");
     check_counters("after clears");
 
-    // TAP
+    // shift every TAP register
     note("TAP registers");
     tap_reset_tms();
     tap_data(32, '0, bits);
@@ -507,6 +507,22 @@
       end
     end
     tap_expect_idcode("IDCODE after BYPASS");
+
+    // Walk through both pause states and the less common exits.
+    tap_add_moves("1100");
+    tap_add_checked(1'b0, 1'b1, 1'b1);
+    tap_add_checked(1'b0, 1'b0, 1'b0);
+    tap_add_checked(1'b1, 1'b0, 1'b0);
+    tap_add_moves("0010");
+    tap_add_checked(1'b1, 1'b0, 1'b0);
+    tap_add_moves("1100");
+    for (int i = 0; i < 16; i++) tap_add_checked(i == 15, 1'b0, IDCODE_VALUE[i]);
+    tap_add_moves("010");
+    for (int i = 16; i < 32; i++) tap_add_checked(i == 31, 1'b1, IDCODE_VALUE[i]);
+    tap_add_moves("11110");
+    tap_go();
+    tap_check_expected("TAP walk through the pause states");
+    tap_expect_idcode("IDCODE after the pause states");
     tap_instruction(IR_SCAN_CFG);
     tap_data(1, 128'h1, bits);
     if (bits[0] !== 1'b0) fail("SCAN_CFG captures 1 after reset");
@@ -638,11 +654,11 @@
     int outcome_refused;
     start_up();
 
-    // reset values
+    // check the reset values
     apb_expect(REG_BIST_STATUS, 32'h0, '1, "BIST_STATUS after reset");
     tap_expect_bist_status('0, "after reset");
 
-    // start from APB with a block waiting at the input
+    // start from APB with a block waiting
     note("BIST from APB");
     start_cycle = cycle;
     apb_write(REG_BIST_CTRL, 32'h1);
@@ -669,7 +685,7 @@
     queue_good_block(BLOCK_LIMIT);
     wait_idle(20000, "after BIST from the TAP");
 
-    // refused while decoding
+    // refuse starts while decoding
     note("starts refused while a frame waits");
     out_quiet = 1'b1;
     queue_good_block(BLOCK_LIMIT);
@@ -691,7 +707,7 @@
     apb_write(REG_BIST_STATUS, 32'h8, 4'b0001);
     apb_expect(REG_BIST_STATUS, 32'h16, '1, "BIST_STATUS after clearing refused");
 
-    // refused while running
+    // refuse a start while running
     note("start refused while BIST runs");
     apb_write(REG_BIST_CTRL, 32'h1);
     apb_expect(REG_BIST_STATUS, 32'h1, '1, "BIST_STATUS while running");
@@ -761,7 +777,7 @@
       end
     end
 
-    // decoding after BIST
+    // decode after BIST
     apb_write(REG_BIST_STATUS, 32'h8, 4'b0001);
     for (int i = 0; i < 3; i++) queue_good_block(BLOCK_LIMIT);
     wait_idle(20000, "after BIST");
@@ -850,7 +866,7 @@
     end
     tap_expect_bist_status(tap_expected, "stuck bit");
 
-    // again from the TAP
+    // repeat from the TAP
     tap_bist_start();
     wait_bist_done("stuck bit from the TAP", polls);
     apb_expect(REG_BIST_STATUS, expected | 32'h10, '1, "BIST_STATUS with a stuck bit from the TAP");
@@ -864,8 +880,8 @@
     block = queue_block(CODE_OK, 1'b0, label);
     wait_idle(20000, label);
     cycles = block_done_cycle[block] - block_first_cycle[block] + 1;
-    note($sformatf("%s: %0d bytes in %0d cycles (%0.2f bytes a cycle)", label, codec.dec.size(),
-                   cycles, real'(codec.dec.size()) / real'(cycles)));
+    note($sformatf("%s: %0d bytes in %0d cycles (%0.2f bytes a cycle)", label, codec.plain.size(),
+                   cycles, real'(codec.plain.size()) / real'(cycles)));
   endtask
 
   task automatic test_hazards();
@@ -874,12 +890,12 @@
     int offsets[4];
     start_up();
 
-    // DR-1: a long match that holds the copy engine, then short sequences that wait on it
+    // DR-1 with a long match that holds the copy engine and short sequences that wait on it
     codec.clear();
     codec.sequence_of(64, 64, 3000);
-    destination = codec.dec.size();
+    destination = codec.plain.size();
     for (int i = 0; i < 16; i++) begin
-      codec.sequence_of(codec.range(1, 3), codec.dec.size() + 3 - destination + codec.range(100, 2000),
+      codec.sequence_of(codec.range(1, 3), codec.plain.size() + 3 - destination + codec.range(100, 2000),
                    codec.range(5, 7));
     end
     codec.final_literals(7);
@@ -888,7 +904,7 @@
     codec.clear();
     codec.sequence_of(64, 64, 3000);
     for (int i = 0; i < 16; i++) begin
-      codec.sequence_of(3, codec.dec.size() + 3 - codec.range(0, 60), codec.range(5, 7));
+      codec.sequence_of(3, codec.plain.size() + 3 - codec.range(0, 60), codec.range(5, 7));
     end
     codec.final_literals(7);
     run_hazard("DR-1 long match then 16 short independent sequences");
@@ -904,7 +920,7 @@
     codec.sequence_of(3, 1, 1000);
     run_hazard("DR-1 three offset-1 runs of 1000");
 
-    // DR-5: each copy reads the output of the copy just before it
+    // DR-5 with each copy reading the output of the copy just before it
     codec.clear();
     codec.sequence_of(40, 40, 32);
     for (int i = 0; i < 8; i++) codec.sequence_of(0, 32, 32);
@@ -913,7 +929,7 @@
     codec.final_literals(2);
     run_hazard("DR-5 copies reading the copy before");
 
-    // DR-6: the last match depends on the copy before it
+    // DR-6 with a last match that depends on the copy before it
     codec.clear();
     codec.sequence_of(50, 50, 40);
     codec.sequence_of(0, 40, 40);
@@ -929,7 +945,7 @@
     codec.sequence_of(0, 4, 4);
     run_hazard("DR-6 short last match in the same word");
 
-    // DR-7: long overlapping matches
+    // DR-7 with long overlapping matches
     offsets = '{32, 33, 100, 191};
     foreach (offsets[i]) begin
       codec.clear();
@@ -941,13 +957,13 @@
     for (int i = 0; i < 4; i++) codec.sequence_of(i == 0 ? 191 : 0, offsets[i], 2000);
     run_hazard("DR-7 offsets 32, 33, 100 and 191 in one block");
 
-    // credits: word-aligned chain of 32-byte copies with dependent partial words
+    // chain 32-byte copies to test the merge-buffer credits
     for (int i = 0; i < 3; i++) begin
       codec.chain_block();
       run_hazard("credit chain");
     end
 
-    // everything back to back
+    // run the hazard blocks back to back
     note("hazard blocks back to back");
     for (int i = 0; i < 6; i++) begin
       codec.chain_block();
