@@ -9,6 +9,8 @@ include mk/model.mk
 include mk/pymodel.mk
 include mk/bench.mk
 include mk/flow.mk
+include mk/check.mk
+include tools/sim.mk
 
 .PHONY: help
 help:

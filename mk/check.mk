@@ -1,0 +1,53 @@
+# Netlist checks
+
+CHECK_DIR := $(BUILD)/check
+CHECK_CASES := tests/cases/check
+NETLIST ?= $(BUILD)/flow/place/$(DESIGN_NAME).place.v
+DEF ?= $(BUILD)/flow/place/$(DESIGN_NAME).place.def
+CHECK_LIBRARY := $(CHECK_DIR)/library.json
+CHECK_CELLS := $(CHECK_DIR)/kit_cells.v
+CHECK_CHAINS := $(CHECK_DIR)/chains.json
+
+.PHONY: checks checks-bad check-chains check-chains-bad check-x check-x-bad
+
+# Netlists are read as they stand and are never rebuilt from here.
+checks: check-chains check-x
+
+checks-bad: check-chains-bad check-x-bad
+
+$(CHECK_CELLS): check/cells.py
+	@mkdir -p $(@D)
+	python3 check/cells.py $@
+
+# scan chains
+check-chains:
+	python3 check/chains.py --netlist $(NETLIST) --out $(CHECK_DIR) --library-cache $(CHECK_LIBRARY)
+
+# A chain cut in the middle must break the trace.
+check-chains-bad: check-chains
+	python3 $(CHECK_CASES)/bad_netlist.py cut --netlist $(NETLIST) --chains $(CHECK_CHAINS) --out $(CHECK_DIR)/cut.v
+	@echo "check: tracing the netlist with one chain cut, which must fail"
+	@if python3 check/chains.py --netlist $(CHECK_DIR)/cut.v --out $(CHECK_DIR)/cut \
+		--library-cache $(CHECK_LIBRARY) > $(CHECK_DIR)/cut.log; then \
+		echo "check: the chain trace passed a cut chain"; exit 1; fi
+	@grep -E "FAIL chain [0-9]+ breaks" $(CHECK_DIR)/cut.log || { echo "check: the trace failed the cut netlist for another reason"; exit 1; }
+	@grep "^CHAINS FAIL" $(CHECK_DIR)/cut.log
+	@echo "check: the chain trace fails the cut netlist, as it must"
+
+# unknown outputs after reset, RTL and netlist
+check-x: $(CHECK_CELLS)
+	@status=0; \
+	python3 check/xcheck.py --rtl --out $(CHECK_DIR) || status=1; \
+	python3 check/xcheck.py --netlist $(NETLIST) --kit-cells $(CHECK_CELLS) --out $(CHECK_DIR) || status=1; \
+	exit $$status
+
+# An RTL copy without the reset of the APB state register must leave apb_pready unknown.
+check-x-bad:
+	python3 $(CHECK_CASES)/lost_reset.py $(CHECK_DIR)/lost_reset
+	@echo "check: four-state run of the RTL copy with a lost reset, which must fail"
+	@if python3 check/xcheck.py --rtl $(CHECK_DIR)/lost_reset --out $(CHECK_DIR)/lost_reset_run \
+		> $(CHECK_DIR)/lost_reset_run.log; then \
+		echo "check: the reset check passed an RTL copy with a lost reset"; exit 1; fi
+	@grep "FAIL apb_pready is unknown" $(CHECK_DIR)/lost_reset_run.log || { echo "check: the reset check failed the copy for another reason"; exit 1; }
+	@grep "^XCHECK FAIL" $(CHECK_DIR)/lost_reset_run.log
+	@echo "check: the reset check fails the copy without the APB state reset, as it must"
