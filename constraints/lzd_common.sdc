@@ -10,11 +10,11 @@ if {$lzd_mode ni {func scan_shift scan_capture bist tap}} {
 set lzd_scan [expr {$lzd_mode in {scan_shift scan_capture}}]
 
 # Output pin of one register, found by name
+# Register outputs are searched rather than cells, because repair names new tie cells after the register they serve.
 proc lzd_register_output {pattern} {
-  set cells [get_cells -quiet $pattern]
   set pins {}
-  foreach cell $cells {
-    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+  foreach pin [all_registers -output_pins] {
+    if {[string match $pattern/* [get_full_name $pin]]} {
       lappend pins $pin
     }
   }
