@@ -8,12 +8,12 @@ CHECK_LIBRARY := $(CHECK_DIR)/library.json
 CHECK_CELLS := $(CHECK_DIR)/kit_cells.v
 CHECK_CHAINS := $(CHECK_DIR)/chains.json
 
-.PHONY: checks checks-bad check-chains check-chains-bad check-x check-x-bad
+.PHONY: checks checks-bad check-chains check-chains-bad check-scan-shift check-scan-shift-bad check-x check-x-bad
 
 # Netlists are read as they stand and are never rebuilt from here.
-checks: check-chains check-x
+checks: check-chains check-scan-shift check-x
 
-checks-bad: check-chains-bad check-x-bad
+checks-bad: check-chains-bad check-scan-shift-bad check-x-bad
 
 $(CHECK_CELLS): check/cells.py
 	@mkdir -p $(@D)
@@ -33,6 +33,21 @@ check-chains-bad: check-chains
 	@grep -E "FAIL chain [0-9]+ breaks" $(CHECK_DIR)/cut.log || { echo "check: the trace failed the cut netlist for another reason"; exit 1; }
 	@grep "^CHAINS FAIL" $(CHECK_DIR)/cut.log
 	@echo "check: the chain trace fails the cut netlist, as it must"
+
+# scan shift through every chain at the scan period
+check-scan-shift: check-chains $(CHECK_CELLS)
+	python3 check/scan_shift.py --netlist $(NETLIST) --chains $(CHECK_CHAINS) --kit-cells $(CHECK_CELLS) --out $(CHECK_DIR)
+
+# Two flops of one chain swapped keep the chain whole, so only the flop states can tell.
+check-scan-shift-bad: check-chains $(CHECK_CELLS)
+	python3 $(CHECK_CASES)/bad_netlist.py swap --netlist $(NETLIST) --chains $(CHECK_CHAINS) --out $(CHECK_DIR)/swap.v
+	@echo "check: shifting the netlist with two flops swapped against the traced order, which must fail"
+	@if python3 check/scan_shift.py --netlist $(CHECK_DIR)/swap.v --chains $(CHECK_CHAINS) --kit-cells $(CHECK_CELLS) \
+		--out $(CHECK_DIR)/swap > $(CHECK_DIR)/swap.log; then \
+		echo "check: the scan shift passed a netlist with swapped flops"; exit 1; fi
+	@grep -E "FAIL [0-9]+ of [0-9]+ flop states wrong" $(CHECK_DIR)/swap.log || { echo "check: the scan shift failed the swapped netlist for another reason"; exit 1; }
+	@grep "^SCAN SHIFT FAIL" $(CHECK_DIR)/swap.log
+	@echo "check: the scan shift fails the swapped netlist, as it must"
 
 # unknown outputs after reset, RTL and netlist
 check-x: $(CHECK_CELLS)
