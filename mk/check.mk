@@ -8,12 +8,13 @@ CHECK_LIBRARY := $(CHECK_DIR)/library.json
 CHECK_CELLS := $(CHECK_DIR)/kit_cells.v
 CHECK_CHAINS := $(CHECK_DIR)/chains.json
 
-.PHONY: checks checks-bad check-chains check-chains-bad check-scan-shift check-scan-shift-bad check-x check-x-bad
+.PHONY: checks checks-bad check-chains check-chains-bad check-scan-shift check-scan-shift-bad check-x check-x-bad \
+	check-bist-netlist check-bist-netlist-bad
 
 # Netlists are read as they stand and are never rebuilt from here.
-checks: check-chains check-scan-shift check-x
+checks: check-chains check-scan-shift check-x check-bist-netlist
 
-checks-bad: check-chains-bad check-scan-shift-bad check-x-bad
+checks-bad: check-chains-bad check-scan-shift-bad check-x-bad check-bist-netlist-bad
 
 $(CHECK_CELLS): check/cells.py
 	@mkdir -p $(@D)
@@ -66,3 +67,17 @@ check-x-bad:
 	@grep "FAIL apb_pready is unknown" $(CHECK_DIR)/lost_reset_run.log || { echo "check: the reset check failed the copy for another reason"; exit 1; }
 	@grep "^XCHECK FAIL" $(CHECK_DIR)/lost_reset_run.log
 	@echo "check: the reset check fails the copy without the APB state reset, as it must"
+
+# memory BIST on the netlist, clean and with stuck bits
+check-bist-netlist: $(CHECK_CELLS)
+	python3 check/bist_netlist.py --netlist $(NETLIST) --kit-cells $(CHECK_CELLS) --out $(CHECK_DIR)
+
+# A run with a stuck bit judged as a clean run must fail.
+check-bist-netlist-bad: $(CHECK_CELLS)
+	@echo "check: BIST with a stuck bit judged as a run in which every macro passes, which must fail"
+	@if python3 check/bist_netlist.py --netlist $(NETLIST) --kit-cells $(CHECK_CELLS) --stuck-only --judge-as-pass \
+		--out $(CHECK_DIR)/judged_as_pass > $(CHECK_DIR)/judged_as_pass.log; then \
+		echo "check: the BIST check passed a stuck bit"; exit 1; fi
+	@grep -E "FAIL .*BIST_STATUS after the APB start reads 0040" $(CHECK_DIR)/judged_as_pass.log || { echo "check: the BIST check failed for another reason"; exit 1; }
+	@grep "^BIST FAIL" $(CHECK_DIR)/judged_as_pass.log
+	@echo "check: the BIST check fails the stuck run judged as clean, as it must"
