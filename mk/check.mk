@@ -7,14 +7,16 @@ DEF ?= $(BUILD)/flow/place/$(DESIGN_NAME).place.def
 CHECK_LIBRARY := $(CHECK_DIR)/library.json
 CHECK_CELLS := $(CHECK_DIR)/kit_cells.v
 CHECK_CHAINS := $(CHECK_DIR)/chains.json
+HOLD_BUFFER_PATTERN ?= hold[0-9]+
+STRICT ?= 0
 
 .PHONY: checks checks-bad check-chains check-chains-bad check-scan-shift check-scan-shift-bad check-x check-x-bad \
-	check-bist-netlist check-bist-netlist-bad
+	check-bist-netlist check-bist-netlist-bad check-targets check-targets-bad
 
 # Netlists are read as they stand and are never rebuilt from here.
-checks: check-chains check-scan-shift check-x check-bist-netlist
+checks: check-chains check-scan-shift check-x check-bist-netlist check-targets
 
-checks-bad: check-chains-bad check-scan-shift-bad check-x-bad check-bist-netlist-bad
+checks-bad: check-chains-bad check-scan-shift-bad check-x-bad check-bist-netlist-bad check-targets-bad
 
 $(CHECK_CELLS): check/cells.py
 	@mkdir -p $(@D)
@@ -81,3 +83,19 @@ check-bist-netlist-bad: $(CHECK_CELLS)
 	@grep -E "FAIL .*BIST_STATUS after the APB start reads 0040" $(CHECK_DIR)/judged_as_pass.log || { echo "check: the BIST check failed for another reason"; exit 1; }
 	@grep "^BIST FAIL" $(CHECK_DIR)/judged_as_pass.log
 	@echo "check: the BIST check fails the stuck run judged as clean, as it must"
+
+# targets that sign-off does not measure; STRICT=1 also fails on one not yet measured
+check-targets: check-chains
+	python3 check/targets.py --netlist $(NETLIST) --def $(DEF) --chains $(CHECK_CHAINS) \
+		--hold-pattern '$(HOLD_BUFFER_PATTERN)' --library-cache $(CHECK_LIBRARY) $(if $(filter 1,$(STRICT)),--strict)
+
+# Two ring output pins exchanged in the layout must break the pin order.
+check-targets-bad: check-chains
+	python3 $(CHECK_CASES)/swap_ring_pins.py $(DEF) $(CHECK_DIR)/ring_pins.def
+	@echo "check: targets of the layout with two ring pins exchanged, which must fail"
+	@if python3 check/targets.py --netlist $(NETLIST) --def $(CHECK_DIR)/ring_pins.def --chains $(CHECK_CHAINS) \
+		--library-cache $(CHECK_LIBRARY) > $(CHECK_DIR)/ring_pins.log; then \
+		echo "check: the target check passed exchanged ring pins"; exit 1; fi
+	@grep "FAIL     ring pin order: 574 of 576" $(CHECK_DIR)/ring_pins.log || { echo "check: the target check failed for another reason"; exit 1; }
+	@grep "^TARGETS FAIL" $(CHECK_DIR)/ring_pins.log
+	@echo "check: the target check fails the exchanged ring pins, as it must"
