@@ -236,11 +236,17 @@ def read_liberty_file(path, cells):
                 cell["kind"] = match.group(1)
 
 
+LIBRARY_FORMAT = 2
+PHYSICAL_CELLS = ("TAPCELL", "FILLERxp5", "FILLER", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10")
+
+
 def read_library(cache=None):
     """Area, pin directions, clock pins and kind of every kit cell and macro."""
     if cache and os.path.isfile(cache):
         with open(cache) as handle:
-            return json.load(handle)
+            stored = json.load(handle)
+        if stored.get("format") == LIBRARY_FORMAT:
+            return stored["cells"]
     folder = os.path.join(platform_folder(), "lib", "NLDM")
     paths = []
     for group, date in (("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SIMPLE", "211120"), ("SEQ", "220123")):
@@ -258,11 +264,14 @@ def read_library(cache=None):
     for name in MACROS:
         if name not in cells:
             raise NetlistError(f"macro {name} is missing from its Liberty file")
-    cells["TAPCELL_ASAP7_75t_R"] = {"area": 0.0, "pins": {}, "clock": [], "kind": "physical", "function": {}}
+    for name in PHYSICAL_CELLS:
+        for suffix in ("R", "L", "SL"):
+            cells.setdefault(f"{name}_ASAP7_75t_{suffix}",
+                             {"area": 0.0, "pins": {}, "clock": [], "kind": "physical", "function": {}})
     if cache:
         os.makedirs(os.path.dirname(cache), exist_ok=True)
         with open(cache, "w") as handle:
-            json.dump(cells, handle)
+            json.dump({"format": LIBRARY_FORMAT, "cells": cells}, handle)
     return cells
 
 

@@ -120,7 +120,7 @@ module xcheck_tb;
       sample("m_axis_tuser", m_axis_tuser, core_cycle);
       sample("m_axis_tkeep", m_axis_tkeep, core_cycle);
     end
-    if (checking && core_cycle > 2) begin
+    if (checking && core_cycle >= 2) begin
       sample("ring_out_data", ring_out_data, core_cycle);
       sample("ring_out_ctrl", ring_out_ctrl, core_cycle);
     end
