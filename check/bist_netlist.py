@@ -112,6 +112,8 @@ def run_case(arguments, files, gates, label, stuck, judge_as_pass):
     if stuck:
         macro, bit, value, row = stuck
         name, _, words, bits = MACROS[macro]
+        if not 0 <= bit < bits or not -1 <= row < words:
+            return [f"{label}: bit {bit} or row {row} lies outside {name}"], ""
         address = march_first_failure(words, value, row)
         print(f"bist: {label}: macro {macro} ({name}) bit {bit} stuck at {value} in "
               f"{'row ' + str(row) if row >= 0 else 'every row'}, March C- fails first at address {address}",

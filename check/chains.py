@@ -122,7 +122,6 @@ class Tracer:
         cells = []
         net = f"scan_in[{chain}]"
         entry_inversions = None
-        pending = 0
         seen = set()
         while True:
             candidates = []
@@ -179,7 +178,6 @@ class Tracer:
             net = self.connectivity.net(instance, output_pin)
             if net is None:
                 raise ChainError(f"chain {chain} breaks at {instance}: its {output_pin} is open")
-            pending += 1
 
 
 def describe(chain, cells, input_inverted):

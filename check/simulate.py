@@ -38,7 +38,9 @@ def design_files(netlist, kit_cells):
 
 def build_kit_cells(path):
     if not os.path.isfile(path):
-        subprocess.run([sys.executable, os.path.join(ROOT, "check", "cells.py"), path], check=True)
+        result = subprocess.run([sys.executable, os.path.join(ROOT, "check", "cells.py"), path])
+        if result.returncode != 0:
+            raise SimulationError(f"the kit cell models could not be written to {path}")
     return path
 
 
