@@ -128,11 +128,54 @@ Bad inputs
 The swapped chain keeps its length and its inversions, so the stream at ``scan_out`` cannot show
 it. Only the flop states, read after each load, do.
 
+Netlist after the clock tree
+----------------------------
+
+The same checks ran at commit ``066235c`` on a netlist written from the clock-tree database of
+the same placement (``build/flow/cts/lzd.cts.odb``, netlist SHA-256 ``9758e89d``, DEF SHA-256
+``efd110ff``), with ``NETLIST=`` and ``DEF=`` pointing at copies of it. The flops now take their
+clocks from the tree, and the chains, the shift and BIST gave the same results as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placed
+     - After the clock tree
+   * - chains, spread
+     - 16, 0.10%
+     - 16, 0.10%
+   * - ``scan_out`` bits and flop states right
+     - 47,857 and 47,853
+     - 47,857 and 47,853
+   * - unknown samples after reset
+     - 2,991 of 10,110
+     - 2,991 of 10,110
+   * - BIST runs right
+     - 4 of 4
+     - 4 of 4
+   * - SLVT share
+     - 7.3%
+     - 3.9%
+   * - hold buffers
+     - not yet measured
+     - 1.71% (2,512 cells, 209.1 of 12,255.6 um2)
+   * - utilization
+     - 51.9%
+     - 52.3%
+   * - ring bits in order and through two flops
+     - 576 and 576
+     - 576 and 576
+
+The clock-tree stage reports 2,506 cells added by hold repair, 1.70% of the same cell area, where
+the check counts 2,512 buffers by name.
+
 What is not checked
 -------------------
 
-The hold-buffer share is reported as not yet measured, because 16,195 of 16,196 registers take
-their clock straight from a port and hold repair has not run. ``STRICT=1`` makes that a failure.
+On the placed netlist the hold-buffer share is reported as not yet measured, because 16,195 of
+16,196 registers take their clock straight from a port and hold repair has not run. ``STRICT=1``
+makes that a failure.
 Hold buffers are counted by the name that hold repair gives them (``HOLD_BUFFER_PATTERN``,
 ``hold`` and a number). The simulations have no delays, so shift hold across the lockup latch and
 along the chains is left to the timing of the ``scan_shift`` mode. Flop and latch outputs are
