@@ -179,6 +179,6 @@ makes that a failure.
 Hold buffers are counted by the name that hold repair gives them (``HOLD_BUFFER_PATTERN``,
 ``hold`` and a number). The simulations have no delays, so shift hold across the lockup latch and
 along the chains is left to the timing of the ``scan_shift`` mode. Flop and latch outputs are
-delayed by 10 ps in the cell models, so that a deeper branch of a clock tree cannot race a shift
-in a later netlist. Scan capture is not simulated. None of the checks has yet run on a routed
+delayed by 10 ps in the cell models, so that a deeper branch of a clock tree cannot race a shift.
+The clock-tree netlist also shifted without error with that delay taken out. Scan capture is not simulated. None of the checks has yet run on a routed
 netlist.
