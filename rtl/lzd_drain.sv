@@ -226,6 +226,9 @@ module lzd_drain (
     end
   end
 
+  // Load the port controls only with a beat
+  // The pipeline registers behind the port have no reset, so loading the controls from an empty
+  // stage would leave them unknown after reset while tvalid is low.
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid_q <= 1'b0;
@@ -234,9 +237,11 @@ module lzd_drain (
       m_axis_tuser <= 1'b0;
     end else if (load_port) begin
       out_valid_q <= shift || arrive_valid_q;
-      m_axis_tkeep <= port_keep;
-      m_axis_tlast <= port_last;
-      m_axis_tuser <= port_code != 3'd0;
+      if (shift || arrive_valid_q) begin
+        m_axis_tkeep <= port_keep;
+        m_axis_tlast <= port_last;
+        m_axis_tuser <= port_code != 3'd0;
+      end
     end
   end
 
