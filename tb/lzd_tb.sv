@@ -476,7 +476,9 @@ module lzd_tb;
   endtask
 
   // monitors
+  // Start after three APB edges, when the reset has reached the APB domain from any initial state.
   task automatic run_apb_monitor();
+    repeat (3) @(posedge apb_clk);
     forever begin
       @(negedge apb_clk);
       #(APB_HALF / 2.0);

@@ -232,12 +232,8 @@
   task automatic test_resets();
     logic [31:0] value;
     logic [127:0] bits;
-    logic sampled;
     string name;
     int code;
-    bit slave_error;
-    bit aborted;
-    int cycles;
     start_up();
 
     // Put every core register away from its reset value.
