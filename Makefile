@@ -20,11 +20,15 @@ help:
 	@echo "make ci          what CI runs"
 
 # Continuous integration
-.PHONY: ci
-ci: model-test signoff-ci place eqcheck early flow-check
+# The sign-off bench and mutants run beside the flow, six and eight threads on fifteen cores.
+.PHONY: ci ci-flow signoff-ci
+ci: model-test
+	$(MAKE) -j 2 --no-print-directory signoff-ci ci-flow
 	@echo "ci: every step passed"
 
-# Bench, coverage and mutants through sign-off
-.PHONY: signoff-ci
+ci-flow:
+	$(MAKE) --no-print-directory place eqcheck early flow-check check-chains check-x
+
+# Bench and mutants through sign-off
 signoff-ci:
-	signoff run signoff/lzd.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff-ci
+	signoff run signoff/lzd.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff-ci
