@@ -12,6 +12,7 @@ import sys
 TAP_REACH = 30.0
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
+M4_PITCH = 0.048
 CHAIN_SPREAD = 0.02
 CHAINS = 16
 SLVT_SHARE = 28.0
@@ -201,11 +202,12 @@ def main():
                  f"core {core_width:.3f} x {core_height:.3f} um, {aspect:.3f} against {target_aspect}")
 
     # macro grid
+    # A macro may sit up to one M4 track pitch off the row grid, where the placer moved it to put its pins on tracks.
     off_grid = []
     for name in macros:
         llx, lly, _, _ = box(name)
         if abs(round((llx - core_llx) / SITE_WIDTH) * SITE_WIDTH - (llx - core_llx)) > 1e-6 \
-                or abs(round((lly - core_lly) / ROW_HEIGHT) * ROW_HEIGHT - (lly - core_lly)) > 1e-6:
+                or abs(round((lly - core_lly) / ROW_HEIGHT) * ROW_HEIGHT - (lly - core_lly)) >= M4_PITCH:
             off_grid.append(name)
     result.check("macros on sites", not off_grid, f"{len(off_grid)} off the site grid {off_grid[:3]}")
 
@@ -232,7 +234,7 @@ def main():
     boxes = [box(name) for name in wanted]
     heights = {round(lly, 3) for _, lly, _, _ in boxes}
     top_gap = core_ury - max(ury for _, _, _, ury in boxes)
-    result.check("history row", len(heights) == 1 and 0 <= top_gap < ROW_HEIGHT,
+    result.check("history row", len(heights) == 1 and 0 <= top_gap < ROW_HEIGHT + M4_PITCH,
                  f"bottoms at {sorted(heights)}, {top_gap:.3f} um under the core's north edge")
     order = sorted(wanted, key=lambda name: box(name)[0])
     result.check("history order", order == wanted, "west to east: " + " ".join(name.split(".")[1] for name in order))

@@ -8,6 +8,7 @@ import sys
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
+M4_PITCH = 0.048
 
 
 def setting(name):
@@ -62,7 +63,8 @@ def main():
     if channel < setting("HISTORY_CHANNEL_MIN"):
         sys.exit(f"floorplan: channels of {channel:.2f} um are under the minimum; the outline must be revisited")
     end_width = snap_down((core_width - fixed - 4 * channel) / 2, SITE_WIDTH)
-    row_y = core[1] + snap_down(core_height - bank["height"], ROW_HEIGHT)
+    # Start one M4 track under the row grid, because the placer moves a macro up onto its pin tracks and the row must stay inside the core.
+    row_y = core[1] + snap_down(core_height - bank["height"], ROW_HEIGHT) - M4_PITCH
     places = []
     x = core[0] + end_width
     for index in range(4):

@@ -53,8 +53,9 @@ initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # Place macros
+# Each macro may move by part of a track so that its pins lie on the routing tracks, without which the router finds no access to them.
 foreach {name x y orientation} $macro_places {
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
 

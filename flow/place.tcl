@@ -18,6 +18,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
 # Fence the ring ports' buffers with their stages
+# The inverter between a stage-2 flop's QN and its output buffer is fenced too, since unfenced it was placed up to 20 um west in the bank channel.
 set block [ord::get_db_block]
 foreach {side pattern} {west ring_in_* east ring_out_*} {
   set group [$block findGroup ring_$side]
@@ -26,7 +27,16 @@ foreach {side pattern} {west ring_in_* east ring_out_*} {
       continue
     }
     foreach iterm [[$bterm getNet] getITerms] {
-      $group addInst [$iterm getInst]
+      set buffer [$iterm getInst]
+      $group addInst $buffer
+      if {$side ne "east"} {
+        continue
+      }
+      foreach driver [[[$buffer findITerm A] getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match INV* [[[$driver getInst] getMaster] getName]]} {
+          $group addInst [$driver getInst]
+        }
+      }
     }
   }
 }
