@@ -1,6 +1,7 @@
-# Flow through global placement
+# Flow from synthesis to GDS
 
 include flow/config.mk
+include flow/layout.mk
 
 FLOW_BUILD := $(BUILD)/flow
 DESIGN_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -19,8 +20,23 @@ PLACE_DEF := $(PLACE_DIR)/$(DESIGN_NAME).place.def
 PLACE_NETLIST := $(PLACE_DIR)/$(DESIGN_NAME).place.v
 EQUIV_DIR := $(FLOW_BUILD)/equivalence
 EARLY_DIR := $(BUILD)/signoff-early
+CTS_DIR := $(FLOW_BUILD)/cts
+CTS_DB := $(CTS_DIR)/$(DESIGN_NAME).cts.odb
+CTS_DEF := $(CTS_DIR)/$(DESIGN_NAME).cts.def
+ROUTE_DIR := $(FLOW_BUILD)/route
+ROUTE_DB := $(ROUTE_DIR)/$(DESIGN_NAME).route.odb
+ROUTE_DEF := $(ROUTE_DIR)/$(DESIGN_NAME).route.def
+ECO_DIR := $(FLOW_BUILD)/eco
+ECO_DB := $(ECO_DIR)/$(DESIGN_NAME).eco.odb
+ECO_DEF := $(ECO_DIR)/$(DESIGN_NAME).eco.def
+FINAL_DIR := $(FLOW_BUILD)/final
+FINAL_DB := $(FINAL_DIR)/$(DESIGN_NAME).final.odb
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN_NAME).final.def
+FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN_NAME).final.v
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN_NAME).final.gds
+SIGNOFF_DIR := $(BUILD)/signoff
 
-export FLOORPLAN_DB SCAN_DB SYNTH_NETLIST FLOW_SDC
+export FLOORPLAN_DB SCAN_DB SYNTH_NETLIST FLOW_SDC PLACE_DB CTS_DB ROUTE_DB ECO_DB
 
 # Content stamps
 # A stage's stamp holds the hashes of its inputs and settings, and is rewritten only when they change, so a stage reruns on content, not on dates.
@@ -38,7 +54,7 @@ define stage
 		$(3) 2>&1 | tee $(2)/$(1).log || { rm -f $@; exit 1; }
 endef
 
-.PHONY: synth floorplan scan place place-modes eqcheck early flow-check
+.PHONY: synth floorplan scan place place-modes eqcheck early flow-check cts route eco final signoff
 FORCE:
 
 # synthesis
@@ -121,3 +137,54 @@ flow-check: $(PLACE_DEF)
 		echo "flow: the check passed a flipped macro"; exit 1; fi
 	@grep "FAIL history orientation" $(CHECK_DIR)/flipped.log || { echo "flow: the check failed the flipped copy for another reason"; exit 1; }
 	@echo "flow: the check fails the flipped copy, as it must"
+
+# clock trees, then setup and hold repair at both corners
+$(CTS_DIR)/inputs.sha: FORCE | $(PLACE_DB)
+	$(call stamp,$(PLACE_DB) $(SDC_FILES) flow/read_corners.tcl flow/cts.tcl flow/report_layout.tcl flow/layout.mk flow/config.mk)
+
+$(CTS_DB) $(CTS_DEF) &: $(CTS_DIR)/inputs.sha
+	$(call stage,cts,$(CTS_DIR),$(PNR_RUN) flow/cts.tcl)
+
+cts: $(CTS_DB)
+
+# global route, fill and detailed route
+$(ROUTE_DIR)/inputs.sha: FORCE | $(CTS_DB)
+	$(call stamp,$(CTS_DB) $(SDC_FILES) flow/read_corners.tcl flow/load_layout.tcl flow/route.tcl flow/report_layout.tcl flow/layout.mk flow/config.mk)
+
+$(ROUTE_DB) $(ROUTE_DEF) &: $(ROUTE_DIR)/inputs.sha
+	$(call stage,route,$(ROUTE_DIR),$(PNR_RUN) flow/route.tcl)
+
+route: $(ROUTE_DB)
+
+# repair of what the routed layout still misses
+$(ECO_DIR)/inputs.sha: FORCE | $(ROUTE_DB)
+	$(call stamp,$(ROUTE_DB) $(SDC_FILES) flow/read_corners.tcl flow/load_layout.tcl flow/eco.tcl flow/report_layout.tcl flow/layout.mk flow/config.mk)
+
+$(ECO_DB) $(ECO_DEF) &: $(ECO_DIR)/inputs.sha
+	$(call stage,eco,$(ECO_DIR),$(PNR_RUN) flow/eco.tcl)
+
+eco: $(ECO_DB)
+
+# final DEF, netlist, GDS and picture
+$(FINAL_DIR)/inputs.sha: FORCE | $(ECO_DB)
+	$(call stamp,$(ECO_DB) flow/read_design.tcl flow/final.tcl flow/gds.py)
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) &: $(FINAL_DIR)/inputs.sha
+	$(call stage,final,$(FINAL_DIR),$(PNR_RUN) flow/final.tcl)
+	python3 flow/gds.py $(FINAL_DEF) $(FINAL_GDS) --top $(DESIGN_NAME) | tee -a $(FINAL_DIR)/final.log
+
+doc/layout.png: $(FINAL_GDS) flow/picture.py
+	klayout -zz -r flow/picture.py -rd gds=$(FINAL_GDS) -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+		-rd png=$@ -rd width=1200 -rd height=780
+
+final: $(FINAL_GDS) doc/layout.png
+
+# every result from the sources, then sign-off and the project's own checks
+CHECK_TARGETS := check-chains check-scan-shift check-x check-bist-netlist check-targets
+signoff: $(FINAL_GDS) $(FINAL_NETLIST)
+	signoff run signoff/lzd.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR)
+	@for target in $(CHECK_TARGETS); do \
+		if ! $(MAKE) -n $$target NETLIST=$(abspath $(FINAL_NETLIST)) DEF=$(abspath $(FINAL_DEF)) > /dev/null 2>&1; then \
+			echo "signoff: no make target $$target"; exit 1; fi; \
+		$(MAKE) $$target NETLIST=$(abspath $(FINAL_NETLIST)) DEF=$(abspath $(FINAL_DEF)) || exit 1; \
+	done
