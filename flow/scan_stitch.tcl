@@ -118,7 +118,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_$latches"]
       [$latch findITerm D] connect $previous_net
       [$latch findITerm CLK] connect [$block findNet $previous_clock]
-      set latch_net [odb::dbNet_create $block "scan_lockup_$latches"]
+      # Name the latch's output net apart from the latch, since a netlist can't hold a net and a cell of one name.
+      set latch_net [odb::dbNet_create $block "scan_lockup_${latches}_q"]
       [$latch findITerm Q] connect $latch_net
       place_beside $latch $flop
       set previous_net $latch_net
