@@ -617,6 +617,23 @@
     end
   endtask
 
+  // Return the least common multiple of two periods, on a 1 ps grid
+  function automatic realtime common_period(input realtime first, input realtime second);
+    longint a;
+    longint b;
+    longint remainder;
+    longint product;
+    a = longint'(first * 1000.0);
+    b = longint'(second * 1000.0);
+    product = a * b;
+    while (b != 0) begin
+      remainder = a % b;
+      a = b;
+      b = remainder;
+    end
+    return realtime'(product / a) / 1000.0;
+  endfunction
+
   // Park the TAP in Pause-DR of BIST_CTRL with a 1 shifted in
   task automatic tap_park_bist_start();
     tap_add_instruction(IR_BIST_CTRL);
@@ -643,6 +660,8 @@
     realtime apb_latency;
     realtime tap_latency;
     realtime apb_time;
+    realtime calibration_time;
+    realtime phase_period;
     realtime tap_time;
     realtime target;
     realtime next_fall;
@@ -732,11 +751,15 @@
                    apb_latency, tap_latency));
 
     // Start from both ports in the same core cycle, and one cycle apart either way.
+    // Each APB start keeps the calibration's phase to core_clk, so it comes a
+    // whole number of both clock periods after the calibrating start.
+    calibration_time = apb_time;
+    phase_period = common_period(core_period, 2 * APB_HALF);
     for (int shift = -1; shift <= 1; shift++) begin
       apb_write(REG_BIST_STATUS, 32'h8, 4'b0001);
       tap_park_bist_start();
-      @(negedge apb_clk);
-      apb_time = $realtime + 30 * 2 * APB_HALF;
+      apb_time = calibration_time;
+      while (apb_time < $realtime + 300.0) apb_time += phase_period;
       target = apb_time + apb_latency - tap_latency + shift * core_period;
       @(negedge tck);
       next_fall = $realtime + 2 * TCK_HALF;
