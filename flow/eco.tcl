@@ -32,7 +32,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || [string trim $limit_report] ne ""} {
   global_connect
   detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $out/drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
-  puts "eco: [detailed_route -check_only] routing violations"
+  puts "eco: [regexp -all {violation type} [exec cat $out/drc.rpt]] routing violations"
   global_connect
 } else {
   puts "eco: nothing to repair"

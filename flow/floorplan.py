@@ -87,7 +87,6 @@ def main():
         places.append((left, left_x, core[1], "MY"))
         right_x = on_site(core, left_x + macros[left]["width"] + pair_channel)
         # Keep the west-edge pins of the R0 macro clear of M3 tracks, which lie inside them on every other site.
-        # With a track inside a pin the router dropped vias there that shorted to the next pin.
         if round((right_x - core[0]) / SITE_WIDTH) % 2 == 0:
             right_x += SITE_WIDTH
         places.append((right, right_x, core[1], "R0"))

@@ -48,7 +48,7 @@ puts "route: $antenna_violations antenna violations"
 # Route in detail on M2 to M7
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $out/drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
-set violations [detailed_route -check_only]
+set violations [regexp -all {violation type} [exec cat $out/drc.rpt]]
 puts "route: $violations routing violations"
 global_connect
 

@@ -58,3 +58,23 @@ once the clock tree and routing exist.
      - not routed
      - 24,560
      - *Copy lane count*
+   * - routed, first
+     - 0045040
+     - detailed route
+     - +2.0
+     - 0
+     - +11.9 (FF)
+     - 0 (5 edges over the reserve)
+     - 325
+     - 24,739
+     - *First routed layout*
+   * - routed, FIFO macro moved a site
+     - 294543b
+     - detailed route
+     - +17.5
+     - 0
+     - +13.3 (FF)
+     - 0 (5 edges over the reserve)
+     - 312
+     - 24,764
+     - *First routed layout*
