@@ -105,8 +105,30 @@ plusargs (see *Veranda-LZD testbench*).
      - With three entries reserved for the oldest copy, a chain of word-aligned matches can
        hang: copy A leaves a partial word at a word boundary and returns two entries, and copy B,
        now oldest, needs three with only two free while every held word waits for B.
-     - Four entries are held back for the oldest copy, from the parser and from younger copies.
-     - Murphi pipeline model; ``test=hazards`` (credit case)
+     - One entry more than a chunk needs is held back for the oldest copy, from the parser and
+       from younger copies. With the merge buffer split by bank this is two entries in each
+       partition. The Murphi models did not reproduce the hang with three entries at the sizes
+       they could check, so the case rests on the bench.
+     - Murphi pipeline model (both reserves pass at the checked sizes); ``test=hazards`` (credit
+       case)
+   * - DR-13
+     - serious
+     - Found by the Murphi pipeline model. A copy parks in the cycle in which its blocker writes,
+       so it misses the wake-up. If the next descriptor is then refused credits, the descriptor
+       FIFO is never empty, and the oldest parked copy is never retried, so the block hangs.
+     - Every unfinished copy holds a replay-table slot, and a parked copy watches its blocker's
+       slot in every cycle, so no wake-up can be lost. A younger copy refused credits moves
+       aside so that the oldest copy can take the decision slot.
+     - Murphi pipeline model (``plan_retry`` keeps finding the hang of the old rule); copy unit
+       bench (dependent copy decided in the cycle of its source's write)
+   * - DR-14
+     - minor
+     - Found by the Murphi message model. A credit refusal held as state goes stale: the copy was
+       refused as a younger copy, its predecessor then finishes, and no entry frees afterwards,
+       although the copy is now the oldest and could take its entries.
+     - Credits are decided again in every cycle from the present free counts and the present
+       oldest copy. No refusal is stored.
+     - Murphi message model; ``test=hazards``
 
 The review found these parts of the plan sound: 16 KB per history set, a 32-byte source window
 spanning three different banks, the drain's 512 cycles fitting inside a block's decode, offsets up
