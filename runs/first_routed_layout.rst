@@ -40,7 +40,7 @@ The placement stage now fences these inverters with the stage-2 flops.
 Detailed route
 --------------
 
-The router found no access to the 2,136 pins of the history macros (DRT-0073), because the macros
+The router found no access to the 2,136 pins of the history macros, because the macros
 stood on the row grid, where their M4 pins lie between tracks. The floorplan now starts the row one
 M4 track low and lets the macro placer move each macro up onto its pin tracks, and the floorplan
 check allows that offset.
