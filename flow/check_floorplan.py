@@ -129,7 +129,7 @@ def chain_loads(net, nets, net_of, components, scan_flops):
                 found.append((inst, pin))
             elif pin == "D" and master.startswith("DLL"):
                 found.append((inst, pin))
-            elif pin == "A" and master.startswith(("BUF", "INV")) and net_of.get((inst, "Y")):
+            elif pin == "A" and master.startswith(("BUF", "INV", "CKINV")) and net_of.get((inst, "Y")):
                 queue.append(net_of[(inst, "Y")])
     return found
 
