@@ -244,6 +244,24 @@
       final_literals(3);
     endfunction
 
+    // Copies that each read the copy just before them. With no literals the
+    // copies abut, so every boundary is a word shared by two copies. With
+    // literals the parser runs ahead and holds partial words for the copies.
+    function void dependent_chain(int count, bit with_literals);
+      int previous;
+      int literal_count;
+      int length;
+      clear();
+      previous = 0;
+      for (int i = 0; i < count; i++) begin
+        literal_count = i == 0 ? 64 : (with_literals ? range(1, 3) : 0);
+        length = range(12, 40);
+        sequence_of(literal_count, previous + literal_count, length);
+        previous = length;
+      end
+      final_literals(range(0, 5));
+    endfunction
+
     // Build malformed block number index and return its code
     function int error_block(input int index, output string name);
       clear();

@@ -982,6 +982,12 @@
       run_hazard("credit chain");
     end
 
+    // DR-12 with chains of copies, each reading the one before
+    codec.dependent_chain(300, 1'b0);
+    run_hazard("DR-12 abutting copies, each reading the one before");
+    codec.dependent_chain(300, 1'b1);
+    run_hazard("DR-12 dependent copies behind partial literal words");
+
     // run the hazard blocks back to back
     note("hazard blocks back to back");
     for (int i = 0; i < 6; i++) begin
@@ -991,6 +997,8 @@
       codec.sequence_of(1, 1, 1000);
       codec.sequence_of(64, 64, 3000);
       void'(queue_block(CODE_OK, 1'b0, "DR-1 and DR-7"));
+      codec.dependent_chain(150, i % 2 == 1);
+      void'(queue_block(CODE_OK, 1'b0, "DR-12 chain"));
     end
     wait_idle(20000, "hazards back to back");
     check_counters("hazards");
