@@ -7,7 +7,7 @@ BENCH_PERIOD ?= 1.0
 BENCH_TIMEOUT ?= 120
 BENCH_JOBS ?= 4
 
-# Runs are named as sign-off names them: plusargs without the plus, joined by commas.
+# Runs are named as sign-off names them, by their plusargs without the plus and joined by commas.
 BENCH_RUNS ?= \
   test=workload \
   test=random,seed=1 \
