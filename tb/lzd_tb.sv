@@ -362,6 +362,9 @@ module lzd_tb;
       model_bytes = model_bytes + 32'(length);
     end
     frames_done++;
+    note($sformatf("block %0d: %s frame checked", frame_block[0],
+                   kind == KIND_ABORT ? "aborted" : (kind == KIND_EMPTY ? "empty" :
+                   $sformatf("%0d-byte", length))));
     void'(frame_kind.pop_front());
     void'(frame_length.pop_front());
     void'(frame_block.pop_front());
