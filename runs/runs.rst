@@ -78,3 +78,13 @@ once the clock tree and routing exist.
      - 312
      - 24,764
      - *First routed layout*
+   * - first full sign-off
+     - 0045040
+     - sign-off (partial)
+     - met in every mode
+     - 0
+     - -55.4 (scan modes, SS)
+     - 0 (5 edges over the reserve)
+     - 325
+     - 24,739
+     - *First full sign-off*
