@@ -9,6 +9,9 @@ import sys
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 M4_PITCH = 0.048
+# Vertical track offsets and pitches (nm) on M3 and M5
+VERTICAL_TRACKS = ((9, 36), (12, 48))
+FIFO_PIN_WIDTH = 24
 
 
 def setting(name):
@@ -25,6 +28,11 @@ def snap_down(value, step):
 
 def on_site(core, x):
     return core[0] + snap_up(x - core[0], SITE_WIDTH)
+
+
+def clear_of_tracks(x, width):
+    left = round(x * 1000)
+    return all(0 < (left - offset) % pitch < pitch - width for offset, pitch in VERTICAL_TRACKS)
 
 
 def main():
@@ -86,8 +94,9 @@ def main():
         left_x = snap_down(start, SITE_WIDTH)
         places.append((left, left_x, core[1], "MY"))
         right_x = on_site(core, left_x + macros[left]["width"] + pair_channel)
-        # Keep the west-edge pins of the R0 macro clear of M3 tracks, which lie inside them on every other site.
-        if round((right_x - core[0]) / SITE_WIDTH) % 2 == 0:
+        # Keep the west-edge pins of the R0 macro clear of M3 and M5 tracks.
+        # A via dropped onto a pin there gets an M4 patch that reaches the supply pins 24 nm inside the macro, so the pins must be reached on M4 alone.
+        while not clear_of_tracks(right_x, FIFO_PIN_WIDTH):
             right_x += SITE_WIDTH
         places.append((right, right_x, core[1], "R0"))
 
