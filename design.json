@@ -25,28 +25,85 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_rst_n", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "lzd_tb",
-    "files": ["tb/lzd_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases/corpus"],
+    "files": [
+      "tb/lzd_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/corpus"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=stalls +seed=3",
+      "+test=errors +seed=4",
+      "+test=resets +seed=5",
+      "+test=regs +seed=6",
+      "+test=bist +seed=7",
+      "+test=bist_stuck +stuck_macro=lzd_tb.dut.u_history.u_set1_bank2.u_macro +stuck_bit=77 +stuck_value=1 +stuck_row=167",
+      "+test=bist_stuck +stuck_macro=lzd_tb.dut.u_desc_fifo.u_ram1.u_macro +stuck_bit=5 +stuck_value=0 +stuck_row=85",
+      "+test=hazards +seed=8"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/lz4_block.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lzd_func.sdc"]},
-  "goal": {"figure": "output_bytes_per_cycle_at_32_lanes", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/lzd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "output_bytes_per_cycle_at_32_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -75,7 +75,7 @@
     note($sformatf("%0d bytes in %0d cycles from the first input beat to the last output beat",
                    out_data_bytes, cycles));
     $display("FIGURE output_bytes_per_cycle %0.2f", real'(out_data_bytes) / real'(cycles));
-    $display("FIGURE copy_lanes 32");
+    $display("FIGURE copy_lanes %0d", lzd_pkg::COPY_LANES);
     $display("FIGURE cycles %0d", cycles);
     check_counters("workload");
     check_error_register("workload");

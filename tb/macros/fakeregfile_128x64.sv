@@ -21,6 +21,40 @@ module fakeregfile_128x64 (
   int bit_index;
   int bit_value;
 
+  // Compare instance paths by their letters and digits below the bench's dut
+  // A netlist flattens the hierarchy and may escape or prefix the names, so the target is matched
+  // at the end of this instance's path.
+  function automatic string path_key(string text);
+    string key;
+    byte character;
+    key = "";
+    for (int i = 0; i < text.len(); i++) begin
+      character = text.getc(i);
+      if ((character >= "a" && character <= "z") || (character >= "A" && character <= "Z") || (character >= "0" && character <= "9")) begin
+        key = {key, string'(character)};
+      end
+    end
+    return key;
+  endfunction
+
+  function automatic bit path_matches(string here, string wanted);
+    string here_key;
+    string wanted_key;
+    int start;
+    start = 0;
+    for (int i = 0; i + 5 <= wanted.len(); i++) begin
+      if (wanted.substr(i, i + 4) == ".dut.") begin
+        start = i + 5;
+      end
+    end
+    here_key = path_key(here);
+    wanted_key = path_key(wanted.substr(start, wanted.len() - 1));
+    if (wanted_key.len() == 0 || wanted_key.len() > here_key.len()) begin
+      return 1'b0;
+    end
+    return here_key.substr(here_key.len() - wanted_key.len(), here_key.len() - 1) == wanted_key;
+  endfunction
+
   // Load contents and the optional stuck bit.
   // Contents start at zero, or random with +macro_random_init.
   // A stuck bit applies to every row unless +stuck_row names one.
@@ -40,7 +74,7 @@ module fakeregfile_128x64 (
     path = $sformatf("%m");
     bit_index = 0;
     bit_value = 0;
-    if ($value$plusargs("stuck_macro=%s", target) && target == path) begin
+    if ($value$plusargs("stuck_macro=%s", target) && path_matches(path, target)) begin
       void'($value$plusargs("stuck_bit=%d", bit_index));
       void'($value$plusargs("stuck_value=%d", bit_value));
       if (bit_index < 0 || bit_index >= 64 || bit_value < 0 || bit_value > 1) begin
