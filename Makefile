@@ -21,13 +21,14 @@ help:
 
 # Continuous integration
 # The sign-off bench and mutants run beside the flow, six and eight threads on fifteen cores.
+# The flow steps depend on each other in order, so they run one at a time.
 .PHONY: ci ci-flow signoff-ci
 ci: model-test
 	$(MAKE) -j 2 --no-print-directory signoff-ci ci-flow
 	@echo "ci: every step passed"
 
 ci-flow:
-	$(MAKE) --no-print-directory place eqcheck early flow-check check-chains check-x
+	$(MAKE) -j 1 --no-print-directory place eqcheck early flow-check check-chains check-x
 
 # Bench and mutants through sign-off
 signoff-ci:
