@@ -159,7 +159,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair slew and load, then setup
-repair_design
+source $flow_dir/test_mode_nets.tcl
+repair_design -slew_margin $::env(SLEW_MARGIN)
+lzd_register_case 0 {u_tap.test_mode*}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # Repair hold at both corners and count its buffers
@@ -178,6 +180,24 @@ foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Legalize and report in func
+detailed_placement
+estimate_parasitics -placement
+set stage cts
+source $flow_dir/report_layout.tcl
+
+# Repair hold in the scan shift mode
+# The tester clocks apb_clk and core_clk from one waveform in the scan modes, so the APB crossing has a hold check there and none in func. Reading this mode's constraints replaces func's for the rest of the stage. Its D-pin checks are those of scan_capture too.
+read_sdc -mode scan_shift $::env(SCAN_SDC)
+set_propagated_clock [all_clocks]
+source $flow_dir/scan_hold_guard.tcl
+estimate_parasitics -placement
+puts [format "cts: scan_shift hold WNS %.1f ps before repair" [worst_slack -min]]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+puts [format "cts: scan_shift hold WNS %.1f ps after repair" [worst_slack -min]]
+
+# Count the hold cells of both modes
 set hold_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $before_hold [$inst getName]]} {
@@ -195,10 +215,6 @@ puts "cts: [exec cat $out/hold_buffers.rpt]"
 # Legalize
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
 write_db $out/$::env(DESIGN_NAME).cts.odb
 write_def $out/$::env(DESIGN_NAME).cts.def
 puts "cts: wrote $out/$::env(DESIGN_NAME).cts.odb"
-
-set stage cts
-source $flow_dir/report_layout.tcl

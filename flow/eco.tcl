@@ -5,26 +5,12 @@ set out $::env(STAGE_DIR)
 set layout_db $::env(ROUTE_DB)
 source $flow_dir/load_layout.tcl
 
-# Time the extracted wires
-extract_parasitics -for_timing
-set stage before_eco
-source $flow_dir/report_layout.tcl
-with_output_to_variable limit_report {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-set setup_slack [worst_slack -max]
-set hold_slack [worst_slack -min]
-puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps, limits %s" $setup_slack $hold_slack \
-  [expr {[string trim $limit_report] eq "" ? "met" : "broken"}]]
-
-# Repair only what the routed layout misses
-if {$setup_slack < 0 || $hold_slack < 0 || [string trim $limit_report] ne ""} {
-  puts $limit_report
+# Reroute after a repair
+proc reroute {repairs} {
+  global out
   remove_fillers
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  uplevel #0 $repairs
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
@@ -34,14 +20,53 @@ if {$setup_slack < 0 || $hold_slack < 0 || [string trim $limit_report] ne ""} {
     -output_drc $out/drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
   puts "eco: [regexp -all {violation type} [exec cat $out/drc.rpt]] routing violations"
   global_connect
+  extract_parasitics -for_timing
+}
+
+# Time the extracted wires
+extract_parasitics -for_timing
+set stage before_eco
+source $flow_dir/report_layout.tcl
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+source $flow_dir/test_mode_nets.tcl
+with_output_to_variable limit_report {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps, limits %s" $setup_slack $hold_slack \
+  [expr {[string trim $limit_report] eq "" ? "met" : "broken"}]]
+
+# Repair only what the routed layout misses in func
+if {$setup_slack < 0 || $hold_slack < 0 || [string trim $limit_report] ne ""} {
+  puts $limit_report
+  reroute {
+    repair_design -slew_margin $::env(SLEW_MARGIN)
+    lzd_register_case 0 {u_tap.test_mode*}
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  }
 } else {
-  puts "eco: nothing to repair"
+  lzd_register_case 0 {u_tap.test_mode*}
+  puts "eco: nothing to repair in func"
+}
+set stage eco
+source $flow_dir/report_layout.tcl
+
+# Repair hold in the scan shift mode
+# Its constraints replace func's for the rest of the stage, so the func report above leaves out any hold cells added here.
+read_sdc -mode scan_shift $::env(SCAN_SDC)
+set_propagated_clock [all_clocks]
+source $flow_dir/scan_hold_guard.tcl
+set scan_hold [worst_slack -min]
+puts [format "eco: scan_shift hold WNS %.1f ps" $scan_hold]
+if {$scan_hold < 0} {
+  report_checks -path_delay min -group_path_count 5 -format end
+  reroute {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+  }
+  puts [format "eco: scan_shift hold WNS %.1f ps after repair" [worst_slack -min]]
 }
 
 write_db $out/$::env(DESIGN_NAME).eco.odb
 write_def $out/$::env(DESIGN_NAME).eco.def
 puts "eco: wrote $out/$::env(DESIGN_NAME).eco.odb"
-
-extract_parasitics -for_timing
-set stage eco
-source $flow_dir/report_layout.tcl

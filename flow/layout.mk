@@ -12,6 +12,8 @@ export CTS_MAX_SLEW = 50
 # timing repair
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 15
+# Sign-off's extraction read rebuffered high-fanout nets up to 8% over the 320 ps slew limit where the flow's had them under it.
+export SLEW_MARGIN = 25
 
 # routing
 # M2 to M4 keep the platform's reserve of a quarter of their global capacity. M5 to M7 keep a tenth, because at a quarter the ring's 576 wires over the history row overflowed M6 on 725 gcell edges.

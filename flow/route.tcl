@@ -20,7 +20,9 @@ foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
 }
 global_route -start_incremental
-repair_design
+source $flow_dir/test_mode_nets.tcl
+repair_design -slew_margin $::env(SLEW_MARGIN)
+lzd_register_case 0 {u_tap.test_mode*}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

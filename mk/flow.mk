@@ -6,6 +6,7 @@ include flow/layout.mk
 FLOW_BUILD := $(BUILD)/flow
 DESIGN_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC := constraints/lzd_func.sdc
+SCAN_SDC := constraints/lzd_scan_shift.sdc
 SDC_FILES := $(FLOW_SDC) constraints/lzd_common.sdc
 
 SYNTH_DIR := $(FLOW_BUILD)/synth
@@ -36,7 +37,7 @@ FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN_NAME).final.v
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN_NAME).final.gds
 SIGNOFF_DIR := $(BUILD)/signoff
 
-export FLOORPLAN_DB SCAN_DB SYNTH_NETLIST FLOW_SDC PLACE_DB CTS_DB ROUTE_DB ECO_DB
+export FLOORPLAN_DB SCAN_DB SYNTH_NETLIST FLOW_SDC SCAN_SDC PLACE_DB CTS_DB ROUTE_DB ECO_DB
 
 # Content stamps
 # A stage's stamp holds the hashes of its inputs and settings, and is rewritten only when they change, so a stage reruns on content, not on dates.
@@ -140,7 +141,7 @@ flow-check: $(PLACE_DEF)
 
 # clock trees, then setup and hold repair at both corners
 $(CTS_DIR)/inputs.sha: FORCE | $(PLACE_DB)
-	$(call stamp,$(PLACE_DB) $(SDC_FILES) flow/read_corners.tcl flow/cts.tcl flow/report_layout.tcl flow/layout.mk flow/config.mk)
+	$(call stamp,$(PLACE_DB) $(SDC_FILES) $(SCAN_SDC) flow/read_corners.tcl flow/cts.tcl flow/scan_hold_guard.tcl flow/test_mode_nets.tcl flow/report_layout.tcl flow/layout.mk flow/config.mk)
 
 $(CTS_DB) $(CTS_DEF) &: $(CTS_DIR)/inputs.sha
 	$(call stage,cts,$(CTS_DIR),$(PNR_RUN) flow/cts.tcl)
@@ -149,7 +150,7 @@ cts: $(CTS_DB)
 
 # global route, fill and detailed route
 $(ROUTE_DIR)/inputs.sha: FORCE | $(CTS_DB)
-	$(call stamp,$(CTS_DB) $(SDC_FILES) flow/read_corners.tcl flow/load_layout.tcl flow/route.tcl flow/report_layout.tcl flow/layout.mk flow/config.mk)
+	$(call stamp,$(CTS_DB) $(SDC_FILES) flow/read_corners.tcl flow/load_layout.tcl flow/route.tcl flow/test_mode_nets.tcl flow/report_layout.tcl flow/layout.mk flow/config.mk)
 
 $(ROUTE_DB) $(ROUTE_DEF) &: $(ROUTE_DIR)/inputs.sha
 	$(call stage,route,$(ROUTE_DIR),$(PNR_RUN) flow/route.tcl)
@@ -158,7 +159,7 @@ route: $(ROUTE_DB)
 
 # repair of what the routed layout still misses
 $(ECO_DIR)/inputs.sha: FORCE | $(ROUTE_DB)
-	$(call stamp,$(ROUTE_DB) $(SDC_FILES) flow/read_corners.tcl flow/load_layout.tcl flow/eco.tcl flow/report_layout.tcl flow/layout.mk flow/config.mk)
+	$(call stamp,$(ROUTE_DB) $(SDC_FILES) $(SCAN_SDC) flow/read_corners.tcl flow/load_layout.tcl flow/eco.tcl flow/scan_hold_guard.tcl flow/test_mode_nets.tcl flow/report_layout.tcl flow/layout.mk flow/config.mk)
 
 $(ECO_DB) $(ECO_DEF) &: $(ECO_DIR)/inputs.sha
 	$(call stage,eco,$(ECO_DIR),$(PNR_RUN) flow/eco.tcl)
