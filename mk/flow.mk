@@ -174,9 +174,9 @@ $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) &: $(FINAL_DIR)/inputs.sha
 	$(call stage,final,$(FINAL_DIR),$(PNR_RUN) flow/final.tcl)
 	python3 flow/gds.py $(FINAL_DEF) $(FINAL_GDS) --top $(DESIGN_NAME) | tee -a $(FINAL_DIR)/final.log
 
-doc/layout.png: $(FINAL_GDS) flow/picture.py
-	klayout -zz -r flow/picture.py -rd gds=$(FINAL_GDS) -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
-		-rd png=$@ -rd width=1200 -rd height=780
+doc/layout.png: $(FINAL_DEF) flow/picture.py
+	klayout -zz -r flow/picture.py -rd def_file=$(FINAL_DEF) -rd lef_dir=$(PLATFORM_DIR)/lef \
+		-rd png=$@ -rd width=1400 -rd height=820
 
 final: $(FINAL_GDS) doc/layout.png
 
