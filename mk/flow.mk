@@ -55,7 +55,7 @@ define stage
 		$(3) 2>&1 | tee $(2)/$(1).log || { rm -f $@; exit 1; }
 endef
 
-.PHONY: synth floorplan scan place place-modes eqcheck early flow-check cts route eco final signoff
+.PHONY: synth floorplan scan place place-modes eqcheck early flow-check cts route eco final views signoff
 FORCE:
 
 # synthesis
@@ -179,6 +179,22 @@ doc/layout.png: $(FINAL_DEF) flow/picture.py
 		-rd png=$@ -rd width=1400 -rd height=820
 
 final: $(FINAL_GDS) doc/layout.png
+
+# hand-off views: abstract, Liberty and parasitics of each corner, netlist and constraints
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := SS FF
+$(VIEWS_DIR)/sdc/lzd_func.sdc: $(SDC_FILES)
+	@mkdir -p $(@D)
+	cp $(FLOW_SDC) $@
+	sed '/^set_driving_cell/d' constraints/lzd_common.sdc > $(@D)/lzd_common.sdc
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_DEF) $(VIEWS_DIR)/sdc/lzd_func.sdc flow/views.tcl
+	$(call stage,views_$*,$(VIEWS_DIR),env VIEW_CORNER=$* FINAL_DB=$(abspath $(FINAL_DB)) \
+		VIEW_SDC=$(abspath $(VIEWS_DIR)/sdc/lzd_func.sdc) $(PNR_RUN) flow/views.tcl)
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+	cp $(FINAL_NETLIST) $(FINAL_GDS) $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
 
 # every result from the sources, then sign-off and the project's own checks
 CHECK_TARGETS := check-chains check-scan-shift check-x check-bist-netlist check-targets
