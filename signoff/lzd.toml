@@ -56,6 +56,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the last bit of a chain segment for half a cycle where the chain passes from one clock to another"
 
+# APB inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, so the two byte-offset address bits select nothing, and the only writable bits are the write-one-to-act bits 0 (error clear, BIST start) and 3 (BIST refusal clear); synthesis removes the front end's copies of the other bits"
+
 # Crossings: two-flop synchronizers
 [[crossing]]
 scheme = "synchroniser"
