@@ -17,6 +17,8 @@
     bit [7:0] compressed[$];
     bit [7:0] plain[$];
     bit [7:0] decoded[$];
+    int copy_offsets[$];
+    int copy_lengths[$];
 
     function void set_seed(int seed);
       state = state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
@@ -45,6 +47,8 @@
     function void clear();
       compressed.delete();
       plain.delete();
+      copy_offsets.delete();
+      copy_lengths.delete();
     endfunction
 
     function void push_length(int value);
@@ -87,6 +91,8 @@
       push_length(match_length - 4);
       start = plain.size() - offset;
       for (int i = 0; i < match_length; i++) plain.push_back(plain[start + i]);
+      copy_offsets.push_back(offset);
+      copy_lengths.push_back(match_length);
     endfunction
 
     // Append a last sequence of literals only. Its match field is random, because the decoder ignores it.
@@ -260,6 +266,32 @@
         previous = length;
       end
       final_literals(range(0, 5));
+    endfunction
+
+    // Single-chunk copies with no literals between them, each reading the
+    // whole copy before it, so that every decision waits on the one before.
+    function void single_chunk_chain(int count);
+      int previous;
+      int length;
+      clear();
+      sequence_of(48, 48, 16);
+      previous = 16;
+      for (int i = 0; i < count; i++) begin
+        length = range(5, 16);
+        sequence_of(0, length > previous ? length : previous, length);
+        previous = length;
+      end
+    endfunction
+
+    // A long copy, then parked_count short copies that read its output and
+    // park on it, then a last copy that reads the two youngest parked copies.
+    function void shared_blockers(int parked_count);
+      clear();
+      sequence_of(64, 64, 1500);
+      for (int i = 0; i < parked_count; i++) begin
+        sequence_of(0, plain.size() - (100 + 16 * i), 8);
+      end
+      sequence_of(0, 16, 16);
     endfunction
 
     // Build malformed block number index and return its code
@@ -467,6 +499,46 @@
         if (decoded.size() + match_length > BLOCK_LIMIT) return CODE_OVERRUN;
         for (int i = 0; i < match_length; i++) decoded.push_back(decoded[decoded.size() - offset]);
       end
+    endfunction
+
+    // Count the chunks of every match, cut at the lanes and at the end of the first period
+    function int chunk_count(int lanes);
+      int count;
+      int position;
+      int step;
+      int width;
+      count = 0;
+      foreach (copy_lengths[i]) begin
+        if (copy_offsets[i] <= lanes) begin
+          width = (lanes / copy_offsets[i]) * copy_offsets[i];
+          count += (copy_lengths[i] + width - 1) / width;
+        end else begin
+          position = 0;
+          while (position < copy_lengths[i]) begin
+            step = copy_offsets[i] - position % copy_offsets[i];
+            if (step > lanes) step = lanes;
+            if (step > copy_lengths[i] - position) step = copy_lengths[i] - position;
+            position += step;
+            count++;
+          end
+        end
+      end
+      return count;
+    endfunction
+
+    // Cycles from the first input beat to the last output beat when every
+    // match waits on the one before it. A copy issues one chunk a cycle and a
+    // dependent copy is decided four cycles after its source's last chunk, so
+    // each match costs its chunks and three more. Literals enter at 16 bytes
+    // a cycle and the frame leaves at 32. The 128 fixed cycles cover the
+    // latency of the input buffer, the parser, the descriptor FIFO, the copy
+    // loop, the end-of-block flush and the drain's start, with margin.
+    function int cycle_budget(int lanes);
+      int literal_bytes;
+      literal_bytes = plain.size();
+      foreach (copy_lengths[i]) literal_bytes -= copy_lengths[i];
+      return 128 + chunk_count(lanes) + 3 * copy_lengths.size() + (literal_bytes + 15) / 16
+             + (plain.size() + 31) / 32;
     endfunction
 
     // Return the first byte where decoded and plain differ, or -1

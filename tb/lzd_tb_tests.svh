@@ -903,10 +903,26 @@
                    cycles, real'(codec.plain.size()) / real'(cycles)));
   endtask
 
+  task automatic run_bounded(input string label);
+    int block;
+    longint cycles;
+    longint budget;
+    budget = codec.cycle_budget(lzd_pkg::COPY_LANES);
+    block = queue_block(CODE_OK, 1'b0, label);
+    wait_idle(20000, label);
+    cycles = block_done_cycle[block] - block_first_cycle[block] + 1;
+    note($sformatf("%s: %0d bytes in %0d cycles, budget %0d", label, codec.plain.size(), cycles,
+                   budget));
+    if (cycles > budget) fail($sformatf("%s: %0d cycles, over the budget of %0d", label, cycles, budget));
+  endtask
+
   task automatic test_hazards();
     int destination;
     int length;
     int offsets[4];
+    int block;
+    longint cycles;
+    longint budget;
     start_up();
 
     // DR-1 with a long match that holds the copy engine and short sequences that wait on it
@@ -987,6 +1003,42 @@
     run_hazard("DR-12 abutting copies, each reading the one before");
     codec.dependent_chain(300, 1'b1);
     run_hazard("DR-12 dependent copies behind partial literal words");
+
+    // time chains of dependent single-chunk copies
+    for (int i = 0; i < 2; i++) begin
+      codec.single_chunk_chain(200);
+      run_bounded("dependent single-chunk copies");
+    end
+
+    // time a literal block, which the parser takes at 16 bytes a cycle
+    codec.literal_block(BLOCK_LIMIT);
+    run_bounded("16384 literals");
+
+    // park copies on a long copy, then read the two youngest of them in one copy
+    for (int parked = 2; parked <= 7; parked++) begin
+      codec.shared_blockers(parked);
+      run_bounded($sformatf("last copy reads two of %0d parked copies", parked));
+    end
+
+    // End a block on a parked copy while the next block fills the copy pipeline in the other set.
+    note("block ending on a parked copy, then a long copy in the other set");
+    codec.clear();
+    codec.sequence_of(64, 64, 1500);
+    codec.sequence_of(0, 700, 24);
+    budget = codec.cycle_budget(lzd_pkg::COPY_LANES);
+    block = queue_block(CODE_OK, 1'b0, "last copy parked");
+    codec.clear();
+    codec.sequence_of(16, 1, 16000);
+    codec.final_literals(3);
+
+    // The next block's copy can be decided while the last copy is parked, and
+    // a decided copy issues all its chunks first, so they count here too.
+    budget += codec.cycle_budget(lzd_pkg::COPY_LANES);
+    void'(queue_block(CODE_OK, 1'b0, "offset 1 length 16000"));
+    wait_idle(20000, "block ending on a parked copy");
+    cycles = block_done_cycle[block] - block_first_cycle[block] + 1;
+    note($sformatf("last copy parked: %0d cycles, budget %0d", cycles, budget));
+    if (cycles > budget) fail($sformatf("last copy parked: %0d cycles, over the budget of %0d", cycles, budget));
 
     // run the hazard blocks back to back
     note("hazard blocks back to back");
