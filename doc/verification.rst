@@ -1,0 +1,96 @@
+Veranda-LZD verification
+========================
+
+The design is verified at three levels: the reference models and model checks that came before
+the RTL, the self-checking top-level testbench on the RTL and on netlists, and the project's own
+netlist checks for what the sign-off command does not judge. ``signoff`` judges the bench,
+coverage, mutants, gate-level simulation and equivalence.
+
+Testbench
+---------
+
+The testbench (``tb/``) was written from *Veranda-LZD interface*. It carries its own LZ4 encoder
+for random well-formed blocks, builders for malformed and hazard blocks, and a reference decoder,
+so every output byte, ``tkeep``, ``tlast`` and ``tuser`` is compared. The ring is checked in every
+cycle. ``make bench`` runs all eleven runs in about 8 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``test=workload``
+     - the fixed 3:1 corpus back to back with ``m_axis_tready`` high; prints
+       ``FIGURE output_bytes_per_cycle`` and ``FIGURE copy_lanes``; gives the activity for power
+   * - ``test=random`` (seeds 1 and 2)
+     - literal-only blocks, offsets 1 to 33, 100, 191 and up to the destination, overlapping
+       matches, 16 KB blocks, back-to-back and empty blocks
+   * - ``test=stalls``
+     - random output back-pressure and input gaps
+   * - ``test=errors``
+     - every abort code, each TRUNCATED case, each followed by a good block; ``ERROR`` and the
+       counters over APB
+   * - ``test=resets``
+     - each reset alone in mid-traffic, and an access in the first cycle after each reset ends
+   * - ``test=regs``
+     - every APB register and strobe, unmapped addresses, TAP IDCODE, BYPASS and SCAN_CFG
+   * - ``test=bist``
+     - BIST from APB and from the TAP, a start refused while decoding, starts from both ports in
+       the same cycle and a cycle apart
+   * - ``test=bist_stuck`` (two runs)
+     - a stuck bit in a history bank and in a descriptor FIFO macro, reported with its first
+       failing address
+   * - ``test=hazards``
+     - the review cases DR-1, DR-5, DR-6, DR-7 and DR-12, chains of dependent copies, parked
+       blockers and a block ending on a parked copy, each with a cycle budget
+
+Coverage and mutants
+--------------------
+
+With all eleven runs, lines and branches reach 90% (sign-off run on commit f18bbf1). The mutants
+check caught 27 of 30 mutants over all modules and 17 of 20 in control logic on the bench of
+commit 8a8b80c. The cycle budgets added to ``test=hazards`` since then catch the input buffer's
+prefetch-count mutant. These survivors remain, and are weaknesses of the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Effect
+     - Why the bench misses it
+   * - ``lzd_replay``: youngest-blocker tag term stuck at 0
+     - a parked copy may wait on an older blocker than the youngest
+     - the mutation hits one pair of slots, which the hazard blocks do not produce
+   * - ``lzd_replay``: ``slot_issued`` of slot 10 inverted
+     - a younger copy may be delayed by up to two cycles
+     - no stimulus found that shows it at the ports
+   * - ``lzd_replay``: wake-up term stuck at 0 or at 1 (two mutants)
+     - about one cycle more for each wake-up through one slot
+     - the dependent chain's budget leaves more margin than the 12 cycles that this adds
+   * - ``lzd_copy``: set compare in the end-of-block drain inverted
+     - a block ends one cycle earlier, after its last write has reached the merge buffer
+     - the frame is still correct, and the interface does not fix the frame's first cycle
+
+Not checked by the bench: the same-cycle rules of ``ERROR``, the counters and ``BIST_STATUS``
+(the core cycle of an APB write is not visible at the ports), an APB access already handed to the
+core when its reset starts, counter wrap, and BIST faults that only the descending March elements
+find.
+
+Models and model checks
+-----------------------
+
+``model/lz4_block.py`` decodes a block with the interface's acceptance and error rules and is
+tested against the standard LZ4 compressor (``make model-test``). The cycle model and its results
+are in the run record *Cycle model on the corpus*. Two Murphi models of the copy protocol run
+under ``make model`` (outside CI), and the run record *Murphi runs of copy ordering and replay*
+gives their sizes, results and what they leave out.
+
+Netlist checks
+--------------
+
+``make checks`` traces and shifts the 16 scan chains, checks that no control output is unknown
+after reset in four-state simulation of the RTL and a netlist, runs BIST on a netlist from APB
+and from the TAP with and without a stuck bit, and measures the SLVT share, the hold-buffer share,
+utilization and the ring's latency and pin order. ``make checks-bad`` shows each check failing on
+a bad input. The run record *Netlist checks* gives the figures and the netlists they were
+measured on.
