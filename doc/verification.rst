@@ -92,5 +92,5 @@ Netlist checks
 after reset in four-state simulation of the RTL and a netlist, runs BIST on a netlist from APB
 and from the TAP with and without a stuck bit, and measures the SLVT share, the hold-buffer share,
 utilization and the ring's latency and pin order. ``make checks-bad`` shows each check failing on
-a bad input. The run record *Netlist checks* gives the figures and the netlists they were
+a bad input. The run record *Netlist checks on the placed netlist* gives the figures and the netlists they were
 measured on.
