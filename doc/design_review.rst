@@ -119,8 +119,9 @@ plusargs (see *Veranda-LZD testbench*).
      - Every unfinished copy holds a replay-table slot, and a parked copy watches its blocker's
        slot in every cycle, so no wake-up can be lost. A younger copy refused credits moves
        aside so that the oldest copy can take the decision slot.
-     - Murphi pipeline model (``plan_retry`` keeps finding the hang of the old rule); copy unit
-       bench (dependent copy decided in the cycle of its source's write)
+     - Murphi pipeline model (``plan_retry`` keeps finding the hang of the old rule);
+       ``test=hazards`` (chains of dependent copies, parked blockers, a block ending on a parked
+       copy)
    * - DR-14
      - minor
      - Found by the Murphi message model. A credit refusal held as state goes stale: the copy was
@@ -128,7 +129,8 @@ plusargs (see *Veranda-LZD testbench*).
        although the copy is now the oldest and could take its entries.
      - Credits are decided again in every cycle from the present free counts and the present
        oldest copy. No refusal is stored.
-     - Murphi message model; ``test=hazards``
+     - Murphi message model. ``test=hazards`` puts the merge buffer under the same credit
+       pressure, but the counterexample's exact timing is not reproduced at the ports.
 
 The review found these parts of the plan sound: 16 KB per history set, a 32-byte source window
 spanning three different banks, the drain's 512 cycles fitting inside a block's decode, offsets up
