@@ -88,3 +88,23 @@ once the clock tree and routing exist.
      - 325
      - 24,739
      - *First full sign-off*
+   * - routed, FIFO pins off M5 tracks, scan-mode hold
+     - 476b281
+     - detailed route
+     - +0.2
+     - 0
+     - +14.4 (FF)
+     - 0 (3 edges over the reserve)
+     - 0
+     - 24,694
+     - *Second full sign-off*
+   * - second full sign-off
+     - 476b281
+     - sign-off
+     - -7.8 (one reset path)
+     - -7.8
+     - +13.2 (scan modes, FF)
+     - 0 (3 edges over the reserve)
+     - 0
+     - 24,694
+     - *Second full sign-off*
