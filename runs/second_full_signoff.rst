@@ -82,6 +82,14 @@ Report
            fail static/u_tap.test_mode: u_tap.test_mode: matches no crossing that an earlier entry has not taken
            fail reset/core_rst_n: apb_rst_n to u_apb.apb_prdata[0]: stage 1 of 2 (u_apb.apb_prdata[0]) must feed one flip-flop of its own clock and nothing else ... and 2045 more
 
+Later lines:
+
+::
+
+   ERROR coverage     1 of 2 items passed, 2863 s
+           error run: run test=hazards,seed=8 of lzd_tb does not pass: BENCH FAIL [13957.000 ns, cycle 13956] 16384 literals: 1625 cycles, over the budget of 1600
+   PASS  bench        16 of 16 items passed, 2863 s
+
 The timing reports of every mode were on disk when this record was written, although their summary
 lines were not yet printed. They show hold met everywhere (worst +38.2 ps at SS and +13.2 ps at FF), no pin over
 the slew limit, and one setup miss:
@@ -117,6 +125,11 @@ The scan stitch ends a chain segment on ``u_apb.u_core_rst_sync.stage1_q``, so t
 lockup latch ``scan_lockup_0`` as well as its second stage. The stitch must keep each
 synchronizer's first stage directly ahead of its second stage in a chain. The cause of the
 ``static/u_tap.test_mode`` failure was not found.
+
+Under coverage, the hazards test (seed 8) took 1,625 cycles for its 16,384 literals, 25 over the
+bench's throughput budget, so line and branch coverage were not measured. The same test passed in the
+bench check. This belongs to the testbench. Two testbench files had uncommitted changes in the
+working tree during the run, so the bench and coverage results may differ from a clean checkout.
 
 Results
 -------
@@ -169,8 +182,7 @@ Not checked
 -----------
 
 When this record was written, about 50 minutes into the run, it had not printed the results of rtl, equiv, power, ir, drc,
-routing, parasitics, electrical, slack, corners, macros, bench, coverage, mutants and gate-level
-simulation. The kit deck had finished 19 of its 101 DRC windows. The routing check's first pass over
+routing, parasitics, electrical, slack, corners, macros, mutants and gate-level simulation. The kit deck had finished 19 of its 101 DRC windows. The routing check's first pass over
 the strip west of x = 69.5 um found 46 markers on M1 to M3 (17 metal spacing, 21 end-of-line
 keep-out, 5 corner spacing, 3 minimum width), which the check was still examining.
 The router itself reported none. The equivalence check, power and IR drop therefore remain unmeasured
