@@ -95,10 +95,21 @@ Later lines:
            error run: with no mutant on, run test=hazards,seed=8 of lzd_tb does not pass on the RTL as Yosys reads it: BENCH FAIL [16894.000 ns, cycle 16893] last copy parked: 1188 cycles, over the budget of 284
    FAIL  power        5 of 6 items passed, 3213 s
            fail pending/*: nothing fails under the pending row lzd:power: remove the row
+   PASS  macros       15 of 15 items passed, 3304 s
+   FAIL  parasitics   3 of 4 items passed, 3409 s
+           fail pending/*: nothing fails under the pending row lzd:parasitics: remove the row
+   FAIL  electrical   31 of 32 items passed, 3410 s
+           fail pending/slew/*: nothing fails under the pending row lzd:electrical:slew/*: remove the row
+   FAIL  slack        117 of 122 items passed, 3423 s
+           fail setup/func/SS: -0.00776 ns (at least 0), core_rst_n to u_regs.u_req_sync.stage1_q$_DFF_P_/D; 1 of 33569 endpoints miss, by 0.00776 ns in all
+           fail setup/bist/SS: -0.00776 ns (at least 0), core_rst_n to u_regs.u_req_sync.stage1_q$_DFF_P_/D; 1 of 33557 endpoints miss, by 0.00776 ns in all
+           fail setup/tap/SS: -0.00776 ns (at least 0), core_rst_n to u_regs.u_req_sync.stage1_q$_DFF_P_/D; 1 of 33569 endpoints miss, by 0.00776 ns in all
+           fail pending/hold/scan_shift/*: nothing fails under the pending row lzd:slack:hold/scan_shift/*: remove the row
+           fail pending/hold/scan_capture/*: nothing fails under the pending row lzd:slack:hold/scan_capture/*: remove the row
+   PASS  corners      20 of 20 items passed, 3423 s
 
-The timing reports of every mode were on disk when this record was written, although their summary
-lines were not yet printed. They show hold met everywhere (worst +38.2 ps at SS and +13.2 ps at FF), no pin over
-the slew limit, and one setup miss:
+The timing reports show hold met in every mode (worst +38.2 ps at SS and +13.2 ps at FF), no pin
+over the slew limit, and one setup miss:
 
 ::
 
@@ -112,8 +123,8 @@ the slew limit, and one setup miss:
 Remaining misses
 ----------------
 
-The LVS short is gone, and the LVS, rtl and power failures above are only stale rows in the pending
-list, now removed. The final netlist is read again, and rtl and power pass every item.
+The LVS short is gone. The failures of lvs, rtl, power, parasitics and electrical, and the hold items
+of slack, are only stale rows in the pending list, now removed. The final netlist is read again, and rtl and power pass every item.
 
 The 32 unread inputs are real. The registers are word aligned, so ``apb_paddr[1:0]`` select nothing,
 and the only writable bits are bits 0 and 3 of ``apb_pwdata``. Synthesis removes the front end's
@@ -189,8 +200,8 @@ the SRAMs' typical-only models, so they are estimates. The views have not been r
 Not checked
 -----------
 
-When this record was written, about 50 minutes into the run, it had not printed the results of equiv, ir, drc, routing,
-parasitics, electrical, slack, corners, macros and gate-level simulation. The kit deck had finished 19 of its 101 DRC windows. The routing check's first pass over
+When this record was written, about 58 minutes into the run, it had not printed the results of
+equiv, ir, drc, routing and gate-level simulation. The kit deck had finished 19 of its 101 DRC windows. The routing check's first pass over
 the strip west of x = 69.5 um found 46 markers on M1 to M3 (17 metal spacing, 21 end-of-line
 keep-out, 5 corner spacing, 3 minimum width), which the check was still examining.
 The router itself reported none. The equivalence check and IR drop therefore remain unmeasured on the
