@@ -147,7 +147,8 @@ synchronizer's first stage directly ahead of its second stage in a chain. The ca
 Under coverage, the hazards test (seed 8) took 1,625 cycles for its 16,384 literals, 25 over the
 bench's throughput budget, so line and branch coverage were not measured. The same test passed in the
 bench check. The mutants check's run of the same test on the RTL as Yosys reads it, without delays,
-failed its parked-copy budget (1,188 cycles against 284). Both belong to the testbench. Two testbench files had uncommitted changes in the
+failed its parked-copy budget (1,188 cycles against 284). Both belong to the testbench, and the
+mutants check stays under its existing pending row. Two testbench files had uncommitted changes in the
 working tree during the run, so the bench and coverage results may differ from a clean checkout.
 
 Results
