@@ -28,7 +28,7 @@ ci: model-test
 	@echo "ci: every step passed"
 
 ci-flow:
-	$(MAKE) -j 1 --no-print-directory place eqcheck early flow-check check-chains check-x
+	$(MAKE) -j 1 --no-print-directory place equivalence early flow-check check-chains check-x
 
 # Bench and mutants through sign-off
 signoff-ci:

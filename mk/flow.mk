@@ -55,7 +55,7 @@ define stage
 		$(3) 2>&1 | tee $(2)/$(1).log || { rm -f $@; exit 1; }
 endef
 
-.PHONY: synth floorplan scan place place-modes eqcheck early flow-check cts route eco final views signoff
+.PHONY: synth floorplan scan place place-modes equivalence early flow-check cts route eco final views signoff
 FORCE:
 
 # synthesis
@@ -119,7 +119,7 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha
 		PLACE_NETLIST=$(abspath $(PLACE_NETLIST)) SYNTH_DIR=$(abspath $(SYNTH_DIR)) $(EQUIV_RUN))
 	@touch $@
 
-eqcheck: $(EQUIV_DIR)/equivalent
+equivalence: $(EQUIV_DIR)/equivalent
 
 # constraints and taps on the placed layout
 early: $(PLACE_DEF)
