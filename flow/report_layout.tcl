@@ -39,7 +39,7 @@ puts $report [format "cells %d, cell area %.1f um2, macros %.1f um2, taps %.1f u
 puts $report [format "SLVT cells %d (%.1f%%)" [dict get $counts SLVT] [expr {100.0 * [dict get $counts SLVT] / $cells}]]
 
 # Clock latency and skew at the registers
-# The arrivals are the sign-off helper's, midway between early and late, with the macros left out.
+# The arrivals are those of sign-off's mean-arrival procedure, midway between early and late, with the macros left out.
 foreach clock {core_clk apb_clk tck} {
   dict for {corner pins} [::clock_arrival::sinks $clock] {
     set times [dict values $pins]

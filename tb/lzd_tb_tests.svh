@@ -542,7 +542,7 @@
     check_counters("after TAP");
   endtask
 
-  // BIST helpers
+  // BIST tasks
   // Poll until BIST is done and check that both streams were held off
   // between the first and the last poll that saw it running.
   realtime bist_first_running;

@@ -150,7 +150,7 @@ begin
   m.kind := k;
 end;
 
--- Merge buffer helpers
+-- Merge buffer functions
 
 function min2(a: Pos; b: Pos): Pos;
 begin
@@ -209,7 +209,7 @@ begin
   endfor;
 end;
 
--- Engine helpers
+-- Engine functions
 
 function unfinished(c: CopyId): boolean;
 begin

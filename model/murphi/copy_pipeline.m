@@ -80,7 +80,7 @@ var
   block_length: Pos;
   finished: boolean;
 
--- Helpers
+-- Functions
 
 function min2(a: Pos; b: Pos): Pos;
 begin
