@@ -48,9 +48,9 @@ Coverage and mutants
 --------------------
 
 With all eleven runs, lines reach 99.3% and branches 98.8% (sign-off run on commit a98a411). The mutants
-check caught 27 of 30 mutants over all modules and 17 of 20 in control logic on the bench of
-commit 8a8b80c. The cycle budgets added to ``test=hazards`` since then catch the input buffer's
-prefetch-count mutant. These survivors remain, and are weaknesses of the bench:
+check caught 28 of 30 mutants over all modules and 17 of 20 in control logic (CI run on commit
+2f86da5). The cycle budgets in ``test=hazards`` catch the input buffer's prefetch-count mutant,
+which survived an earlier bench. These survivors remain, and are weaknesses of the bench:
 
 .. list-table::
    :header-rows: 1
