@@ -106,3 +106,9 @@ load_ff = 4.0
 figure = "output_bytes_per_cycle_at_32_lanes"
 value = "bench_output_bytes_per_cycle * 32 / bench_copy_lanes"
 min = 24.0
+
+# Outline fixed at RTL freeze: 1.6:1 at 52% utilization of the frozen
+# design gives a die of 281.772 x 177.930 um. Later changes fit inside it.
+[[goal]]
+figure = "die_area_um2"
+max = 50136.0
