@@ -24,6 +24,12 @@ class Config:
     window_lengths: bool = False
     dual_issue: bool = False
     bank_schedule: bool = False
+    rtl_parser: bool = False
+    long_runs: bool = False
+    register_reuse: bool = False
+    second_parks: bool = True
+    pack: bool = False
+    decisions: int = 1
 
     # queues, buffers and latencies
     merge_entries: int = 32
@@ -40,6 +46,8 @@ class Config:
     literal_bytes: int = 16
     window_bytes: int = 32
     visible_after: int = 6
+    input_latency: int = 4
+    drain_latency: int = 5
 
 
 @dataclass
@@ -89,6 +97,10 @@ class Stats:
     chunks: int = 0
     issue_cycles: int = 0
     dual_issues: int = 0
+    packed_issues: int = 0
+    packed_bytes: int = 0
+    decisions: int = 0
+    last_beat: int = 0
     parks: int = 0
     retries: int = 0
     retries_failed: int = 0
@@ -138,6 +150,18 @@ def length_bytes(length):
 def parser_cost(sequence, config):
     literal_extra = length_bytes(sequence.literals)
     match_extra = length_bytes(sequence.match - 4) if sequence.match else 0
+    if config.rtl_parser:
+        # The token's cycle takes up to 14 literals, the offset and one guessed match-length byte.
+        # A guess of 255 costs a redirect cycle, and every further length byte a cycle.
+        match_cycles = 0 if match_extra <= 1 else match_extra
+        if sequence.literals < 15:
+            return 1 + match_cycles
+        literal_cycles = -(-sequence.literals // config.literal_bytes)
+        if config.long_runs:
+            # The first literal-length byte is decoded with the token, and the offset is taken
+            # with the last literal piece.
+            return literal_extra + literal_cycles + match_extra
+        return 1 + literal_extra + literal_cycles + (1 if sequence.match else 0) + match_extra
     if config.window_lengths:
         literal_extra = max(literal_extra - 1, 0)
         match_extra = max(match_extra - 1, 0)
@@ -172,6 +196,8 @@ class Simulator:
 
         # copy engine state
         self.current = None
+        self.decided = False
+        self.pair = None
         self.parked = []
         self.unfinished = {}
         self.events = defaultdict(list)
@@ -241,15 +267,16 @@ class Simulator:
         return read_cycle - self.entries[queue[0]].ready >= self.config.flush_age
 
     # copy engine
-    def next_chunk(self, copy):
+    def next_chunk(self, copy, room=None):
         lanes = self.config.lanes
+        room = lanes if room is None else room
         start, _ = copy.source_range
         remainder = copy.done % copy.offset
         if copy.offset <= lanes:
-            length = min(lanes, copy.length - copy.done)
+            length = min(room, copy.length - copy.done)
             reads = [] if copy.done else [(start, min(copy.offset, copy.length))]
         else:
-            length = min(lanes, copy.length - copy.done, copy.offset - remainder)
+            length = min(room, copy.length - copy.done, copy.offset - remainder)
             reads = [(start + remainder, length)]
         return Chunk(copy, copy.dest + copy.done, length, reads,
                      copy.done + length == copy.length)
@@ -267,7 +294,8 @@ class Simulator:
         saved = 0
         block = chunk.copy.block
         for word, low, high in words:
-            if self.config.bank_schedule and self.word_on_hand(block, word, low, high, cycle):
+            if (self.config.bank_schedule or self.config.register_reuse) and \
+                    self.word_on_hand(block, word, low, high, cycle):
                 saved += 1
                 continue
             banks.append(bank_of(block, word))
@@ -278,6 +306,8 @@ class Simulator:
         held = self.held_words.get((block, word))
         if held is not None and all(visible[p] is not None and visible[p] <= held for p in range(low, high)):
             return True
+        if not self.config.bank_schedule:
+            return False
         return (block, word) in self.entries and all(
             visible[p] is not None and visible[p] <= cycle + 1 for p in range(low, high))
 
@@ -338,7 +368,11 @@ class Simulator:
         self.stats.bank_reads_saved += saved
         self.stats.bank_delays += delay
         self.stats.chunks += 1
-        self.held_words = {(chunk.copy.block, word): cycle + 1 + delay for word, _, _ in words}
+        held = {(chunk.copy.block, word): cycle + 1 + delay for word, _, _ in words}
+        if self.pair is not None:
+            self.held_words.update(held)
+        else:
+            self.held_words = held
         self.events[cycle + 5 + delay].append(("write", chunk))
         if chunk.last:
             self.events[cycle + config.visible_after + delay].append(("complete", chunk.copy))
@@ -359,14 +393,23 @@ class Simulator:
     def decide(self, cycle, first):
         """Run one decision and return the chunk it issued, if any."""
         stats = self.stats
-        half = self.config.lanes // 2
+        config = self.config
+        half = config.lanes // 2
+        pack = config.pack and first is not None
+        room = config.lanes - first.length if pack else None
+        if first is None:
+            self.decided = False
+        can_decide = not pack or config.decisions >= 2 or not self.decided
 
         # next chunk of the copy in progress
         if self.current is not None:
-            chunk = self.next_chunk(self.current)
-            if first is not None and chunk.length > half:
-                return self.missed("long")
-            reason = self.try_issue(chunk, cycle, first is not None)
+            if pack:
+                chunk = self.next_chunk(self.current, room)
+            else:
+                chunk = self.next_chunk(self.current)
+                if first is not None and chunk.length > half:
+                    return self.missed("long")
+            reason = self.try_issue(chunk, cycle, first is not None and not pack)
             if reason is not None:
                 if first is None:
                     self.count_stall(reason)
@@ -375,28 +418,39 @@ class Simulator:
                 self.current = None
             return chunk
 
+        if not can_decide:
+            return self.missed("decision")
         copy, source = self.candidate(cycle)
         if copy is None:
             return self.missed("empty")
+        self.decided = True
+        stats.decisions += 1
 
         # block end marker
         if isinstance(copy, int):
-            if first is None:
+            if first is None or pack:
                 self.fifo.popleft()
                 self.block_end_seen[copy] = True
             return self.missed("end")
 
-        chunk = self.next_chunk(copy)
-        if first is not None and chunk.length > half:
-            return self.missed("long")
+        if pack:
+            chunk = self.next_chunk(copy, room)
+            # The pair writes one destination window of four words, one word a partition.
+            if copy.block != first.copy.block or \
+                    (chunk.dest + chunk.length - 1) // WORD_BYTES - first.dest // WORD_BYTES >= BANKS:
+                return self.missed("span")
+        else:
+            chunk = self.next_chunk(copy)
+            if first is not None and chunk.length > half:
+                return self.missed("long")
 
         # replay decision
         blocker = self.blocker(copy)
         if blocker is not None:
-            if first is not None:
+            if first is not None and not (pack and config.second_parks):
                 return self.missed("blocked")
             if source == "fifo":
-                if len(self.parked) >= self.config.replay_entries:
+                if len(self.parked) >= config.replay_entries:
                     stats.stall_replay_full += 1
                     self.miss = "replay full"
                     return None
@@ -418,7 +472,7 @@ class Simulator:
             copy.woken = False
             return None
 
-        reason = self.try_issue(chunk, cycle, first is not None)
+        reason = self.try_issue(chunk, cycle, first is not None and not pack)
         if reason is not None:
             if first is None:
                 self.count_stall(reason)
@@ -445,11 +499,24 @@ class Simulator:
 
     def copy_engine(self, cycle):
         self.miss = None
+        self.pair = None
         first = self.decide(cycle, None)
         if first is None:
             self.stats.copy_idle[self.miss] += 1
             return
         self.stats.issue_cycles += 1
+
+        # second piece in the lanes that the first leaves
+        if self.config.pack and first.length < self.config.lanes:
+            self.miss = None
+            self.pair = first
+            second = self.decide(cycle, first)
+            if second is not None:
+                self.stats.packed_issues += 1
+                self.stats.packed_bytes += second.length
+            else:
+                self.stats.dual_misses[self.miss] += 1
+            return
 
         # second chunk when both fit in half the lanes
         if self.config.dual_issue and first.length <= self.config.lanes // 2:
@@ -616,6 +683,7 @@ class Simulator:
                 raise RuntimeError("cycle limit reached")
 
         stats.cycles = cycle
+        stats.last_beat = self.drain_free_at + self.config.input_latency + self.config.drain_latency
         stats.output_bytes = sum(length for _, _, length in self.blocks)
         stats.block_done = list(self.block_complete)
         self.check()
@@ -645,6 +713,7 @@ def summary(name, stats):
     return {
         "case": name,
         "rate": stats.output_bytes / stats.cycles,
+        "beat rate": stats.output_bytes / stats.last_beat,
         **{f"{key} bound": value for key, value in limit.items()},
         "lowest": min((key for key in limit if key != "sequence"), key=limit.get),
         "cycles": stats.cycles,
@@ -676,6 +745,28 @@ CASES = [
     ("32, all remedies, 48 entries", Config(**ALL, merge_entries=48)),
     ("24, all remedies", Config(lanes=24, **ALL)),
     ("16, all remedies", Config(lanes=16, **ALL)),
+    ("16, RTL parser", Config(lanes=16, rtl_parser=True)),
+    ("16, RTL parser, headroom", Config(lanes=16, rtl_parser=True, parser_headroom=3)),
+    ("16, RTL parser, packed", Config(lanes=16, rtl_parser=True, parser_headroom=3, pack=True)),
+    ("16, RTL parser, packed, schedule", Config(lanes=16, rtl_parser=True, parser_headroom=3, pack=True,
+                                                bank_schedule=True)),
+    ("16, RTL parser, packed, two decisions", Config(lanes=16, rtl_parser=True, parser_headroom=3, pack=True,
+                                                     decisions=2, bank_schedule=True)),
+    ("16, long runs, packed, two decisions", Config(lanes=16, rtl_parser=True, long_runs=True, parser_headroom=3,
+                                                    pack=True, decisions=2, bank_schedule=True)),
+    ("16, long runs, packed, two decisions, reuse", Config(lanes=16, rtl_parser=True, long_runs=True,
+                                                           parser_headroom=3, pack=True, decisions=2,
+                                                           register_reuse=True)),
+    ("16, long runs, packed, two decisions, no reuse", Config(lanes=16, rtl_parser=True, long_runs=True,
+                                                              parser_headroom=3, pack=True, decisions=2)),
+    ("16, long runs, packed, two decisions, one park", Config(lanes=16, rtl_parser=True, long_runs=True,
+                                                              parser_headroom=3, pack=True, decisions=2,
+                                                              register_reuse=True, second_parks=False)),
+    ("16, long runs, packed, reuse", Config(lanes=16, rtl_parser=True, long_runs=True, parser_headroom=3,
+                                            pack=True, register_reuse=True)),
+    ("16, pairs, packed, schedule", Config(lanes=16, **PAIRS, rtl_parser=True, pack=True, bank_schedule=True)),
+    ("16, pairs, packed, two decisions", Config(lanes=16, **PAIRS, rtl_parser=True, pack=True, decisions=2,
+                                                bank_schedule=True)),
 ]
 
 
@@ -684,7 +775,8 @@ def report_detail(stats):
         f"  sequences {stats.sequences}, parser busy {stats.parser_busy} cycles, pairs {stats.parser_pairs}",
         f"  parser stalls: credit {stats.parser_stall_credit}, fifo {stats.parser_stall_fifo}, "
         f"input {stats.parser_stall_input}, set {stats.parser_stall_set}",
-        f"  chunks {stats.chunks} in {stats.issue_cycles} issue cycles, dual {stats.dual_issues}",
+        f"  chunks {stats.chunks} in {stats.issue_cycles} issue cycles, dual {stats.dual_issues}, "
+        f"packed {stats.packed_issues} ({stats.packed_bytes} bytes), decisions {stats.decisions}",
         f"  parks {stats.parks}, retries {stats.retries}, failed on wake-up {stats.retries_failed}, "
         f"failed when idle {stats.retries_idle_failed}, replay full {stats.stall_replay_full}",
         f"  copy stalls: credit {stats.stall_credit}, bank hold {stats.stall_bank_hold}, "
@@ -720,16 +812,17 @@ def main():
         stats = Simulator(blocks, config).run()
         row = summary(name, stats)
         rows.append(row)
-        print(f"  {row['rate']:.2f} bytes a cycle in {stats.cycles} cycles; bounds parser "
+        print(f"  {row['rate']:.2f} bytes a cycle in {stats.cycles} cycles, {row['beat rate']:.2f} to the last "
+              f"output beat in {stats.last_beat}; bounds parser "
               f"{row['parser bound']:.2f}, issue {row['issue bound']:.2f}, bank {row['bank bound']:.2f}")
         print("\n".join(report_detail(stats)), flush=True)
 
     print()
     # summary table
-    print(f"{'case':<36} {'B/cyc':>6} {'seq':>6} {'parser':>6} {'issue':>6} {'bank':>6} {'lowest':>6} "
+    print(f"{'case':<36} {'B/cyc':>6} {'beat':>6} {'seq':>6} {'parser':>6} {'issue':>6} {'bank':>6} {'lowest':>6} "
           f"{'replay':>6} {'credit':>6} {'hold':>5} {'merge':>5} {'parked':>6} {'parser credit':>13}")
     for row in rows:
-        print(f"{row['case']:<36} {row['rate']:>6.2f} {row['sequence bound']:>6.2f} {row['parser bound']:>6.2f} "
+        print(f"{row['case']:<36} {row['rate']:>6.2f} {row['beat rate']:>6.2f} {row['sequence bound']:>6.2f} {row['parser bound']:>6.2f} "
               f"{row['issue bound']:>6.2f} {row['bank bound']:>6.2f} {row['lowest']:>6} "
               f"{row['failed retries'] + row['parks']:>6} {row['copy credit stalls']:>6} {row['bank holds']:>5} "
               f"{row['peak merge']:>5} {row['peak replay']:>6} {row['parser credit stalls']:>13}")
