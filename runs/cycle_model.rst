@@ -6,7 +6,7 @@ parser, the descriptor FIFO, the replay decision and queue, the seven-cycle copy
 buffer with its credits and the four banks of each history set. It carries no data, only the
 cycle in which each output byte becomes visible. Every run checks that no chunk reads a byte
 before that cycle, that every byte is written exactly once and that nothing is left in a queue at
-the end. You run it with ``make cycle-model``, which takes about 12 s for the 14 cases below.
+the end. You run it with ``make cycle-model``, which takes about 25 s for the 26 cases, the first 14 in the table below.
 
 The input is the throughput corpus in ``tests/cases/corpus``: eight blocks of 16,384 bytes,
 131,072 bytes decoded from 43,350 compressed bytes (3.02:1).
@@ -287,10 +287,74 @@ exceed 21 to 22 bytes a cycle on this corpus, the throughput target and the bank
 must be decided together before the RTL of the copy engine is frozen. Such a change goes through
 the same review as the plan.
 
+Calibration and packed issue at 16 lanes
+----------------------------------------
+
+The first cases above take one extra length byte a cycle and stop at the end of the last block's
+decode. The design as built takes one guessed match-length byte in the token's cycle, and the
+testbench's workload figure runs from the first input beat to the last output beat, so it also
+holds the last block's 512-cycle drain. With the rule ``rtl_parser`` and the column ``beat`` (to
+the last output beat, with four cycles of input latency and five of drain latency), the model
+gives 10.30 bytes a cycle at 16 lanes, against the testbench's 10.13 on the same RTL. The model is
+1.7% optimistic there.
+
+At 16 lanes the copy engine moves 9.97 bytes a chunk on average, because a 12-byte match leaves
+four lanes idle and a longer one is cut at 16. Packed issue fills the lanes that the first piece
+of a cycle leaves with a second piece, either the rest of the same copy or the first piece of the
+next copy, which then has its own replay decision in the same cycle. The parser then binds, and
+its long literal runs (86 of the corpus's 9,777 sequences, 407 cycles) are taken faster: the first
+literal-length byte with the token, and the offset with the last literal piece.
+
+.. list-table:: 16 lanes, measured to the last output beat (decode-only rate in brackets)
+   :header-rows: 1
+
+   * - Case
+     - Bytes a cycle
+     - Parser bound
+     - Issue bound
+   * - design as built (``16, RTL parser, headroom``)
+     - 10.30 (10.74)
+     - 12.87
+     - 10.99
+   * - packed, one decision a cycle
+     - 11.01 (11.51)
+     - 12.87
+     - 11.86
+   * - packed, one decision, register reuse and merge-buffer reads
+     - 11.78 (12.35)
+     - 12.87
+     - 12.67
+   * - packed, two decisions, register reuse and merge-buffer reads
+     - 12.22 (12.84)
+     - 12.87
+     - 13.50
+   * - long runs, packed, two decisions, no reuse
+     - 12.06 (12.67)
+     - 13.09
+     - 13.35
+   * - long runs, packed, two decisions, register reuse, one park a cycle
+     - 12.42 (13.06)
+     - 13.09
+     - 13.61
+   * - parser pairs, packed, two decisions
+     - 13.40 (14.15)
+     - 23.11
+     - 14.47
+
+The case chosen for the RTL is the long-run parser with packed issue, two decisions a cycle,
+register reuse and one park a cycle (12.42). The review of that change (*Veranda-LZD design
+review*) found rules that the model had left free, each of which costs rate: one descriptor taken
+into the copy engine a cycle (11.83 if nothing is held ahead of it, 12.33 with two held), a reused
+word that holds its bank against the other piece and against a flush of that word (12.42 to
+12.31), and short-offset pieces in whole periods (no loss). With these rules together the model
+gives about 12.3, against the 12.0 that the testbench must show. Parser pairs with packed issue
+give 13.40, at the cost of a second sequence decoder and two descriptor pushes a cycle.
+
 Not checked
 -----------
 
-- The model has not been compared with RTL cycle counts.
+- The model has been compared with the RTL on the whole workload only (10.30 against 10.13), not
+  block by block.
 - Merge-buffer write ports are not limited. The remedy cases use up to two literal writes and
   two chunk writes a cycle.
 - Output back-pressure and the drain's bank port are not modelled.
