@@ -524,6 +524,137 @@ buffer under the bank channels, and the drain with its output registers at the s
 beside the ``m_axis`` pins. APB and TAP logic sit in the north-west end region, and the BIST
 controller in the centre of the logic band.
 
+Size
+~~~~
+
+The first estimate was about 50,000 placed instances. The routed layout of commit 7b04720 has
+91,088 without fill (83,793 cells, 7,283 taps and 12 macros), and the table shows where they come from. Each unit was
+synthesized alone at ``COPY_LANES`` 16 with a 1,000 ps clock. The units alone add up to 71,359
+cells, 2% more than the synthesis of the whole design (69,858), so a unit's own synthesis is a
+fair guide to its share. In the whole design, registers are counted by name, and every other cell
+goes to the unit whose cells it feeds, or to the unit that feeds it where it feeds only output
+ports. The repair, hold and clock-tree cells of the routed netlist are traced in the same way. The
+taps are set by the outline, one every 25 um of each row, and are shared here by standard-cell
+area. The flow adds no inverters for the scan flops. Synthesis uses only flops with a scan twin,
+which have an inverted output, so those inverters are already in the synthesized count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Synthesized alone
+     - Synthesized in the design
+     - Registers
+     - Added by the flow
+     - Taps
+     - Placed
+   * - ``u_merge``
+     - 29,547
+     - 28,928
+     - 6,839
+     - 3,351
+     - 2,999
+     - 35,278
+   * - ``u_copy`` with ``u_replay``
+     - 13,881
+     - 13,609
+     - 2,695
+     - 1,608
+     - 1,322
+     - 16,539
+   * - ``u_parser``
+     - 7,167
+     - 7,319
+     - 1,085
+     - 489
+     - 629
+     - 8,437
+   * - ``u_ring``
+     - 2,304
+     - 2,304
+     - 1,152
+     - 4,808
+     - 523
+     - 7,635
+   * - ``u_drain``
+     - 4,915
+     - 4,911
+     - 1,225
+     - 1,458
+     - 529
+     - 6,898
+   * - ``u_history`` (8 macros)
+     - 5,758
+     - 5,316
+     - 1,274
+     - 657
+     - 523
+     - 6,496
+   * - ``u_in_buf`` (2 macros)
+     - 3,920
+     - 3,764
+     - 1,026
+     - 1,079
+     - 408
+     - 5,251
+   * - ``u_desc_fifo`` (2 macros)
+     - 1,506
+     - 1,328
+     - 313
+     - 214
+     - 126
+     - 1,668
+   * - ``u_tap``
+     - 783
+     - 791
+     - 244
+     - 57
+     - 76
+     - 924
+   * - ``u_regs``
+     - 767
+     - 706
+     - 138
+     - 95
+     - 68
+     - 869
+   * - ``u_bist``
+     - 519
+     - 627
+     - 143
+     - 38
+     - 54
+     - 719
+   * - ``u_apb``
+     - 286
+     - 232
+     - 59
+     - 91
+     - 25
+     - 348
+   * - top level and ``u_core_reset``
+     - 6
+     - 23
+     - 2
+     - 2
+     - 1
+     - 26
+   * - Total
+     - 71,359
+     - 69,858
+     - 16,195
+     - 13,947
+     - 7,283
+     - 91,088
+
+The merge buffer and the copy engine with its replay queue are placed as 35,278 and 16,539
+instances, more than the whole first estimate between them. The merge buffer's 32 entries of 16
+bytes with byte masks are 6,839 registers, and its lookups and flush selection add 22,000 cells.
+Inside the core the flow adds about 11% to a unit's synthesized cells. The ring and the input
+buffer take 2,754 of the 3,941 hold buffers, because their inputs may change right at the clock
+edge while their registers see the clock after the tree's latency, so the ring is placed at more
+than three times its synthesized size.
+
 Pins
 ~~~~
 
@@ -579,3 +710,52 @@ power. Drop scales with current, so at the workload's own power the bar is 3% / 
 block is flat, so the budget is not shared with another level. For IR analysis each active
 256x128 macro draws 4 mW and each 1R1W macro 1.5 mW, 38 mW in all, of which the history row
 draws 32 mW in about 11,000 um\ :sup:`2`. Same-rail bumps are 71 um apart on the diagonal.
+
+The IR target is judged at the decode power of the project's power check, 81.17 mW on the final
+layout (run record *Netlist checks on the final netlist*). Sign-off's power check reads 125.45 mW on the same
+layout and workload (run record *Release sign-off*). Both read the kit's typical Liberty at 0.7 V and 25 °C,
+take zero-delay activity of the final netlist from the testbench's workload run, so neither has
+glitch power, and take parasitics extracted from the routed layout. Their standard cells agree
+within 0.7 mW. The check's own extraction, which keeps no coupling capacitance apart, gives
+0.55 mW more switching power than sign-off's SPEF. Its window of 5,000 cycles of steady decode
+gives 0.10 mW more than sign-off's average over the whole run of 13,496 ns, with reset and the
+drain of the last frame.
+
+The difference is in the macros. The kit's macro Liberty charges 1.345 pJ on every edge of each
+macro clock, whether the macro is accessed or not. That is 2.85 mW for each 256x128 macro and
+5.53 mW for each register file, which has two clocks, 44.94 mW in all with 1.55 mW of leakage. The
+check takes the requirement figures above in place of these placeholder values. Sign-off adds its
+configured macro power to the Liberty power, so it counts every macro twice, and its figure is an
+upper bound rather than a decode power.
+
+.. list-table:: Decode power by group (mW)
+   :header-rows: 1
+
+   * - Group
+     - Power check
+     - Sign-off
+   * - Clock tree
+     - 7.92
+     - 7.71
+   * - Registers
+     - 21.28
+     - 21.64
+   * - Other cells
+     - 13.97
+     - 13.16
+   * - Macros by Liberty
+     - not counted (44.98)
+     - 44.94
+   * - Macros by the requirement figures
+     - 38.00
+     - 38.00
+   * - Total
+     - 81.17
+     - 125.45
+
+The check's figure is the one the target is judged at, because it counts each macro once, at the
+power the grid was sized for. The verdict does not depend on this choice. On the check's grid
+model at 1.25 times each power, the worse rail drops 0.94% at the check's figure, 1.95% with the
+macros at their Liberty power alone (88.15 mW) and 2.45% at sign-off's 125.45 mW, all under 3%. In
+the last two cases the worst point moves to the input-buffer register file ``u_in_buf/u_ram0``
+(8.36 x 28.00 um), which then draws 5.5 to 7.0 mW.
