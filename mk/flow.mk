@@ -37,6 +37,11 @@ FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN_NAME).final.v
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN_NAME).final.gds
 SIGNOFF_DIR := $(BUILD)/signoff
 
+# The constraint audits run one mode a job, so a complete run wants every core.
+# SIGNOFF_ARGS takes --record, and --release once nothing is listed as open.
+SIGNOFF_JOBS ?= $(NUM_CORES)
+SIGNOFF_ARGS ?=
+
 export FLOORPLAN_DB SCAN_DB SYNTH_NETLIST FLOW_SDC SCAN_SDC PLACE_DB CTS_DB ROUTE_DB ECO_DB
 
 # Content stamps
@@ -180,32 +185,84 @@ doc/layout.png: $(FINAL_DEF) flow/picture.py
 
 final: $(FINAL_GDS) doc/layout.png
 
-# hand-off views: abstract, Liberty and parasitics of each corner, netlist and constraints
+# hand-off views: abstract, timing models and parasitics of each corner, flat constraints, netlist, GDS and scan chains
 VIEWS_DIR := $(BUILD)/views
+VIEW_LOGS := $(VIEWS_DIR)/logs
 VIEW_CORNERS := SS FF
-$(VIEWS_DIR)/sdc/lzd_func.sdc: $(SDC_FILES)
+VIEW_THREADS := 4
+VIEW_SDC := $(foreach mode,$(MODES),$(VIEWS_DIR)/sdc/lzd_$(mode).sdc)
+VIEW_LIBS := $(foreach model,func scan,$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(model)_$(corner).lib))
+VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+VIEW_FILES := $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEW_LIBS) $(VIEW_SPEF) $(VIEW_SDC) \
+	$(VIEWS_DIR)/$(DESIGN_NAME).stil $(VIEWS_DIR)/chains.rst $(VIEWS_DIR)/chains.json \
+	$(VIEWS_DIR)/$(DESIGN_NAME).final.v $(VIEWS_DIR)/$(DESIGN_NAME).final.gds
+VIEW_INPUTS = $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_GDS) $(wildcard constraints/*.sdc) flow/views.tcl flow/flatten_sdc.tcl \
+	flow/read_corners.tcl check/chains.py check/netlist.py check/chains_stil.py
+VIEW_RUN = env FINAL_DB=$(abspath $(FINAL_DB)) $(PNR_RUN) flow/views.tcl
+# A constraint that matches nothing is only a warning to the timer, so each log is searched for one.
+VIEW_UNMATCHED = "\[WARNING STA-[0-9]+\] .*(not found|does nothing)"
+# Pin the sessions' threads and run them one at a time, so that the views take at most VIEW_THREADS.
+$(VIEWS_DIR)/%: override NUM_CORES = $(VIEW_THREADS)
+.NOTPARALLEL: views
+
+# The views read the final layout as it stands and never rebuild it: its files appear only in recipes, and the stamp
+# follows their content.
+$(VIEWS_DIR)/inputs.sha: FORCE
+	@for file in $(VIEW_INPUTS); do \
+		[ -f $$file ] || { echo "views: no $$file; the views are made from the final layout (make final)"; exit 1; }; done
+	$(call stamp,$(VIEW_INPUTS))
+
+# constraints of each mode, flat and checked against the original
+$(VIEWS_DIR)/sdc/lzd_%.sdc: $(VIEWS_DIR)/inputs.sha
 	@mkdir -p $(@D)
-	cp $(FLOW_SDC) $@
-	sed '/^set_driving_cell/d' constraints/lzd_common.sdc > $(@D)/lzd_common.sdc
+	$(call stage,constraints_$*,$(VIEW_LOGS),env VIEW_STEP=constraints VIEW_MODE=$* VIEW_OUT=$(abspath $@) $(VIEW_RUN))
+	@if grep -E $(VIEW_UNMATCHED) $(VIEW_LOGS)/constraints_$*.log; then rm -f $@; echo "views: a constraint matches nothing"; exit 1; fi
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_DEF) $(VIEWS_DIR)/sdc/lzd_func.sdc flow/views.tcl
-	$(call stage,views_$*,$(VIEWS_DIR),env VIEW_CORNER=$* FINAL_DB=$(abspath $(FINAL_DB)) \
-		VIEW_SDC=$(abspath $(VIEWS_DIR)/sdc/lzd_func.sdc) $(PNR_RUN) flow/views.tcl)
+# timing models and parasitics, one corner a session
+# The scan model leaves scan_en free, so that it holds the shift and the capture paths and the checks of scan_en.
+$(VIEWS_DIR)/$(DESIGN_NAME)_func_%.lib $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEWS_DIR)/sdc/lzd_func.sdc
+	$(call stage,model_func_$*,$(VIEW_LOGS),env VIEW_STEP=model VIEW_MODEL=func VIEW_CORNER=$* VIEW_FREE= \
+		VIEW_SDC=$(abspath $<) VIEW_LIB=$(abspath $(VIEWS_DIR)/$(DESIGN_NAME)_func_$*.lib) \
+		VIEW_SPEF=$(abspath $(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef) $(VIEW_RUN))
+	@if grep -E $(VIEW_UNMATCHED) $(VIEW_LOGS)/model_func_$*.log; then rm -f $@; echo "views: a constraint matches nothing"; exit 1; fi
 
-# The chain description for test integration comes from a trace of the final netlist.
+$(VIEWS_DIR)/$(DESIGN_NAME)_scan_%.lib: $(VIEWS_DIR)/sdc/lzd_scan_capture.sdc
+	$(call stage,model_scan_$*,$(VIEW_LOGS),env VIEW_STEP=model VIEW_MODEL=scan VIEW_CORNER=$* VIEW_FREE=scan_en \
+		VIEW_SDC=$(abspath $<) VIEW_LIB=$(abspath $@) VIEW_SPEF= $(VIEW_RUN))
+	@if grep -E $(VIEW_UNMATCHED) $(VIEW_LOGS)/model_scan_$*.log; then rm -f $@; echo "views: a constraint matches nothing"; exit 1; fi
+
+# abstract
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_DIR)/inputs.sha
+	$(call stage,abstract,$(VIEW_LOGS),env VIEW_STEP=abstract VIEW_OUT=$(abspath $@) $(VIEW_RUN))
+
+# scan chains traced on the final netlist, in reStructuredText and STIL
+# The trace runs beside the netlist, so that the description names the file and not the folder it was built in.
+$(VIEWS_DIR)/chains.json $(VIEWS_DIR)/chains.rst &: $(VIEWS_DIR)/inputs.sha
+	@mkdir -p $(VIEW_LOGS)
+	set -o pipefail; cd $(dir $(abspath $(FINAL_NETLIST))) && python3 $(CURDIR)/check/chains.py \
+		--netlist $(notdir $(FINAL_NETLIST)) --out $(abspath $(VIEWS_DIR)) --library-cache $(abspath $(VIEW_LOGS))/library.json \
+		| tee $(abspath $(VIEW_LOGS))/chains.log
+
+$(VIEWS_DIR)/$(DESIGN_NAME).stil: $(VIEWS_DIR)/chains.json
+	python3 check/chains_stil.py $< $@
+
+# netlist and GDS as they are
+$(VIEWS_DIR)/$(DESIGN_NAME).final.v $(VIEWS_DIR)/$(DESIGN_NAME).final.gds &: $(VIEWS_DIR)/inputs.sha
+	cp $(FINAL_NETLIST) $(FINAL_GDS) $(VIEWS_DIR)/
+
+views: $(VIEW_FILES)
+	@cd $(VIEWS_DIR) && ls -l $(patsubst $(VIEWS_DIR)/%,%,$(VIEW_FILES))
+
+# netlist checks on the final layout
 FINAL_CHECK_DIR := $(BUILD)/check-final
 FINAL_CHECK_VARS = NETLIST=$(abspath $(FINAL_NETLIST)) DEF=$(abspath $(FINAL_DEF)) CHECK_DIR=$(abspath $(FINAL_CHECK_DIR))
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
-	$(MAKE) --no-print-directory check-chains $(FINAL_CHECK_VARS)
-	cp $(FINAL_NETLIST) $(FINAL_GDS) $(FINAL_CHECK_DIR)/chains.json $(FINAL_CHECK_DIR)/chains.rst $(VIEWS_DIR)/
-	@ls $(VIEWS_DIR)
 
 # every result from the sources, then sign-off and the project's own checks
 CHECK_TARGETS := check-chains check-scan-shift check-x check-bist-netlist check-targets check-power-ir
 # Every check runs, whatever an earlier one gave, and the target fails if any of them failed.
 signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	@status=0; \
-	signoff run signoff/lzd.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/lzd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || status=1; \
 	for target in $(CHECK_TARGETS); do \
 		if ! $(MAKE) -n $$target $(FINAL_CHECK_VARS) > /dev/null 2>&1; then \
 			echo "signoff: no make target $$target"; status=1; continue; fi; \
