@@ -81,7 +81,12 @@
       "+test=bist +seed=7",
       "+test=bist_stuck +stuck_macro=lzd_tb.dut.u_history.u_set1_bank2.u_macro +stuck_bit=77 +stuck_value=1 +stuck_row=167",
       "+test=bist_stuck +stuck_macro=lzd_tb.dut.u_desc_fifo.u_ram1.u_macro +stuck_bit=5 +stuck_value=0 +stuck_row=85",
-      "+test=hazards +seed=8"
+      "+test=hazards +seed=8",
+      "+test=abort_reuse +seed=10",
+      "+test=cut_block +seed=11",
+      "+test=bist_beat +seed=12 +bist_port=apb",
+      "+test=bist_beat +seed=13 +bist_port=tap",
+      "+test=tap_doc +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

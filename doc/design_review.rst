@@ -131,6 +131,59 @@ plusargs (see *Veranda-LZD testbench*).
        oldest copy. No refusal is stored.
      - Murphi message model. ``test=hazards`` puts the merge buffer under the same credit
        pressure, but the counterexample's exact timing is not reproduced at the ports.
+   * - DR-15
+     - serious
+     - A copy that fails its decision in the cycle in which its blocker becomes visible is parked
+       after its wake-up. If it can then be retried only in a cycle with no new descriptor, fifteen
+       matches that depend on it fill the replay queue, the next one waits at the head of the
+       descriptor queue in every cycle, and the block hangs.
+     - None needed. A parked copy watches its blocker's slot in every cycle, so a wake-up in the
+       parking cycle is seen in the next one, and retries go ahead of new descriptors whether or
+       not the queue is full (DR-13). A copy that passes but gives way to an older ready copy is
+       parked as cleared and is ready at once.
+     - ``test=hazards`` (the DR-1 dependent block keeps the queue full with a copy parked and a
+       match waiting for 176 cycles; copies parked in their blocker's wake-up cycle are retried
+       within three cycles while a match waits)
+   * - DR-16
+     - serious
+     - The plan does not say what becomes of queued and parked copies and of partial merge-buffer
+       words when a block aborts. Dropped copies leave a partial word that a later block in the
+       same set completes with old bytes, and kept copies write into the next block.
+     - None needed. The abort descriptor queues behind the block's copies and ends the block as
+       a normal end does: every earlier copy runs to completion, every entry of the set is
+       flushed as it stands, and only then is the set handed to the drain and released.
+     - ``test=abort_reuse`` (offset 0 and offset past the destination behind ten parked copies,
+       then two good blocks, the second in the same set with literals in the word left partial)
+   * - DR-17
+     - serious
+     - After a core reset alone, the source sends the rest of the block that was cut, and the
+       parser takes its first byte as a token. A last beat of 0x40, '1', '2', '3', '4' decodes
+       as a good block "1234".
+     - None needed in the RTL. The next beat after a core reset starts a new block, so the tail
+       of a cut block is decoded as a block of its own. Whoever resets the core must also make
+       the source drop the cut block and resume with the first beat of a block.
+     - ``test=cut_block`` (a new block after cuts at the first, middle and last beat; the 1234
+       tail gives a good 4-byte frame)
+   * - DR-18
+     - serious
+     - An overdue flush takes a source bank in the cycle after a copy's decision and holds the
+       read back, so the copy's bytes become visible in cycle 8 instead of 7. Tests that compare
+       only the output data pass.
+     - None needed. A read always wins over a flush. The urgent flag of a flush holds the
+       decision of a chunk that would read its bank, so the flush goes in before the chunk
+       issues, and no stage after issue can stall.
+     - Copy loop check in every bench run (every chunk visible by the seventh cycle counting
+       its issue); ``test=hazards`` (sequences of 30 to 36 bytes)
+   * - DR-19
+     - serious
+     - A BIST start and the first beat of a block reach the idle core in the same cycle. The
+       start is accepted, the beat is taken, and March C- then overwrites it in the input
+       buffer, so the block decodes from test data.
+     - Open. The 30-byte block returns an aborted frame. Proposed: count a beat accepted in the
+       start's cycle as activity, so that the start is refused, or drop ``s_axis_tready`` on a
+       start request and decide a cycle later.
+     - ``test=bist_beat`` (both runs, first beat swept from four cycles before the start to
+       four after)
 
 The review found these parts of the plan sound: 16 KB per history set, a 32-byte source window
 spanning three different banks, the drain's 512 cycles fitting inside a block's decode, offsets up
@@ -139,3 +192,6 @@ inversions cancel, the port budgets, the ring's stage-to-stage wire, the replay 
 read-register path at the slow corner, ring pin density on the edge band, M6 use over the macros
 and port hold buffers. Static IR drop and the SLVT share were not assessed, because strap sizing
 and the Vt mix are design choices.
+
+DR-15 to DR-19 come from a second review of the plan. For a case that the design already
+handles, the Fix column says what handles it, and a case that still fails is marked open.

@@ -12,7 +12,20 @@ Testbench
 The testbench (``tb/``) was written from *Veranda-LZD interface*. It carries its own LZ4 encoder
 for random well-formed blocks, builders for malformed and hazard blocks, and a reference decoder,
 so every output byte, ``tkeep``, ``tlast`` and ``tuser`` is compared. The ring is checked in every
-cycle. ``make bench`` runs all eleven runs in about 8 s.
+cycle. ``make bench`` runs all sixteen runs in about 9 s.
+
+The copy loop check is on in every run. Each chunk that the copy engine issues must be written
+into the merge buffer in time for a lookup in the seventh cycle, counting the cycle of its issue
+as the first, and no byte may be written that no issued chunk is waiting for. The run prints the
+number of chunks, the longest loop and the cycles with an overdue flush, and fails if matches
+were decoded but no chunk was seen. It takes a write on the port as visible to lookups in the next
+cycle and does not read the merge buffer itself. The testbench reads signals inside the design only in
+``tb/lzd_tb_probes.svh``: the copy engine's issue strobe and its write port to the merge buffer
+for this check, and replay-queue and merge-buffer state for the counts that show that
+``test=hazards`` and ``test=abort_reuse`` reach their cases. A change of the copy engine is
+followed in that file alone.
+
+``test=bist_beat`` fails on the present RTL (DR-19) and stays in the list as a known miss.
 
 .. list-table::
    :header-rows: 1
@@ -41,8 +54,16 @@ cycle. ``make bench`` runs all eleven runs in about 8 s.
      - a stuck bit in a history bank and in a descriptor FIFO macro, reported with its first
        failing address
    * - ``test=hazards``
-     - the review cases DR-1, DR-5, DR-6, DR-7 and DR-12, chains of dependent copies, parked
-       blockers and a block ending on a parked copy, each with a cycle budget
+     - the review cases DR-1, DR-5, DR-6, DR-7, DR-12, DR-15 and DR-18, chains of dependent
+       copies, parked blockers, copies parked as their blocker becomes visible, a full replay
+       queue with a match waiting, sequences of 30 to 36 bytes and a block ending on a parked
+       copy, most with a cycle budget
+   * - ``test=abort_reuse``
+     - DR-16, aborts behind ten parked copies followed by good blocks in the same history set
+   * - ``test=cut_block``
+     - DR-17, core resets inside an input block followed by a new block or by the cut block's tail
+   * - ``test=bist_beat`` (``bist_port=apb`` and ``bist_port=tap``)
+     - DR-19, a BIST start against the first beat of a block from four cycles before to four after
 
 Coverage and mutants
 --------------------

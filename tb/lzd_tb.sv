@@ -66,6 +66,7 @@ module lzd_tb;
 
   `include "lzd_tb_lz4.svh"
   `include "lzd_tb_bus.svh"
+  `include "lzd_tb_probes.svh"
 
   // clocks
   // The three clocks start at unrelated phases so that no edges meet.
@@ -140,6 +141,8 @@ module lzd_tb;
   bit source_beat_last = 1'b0;
   int in_valid_percent = 100;
   bit source_hold_in_reset = 1'b0;
+  longint source_beat_limit = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint source_hold_until = 0;
 
   // output stream sink
   localparam int KIND_DATA = 0;
@@ -193,6 +196,7 @@ module lzd_tb;
     int block;
     int difference;
     code = codec.decode();
+    if (code == CODE_OK) expected_matches += codec.match_total;
     block = next_block;
     next_block++;
     if (code != expected_code) begin
@@ -264,7 +268,9 @@ module lzd_tb;
     bit last;
     logic [127:0] data;
     if (source_busy) return;
+    // A test can stop the source after a number of accepted beats, or hold it until a cycle.
     if (source_length.size() > 0 && (!core_in_reset() || source_hold_in_reset)
+        && input_beats < source_beat_limit && cycle >= source_hold_until
         && int'(next_random(stall_state) % 100) < in_valid_percent) begin
       left = source_length[0] - source_sent;
       count = left < 16 ? left : 16;
@@ -591,6 +597,7 @@ module lzd_tb;
   task automatic finish_run();
     wait_idle(20000, "end of run");
     wait_cycles(20);
+    copy_loop_report();
     if (error_count == 0 && checks_on) begin
       note($sformatf("%0d frames checked, %0d APB accesses of %0d to %0d cycles, %0d core cycles",
                      frames_done, apb_accesses, apb_fewest_cycles, apb_most_cycles, cycle));
@@ -602,6 +609,7 @@ module lzd_tb;
   endtask
 
   `include "lzd_tb_tests.svh"
+  `include "lzd_tb_doc.svh"
 
   // run
   realtime time_limit = 300000.0;
@@ -634,6 +642,7 @@ module lzd_tb;
       run_apb_server();
       run_tap_server();
       run_watchdog();
+      run_probes();
     join_none
 
     // Judge no output until the synchronizers have seen the reset.
@@ -648,6 +657,8 @@ module lzd_tb;
       "workload", "regs": time_limit = 100000.0;
       "bist_stuck": time_limit = 60000.0;
       "bist", "hazards": time_limit = 150000.0;
+      "abort_reuse", "cut_block": time_limit = 60000.0;
+      "bist_beat": time_limit = 200000.0;
       default: time_limit = 300000.0;
     endcase
 
@@ -661,6 +672,10 @@ module lzd_tb;
       "bist": test_bist();
       "bist_stuck": test_bist_stuck();
       "hazards": test_hazards();
+      "abort_reuse": test_abort_reuse();
+      "cut_block": test_cut_block();
+      "bist_beat": test_bist_beat();
+      "tap_doc": test_tap_doc();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");

@@ -19,6 +19,7 @@
     bit [7:0] decoded[$];
     int copy_offsets[$];
     int copy_lengths[$];
+    int match_total;
 
     function void set_seed(int seed);
       state = state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
@@ -294,6 +295,69 @@
       sequence_of(0, 16, 16);
     endfunction
 
+    // A long copy and spacer copies that keep the copy engine busy, so that copy X, which reads
+    // the long copy, can come to its decision just as the long copy becomes visible. Then a chain
+    // of copies that each read the one before, starting from X, and one more that reads X.
+    function void late_park_block(int spacers, int blocker_length, int chain);
+      int x_destination;
+      clear();
+      sequence_of(64, 64, blocker_length);
+      for (int i = 0; i < spacers; i++) sequence_of(0, plain.size() - 8 * i, 8);
+      x_destination = plain.size();
+      sequence_of(0, plain.size() - 72, 8);
+      for (int i = 0; i < chain; i++) sequence_of(0, 8, 8);
+      sequence_of(0, plain.size() - x_destination, 8);
+      final_literals(3);
+    endfunction
+
+    // Sequences of 30 to 36 bytes that read two or three source words each
+    function void bank_pressure_block(int size);
+      int literal_count;
+      int destination;
+      clear();
+      sequence_of(64, 64, 256);
+      while (plain.size() < size - 40) begin
+        literal_count = range(1, 4);
+        destination = plain.size() + literal_count;
+        sequence_of(literal_count, range(34, destination < 300 ? destination : 300), range(29, 32));
+      end
+      final_literals(3);
+    endfunction
+
+    // A long copy with ten short copies parked behind it, then literals up to byte 4 of the next
+    // word and a match with offset 0, or one past its destination, at that byte. Return the
+    // word left partial.
+    function int aborted_behind_copies(int code);
+      int literal_count;
+      int destination;
+      int offset;
+      clear();
+      sequence_of(64, 64, 1500);
+      for (int i = 0; i < 10; i++) sequence_of(0, plain.size() - (100 + 16 * i), 8);
+      destination = (plain.size() + 15) / 16 * 16 + 4;
+      literal_count = destination - plain.size();
+      raw(((literal_count < 15 ? literal_count : 15) << 4) | 4);
+      push_length(literal_count);
+      literals(literal_count);
+      offset = code == CODE_OFFSET_ZERO ? 0 : destination + 1;
+      raw(offset & 255);
+      raw(offset >> 8);
+      junk(40);
+      return destination / 16;
+    endfunction
+
+    // Literals into bytes 4 to 15 of a word whose bytes 0 to 3 come from a copy that waits on a
+    // long copy, so the literals reach the merge buffer first.
+    function void partial_word_block(int word);
+      int first;
+      clear();
+      sequence_of(64, 64, 1500);
+      first = 16 * word;
+      sequence_of(first - plain.size(), first - 200, 4);
+      sequence_of(12, 100, 8);
+      final_literals(5);
+    endfunction
+
     // Build malformed block number index and return its code
     function int error_block(input int index, output string name);
       clear();
@@ -464,6 +528,7 @@
       int code;
       bit [7:0] token;
       decoded.delete();
+      match_total = 0;
       position = 0;
       forever begin
         if (position == compressed.size()) return CODE_OK;
@@ -497,6 +562,7 @@
         end
         match_length += 4;
         if (decoded.size() + match_length > BLOCK_LIMIT) return CODE_OVERRUN;
+        match_total++;
         for (int i = 0; i < match_length; i++) decoded.push_back(decoded[decoded.size() - offset]);
       end
     endfunction

@@ -893,20 +893,43 @@
   endtask
 
   // hazards
+  longint block_full_waits = 0;
+  longint full_first = 0;
+  longint late_first = 0;
+
+  // Report the cycles of the last block with a full replay queue, a parked copy and a match
+  // waiting, and its copies parked as their blocker became visible
+  function automatic void note_replay(input string label);
+    block_full_waits = full_queue_waits - full_first;
+    if (block_full_waits > 0) begin
+      note($sformatf("%s: replay queue full with a copy parked and a match waiting in %0d cycles",
+                     label, block_full_waits));
+    end
+    if (late_parks > late_first) begin
+      note($sformatf("%s: %0d copies parked in the cycle in which their blocker became visible", label,
+                     late_parks - late_first));
+    end
+  endfunction
+
   task automatic run_hazard(input string label);
     int block;
     longint cycles;
+    full_first = full_queue_waits;
+    late_first = late_parks;
     block = queue_block(CODE_OK, 1'b0, label);
     wait_idle(20000, label);
     cycles = block_done_cycle[block] - block_first_cycle[block] + 1;
     note($sformatf("%s: %0d bytes in %0d cycles (%0.2f bytes a cycle)", label, codec.plain.size(),
                    cycles, real'(codec.plain.size()) / real'(cycles)));
+    note_replay(label);
   endtask
 
   task automatic run_bounded(input string label);
     int block;
     longint cycles;
     longint budget;
+    full_first = full_queue_waits;
+    late_first = late_parks;
     budget = codec.cycle_budget(lzd_pkg::COPY_LANES);
     block = queue_block(CODE_OK, 1'b0, label);
     wait_idle(20000, label);
@@ -914,6 +937,7 @@
     note($sformatf("%s: %0d bytes in %0d cycles, budget %0d", label, codec.plain.size(), cycles,
                    budget));
     if (cycles > budget) fail($sformatf("%s: %0d cycles, over the budget of %0d", label, cycles, budget));
+    note_replay(label);
   endtask
 
   task automatic test_hazards();
@@ -923,6 +947,10 @@
     int block;
     longint cycles;
     longint budget;
+    longint parks_before;
+    longint behind_before;
+    longint full_before;
+    longint urgent_before;
     start_up();
 
     // DR-1 with a long match that holds the copy engine and short sequences that wait on it
@@ -935,6 +963,9 @@
     end
     codec.final_literals(7);
     run_hazard("DR-1 long match then 16 short dependent sequences");
+
+    // DR-15 needs this block to fill the replay queue while the oldest parked copy waits.
+    if (block_full_waits == 0) fail("DR-1 dependent block: the replay queue never filled with a match waiting");
 
     codec.clear();
     codec.sequence_of(64, 64, 3000);
@@ -1010,6 +1041,36 @@
       run_bounded("dependent single-chunk copies");
     end
 
+    // DR-15 with a copy parked in the cycle in which its blocker becomes visible, then a chain of
+    // copies that fills the replay queue while matches wait in the descriptor queue
+    note("copies parked as their blocker becomes visible, then a full replay queue");
+    parks_before = late_parks;
+    behind_before = late_parks_behind_descriptor;
+    full_before = full_queue_waits;
+    for (int spacers = 0; spacers <= 3; spacers++) begin
+      for (length = 32; length <= 96; length += 16) begin
+        codec.late_park_block(spacers, length, 30);
+        run_bounded($sformatf("late park with %0d spacers behind a %0d-byte blocker", spacers, length));
+      end
+    end
+    note($sformatf("late parks: %0d, %0d of them with a match waiting until the retry, retried at most %0d cycles after parking; %0d cycles with a full replay queue",
+                   late_parks - parks_before, late_parks_behind_descriptor - behind_before,
+                   late_retry_longest, full_queue_waits - full_before));
+    if (late_parks_behind_descriptor == behind_before) begin
+      fail("no copy parked in the cycle in which its blocker became visible with a match waiting");
+    end
+    if (full_queue_waits == full_before) fail("late park blocks: the replay queue never filled");
+
+    // DR-18 with sequences of 30 to 36 bytes, which keep the banks busy enough for flushes to wait
+    urgent_before = loop_urgent_cycles;
+    for (int i = 0; i < 2; i++) begin
+      codec.bank_pressure_block(BLOCK_LIMIT);
+      run_hazard("sequences of 30 to 36 bytes");
+    end
+    note($sformatf("sequences of 30 to 36 bytes: %0d cycles with an overdue flush",
+                   loop_urgent_cycles - urgent_before));
+    if (loop_urgent_cycles == urgent_before) fail("sequences of 30 to 36 bytes: no flush became overdue");
+
     // time a literal block, which the parser takes at 16 bytes a cycle
     codec.literal_block(BLOCK_LIMIT);
     run_bounded("16384 literals");
@@ -1054,4 +1115,275 @@
     end
     wait_idle(20000, "hazards back to back");
     check_counters("hazards");
+  endtask
+
+  // aborts behind queued copies
+  task automatic test_abort_reuse();
+    int word;
+    int codes[2];
+    string name;
+    start_up();
+    codes = '{CODE_OFFSET_ZERO, CODE_OFFSET_RANGE};
+    foreach (codes[i]) begin
+      name = codes[i] == CODE_OFFSET_ZERO ? "offset 0" : "offset past the destination";
+      note($sformatf("%s behind ten parked copies, then blocks that reuse its history set", name));
+      abort_copies = -1;
+      abort_parked = -1;
+      abort_partial = -1;
+      abort_left_copies = -1;
+      abort_left_entries = -1;
+
+      // The third block decodes in the aborted block's set and writes literals into the word
+      // that the aborted block left partial.
+      word = codec.aborted_behind_copies(codes[i]);
+      void'(queue_block(codes[i], 1'b0, $sformatf("%s behind parked copies", name)));
+      queue_good_block(2000);
+      codec.partial_word_block(word);
+      void'(queue_block(CODE_OK, 1'b0, $sformatf("literals into bytes 4 to 15 of word %0d", word)));
+      codec.partial_word_block(word);
+      void'(queue_block(CODE_OK, 1'b0, $sformatf("literals into bytes 4 to 15 of word %0d", word)));
+      wait_idle(20000, name);
+
+      note($sformatf("%s: at the abort %0d unfinished copies in set %0d (%0d parked) and %0d partial words; when its frame was sent %0d copies and %0d entries of that set",
+                     name, abort_copies, abort_set, abort_parked, abort_partial, abort_left_copies,
+                     abort_left_entries));
+      if (abort_copies < 10 || abort_parked < 1 || abort_partial < 1) begin
+        fail($sformatf("%s: the abort did not meet queued copies and partial words", name));
+      end
+      if (abort_left_copies != 0 || abort_left_entries != 0) begin
+        fail($sformatf("%s: copies or merge-buffer entries of the aborted block left when its frame was sent", name));
+      end
+      check_counters(name);
+      check_error_register(name);
+    end
+  endtask
+
+  // core reset inside an input block
+  // Stop the source after count beats of the block at its head, then reset the core alone.
+  task automatic cut_after_beats(input int count);
+    longint base;
+    base = input_beats;
+    source_beat_limit = base + count;
+    while (input_beats < base + count) @(negedge core_clk);
+    wait_cycles(8);
+    @(negedge core_clk);
+    note($sformatf("core reset with %0d copies unfinished", set_copies(0, 1'b0) + set_copies(1, 1'b0)));
+    #(core_period * 0.1);
+    core_rst_n = 1'b0;
+    wait_core_reset_active();
+    source_beat_limit = 64'h7FFF_FFFF_FFFF_FFFF;
+    wait_cycles(20);
+  endtask
+
+  task automatic end_core_reset();
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    while (core_in_reset()) @(negedge core_clk);
+  endtask
+
+  // Queue bytes as a block of their own, with the reference decoder's result as the expected frame
+  function automatic int queue_raw_block(input bit [7:0] bytes[$], input string label);
+    int code;
+    codec.clear();
+    foreach (bytes[i]) codec.raw(bytes[i]);
+    code = codec.decode();
+    codec.plain = codec.decoded;
+    void'(queue_block(code, 1'b0, label));
+    return code;
+  endfunction
+
+  task automatic test_cut_block();
+    int beats;
+    int cut;
+    int code;
+    bit [7:0] tail[$];
+    start_up();
+
+    // Cut a block at its first, middle and last beat and go on with a new block.
+    for (int i = 0; i < 3; i++) begin
+      codec.clear();
+      codec.random_sequences(3000, 1'b1, 1'b1);
+      beats = (codec.compressed.size() + 15) / 16;
+      cut = i == 0 ? 1 : (i == 1 ? beats / 2 : beats - 1);
+      note($sformatf("core reset after beat %0d of %0d, then a new block", cut, beats));
+      void'(queue_block(CODE_OK, 1'b0, "block cut by a core reset"));
+      cut_after_beats(cut);
+      queue_good_block(2000);
+      end_core_reset();
+      wait_idle(20000, "new block after a cut block");
+      check_counters("new block after a cut block");
+      check_error_register("new block after a cut block");
+    end
+
+    // Resume with the rest of the cut block, which is decoded as a block of its own.
+    note("core reset before the last beat 0x40 '1' '2' '3' '4', then that beat");
+    codec.clear();
+    codec.sequence_of(60, 20, 8);
+    codec.raw(8'h40);
+    for (int i = 0; i < 4; i++) begin
+      codec.raw(8'h31 + i);
+      codec.plain.push_back(8'h31 + i);
+    end
+    if (codec.compressed.size() != 69) fail("bench: block with the 1234 tail is not 69 bytes");
+    tail.delete();
+    for (int i = 64; i < codec.compressed.size(); i++) tail.push_back(codec.compressed[i]);
+    void'(queue_block(CODE_OK, 1'b0, "block ending in 0x40 '1' '2' '3' '4'"));
+    cut_after_beats(4);
+    code = queue_raw_block(tail, "tail 0x40 '1' '2' '3' '4'");
+    end_core_reset();
+    wait_idle(20000, "tail 0x40 '1' '2' '3' '4'");
+    if (code != CODE_OK) fail("bench: the 1234 tail is not a good block in the reference");
+    check_counters("tail 0x40 '1' '2' '3' '4'");
+    apb_expect(REG_BLOCKS, 32'h1, '1, "BLOCKS after the 1234 tail");
+    apb_expect(REG_BYTES, 32'h4, '1, "BYTES after the 1234 tail");
+
+    note("core reset inside a literal run, then the rest of the block");
+    codec.clear();
+    codec.sequence_of(200, 100, 50);
+    codec.final_literals(10);
+    tail.delete();
+    for (int i = 48; i < codec.compressed.size(); i++) tail.push_back(codec.compressed[i]);
+    void'(queue_block(CODE_OK, 1'b0, "block with a literal run of 200"));
+    cut_after_beats(3);
+    code = queue_raw_block(tail, "tail from inside a literal run");
+    end_core_reset();
+    wait_idle(20000, "tail from inside a literal run");
+    note($sformatf("tail from inside a literal run: code %0d, %0d bytes", code, codec.decoded.size()));
+    check_counters("tail from inside a literal run");
+    check_error_register("tail from inside a literal run");
+  endtask
+
+  // BIST start against the first beat of a block
+  function automatic longint cycle_at(input realtime moment);
+    return longint'($floor(moment / core_period));
+  endfunction
+
+  // Poll until no run is in progress and the start has either run or been refused
+  task automatic wait_bist_settled(input string what, output logic [31:0] value);
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(REG_BIST_STATUS, value);
+      polls++;
+      if (polls > 400) begin
+        fail($sformatf("%s: BIST not settled after %0d polls (BIST_STATUS 0x%08h)", what, polls, value));
+        break;
+      end
+    end while (value[0] || !(value[1] || value[3]));
+  endtask
+
+  task automatic test_bist_beat();
+    logic [31:0] value;
+    realtime reference;
+    realtime tap_time;
+    realtime old_time;
+    longint taken;
+    longint lag[2];
+    longint target;
+    longint start_cycle;
+    int block;
+    int errors_before;
+    int failed_points;
+    int first_source;
+    int last_source;
+    bit ran;
+    string port;
+    string ports;
+    ports = "both";
+    void'($value$plusargs("bist_port=%s", ports));
+    first_source = ports == "tap" ? 1 : 0;
+    last_source = ports == "apb" ? 0 : 1;
+    if (ports != "apb" && ports != "tap" && ports != "both") fail($sformatf("bench: +bist_port=%s", ports));
+    start_up();
+
+    // Measure each port's cycles from its start to the first cycle with s_axis_tready low.
+    watch_ready_fall = 1'b1;
+    apb_write(REG_BIST_CTRL, 32'h1);
+    reference = apb_setup_time;
+    wait_bist_settled("calibration from APB", value);
+    if (watch_ready_fall) fail("calibration from APB: s_axis_tready did not fall");
+    lag[0] = cycle_at(ready_fall_time) - cycle_at(reference);
+    tap_park_bist_start();
+    watch_ready_fall = 1'b1;
+    tap_release_bist_start(reference);
+    wait_bist_settled("calibration from the TAP", value);
+    if (watch_ready_fall) fail("calibration from the TAP: s_axis_tready did not fall");
+    lag[1] = cycle_at(ready_fall_time) - cycle_at(reference);
+    note($sformatf("s_axis_tready falls %0d cycles after the APB setup phase and %0d after the TAP drives its step into Update-DR",
+                   lag[0], lag[1]));
+
+    // Sweep the first beat from four cycles before the start's cycle to four after it.
+    failed_points = 0;
+    for (int source = first_source; source <= last_source; source++) begin
+      port = source == 0 ? "APB" : "TAP";
+      for (int shift = -4; shift <= 4; shift++) begin
+        apb_write(REG_BIST_STATUS, 32'h8, 4'b0001);
+        errors_before = error_count;
+        source_hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
+        codec.literal_block(30);
+        block = queue_block(CODE_OK, 1'b0, "two beats of literals");
+        if (source == 1) tap_park_bist_start();
+        watch_ready_fall = 1'b1;
+        target = -1;
+        fork
+          begin
+            if (source == 0) apb_write(REG_BIST_CTRL, 32'h1);
+            else tap_release_bist_start(tap_time);
+          end
+          begin
+            if (source == 0) begin
+              old_time = apb_setup_time;
+              wait (apb_setup_time != old_time);
+              reference = apb_setup_time;
+            end else begin
+              old_time = tap_first_fall;
+              wait (tap_first_fall != old_time);
+              reference = tap_first_fall + 2 * TCK_HALF;
+            end
+            start_cycle = cycle_at(reference) + lag[source] - 1;
+            target = start_cycle + shift;
+            if (target <= cycle) fail($sformatf("bench: first beat due in cycle %0d, now %0d", target, cycle));
+            source_hold_until = target;
+          end
+        join
+        wait_bist_settled($sformatf("%s start, beat %0d", port, shift), value);
+        wait_idle(20000, $sformatf("%s start, beat %0d", port, shift));
+        source_hold_until = 0;
+        ran = !watch_ready_fall;
+        watch_ready_fall = 1'b0;
+        if (ran) start_cycle = cycle_at(ready_fall_time) - 1;
+
+        // Judge the point. A beat offered while BIST runs waits for its end.
+        taken = block_first_cycle.exists(block) ? block_first_cycle[block] - start_cycle : -1000;
+        note($sformatf("%s start in cycle %0d, first beat offered %0d and taken %0d cycles from it: %s, BIST_STATUS 0x%08h, block %s",
+                       port, start_cycle, target - start_cycle, taken, ran ? "BIST ran" : "start refused",
+                       value, error_count == errors_before ? "decoded" : "wrong"));
+        if (target - start_cycle != shift || taken < shift || (shift <= 0 && taken != shift)) begin
+          fail($sformatf("bench: %s start, first beat not offered %0d cycles from the start", port, shift));
+        end
+        if (value[3] == ran) fail($sformatf("%s start, beat %0d: refused bit %0d with BIST %s", port,
+                                            shift, value[3], ran ? "run" : "not run"));
+        if (ran && value[2:0] !== 3'b110) fail($sformatf("%s start, beat %0d: BIST did not pass", port, shift));
+
+        // Reset the core after a failed point, so that a run that goes on after errors starts
+        // the next point clean.
+        if (error_count != errors_before) begin
+          failed_points++;
+          apb_read(REG_ERROR, value);
+          note($sformatf("%s start, beat %0d failed with ERROR 0x%08h; resetting the core", port, shift,
+                         value));
+          @(negedge core_clk);
+          core_rst_n = 1'b0;
+          wait_core_reset_active();
+          wait_cycles(10);
+          end_core_reset();
+          wait_cycles(60);
+        end
+      end
+    end
+    note($sformatf("%0d of %0d points failed", failed_points, 9 * (last_source - first_source + 1)));
+    apb_write(REG_BIST_STATUS, 32'h8, 4'b0001);
+    queue_good_block(3000);
+    wait_idle(20000, "after the sweep");
+    check_counters("after the sweep");
   endtask
