@@ -179,9 +179,8 @@ plusargs (see *Veranda-LZD testbench*).
      - A BIST start and the first beat of a block reach the idle core in the same cycle. The
        start is accepted, the beat is taken, and March C- then overwrites it in the input
        buffer, so the block decodes from test data.
-     - Open. The 30-byte block returns an aborted frame. Proposed: count a beat accepted in the
-       start's cycle as activity, so that the start is refused, or drop ``s_axis_tready`` on a
-       start request and decide a cycle later.
+     - The input buffer counts a beat accepted in the start's cycle as activity, so the start is
+       refused. Before the fix the 30-byte block returned an aborted frame.
      - ``test=bist_beat`` (both runs, first beat swept from four cycles before the start to
        four after)
 
@@ -194,4 +193,4 @@ and port hold buffers. Static IR drop and the SLVT share were not assessed, beca
 and the Vt mix are design choices.
 
 DR-15 to DR-19 come from a second review of the plan. For a case that the design already
-handles, the Fix column says what handles it, and a case that still fails is marked open.
+handles, the Fix column says what handles it.
