@@ -25,7 +25,8 @@ for this check, and replay-queue and merge-buffer state for the counts that show
 ``test=hazards`` and ``test=abort_reuse`` reach their cases. A change of the copy engine is
 followed in that file alone.
 
-``test=bist_beat`` fails on the present RTL (DR-19) and stays in the list as a known miss.
+``test=bist_beat`` failed before the input buffer counted a beat accepted in the start's cycle
+(DR-19), and passes since.
 
 .. list-table::
    :header-rows: 1
