@@ -99,3 +99,9 @@ check-targets-bad: check-chains
 	@grep "FAIL     ring pin order: 574 of 576" $(CHECK_DIR)/ring_pins.log || { echo "check: the target check failed for another reason"; exit 1; }
 	@grep "^TARGETS FAIL" $(CHECK_DIR)/ring_pins.log
 	@echo "check: the target check fails the exchanged ring pins, as it must"
+
+# placed size by unit, from the synthesized netlist and the final layout
+.PHONY: size-units
+size-units:
+	python3 check/size_units.py --synth $(SYNTH_NETLIST) --final $(FINAL_NETLIST) --def $(FINAL_DEF) \
+		--library-cache $(CHECK_LIBRARY) --out $(FINAL_CHECK_DIR)
