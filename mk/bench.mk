@@ -19,6 +19,7 @@ BENCH_RUNS ?= \
   test=bist,seed=7 \
   test=bist_stuck,stuck_macro=lzd_tb.dut.u_history.u_set1_bank2.u_macro,stuck_bit=77,stuck_value=1,stuck_row=167 \
   test=bist_stuck,stuck_macro=lzd_tb.dut.u_desc_fifo.u_ram1.u_macro,stuck_bit=5,stuck_value=0,stuck_row=85 \
+  test=bist_stuck,stuck_macro=lzd_tb.dut.u_history.u_set0_bank1.u_macro,stuck_bit=9,stuck_value=1 \
   test=hazards,seed=8 \
   test=abort_reuse,seed=10 \
   test=cut_block,seed=11 \

@@ -120,3 +120,121 @@ scheme = "other"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["scan_shift", "scan_capture"]
 reason = "test_mode bypasses the reset synchronizers so that the tester controls reset directly"
+
+# Committed hand-off views
+[[rebuilt]]
+committed = "views/lzd.lef"
+built = "build/views/lzd.lef"
+
+[[rebuilt]]
+committed = "views/lzd_func_SS.lib"
+built = "build/views/lzd_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/lzd_func_FF.lib"
+built = "build/views/lzd_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/lzd_scan_SS.lib"
+built = "build/views/lzd_scan_SS.lib"
+
+[[rebuilt]]
+committed = "views/lzd_scan_FF.lib"
+built = "build/views/lzd_scan_FF.lib"
+
+[[rebuilt]]
+committed = "views/sdc/lzd_func.sdc"
+built = "build/views/sdc/lzd_func.sdc"
+
+[[rebuilt]]
+committed = "views/sdc/lzd_scan_shift.sdc"
+built = "build/views/sdc/lzd_scan_shift.sdc"
+
+[[rebuilt]]
+committed = "views/sdc/lzd_scan_capture.sdc"
+built = "build/views/sdc/lzd_scan_capture.sdc"
+
+[[rebuilt]]
+committed = "views/sdc/lzd_bist.sdc"
+built = "build/views/sdc/lzd_bist.sdc"
+
+[[rebuilt]]
+committed = "views/sdc/lzd_tap.sdc"
+built = "build/views/sdc/lzd_tap.sdc"
+
+[[rebuilt]]
+committed = "views/lzd.stil"
+built = "build/views/lzd.stil"
+
+[[rebuilt]]
+committed = "views/chains.rst"
+built = "build/views/chains.rst"
+
+# Faults special to this block
+[[fault]]
+name = "ring_ctrl_swap"
+patch = "tests/cases/faults/ring_ctrl_swap.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "replay_in_flight"
+patch = "tests/cases/faults/replay_in_flight.patch"
+fails = "bench:run/test=hazards,seed=8"
+
+[[fault]]
+name = "bist_second_failure_history"
+patch = "tests/cases/faults/bist_second_failure_history.patch"
+fails = "bench"
+
+[[fault]]
+name = "bist_second_failure_input"
+patch = "tests/cases/faults/bist_second_failure_input.patch"
+command = "make BUILD=fault-build NUM_CORES=1 SIM_THREADS=1 NETLIST=fault-build/flow/synth/lzd.synth.v synth check-bist-netlist"
+says = "BIST_FAIL_ADDR 11 after the APB start reads 00000001"
+
+[[fault]]
+name = "parser_offset_range"
+patch = "tests/cases/faults/parser_offset_range.patch"
+fails = "bench:run/test=errors,seed=4"
+
+[[fault]]
+name = "drain_last_keep"
+patch = "tests/cases/faults/drain_last_keep.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "merge_early_flush"
+patch = "tests/cases/faults/merge_early_flush.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "copy_short_period"
+patch = "tests/cases/faults/copy_short_period.patch"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+name = "credit_reserve"
+patch = "tests/cases/faults/credit_reserve.patch"
+fails = "bench:run/test=hazards,seed=8"
+
+[[fault]]
+name = "tap_bist_ctrl_decode"
+patch = "tests/cases/faults/tap_bist_ctrl_decode.patch"
+fails = "bench:run/test=regs,seed=6"
+
+[[fault]]
+name = "error_clear_strobe"
+patch = "tests/cases/faults/error_clear_strobe.patch"
+fails = "bench:run/test=regs,seed=6"
+
+[[fault]]
+name = "reset_bypass_inverted"
+patch = "tests/cases/faults/reset_bypass_inverted.patch"
+fails = "bench:run/test=resets,seed=5"
+
+[[fault]]
+name = "chain_order"
+build = "python3 tests/cases/faults/chain_order.py build/flow/final/lzd.final.v --library-cache fault-build/check/library.json"
+needs = ["build/flow/final/lzd.final.v"]
+command = "make BUILD=fault-build NETLIST=build/flow/final/lzd.final.v check-chains"
+says = "not its second stage"
