@@ -83,6 +83,10 @@ module lzd_parser
   logic [15:0] lit_sum;
   logic [4:0] lit_piece;
   logic [PTR_W-1:0] run_head;
+  logic run_last;
+  logic run_offset;
+  logic [5:0] run_step;
+  logic length_in_token;
   logic drained;
   logic start_fire;
   logic finish_fire;
@@ -97,6 +101,7 @@ module lzd_parser
   logic move_one;
   logic move_two;
   logic move_run;
+  logic move_length;
   logic move_tail;
 
   // Step record fields
@@ -228,7 +233,17 @@ module lzd_parser
   // Size the next piece of a long literal run
   // A piece waits until all of it is in the window, so its size never depends on the fill level.
   assign lit_piece = (lit_big || (lit_left >= 15'd16)) ? 5'd16 : lit_left[4:0];
-  assign run_head = head + PTR_W'(lit_piece);
+  assign run_last = !lit_big && (lit_left[14:5] == '0) && (lit_left[4:0] == lit_piece);
+
+  // Take the offset with the last literal piece
+  // It saves the offset cycle of every long literal run when both are already in the window.
+  assign run_offset = run_last && (fill >= PTR_W'(lit_piece) + PTR_W'(2));
+  assign run_step = 6'(lit_piece) + (run_offset ? 6'd2 : 6'd0);
+  assign run_head = head + PTR_W'(run_step);
+
+  // Decode the first literal-length byte with its token
+  // A byte of 255 means more length bytes, which still go one a cycle.
+  assign length_in_token = (token_literal == 4'd15) && (fill >= PTR_W'(2)) && (view[1] != 8'd255);
 
   // Work out the next step of the position stage
   always_comb begin
@@ -254,7 +269,7 @@ module lzd_parser
           next_state = ST_FINISH;
         end else if (token_literal == 4'd15) begin
           want = 1'b1;
-          next_state = ST_LIT_EXTRA;
+          next_state = length_in_token ? ST_LITS : ST_LIT_EXTRA;
         end else if (fits) begin
           want = 1'b1;
           emit = 1'b1;
@@ -295,7 +310,10 @@ module lzd_parser
         if (fill < PTR_W'(lit_piece)) begin
           emit_truncated = 1'b1;
           next_state = ST_DISCARD;
-        end else if (!lit_big && (lit_left[14:5] == '0) && (lit_left[4:0] == lit_piece)) begin
+        end else if (run_offset) begin
+          emit_offset = 1'b1;
+          next_state = (match_nibble == 4'd15) ? ST_MATCH_EXTRA : ST_TOKEN;
+        end else if (run_last) begin
           next_state = ST_OFFSET;
         end
       end
@@ -364,8 +382,9 @@ module lzd_parser
   // Decide how far the position moves
   // Each move has its own condition so that none of them waits on the full step decode.
   assign move_token = go && (state == ST_TOKEN) && (token_literal != 4'd15) && fits;
-  assign move_one = go && (fill != '0) && (((state == ST_TOKEN) && (token_literal == 4'd15)) || (state == ST_LIT_EXTRA) || (state == ST_MATCH_EXTRA));
+  assign move_one = go && (fill != '0) && (((state == ST_TOKEN) && (token_literal == 4'd15) && !length_in_token) || (state == ST_LIT_EXTRA) || (state == ST_MATCH_EXTRA));
   assign move_two = go && (state == ST_OFFSET) && (fill >= PTR_W'(2));
+  assign move_length = go && (state == ST_TOKEN) && length_in_token;
   assign move_run = go && (state == ST_LITS) && (fill >= PTR_W'(lit_piece));
   assign move_tail = go && last_loaded && ((state == ST_TOKEN) && (fill != '0) && (token_literal != 4'd15) && !fits || (state == ST_LITS) && (fill < PTR_W'(lit_piece)));
 
@@ -384,10 +403,10 @@ module lzd_parser
       fill <= loaded_fill - PTR_W'(need);
     end else if (move_one) begin
       fill <= loaded_fill - PTR_W'(1);
-    end else if (move_two) begin
+    end else if (move_two || move_length) begin
       fill <= loaded_fill - PTR_W'(2);
     end else if (move_run) begin
-      fill <= loaded_fill - PTR_W'(lit_piece);
+      fill <= loaded_fill - PTR_W'(run_step);
     end else begin
       fill <= loaded_fill;
     end
@@ -420,7 +439,7 @@ module lzd_parser
         head <= token_head;
       end else if (move_one) begin
         head <= head + PTR_W'(1);
-      end else if (move_two) begin
+      end else if (move_two || move_length) begin
         head <= head + PTR_W'(2);
       end else if (move_run) begin
         head <= run_head;
@@ -442,6 +461,9 @@ module lzd_parser
   always_ff @(posedge clk) begin
     if (move_one && (state == ST_TOKEN)) begin
       lit_left <= 15'd15;
+      lit_big <= 1'b0;
+    end else if (move_length) begin
+      lit_left <= 15'd15 + 15'(view[1]);
       lit_big <= 1'b0;
     end else if (move_one && (state == ST_LIT_EXTRA)) begin
       lit_left <= lit_sum[14:0];
@@ -473,7 +495,13 @@ module lzd_parser
   assign record_match = (state == ST_TOKEN) ? token_match : match_nibble;
   assign record_guess = view[5'(token_literal) + 5'd3];
   assign record_length = (record_match == 4'd15) ? 5'd19 : 5'(record_match) + 5'd4;
-  assign record_offset = (state == ST_TOKEN) ? {view[5'(token_literal) + 5'd2], view[5'(token_literal) + 5'd1]} : {view[1], view[0]};
+  always_comb begin
+    case (state)
+      ST_TOKEN: record_offset = {view[5'(token_literal) + 5'd2], view[5'(token_literal) + 5'd1]};
+      ST_LITS: record_offset = {view[lit_piece + 5'd1], view[lit_piece]};
+      default: record_offset = {view[1], view[0]};
+    endcase
+  end
 
   // Step record
   always_ff @(posedge clk) begin
@@ -499,7 +527,7 @@ module lzd_parser
       step_guess_byte <= record_guess;
       step_match_extra <= record_match == 4'd15;
       step_length <= record_length;
-      step_total <= 6'(record_length) + ((state == ST_TOKEN) ? 6'(token_literal) : 6'd0);
+      step_total <= 6'(record_length) + ((state == ST_TOKEN) ? 6'(token_literal) : ((state == ST_LITS) ? 6'(lit_piece) : 6'd0));
       step_byte <= token;
       step_extra <= emit_extra;
       step_truncated <= emit_truncated;
