@@ -210,6 +210,8 @@ module lzd_in_buf
   assign in_bytes = queue_bytes[queue_head];
   assign in_last = queue_last[queue_head];
 
-  assign idle = (write_ptr == read_ptr) && !read_enable && !read_data_valid && (queue_count == 2'd0);
+  // Count a beat accepted in this cycle
+  // A BIST start in the same cycle must be refused, since March C- would overwrite that beat.
+  assign idle = (write_ptr == read_ptr) && !accept && !read_enable && !read_data_valid && (queue_count == 2'd0);
 
 endmodule
