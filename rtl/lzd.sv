@@ -200,8 +200,8 @@ module lzd
   logic [3:0] reserve;
   logic [3:0][3:0] avail;
   logic [3:0] fl_urgent;
-  logic wr_young;
-  logic reserve_young;
+  logic [3:0] wr_young;
+  logic [3:0] reserve_young;
   logic [3:0][3:0] shared_count;
   logic [3:0] lit_claim;
   logic [1:0] close;
@@ -361,6 +361,14 @@ module lzd
   logic dec_idle;
 
   assign dec_idle = in_buf_idle & parser_idle & desc_fifo_idle & copy_idle & merge_idle & drain_idle;
+
+  // Checks
+  // Every merge-buffer credit is back once the decoder is idle.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      a_credits_back: assert (core_rst || !dec_idle || ((avail[b] == 4'(MERGE_ENTRIES / BANKS)) && (shared_count[b] == 4'd0)));
+    end
+  end
 
   // Memory BIST
   logic tap_start_req;

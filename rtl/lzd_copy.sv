@@ -16,13 +16,13 @@ module lzd_copy (
   input  logic [3:0][127:0] lk_data,
   input  logic [3:0][15:0] lk_mask,
   output logic [3:0] wr_en,
-  output logic wr_young,
+  output logic [3:0] wr_young,
   output logic wr_set,
   output logic [3:0][7:0] wr_row,
   output logic [3:0][127:0] wr_data,
   output logic [3:0][15:0] wr_mask,
   output logic [3:0] reserve,
-  output logic reserve_young,
+  output logic [3:0] reserve_young,
   input  logic [3:0][3:0] avail,
   input  logic [3:0][3:0] shared,
   input  logic [3:0] lit_claim,
@@ -41,6 +41,7 @@ module lzd_copy (
   localparam int LANE_BITS = LANES * 8;
   localparam int COUNT_W = $clog2(LANES + 1);
   localparam int RESERVE = 2;
+  localparam int QUEUE_DEPTH = 3;
 
   // Chunk state of a copy
   typedef struct packed {
@@ -60,7 +61,7 @@ module lzd_copy (
     logic last;
   } chunk_state_t;
 
-  // Chunk in the pipeline
+  // Piece in the pipeline
   typedef struct packed {
     logic set;
     logic young;
@@ -74,12 +75,14 @@ module lzd_copy (
   // Descriptor queue
   // The spare bits and the top bits of offset and length are never set for a match.
   /* verilator lint_off UNUSEDSIGNAL */
-  lzd_pkg::desc_t head_desc;
+  lzd_pkg::desc_t [QUEUE_DEPTH-1:0] queue_desc;
   /* verilator lint_on UNUSEDSIGNAL */
-  lzd_pkg::desc_t tail_desc;
+  logic [QUEUE_DEPTH-1:0] queue_valid;
+  logic [QUEUE_DEPTH-1:0] queue_kept;
+  lzd_pkg::desc_t [QUEUE_DEPTH-1:0] queue_shifted;
+  logic [1:0] queue_pop;
+  logic push;
   logic head_valid;
-  logic tail_valid;
-  logic head_pop;
   logic head_match;
   logic [13:0] head_dest;
   logic [13:0] head_offset;
@@ -87,17 +90,28 @@ module lzd_copy (
   logic [13:0] head_start;
   logic [14:0] head_dest_end;
   logic [13:0] head_src_end;
+  logic second_valid;
+  logic second_match;
+  logic [13:0] second_dest;
+  logic [13:0] second_offset;
+  logic [13:0] second_length;
+  logic [13:0] second_start;
+  logic [14:0] second_dest_end;
+  logic [13:0] second_src_end;
+  logic end_pop;
 
   // Candidate
+  // A candidate's first chunk is worked out as it is loaded, to keep it off the decision's paths.
   logic cand_valid;
+  chunk_state_t cand_init;
   logic [3:0] cand_slot;
   logic cand_set;
   logic [13:0] cand_dest;
-  logic [14:0] cand_dest_end;
   logic [13:0] cand_start;
   logic [13:0] cand_src_end;
   logic cand_cleared;
   logic cand_pass;
+  logic cand_pass_held;
   logic cand_oldest;
   logic cand_oldest_after;
   logic spare_oldest_after;
@@ -107,17 +121,34 @@ module lzd_copy (
   logic cand_park;
   logic cand_load;
   logic load_retry;
+  logic load_next;
   logic load_new;
   logic blocked;
+  logic blocked_held;
   logic [3:0] blocker;
-  chunk_state_t cand_init;
-  logic [13:0] init_offset;
-  logic [13:0] init_length;
-  logic [COUNT_W-1:0] init_repeat;
+
+  // Next candidate
+  logic next_valid;
+  chunk_state_t next_init;
+  logic [3:0] next_slot;
+  logic next_set;
+  logic [13:0] next_start;
+  logic [13:0] next_src_end;
+  logic next_cleared;
+  logic next_blocked;
+  logic next_pass;
+  logic next_oldest_after;
+  logic next_go;
+  logic next_shift;
+  logic next_load;
+  logic next_from_head;
+  logic next_from_second;
 
   // Replay queue
   logic free_valid;
   logic [3:0] free_slot;
+  logic free_pair_valid;
+  logic [3:0] free_second_slot;
   logic retry_valid;
   logic [3:0] retry_slot;
   logic retry_set;
@@ -128,8 +159,8 @@ module lzd_copy (
   logic retry_cleared;
   logic [1:0] set_busy;
   logic replay_empty;
-  logic done;
-  logic [3:0] done_slot;
+  logic [1:0] done;
+  logic [1:0][3:0] done_slot;
 
   // Active and preempted copies
   logic act_valid;
@@ -142,6 +173,12 @@ module lzd_copy (
   logic [6:0] read_end;
   logic [3:0] write_banks;
   logic [3:0] read_banks;
+  logic [3:0] first_write_banks;
+  logic [3:0] first_read_banks;
+  logic [3:0][7:0] read_row;
+  logic [3:0][7:0] write_row;
+  logic [3:0] room;
+  logic [3:0] share;
   logic [3:0] credit_fail;
   logic [3:0] bank_hold;
   logic credit_ok;
@@ -154,32 +191,54 @@ module lzd_copy (
   logic wrap;
   logic [13:0] advance_limit;
 
-  // Pipeline
-  logic r2_valid;
-  logic [3:0] r2_slot;
-  logic r2_last;
-  logic [5:0] r2_src;
-  chunk_info_t r2;
-  logic r3_valid;
-  logic [3:0] r3_slot;
-  logic r3_last;
-  logic [5:0] r3_src;
-  chunk_info_t r3;
-  logic r4_valid;
-  logic [5:0] r4_src;
-  chunk_info_t r4;
-  logic r5_valid;
-  chunk_info_t r5;
-  logic [LANE_BITS-1:0] r5_lanes;
+  // Second piece
+  logic [COUNT_W-1:0] pair_room;
+  logic [COUNT_W-1:0] second_count;
+  logic [COUNT_W-1:0] second_rlen;
+  logic second_last;
+  logic second_young;
+  logic [6:0] second_write_end;
+  logic [6:0] second_read_end;
+  logic [3:0] second_write_banks;
+  logic [3:0] second_read_banks;
+  logic [3:0][7:0] second_read_row;
+  logic [3:0][7:0] second_write_row;
+  logic [3:0] bank_clash;
+  logic [3:0] word_clash;
+  logic [3:0] second_credit_fail;
+  logic [3:0] second_bank_hold;
+  logic second_issue;
+  chunk_state_t cand_after;
+  logic [13:0] after_limit;
+
+  // Pipeline, piece 0 is the active copy's and piece 1 the second
+  logic [1:0] r2_valid;
+  logic [1:0][3:0] r2_slot;
+  logic [1:0] r2_last;
+  logic [1:0][5:0] r2_src;
+  chunk_info_t [1:0] r2;
+  logic [1:0] r3_valid;
+  logic [1:0][3:0] r3_slot;
+  logic [1:0] r3_last;
+  logic [1:0][5:0] r3_src;
+  chunk_info_t [1:0] r3;
+  logic [1:0] r4_valid;
+  logic [1:0][5:0] r4_src;
+  chunk_info_t [1:0] r4;
+  logic [1:0] r5_valid;
+  chunk_info_t [1:0] r5;
+  logic [1:0][LANE_BITS-1:0] r5_lanes;
   logic [LANE_BITS-1:0] pattern;
   logic r6_valid;
   logic r6_set;
   logic [511:0] source_ring;
-  logic [LANE_BITS-1:0] source_lanes;
-  logic [LANE_BITS-1:0] repeat_lanes;
-  logic [LANE_BITS-1:0] chunk_lanes;
-  logic [511:0] dest_ring;
-  logic [63:0] dest_mask;
+  logic [1:0][LANE_BITS-1:0] source_lanes;
+  logic [1:0][LANE_BITS-1:0] repeat_lanes;
+  logic [1:0][LANE_BITS-1:0] chunk_lanes;
+  logic [1:0][511:0] dest_ring;
+  logic [1:0][63:0] dest_mask;
+  logic [3:0][7:0] piece_row_a;
+  logic [3:0][7:0] piece_row_b;
 
   // Block end
   logic end_valid;
@@ -199,6 +258,18 @@ module lzd_copy (
     end
   endfunction
 
+  // Fill a room of fewer lanes with whole periods of a short offset
+  function automatic logic [COUNT_W-1:0] fit_periods(input logic [5:0] offset, input logic [COUNT_W-1:0] space);
+    fit_periods = '0;
+    for (int k = 1; k <= LANES; k++) begin
+      for (int m = 1; m * k <= LANES; m++) begin
+        if ((offset == 6'(k)) && (space >= COUNT_W'(m * k))) begin
+          fit_periods = COUNT_W'(m * k);
+        end
+      end
+    end
+  endfunction
+
   // Banks a run of words covers, rotated to its first bank
   function automatic logic [3:0] bank_span(input logic [1:0] first, input logic [6:0] run_end);
     logic [3:0] span;
@@ -212,90 +283,134 @@ module lzd_copy (
     bank_span = 4'((8'({span, span}) << first) >> 4);
   endfunction
 
-  // Queue descriptors
-  assign desc_ready = !tail_valid;
+  // Row of each bank for a run of words that starts at a word
+  function automatic logic [3:0][7:0] bank_rows(input logic [9:0] word);
+    for (int b = 0; b < 4; b++) begin
+      bank_rows[b] = word[9:2] + 8'(2'(b) < word[1:0]);
+    end
+  endfunction
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_valid <= 1'b0;
-      tail_valid <= 1'b0;
+  // Chunk state of a copy that has issued nothing yet
+  function automatic chunk_state_t start_copy(input logic [3:0] slot, input logic set, input logic [13:0] dest,
+                                              input logic [14:0] dest_end, input logic [13:0] start);
+    logic [13:0] offset;
+    logic [13:0] length;
+    logic [COUNT_W-1:0] fill;
+    offset = dest - start;
+    length = 14'(dest_end - 15'(dest));
+    fill = repeat_bytes(offset);
+    start_copy.slot = slot;
+    start_copy.set = set;
+    start_copy.dest = dest;
+    start_copy.remain = length;
+    start_copy.src = start;
+    start_copy.start = start;
+    start_copy.short_period = offset <= 14'(LANES);
+    start_copy.offset = 6'(offset);
+    start_copy.reuse = 1'b0;
+    if (start_copy.short_period) begin
+      start_copy.period = 14'(fill);
+      start_copy.left = 14'(fill);
+      start_copy.last = length <= 14'(fill);
+      start_copy.count = start_copy.last ? COUNT_W'(length) : fill;
+      start_copy.rlen = (offset < length) ? COUNT_W'(offset) : COUNT_W'(length);
     end else begin
-      if (!head_valid || head_pop) begin
-        head_valid <= tail_valid || (desc_valid && desc_ready);
-        tail_valid <= 1'b0;
-      end else if (desc_valid && desc_ready) begin
-        tail_valid <= 1'b1;
+      start_copy.period = offset;
+      start_copy.left = offset;
+      start_copy.last = length <= 14'(LANES);
+      start_copy.count = start_copy.last ? COUNT_W'(length) : COUNT_W'(LANES);
+      start_copy.rlen = start_copy.count;
+    end
+  endfunction
+
+  // Queue descriptors
+  // The queue takes in one descriptor a cycle and gives up to two, one to each candidate register.
+  assign desc_ready = !queue_valid[QUEUE_DEPTH-1];
+  assign push = desc_valid && desc_ready;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_kept[i] = 1'b0;
+      queue_shifted[i] = queue_desc[i];
+      for (int k = 0; k < 3; k++) begin
+        if ((queue_pop == 2'(k)) && (i + k < QUEUE_DEPTH)) begin
+          queue_kept[i] = queue_valid[i + k];
+          queue_shifted[i] = queue_desc[i + k];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!head_valid || head_pop) begin
-      head_desc <= tail_valid ? tail_desc : desc;
-    end
-    if (desc_valid && desc_ready) begin
-      tail_desc <= desc;
+    if (rst) begin
+      queue_valid <= '0;
+    end else begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        queue_valid[i] <= queue_kept[i] || (push && ((i == 0) || queue_kept[i - 1]));
+      end
     end
   end
 
-  // Derive the ranges of the head match
-  assign head_match = head_desc.kind == lzd_pkg::DESC_MATCH;
-  assign head_dest = head_desc.dest[13:0];
-  assign head_offset = head_desc.offset[13:0];
-  assign head_length = head_desc.length[13:0];
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_kept[i]) begin
+        queue_desc[i] <= queue_shifted[i];
+      end else begin
+        queue_desc[i] <= desc;
+      end
+    end
+  end
+
+  // Derive the ranges of the first two matches
+  assign head_valid = queue_valid[0];
+  assign head_match = queue_desc[0].kind == lzd_pkg::DESC_MATCH;
+  assign head_dest = queue_desc[0].dest[13:0];
+  assign head_offset = queue_desc[0].offset[13:0];
+  assign head_length = queue_desc[0].length[13:0];
   assign head_start = head_dest - head_offset;
   assign head_dest_end = 15'(head_dest) + 15'(head_length);
   assign head_src_end = (head_offset <= head_length) ? head_dest : head_start + head_length;
 
-  // Check the candidate against unfinished copies
-  assign cand_pass = cand_cleared || !blocked;
+  assign second_valid = queue_valid[1];
+  assign second_match = queue_desc[1].kind == lzd_pkg::DESC_MATCH;
+  assign second_dest = queue_desc[1].dest[13:0];
+  assign second_offset = queue_desc[1].offset[13:0];
+  assign second_length = queue_desc[1].length[13:0];
+  assign second_start = second_dest - second_offset;
+  assign second_dest_end = 15'(second_dest) + 15'(second_length);
+  assign second_src_end = (second_offset <= second_length) ? second_dest : second_start + second_length;
 
-  // Start a copy from the candidate
-  always_comb begin
-    init_offset = cand_dest - cand_start;
-    init_length = 14'(cand_dest_end - 15'(cand_dest));
-    init_repeat = repeat_bytes(init_offset);
-    cand_init.slot = cand_slot;
-    cand_init.set = cand_set;
-    cand_init.dest = cand_dest;
-    cand_init.remain = init_length;
-    cand_init.src = cand_start;
-    cand_init.start = cand_start;
-    cand_init.short_period = init_offset <= 14'(LANES);
-    cand_init.offset = 6'(init_offset);
-    cand_init.reuse = 1'b0;
-    if (cand_init.short_period) begin
-      cand_init.period = 14'(init_repeat);
-      cand_init.left = 14'(init_repeat);
-      cand_init.last = init_length <= 14'(init_repeat);
-      cand_init.count = cand_init.last ? COUNT_W'(init_length) : init_repeat;
-      cand_init.rlen = (init_offset < init_length) ? COUNT_W'(init_offset) : COUNT_W'(init_length);
-    end else begin
-      cand_init.period = init_offset;
-      cand_init.left = init_offset;
-      cand_init.last = init_length <= 14'(LANES);
-      cand_init.count = cand_init.last ? COUNT_W'(init_length) : COUNT_W'(LANES);
-      cand_init.rlen = cand_init.count;
-    end
-  end
+  // Check the candidates against unfinished copies
+  assign cand_pass = cand_cleared || !blocked;
+  assign cand_pass_held = cand_cleared || !blocked_held;
+  assign next_pass = next_cleared || !next_blocked;
+  assign cand_slot = cand_init.slot;
+  assign cand_set = cand_init.set;
+  assign cand_dest = cand_init.dest;
+  assign cand_start = cand_init.start;
+  assign next_slot = next_init.slot;
+  assign next_set = next_init.set;
+  assign next_start = next_init.start;
 
   // Decide the active chunk
   // Every chunk needs a free entry in each bank it writes. A chunk of any copy but the oldest one
   // with chunks left also counts against the shared limit, which keeps RESERVE entries of every
-  // bank for the oldest copy. The literal accepted in the same cycle and last cycle's chunk, which
+  // bank for the oldest copy. The literal accepted in the same cycle and last cycle's pieces, which
   // the merge buffer has not counted yet, are charged first.
   assign write_end = 7'(act.dest[3:0]) + 7'(act.count);
   assign read_end = 7'(act.src[3:0]) + 7'(act.rlen);
   assign write_banks = bank_span(act.dest[5:4], write_end);
   assign read_banks = act.reuse ? 4'b0000 : bank_span(act.src[5:4], read_end);
+  assign first_write_banks = act_valid ? write_banks : 4'b0000;
+  assign first_read_banks = act_valid ? read_banks : 4'b0000;
+  assign read_row = bank_rows(act.src[13:4]);
+  assign write_row = bank_rows(act.dest[13:4]);
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic room;
-      logic share;
-      room = 5'(avail[b]) >= (5'd1 + 5'(reserve[b]) + 5'(lit_claim[b]));
-      share = (5'(shared[b]) + 5'(reserve[b] && reserve_young) + 5'(lit_claim[b])) < 5'(lzd_pkg::MERGE_ENTRIES / lzd_pkg::BANKS - RESERVE);
-      credit_fail[b] = write_banks[b] && !(room && (act_oldest || share));
+      room[b] = 5'(avail[b]) >= (5'd1 + 5'(reserve[b]) + 5'(lit_claim[b]));
+      share[b] = (5'(shared[b]) + 5'(reserve[b] && reserve_young[b]) + 5'(lit_claim[b])) < 5'(lzd_pkg::MERGE_ENTRIES / lzd_pkg::BANKS - RESERVE);
+      credit_fail[b] = write_banks[b] && !(room[b] && (act_oldest || share[b]));
       bank_hold[b] = read_banks[b] && fl_urgent[b] && rd_en[b];
     end
   end
@@ -306,45 +421,114 @@ module lzd_copy (
   assign stuck = act_valid && !credit_ok;
   assign act_free = !act_valid || (issue && act.last);
 
-  // Resolve the candidate
+  // Cut the candidate's first chunk to the lanes that the active copy's last chunk leaves
+  // With no active copy, the candidate's first chunk goes alone with all lanes. A short period is
+  // cut to whole periods unless the piece ends the copy, so that the rest starts at phase 0 of the
+  // stored pattern. A piece never covers more than its first chunk would, because stage 5
+  // replicates only offsets up to half the lanes.
+  always_comb begin
+    pair_room = act_valid ? COUNT_W'(LANES) - act.count : COUNT_W'(LANES);
+    if (cand_init.short_period) begin
+      second_last = cand_init.last && (cand_init.remain <= 14'(pair_room));
+      second_count = second_last ? COUNT_W'(cand_init.remain) : fit_periods(cand_init.offset, pair_room);
+      second_rlen = cand_init.rlen;
+    end else begin
+      second_last = cand_init.remain <= 14'(pair_room);
+      second_count = second_last ? COUNT_W'(cand_init.remain) : pair_room;
+      second_rlen = second_count;
+    end
+  end
+
+  assign second_write_end = 7'(cand_dest[3:0]) + 7'(second_count);
+  assign second_read_end = 7'(cand_start[3:0]) + 7'(second_rlen);
+  assign second_write_banks = bank_span(cand_dest[5:4], second_write_end);
+  assign second_read_banks = bank_span(cand_start[5:4], second_read_end);
+  assign second_read_row = bank_rows(cand_start[13:4]);
+  assign second_write_row = bank_rows(cand_dest[13:4]);
+  assign second_young = act_valid ? !cand_oldest_after : !cand_oldest;
+
+  // Decide the second piece
+  // It shares a bank with the active chunk only for the same word. A bank that only the second
+  // piece writes is charged as the active chunk's would be, and a shared one is already charged.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_clash[b] = first_read_banks[b] && second_read_banks[b] && (read_row[b] != second_read_row[b]);
+      word_clash[b] = first_write_banks[b] && second_write_banks[b] && (write_row[b] != second_write_row[b]);
+      second_credit_fail[b] = second_write_banks[b] && !first_write_banks[b] && !(room[b] && (!second_young || share[b]));
+      second_bank_hold[b] = second_read_banks[b] && fl_urgent[b] && rd_en[b];
+    end
+  end
+
+  assign second_issue = act_free && cand_valid && cand_pass_held && !spare_valid && (!act_valid || (cand_set == act.set)) &&
+                        (second_count != '0) && (bank_clash == 4'b0000) && (word_clash == 4'b0000) &&
+                        (second_credit_fail == 4'b0000) && (second_bank_hold == 4'b0000);
+
+  // Resolve the candidates
   // A candidate that passes waits for the active copy unless an older copy is ready. An active copy
   // that cannot get credits gives way to the oldest copy, which would otherwise wait for it forever.
+  // The next candidate takes the active register only when the candidate ends as the second piece.
   assign swap = stuck && !act_oldest && cand_valid && cand_pass && cand_oldest && !spare_valid;
   assign cand_go = cand_valid && cand_pass && ((act_free && !spare_valid) || swap);
   assign cand_hold = cand_valid && cand_pass && !cand_go && !cand_older_ready;
   assign cand_park = cand_valid && !cand_go && !cand_hold;
   assign cand_load = !cand_valid || cand_go || cand_park;
+  assign next_go = second_issue && second_last && next_valid && next_pass;
+  assign next_shift = cand_load && !retry_valid && next_valid && !next_go;
+  assign next_load = !next_valid || next_go || next_shift;
+
+  // Refill the candidates
+  // Retries go ahead of the next candidate, and the next candidate ahead of new descriptors.
   assign load_retry = cand_load && retry_valid;
-  assign load_new = cand_load && !retry_valid && head_valid && head_match && free_valid;
-  assign head_pop = load_new || (head_valid && !head_match && !end_valid);
+  assign load_next = next_shift;
+  assign load_new = cand_load && !retry_valid && !(next_valid && !next_go) && head_valid && head_match && free_valid;
+  assign next_from_head = next_load && !load_new && head_valid && head_match && free_valid;
+  assign next_from_second = next_load && load_new && second_valid && second_match && free_pair_valid;
+  assign end_pop = head_valid && !head_match && !end_valid;
+  assign queue_pop = 2'(load_new || next_from_head || end_pop) + 2'(next_from_second);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cand_valid <= 1'b0;
-    end else if (cand_load) begin
-      cand_valid <= load_retry || load_new;
+      next_valid <= 1'b0;
+    end else begin
+      if (cand_load) begin
+        cand_valid <= load_retry || load_next || load_new;
+      end
+      if (next_load) begin
+        next_valid <= next_from_head || next_from_second;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_retry) begin
-      cand_slot <= retry_slot;
-      cand_set <= retry_set;
-      cand_dest <= retry_dest;
-      cand_dest_end <= retry_dest_end;
-      cand_start <= retry_start;
+      cand_init <= start_copy(retry_slot, retry_set, retry_dest, retry_dest_end, retry_start);
       cand_src_end <= retry_src_end;
       cand_cleared <= retry_cleared;
+    end else if (load_next) begin
+      cand_init <= next_init;
+      cand_src_end <= next_src_end;
+      cand_cleared <= next_pass;
     end else if (load_new) begin
-      cand_slot <= free_slot;
-      cand_set <= head_desc.set;
-      cand_dest <= head_dest;
-      cand_dest_end <= head_dest_end;
-      cand_start <= head_start;
+      cand_init <= start_copy(free_slot, queue_desc[0].set, head_dest, head_dest_end, head_start);
       cand_src_end <= head_src_end;
       cand_cleared <= 1'b0;
     end else if (cand_hold) begin
       cand_cleared <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_from_head) begin
+      next_init <= start_copy(free_slot, queue_desc[0].set, head_dest, head_dest_end, head_start);
+      next_src_end <= head_src_end;
+      next_cleared <= 1'b0;
+    end else if (next_from_second) begin
+      next_init <= start_copy(free_second_slot, queue_desc[1].set, second_dest, second_dest_end, second_start);
+      next_src_end <= second_src_end;
+      next_cleared <= 1'b0;
+    end else begin
+      next_cleared <= next_pass;
     end
   end
 
@@ -353,17 +537,30 @@ module lzd_copy (
     .rst(rst),
     .free_valid(free_valid),
     .free_slot(free_slot),
+    .free_pair_valid(free_pair_valid),
+    .free_second_slot(free_second_slot),
     .alloc(load_new),
-    .alloc_set(head_desc.set),
+    .alloc_set(queue_desc[0].set),
     .alloc_dest(head_dest),
     .alloc_dest_end(head_dest_end),
     .alloc_start(head_start),
     .alloc_src_end(head_src_end),
+    .alloc_next(next_from_head || next_from_second),
+    .alloc_next_set(next_from_second ? queue_desc[1].set : queue_desc[0].set),
+    .alloc_next_dest(next_from_second ? second_dest : head_dest),
+    .alloc_next_dest_end(next_from_second ? second_dest_end : head_dest_end),
+    .alloc_next_start(next_from_second ? second_start : head_start),
+    .alloc_next_src_end(next_from_second ? second_src_end : head_src_end),
     .check_set(cand_set),
     .check_start(cand_start),
     .check_end(cand_src_end),
     .blocked(blocked),
+    .blocked_held(blocked_held),
     .blocker(blocker),
+    .next_check_set(next_set),
+    .next_check_start(next_start),
+    .next_check_end(next_src_end),
+    .next_blocked(next_blocked),
     .park(cand_park),
     .park_slot(cand_slot),
     .park_cleared(cand_pass),
@@ -381,11 +578,14 @@ module lzd_copy (
     .query_oldest(cand_oldest),
     .query_oldest_after(cand_oldest_after),
     .query_older_ready(cand_older_ready),
+    .next_slot(next_slot),
+    .next_oldest_after(next_oldest_after),
     .spare_slot(spare.slot),
     .spare_oldest_after(spare_oldest_after),
+    .active_valid(act_valid),
     .active_slot(act.slot),
-    .finish(issue && act.last),
-    .finish_slot(act.slot),
+    .finish({second_issue && second_last, issue && act.last}),
+    .finish_slot({cand_slot, act.slot}),
     .done(done),
     .done_slot(done_slot),
     .set_busy(set_busy),
@@ -421,6 +621,31 @@ module lzd_copy (
     end
   end
 
+  // Continue the candidate's copy after its second piece
+  // The second piece never reaches the end of a long period, because the room is below the lanes.
+  always_comb begin
+    cand_after = cand_init;
+    cand_after.dest = cand_dest + 14'(second_count);
+    cand_after.remain = cand_init.remain - 14'(second_count);
+    after_limit = cand_init.period;
+    if (cand_init.short_period) begin
+      cand_after.reuse = 1'b1;
+    end else begin
+      cand_after.src = cand_start + 14'(second_count);
+      cand_after.left = cand_init.period - 14'(second_count);
+      if (cand_after.left < 14'(LANES)) begin
+        after_limit = cand_after.left;
+      end else begin
+        after_limit = 14'(LANES);
+      end
+    end
+    cand_after.last = cand_after.remain <= after_limit;
+    cand_after.count = cand_after.last ? COUNT_W'(cand_after.remain) : COUNT_W'(after_limit);
+    if (!cand_init.short_period) begin
+      cand_after.rlen = cand_after.count;
+    end
+  end
+
   always_comb begin
     act_next = act;
     if (swap) begin
@@ -429,14 +654,18 @@ module lzd_copy (
       act_next = advance;
     end else if (act_free && spare_valid) begin
       act_next = spare;
+    end else if (second_issue && !second_last) begin
+      act_next = cand_after;
+    end else if (next_go) begin
+      act_next = next_init;
     end else if (cand_go) begin
       act_next = cand_init;
     end
   end
 
   // Track whether the active copy is the oldest with chunks left
-  // This changes only when another copy becomes active, because only the active copy issues
-  // chunks and every new copy is younger.
+  // This changes only when another copy becomes active, because only the active copy and the
+  // candidate issue chunks and every new copy is younger.
   always_ff @(posedge clk) begin
     if (rst) begin
       act_oldest <= 1'b0;
@@ -444,6 +673,8 @@ module lzd_copy (
       act_oldest <= 1'b1;
     end else if (act_free && spare_valid) begin
       act_oldest <= spare_oldest_after;
+    end else if (second_issue && second_last) begin
+      act_oldest <= next_oldest_after;
     end else if (act_free) begin
       act_oldest <= act_valid ? cand_oldest_after : cand_oldest;
     end
@@ -454,7 +685,8 @@ module lzd_copy (
       act_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      act_valid <= swap || (issue && !act.last) || (act_valid && !issue) || (act_free && (spare_valid || cand_go));
+      act_valid <= swap || (issue && !act.last) || (act_valid && !issue) ||
+                   (act_free && (spare_valid || (cand_go && !(second_issue && second_last)) || next_go));
       if (swap) begin
         spare_valid <= 1'b1;
       end else if (act_free) begin
@@ -475,38 +707,45 @@ module lzd_copy (
   // Stage 2 requests the source words from the banks
   always_ff @(posedge clk) begin
     if (rst) begin
-      r2_valid <= 1'b0;
+      r2_valid <= '0;
       rd_en <= '0;
       reserve <= '0;
     end else begin
-      r2_valid <= issue;
-      rd_en <= issue ? read_banks : 4'b0000;
-      reserve <= issue ? write_banks : 4'b0000;
+      r2_valid <= {second_issue, issue};
+      rd_en <= (issue ? read_banks : 4'b0000) | (second_issue ? second_read_banks : 4'b0000);
+      reserve <= (issue ? write_banks : 4'b0000) | (second_issue ? second_write_banks : 4'b0000);
     end
-    reserve_young <= !act_oldest;
   end
 
   always_ff @(posedge clk) begin
-    rd_set <= act.set;
+    rd_set <= act_valid ? act.set : cand_set;
     for (int b = 0; b < 4; b++) begin
-      rd_row[b] <= act.src[13:6] + 8'(2'(b) < act.src[5:4]);
+      rd_row[b] <= first_read_banks[b] ? read_row[b] : second_read_row[b];
+      reserve_young[b] <= (!first_write_banks[b] || !act_oldest) && !(second_issue && second_write_banks[b] && !second_young);
     end
-    r2_slot <= act.slot;
-    r2_last <= act.last;
-    r2.set <= act.set;
-    r2.young <= !act_oldest;
-    r2.read <= !act.reuse;
-    r2_src <= act.src[5:0];
-    r2.dest <= act.dest;
-    r2.count <= act.count;
-    r2.short_period <= act.short_period;
-    r2.offset <= act.offset;
+    r2_slot <= {cand_slot, act.slot};
+    r2_last <= {second_last, act.last};
+    r2_src <= {cand_start[5:0], act.src[5:0]};
+    r2[0].set <= act.set;
+    r2[0].young <= !act_oldest;
+    r2[0].read <= !act.reuse;
+    r2[0].dest <= act.dest;
+    r2[0].count <= act.count;
+    r2[0].short_period <= act.short_period;
+    r2[0].offset <= act.offset;
+    r2[1].set <= cand_set;
+    r2[1].young <= second_young;
+    r2[1].read <= 1'b1;
+    r2[1].dest <= cand_dest;
+    r2[1].count <= second_count;
+    r2[1].short_period <= cand_init.short_period;
+    r2[1].offset <= cand_init.offset;
   end
 
   // Stage 3 looks up the merge buffer while the banks read
   always_ff @(posedge clk) begin
     if (rst) begin
-      r3_valid <= 1'b0;
+      r3_valid <= '0;
       lk_en <= '0;
     end else begin
       r3_valid <= r2_valid;
@@ -523,13 +762,17 @@ module lzd_copy (
     lk_row <= rd_row;
   end
 
-  // Release the slot once the last chunk's bytes are sure to be visible to the next decision
-  assign done = r3_valid && r3_last;
-  assign done_slot = r3_slot;
+  // Release the slots once the last pieces' bytes are sure to be visible to the next decision
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      done[p] = r3_valid[p] && r3_last[p];
+      done_slot[p] = r3_slot[p];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      r4_valid <= 1'b0;
+      r4_valid <= '0;
     end else begin
       r4_valid <= r3_valid;
     end
@@ -540,19 +783,21 @@ module lzd_copy (
     r4_src <= r3_src;
   end
 
-  // Stage 4 merges buffered bytes over bank bytes and rotates the source to lane 0
+  // Stage 4 merges buffered bytes over bank bytes and rotates each piece's source to lane 0
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       for (int k = 0; k < 16; k++) begin
         source_ring[(b * 16 + k) * 8 +: 8] = lk_mask[b][k] ? lk_data[b][k * 8 +: 8] : rd_data[b][k * 8 +: 8];
       end
     end
-    source_lanes = LANE_BITS'({source_ring, source_ring} >> {r4_src, 3'b000});
+    for (int p = 0; p < 2; p++) begin
+      source_lanes[p] = LANE_BITS'({source_ring, source_ring} >> {r4_src[p], 3'b000});
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      r5_valid <= 1'b0;
+      r5_valid <= '0;
     end else begin
       r5_valid <= r4_valid;
     end
@@ -563,57 +808,79 @@ module lzd_copy (
     r5_lanes <= source_lanes;
   end
 
-  // Stage 5 replicates a short period and aligns the chunk to its destination
+  // Stage 5 replicates a short period and aligns each piece to its destination
   always_comb begin
-    repeat_lanes = r5_lanes;
-    if (r5.short_period) begin
-      for (int j = 0; j < LANES; j++) begin
-        for (int k = 1; k <= LANES / 2; k++) begin
-          if (r5.offset == 6'(k)) begin
-            repeat_lanes[j * 8 +: 8] = r5_lanes[(j % k) * 8 +: 8];
+    for (int p = 0; p < 2; p++) begin
+      repeat_lanes[p] = r5_lanes[p];
+      if (r5[p].short_period) begin
+        for (int j = 0; j < LANES; j++) begin
+          for (int k = 1; k <= LANES / 2; k++) begin
+            if (r5[p].offset == 6'(k)) begin
+              repeat_lanes[p][j * 8 +: 8] = r5_lanes[p][(j % k) * 8 +: 8];
+            end
           end
         end
       end
+      chunk_lanes[p] = r5[p].read ? repeat_lanes[p] : pattern;
+      dest_ring[p] = {{(512 - LANE_BITS){1'b0}}, chunk_lanes[p]} << {r5[p].dest[5:0], 3'b000};
+      dest_ring[p] = dest_ring[p] | ({{(512 - LANE_BITS){1'b0}}, chunk_lanes[p]} >> {7'd64 - 7'(r5[p].dest[5:0]), 3'b000});
+      dest_mask[p] = ((64'h1 << r5[p].count) - 64'h1) << r5[p].dest[5:0];
+      dest_mask[p] = dest_mask[p] | (((64'h1 << r5[p].count) - 64'h1) >> (7'd64 - 7'(r5[p].dest[5:0])));
+      if (!r5_valid[p]) begin
+        dest_mask[p] = '0;
+      end
     end
-    chunk_lanes = r5.read ? repeat_lanes : pattern;
-    dest_ring = {{(512 - LANE_BITS){1'b0}}, chunk_lanes} << {r5.dest[5:0], 3'b000};
-    dest_ring = dest_ring | ({{(512 - LANE_BITS){1'b0}}, chunk_lanes} >> {7'd64 - 7'(r5.dest[5:0]), 3'b000});
-    dest_mask = ((64'h1 << r5.count) - 64'h1) << r5.dest[5:0];
-    dest_mask = dest_mask | (((64'h1 << r5.count) - 64'h1) >> (7'd64 - 7'(r5.dest[5:0])));
   end
 
+  // Keep the pattern of the copy that continues, which is the second piece's when there is one
   always_ff @(posedge clk) begin
-    if (r5_valid && r5.read) begin
-      pattern <= repeat_lanes;
+    if (r5_valid[1]) begin
+      pattern <= repeat_lanes[1];
+    end else if (r5_valid[0] && r5[0].read) begin
+      pattern <= repeat_lanes[0];
     end
   end
 
-  // Stage 6 writes the pieces into the merge buffer
+  // Stage 6 writes both pieces into the merge buffer, one word a bank
+  assign piece_row_a = bank_rows(r5[0].dest[13:4]);
+  assign piece_row_b = bank_rows(r5[1].dest[13:4]);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       r6_valid <= 1'b0;
       wr_en <= '0;
     end else begin
-      r6_valid <= r5_valid;
+      r6_valid <= r5_valid != 2'b00;
       for (int b = 0; b < 4; b++) begin
-        wr_en[b] <= r5_valid && (dest_mask[b * 16 +: 16] != 16'h0);
+        wr_en[b] <= (dest_mask[0][b * 16 +: 16] | dest_mask[1][b * 16 +: 16]) != 16'h0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    r6_set <= r5.set;
-    wr_set <= r5.set;
-    wr_young <= r5.young;
+    r6_set <= r5_valid[0] ? r5[0].set : r5[1].set;
+    wr_set <= r5_valid[0] ? r5[0].set : r5[1].set;
     for (int b = 0; b < 4; b++) begin
-      wr_row[b] <= r5.dest[13:6] + 8'(2'(b) < r5.dest[5:4]);
-      wr_data[b] <= dest_ring[b * 128 +: 128];
-      wr_mask[b] <= dest_mask[b * 16 +: 16];
+      logic first_writes;
+      logic second_writes;
+      first_writes = dest_mask[0][b * 16 +: 16] != 16'h0;
+      second_writes = dest_mask[1][b * 16 +: 16] != 16'h0;
+      wr_young[b] <= (!first_writes || r5[0].young) && (!second_writes || r5[1].young);
+      wr_row[b] <= first_writes ? piece_row_a[b] : piece_row_b[b];
+      for (int k = 0; k < 16; k++) begin
+        wr_data[b][k * 8 +: 8] <= dest_mask[0][b * 16 + k] ? dest_ring[0][(b * 16 + k) * 8 +: 8] : dest_ring[1][(b * 16 + k) * 8 +: 8];
+      end
+      wr_mask[b] <= dest_mask[0][b * 16 +: 16] | dest_mask[1][b * 16 +: 16];
     end
   end
 
   // End a block once its copies are written and its partial words flushed
-  assign end_drained = !set_busy[end_set] && !(r4_valid && (r4.set == end_set)) && !(r5_valid && (r5.set == end_set)) && !(r6_valid && (r6_set == end_set));
+  always_comb begin
+    end_drained = !set_busy[end_set] && !(r6_valid && (r6_set == end_set));
+    for (int p = 0; p < 2; p++) begin
+      end_drained = end_drained && !(r4_valid[p] && (r4[p].set == end_set)) && !(r5_valid[p] && (r5[p].set == end_set));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -626,7 +893,7 @@ module lzd_copy (
         end_closing <= 1'b0;
         blk_valid <= 1'b0;
       end else begin
-        if (head_valid && !head_match && !end_valid) begin
+        if (end_pop) begin
           end_valid <= 1'b1;
         end
         if (end_valid && end_drained) begin
@@ -640,14 +907,14 @@ module lzd_copy (
   end
 
   always_ff @(posedge clk) begin
-    if (head_valid && !head_match && !end_valid) begin
-      end_set <= head_desc.set;
-      if (head_desc.kind == lzd_pkg::DESC_END) begin
-        end_length <= head_desc.dest;
+    if (end_pop) begin
+      end_set <= queue_desc[0].set;
+      if (queue_desc[0].kind == lzd_pkg::DESC_END) begin
+        end_length <= queue_desc[0].dest;
         end_error <= lzd_pkg::ERR_NONE;
       end else begin
         end_length <= '0;
-        end_error <= head_desc.error;
+        end_error <= queue_desc[0].error;
       end
     end
   end
@@ -657,13 +924,23 @@ module lzd_copy (
   assign blk_length = end_length;
   assign blk_error = end_error;
 
-  assign idle = !head_valid && !tail_valid && !cand_valid && replay_empty && !act_valid && !spare_valid && !r2_valid && !r3_valid && !r4_valid && !r5_valid && !r6_valid && !end_valid;
+  assign idle = !queue_valid[0] && !cand_valid && !next_valid && replay_empty && !act_valid && !spare_valid &&
+                (r2_valid == '0) && (r3_valid == '0) && (r4_valid == '0) && (r5_valid == '0) && !r6_valid && !end_valid;
 
   // Checks
+  // The second piece only follows an active chunk, in the same set, and the two never write the
+  // same byte or two words of one bank.
   always_comb begin
     a_count: assert (rst || !act_valid || ((act.count != '0) && (14'(act.count) <= act.remain)));
     a_last: assert (rst || !act_valid || (act.last == (14'(act.count) == act.remain)));
     a_swap_spare: assert (rst || !swap || !spare_valid);
+    a_pair_set: assert (rst || (r5_valid != 2'b11) || (r5[1].set == r5[0].set));
+    a_pair_lanes: assert (rst || (r5_valid != 2'b11) || ((r5[0].count + r5[1].count) <= COUNT_W'(LANES)));
+    a_pair_disjoint: assert (rst || ((dest_mask[0] & dest_mask[1]) == 64'h0));
+    a_pair_phase: assert (rst || !second_issue || second_last || !cand_init.short_period || (second_count == fit_periods(cand_init.offset, second_count)));
+    for (int b = 0; b < 4; b++) begin
+      a_pair_word: assert (rst || (dest_mask[0][b * 16 +: 16] == 16'h0) || (dest_mask[1][b * 16 +: 16] == 16'h0) || (piece_row_a[b] == piece_row_b[b]));
+    end
   end
 
 endmodule

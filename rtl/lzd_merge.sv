@@ -11,13 +11,13 @@ module lzd_merge (
   input  logic [4:0] lit_count,
   output logic [3:0] lit_claim,
   input  logic [3:0] wr_en,
-  input  logic wr_young,
+  input  logic [3:0] wr_young,
   input  logic wr_set,
   input  logic [3:0][7:0] wr_row,
   input  logic [3:0][127:0] wr_data,
   input  logic [3:0][15:0] wr_mask,
   input  logic [3:0] reserve,
-  input  logic reserve_young,
+  input  logic [3:0] reserve_young,
   output logic [3:0][3:0] avail,
   output logic [3:0][3:0] shared,
   input  logic [3:0] lk_en,
@@ -219,7 +219,7 @@ module lzd_merge (
         if (copy_alloc[b][e]) begin
           entry_set[b][e] <= wr_set;
           entry_row[b][e] <= wr_row[b];
-          entry_shared[b][e] <= wr_young;
+          entry_shared[b][e] <= wr_young[b];
         end else if (lit_alloc[b][e]) begin
           entry_set[b][e] <= lq_set;
           entry_row[b][e] <= lq_row[b];
@@ -309,7 +309,8 @@ module lzd_merge (
   // DEPTH - RESERVE, so the oldest copy always finds an entry once the other writes have drained.
   // A literal reserves an entry in each bank it touches when accepted and returns it a cycle later
   // if its word already has one. A chunk's reservation arrives from the copy engine a cycle after
-  // its decision.
+  // its decision. A pair of pieces reserves one entry in each bank that either writes, and counts
+  // it as shared only when every piece that writes there is young.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       flush_shared[b] = fl_en[b] && fl_taken[b] && ((entry_shared[b] & fl_entry[b]) != '0);
@@ -317,9 +318,9 @@ module lzd_merge (
       avail_next[b] = avail_next[b] + 5'(lq_en[b] && !lit_new[b]);
       avail_next[b] = avail_next[b] + 5'(wr_en[b] && !copy_new[b]);
       avail_next[b] = avail_next[b] + 5'(fl_en[b] && fl_taken[b]);
-      shared_next[b] = 5'(shared[b]) + 5'(reserve[b] && reserve_young) + 5'(lit_claim[b]);
+      shared_next[b] = 5'(shared[b]) + 5'(reserve[b] && reserve_young[b]) + 5'(lit_claim[b]);
       shared_next[b] = shared_next[b] - 5'(lq_en[b] && !lit_new[b]);
-      shared_next[b] = shared_next[b] - 5'(wr_en[b] && wr_young && !copy_new[b]);
+      shared_next[b] = shared_next[b] - 5'(wr_en[b] && wr_young[b] && !copy_new[b]);
       shared_next[b] = shared_next[b] - 5'(flush_shared[b]);
     end
   end

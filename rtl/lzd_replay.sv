@@ -5,17 +5,30 @@ module lzd_replay (
   input  logic rst,
   output logic free_valid,
   output logic [3:0] free_slot,
+  output logic free_pair_valid,
+  output logic [3:0] free_second_slot,
   input  logic alloc,
   input  logic alloc_set,
   input  logic [13:0] alloc_dest,
   input  logic [14:0] alloc_dest_end,
   input  logic [13:0] alloc_start,
   input  logic [13:0] alloc_src_end,
+  input  logic alloc_next,
+  input  logic alloc_next_set,
+  input  logic [13:0] alloc_next_dest,
+  input  logic [14:0] alloc_next_dest_end,
+  input  logic [13:0] alloc_next_start,
+  input  logic [13:0] alloc_next_src_end,
   input  logic check_set,
   input  logic [13:0] check_start,
   input  logic [13:0] check_end,
   output logic blocked,
+  output logic blocked_held,
   output logic [3:0] blocker,
+  input  logic next_check_set,
+  input  logic [13:0] next_check_start,
+  input  logic [13:0] next_check_end,
+  output logic next_blocked,
   input  logic park,
   input  logic [3:0] park_slot,
   input  logic park_cleared,
@@ -33,13 +46,16 @@ module lzd_replay (
   output logic query_oldest,
   output logic query_oldest_after,
   output logic query_older_ready,
+  input  logic [3:0] next_slot,
+  output logic next_oldest_after,
   input  logic [3:0] spare_slot,
   output logic spare_oldest_after,
+  input  logic active_valid,
   input  logic [3:0] active_slot,
-  input  logic finish,
-  input  logic [3:0] finish_slot,
-  input  logic done,
-  input  logic [3:0] done_slot,
+  input  logic [1:0] finish,
+  input  logic [1:0][3:0] finish_slot,
+  input  logic [1:0] done,
+  input  logic [1:0][3:0] done_slot,
   output logic [1:0] set_busy,
   output logic empty
 );
@@ -64,8 +80,15 @@ module lzd_replay (
   logic [SLOTS-1:0][SLOTS-1:0] older;
 
   logic [SLOTS-1:0] done_hot;
+  logic [SLOTS-1:0] finish_hot;
+  logic [SLOTS-1:0] released;
   logic [SLOTS-1:0] valid_after;
+  logic [SLOTS-1:0] alloc_hot;
+  logic [SLOTS-1:0] alloc_next_hot;
+  logic [3:0] next_alloc_slot;
   logic [SLOTS-1:0] overlap;
+  logic [SLOTS-1:0] overlap_held;
+  logic [SLOTS-1:0] next_overlap;
   logic [SLOTS-1:0] youngest;
   logic [SLOTS-1:0] ready;
   logic [SLOTS-1:0] pick;
@@ -85,7 +108,7 @@ module lzd_replay (
     end
   end
 
-  // Find a free slot
+  // Find the two lowest free slots
   always_comb begin
     free_valid = 1'b0;
     free_slot = '0;
@@ -95,12 +118,43 @@ module lzd_replay (
         free_slot = 4'(i);
       end
     end
+    free_pair_valid = 1'b0;
+    free_second_slot = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (!slot_valid[i] && (free_slot != 4'(i))) begin
+        free_pair_valid = 1'b1;
+        free_second_slot = 4'(i);
+      end
+    end
   end
 
-  // Compare the candidate's first period with every unfinished destination
+  // Place the new copies
+  // Both new copies are younger than every copy present, and the candidate's is the older of the two.
+  assign next_alloc_slot = alloc ? free_second_slot : free_slot;
+
+  always_comb begin
+    alloc_hot = '0;
+    alloc_next_hot = '0;
+    if (alloc) begin
+      alloc_hot[free_slot] = 1'b1;
+    end
+    if (alloc_next) begin
+      alloc_next_hot[next_alloc_slot] = 1'b1;
+    end
+  end
+
+  // Compare the candidates' first periods with every unfinished destination
+  // The held answer also counts the slots released in the last cycle, for a candidate that is issued
+  // in the cycle of its check.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      overlap[i] = slot_valid[i] && (slot_set[i] == check_set) && ({1'b0, check_start} < slot_dest_end[i]) && (slot_dest[i] < check_end);
+      logic range_hit;
+      logic next_range_hit;
+      range_hit = (slot_set[i] == check_set) && ({1'b0, check_start} < slot_dest_end[i]) && (slot_dest[i] < check_end);
+      next_range_hit = (slot_set[i] == next_check_set) && ({1'b0, next_check_start} < slot_dest_end[i]) && (slot_dest[i] < next_check_end);
+      overlap[i] = slot_valid[i] && range_hit;
+      overlap_held[i] = (slot_valid[i] || released[i]) && range_hit;
+      next_overlap[i] = slot_valid[i] && next_range_hit;
     end
     for (int i = 0; i < SLOTS; i++) begin
       logic younger_seen;
@@ -111,6 +165,8 @@ module lzd_replay (
       youngest[i] = overlap[i] && !younger_seen;
     end
     blocked = overlap != '0;
+    blocked_held = overlap_held != '0;
+    next_blocked = next_overlap != '0;
     blocker = '0;
     for (int i = 0; i < SLOTS; i++) begin
       if (youngest[i]) begin
@@ -125,8 +181,14 @@ module lzd_replay (
   // release is missed.
   always_comb begin
     done_hot = '0;
-    if (done) begin
-      done_hot[done_slot] = 1'b1;
+    finish_hot = '0;
+    for (int p = 0; p < 2; p++) begin
+      if (done[p]) begin
+        done_hot[done_slot[p]] = 1'b1;
+      end
+      if (finish[p]) begin
+        finish_hot[finish_slot[p]] = 1'b1;
+      end
     end
     valid_after = slot_valid & ~done_hot;
     for (int i = 0; i < SLOTS; i++) begin
@@ -164,24 +226,34 @@ module lzd_replay (
   // Answer age queries
   // The oldest copy that still has chunks to issue may use the reserved merge-buffer entries.
   // Copies whose chunks are all in flight hold their entries already. The answers ending in
-  // after leave out the active copy, for use when it issues its last chunk.
+  // after leave out the copies that issue their last chunk in this cycle: the active copy, and for
+  // the next candidate also the candidate, which can finish as the second piece.
   always_comb begin
     logic older_pending;
     logic older_other;
+    logic next_older_other;
     logic spare_older_other;
+    logic [SLOTS-1:0] active_hot;
+    active_hot = '0;
+    if (active_valid) begin
+      active_hot[active_slot] = 1'b1;
+    end
     pending = slot_valid & ~slot_issued;
     older_pending = 1'b0;
     older_other = 1'b0;
+    next_older_other = 1'b0;
     spare_older_other = 1'b0;
     query_older_ready = 1'b0;
     for (int j = 0; j < SLOTS; j++) begin
       older_pending = older_pending || (pending[j] && older[j][query_slot]);
-      older_other = older_other || (pending[j] && (active_slot != 4'(j)) && older[j][query_slot]);
-      spare_older_other = spare_older_other || (pending[j] && (active_slot != 4'(j)) && older[j][spare_slot]);
+      older_other = older_other || (pending[j] && !active_hot[j] && older[j][query_slot]);
+      next_older_other = next_older_other || (pending[j] && !active_hot[j] && (query_slot != 4'(j)) && older[j][next_slot]);
+      spare_older_other = spare_older_other || (pending[j] && !active_hot[j] && older[j][spare_slot]);
       query_older_ready = query_older_ready || (ready[j] && older[j][query_slot]);
     end
     query_oldest = !older_pending;
     query_oldest_after = !older_other;
+    next_oldest_after = !next_older_other;
     spare_oldest_after = !spare_older_other;
   end
 
@@ -191,17 +263,19 @@ module lzd_replay (
       slot_valid <= '0;
       slot_issued <= '0;
       slot_parked <= '0;
+      released <= '0;
     end else begin
+      released <= done_hot;
       for (int i = 0; i < SLOTS; i++) begin
-        if (alloc && (free_slot == 4'(i))) begin
+        if (alloc_hot[i] || alloc_next_hot[i]) begin
           slot_issued[i] <= 1'b0;
-        end else if (finish && (finish_slot == 4'(i))) begin
+        end else if (finish_hot[i]) begin
           slot_issued[i] <= 1'b1;
         end
-        if (alloc && (free_slot == 4'(i))) begin
+        if (alloc_hot[i] || alloc_next_hot[i]) begin
           slot_valid[i] <= 1'b1;
           slot_parked[i] <= 1'b0;
-        end else if (done && (done_slot == 4'(i))) begin
+        end else if (done_hot[i]) begin
           slot_valid[i] <= 1'b0;
           slot_parked[i] <= 1'b0;
         end else if (park && (park_slot == 4'(i))) begin
@@ -215,12 +289,18 @@ module lzd_replay (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (alloc && (free_slot == 4'(i))) begin
+      if (alloc_hot[i]) begin
         slot_set[i] <= alloc_set;
         slot_dest[i] <= alloc_dest;
         slot_dest_end[i] <= alloc_dest_end;
         slot_start[i] <= alloc_start;
         slot_src_end[i] <= alloc_src_end;
+      end else if (alloc_next_hot[i]) begin
+        slot_set[i] <= alloc_next_set;
+        slot_dest[i] <= alloc_next_dest;
+        slot_dest_end[i] <= alloc_next_dest_end;
+        slot_start[i] <= alloc_next_start;
+        slot_src_end[i] <= alloc_next_src_end;
       end
       if (park && (park_slot == 4'(i))) begin
         slot_cleared[i] <= park_cleared;
@@ -233,13 +313,14 @@ module lzd_replay (
   end
 
   // Keep the age order
-  // A new copy is younger than every copy present.
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       for (int j = i + 1; j < SLOTS; j++) begin
-        if (alloc && (free_slot == 4'(i))) begin
+        if (alloc_hot[i]) begin
+          older_q[i][j] <= alloc_next_hot[j];
+        end else if (alloc_next_hot[i]) begin
           older_q[i][j] <= 1'b0;
-        end else if (alloc && (free_slot == 4'(j))) begin
+        end else if (alloc_hot[j] || alloc_next_hot[j]) begin
           older_q[i][j] <= 1'b1;
         end
       end
@@ -261,10 +342,15 @@ module lzd_replay (
   // Checks
   always_comb begin
     a_alloc_free: assert (rst || !alloc || free_valid);
+    a_alloc_next_free: assert (rst || !alloc_next || (alloc ? free_pair_valid : free_valid));
     a_park_valid: assert (rst || !park || slot_valid[park_slot]);
-    a_done_valid: assert (rst || !done || slot_valid[done_slot]);
-    a_finish_pending: assert (rst || !finish || (slot_valid[finish_slot] && !slot_issued[finish_slot]));
     a_take_ready: assert (rst || !retry_take || retry_valid);
+    for (int p = 0; p < 2; p++) begin
+      a_done_valid: assert (rst || !done[p] || slot_valid[done_slot[p]]);
+      a_finish_pending: assert (rst || !finish[p] || (slot_valid[finish_slot[p]] && !slot_issued[finish_slot[p]]));
+    end
+    a_done_distinct: assert (rst || !(done[0] && done[1]) || (done_slot[0] != done_slot[1]));
+    a_finish_distinct: assert (rst || !(finish[0] && finish[1]) || (finish_slot[0] != finish_slot[1]));
   end
 
 endmodule
