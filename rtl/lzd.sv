@@ -184,6 +184,7 @@ module lzd
 
   // Copy engine
   logic [3:0] rd_en;
+  logic [3:0] rd_hold;
   logic rd_set;
   logic [3:0][7:0] rd_row;
   logic [3:0][127:0] rd_data;
@@ -220,6 +221,7 @@ module lzd
     .desc_ready(pop_ready),
     .desc(pop_desc),
     .rd_en(rd_en),
+    .rd_hold(rd_hold),
     .rd_set(rd_set),
     .rd_row(rd_row),
     .rd_data(rd_data),
@@ -300,6 +302,7 @@ module lzd
     .rst(core_rst),
     .test_en(scan_en),
     .rd_en(rd_en),
+    .rd_hold(rd_hold),
     .rd_set(rd_set),
     .rd_row(rd_row),
     .rd_data(rd_data),

@@ -7,6 +7,7 @@ module lzd_copy (
   output logic desc_ready,
   input  lzd_pkg::desc_t desc,
   output logic [3:0] rd_en,
+  output logic [3:0] rd_hold,
   output logic rd_set,
   output logic [3:0][7:0] rd_row,
   input  logic [3:0][127:0] rd_data,
@@ -177,6 +178,8 @@ module lzd_copy (
   logic [3:0] first_read_banks;
   logic [3:0][7:0] read_row;
   logic [3:0][7:0] write_row;
+  logic [3:0] read_kept;
+  logic [3:0] bank_busy;
   logic [3:0] room;
   logic [3:0] share;
   logic [3:0] credit_fail;
@@ -203,6 +206,7 @@ module lzd_copy (
   logic [3:0] second_read_banks;
   logic [3:0][7:0] second_read_row;
   logic [3:0][7:0] second_write_row;
+  logic [3:0] second_kept;
   logic [3:0] bank_clash;
   logic [3:0] word_clash;
   logic [3:0] second_credit_fail;
@@ -410,8 +414,10 @@ module lzd_copy (
     for (int b = 0; b < 4; b++) begin
       room[b] = 5'(avail[b]) >= (5'd1 + 5'(reserve[b]) + 5'(lit_claim[b]));
       share[b] = (5'(shared[b]) + 5'(reserve[b] && reserve_young[b]) + 5'(lit_claim[b])) < 5'(lzd_pkg::MERGE_ENTRIES / lzd_pkg::BANKS - RESERVE);
+      bank_busy[b] = rd_en[b] || rd_hold[b];
       credit_fail[b] = write_banks[b] && !(room[b] && (act_oldest || share[b]));
-      bank_hold[b] = read_banks[b] && fl_urgent[b] && rd_en[b];
+      bank_hold[b] = read_banks[b] && fl_urgent[b] && bank_busy[b];
+      read_kept[b] = bank_busy[b] && (rd_set == act.set) && (rd_row[b] == read_row[b]);
     end
   end
 
@@ -455,7 +461,8 @@ module lzd_copy (
       bank_clash[b] = first_read_banks[b] && second_read_banks[b] && (read_row[b] != second_read_row[b]);
       word_clash[b] = first_write_banks[b] && second_write_banks[b] && (write_row[b] != second_write_row[b]);
       second_credit_fail[b] = second_write_banks[b] && !first_write_banks[b] && !(room[b] && (!second_young || share[b]));
-      second_bank_hold[b] = second_read_banks[b] && fl_urgent[b] && rd_en[b];
+      second_bank_hold[b] = second_read_banks[b] && fl_urgent[b] && bank_busy[b];
+      second_kept[b] = bank_busy[b] && (rd_set == cand_set) && (rd_row[b] == second_read_row[b]);
     end
   end
 
@@ -705,14 +712,19 @@ module lzd_copy (
   end
 
   // Stage 2 requests the source words from the banks
+  // A word that a piece of the last cycle read or kept is taken from the bank's read register. The
+  // bank is then held as for a read, so that no other read replaces the register and no flush of
+  // that word leaves the merge buffer before this piece's lookup.
   always_ff @(posedge clk) begin
     if (rst) begin
       r2_valid <= '0;
       rd_en <= '0;
+      rd_hold <= '0;
       reserve <= '0;
     end else begin
       r2_valid <= {second_issue, issue};
-      rd_en <= (issue ? read_banks : 4'b0000) | (second_issue ? second_read_banks : 4'b0000);
+      rd_en <= (issue ? (read_banks & ~read_kept) : 4'b0000) | (second_issue ? (second_read_banks & ~second_kept) : 4'b0000);
+      rd_hold <= (issue ? (read_banks & read_kept) : 4'b0000) | (second_issue ? (second_read_banks & second_kept) : 4'b0000);
       reserve <= (issue ? write_banks : 4'b0000) | (second_issue ? second_write_banks : 4'b0000);
     end
   end
@@ -749,7 +761,7 @@ module lzd_copy (
       lk_en <= '0;
     end else begin
       r3_valid <= r2_valid;
-      lk_en <= rd_en;
+      lk_en <= rd_en | rd_hold;
     end
   end
 

@@ -5,6 +5,7 @@ module lzd_history (
   input  logic rst,
   input  logic test_en,
   input  logic [3:0] rd_en,
+  input  logic [3:0] rd_hold,
   input  logic rd_set,
   input  logic [3:0][7:0] rd_row,
   output logic [3:0][127:0] rd_data,
@@ -35,16 +36,27 @@ module lzd_history (
   logic [1:0][3:0] read_hit;
   logic [1:0][3:0] flush_hit;
   logic [1:0][3:0] drain_hit;
+  logic [3:0] flush_refused;
+  logic [3:0] rd_en_q;
   logic rd_set_q;
   logic drn_set_q;
 
+  // Refuse a flush to a bank that is read, or that holds the flushed word in its read register
+  // for a copy piece. A copy read wins over a flush to the same macro. Decode and drain never share
+  // a set.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      flush_refused[b] = (rd_set == fl_set[b]) && (rd_en[b] || (rd_hold[b] && (rd_row[b] == fl_row[b])));
+      fl_taken[b] = fl_en[b] && !flush_refused[b];
+    end
+  end
+
   // Steer requests to the macros of each set
-  // A copy read wins over a flush to the same macro. Decode and drain never share a set.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int b = 0; b < 4; b++) begin
         read_hit[s][b] = rd_en[b] && (rd_set == 1'(s));
-        flush_hit[s][b] = fl_en[b] && (fl_set[b] == 1'(s)) && !read_hit[s][b];
+        flush_hit[s][b] = fl_taken[b] && (fl_set[b] == 1'(s));
         drain_hit[s][b] = drn_en[b] && (drn_set == 1'(s));
         macro_ce[s * 4 + b] = read_hit[s][b] || flush_hit[s][b] || drain_hit[s][b];
         macro_we[s * 4 + b] = flush_hit[s][b];
@@ -60,14 +72,17 @@ module lzd_history (
     end
   end
 
-  // Report the flushes that reached a macro
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      fl_taken[b] = fl_en[b] && !(rd_en[b] && (rd_set == fl_set[b]));
+  // Register the read data in the channel
+  // A copy read register loads only after a copy read, so it keeps its word for the next piece
+  // whatever the macro does in between.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_en_q <= '0;
+    end else begin
+      rd_en_q <= rd_en;
     end
   end
 
-  // Register the read data in the channel
   always_ff @(posedge clk) begin
     rd_set_q <= rd_set;
     drn_set_q <= drn_set;
@@ -75,7 +90,9 @@ module lzd_history (
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      rd_data[b] <= rd_set_q ? macro_rdata[4 + b] : macro_rdata[b];
+      if (rd_en_q[b]) begin
+        rd_data[b] <= rd_set_q ? macro_rdata[4 + b] : macro_rdata[b];
+      end
       drn_rdata[b] <= drn_set_q ? macro_rdata[4 + b] : macro_rdata[b];
     end
   end
@@ -233,5 +250,13 @@ module lzd_history (
     .bist_fail(bist_fail[7]),
     .bist_fail_addr(bist_fail_addr[7])
   );
+
+  // Checks
+  // A bank serves one word a cycle to the copy engine, read or kept.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      a_read_or_kept: assert (rst || !(rd_en[b] && rd_hold[b]));
+    end
+  end
 
 endmodule

@@ -24,6 +24,7 @@ module copy_tb;
 
   // Copy to history and merge buffer
   logic [3:0] rd_en;
+  logic [3:0] rd_hold;
   logic rd_set;
   logic [3:0][7:0] rd_row;
   logic [3:0][127:0] rd_data;
@@ -73,6 +74,7 @@ module copy_tb;
     .desc_ready(desc_ready),
     .desc(desc),
     .rd_en(rd_en),
+    .rd_hold(rd_hold),
     .rd_set(rd_set),
     .rd_row(rd_row),
     .rd_data(rd_data),
@@ -144,6 +146,7 @@ module copy_tb;
     .rst(rst),
     .test_en(1'b0),
     .rd_en(rd_en),
+    .rd_hold(rd_hold),
     .rd_set(rd_set),
     .rd_row(rd_row),
     .rd_data(rd_data),
