@@ -30,6 +30,17 @@ class Config:
     second_parks: bool = True
     pack: bool = False
     decisions: int = 1
+    # The copy engine holds this many descriptors and takes in one a cycle (0 for no limit).
+    intake_buffer: int = 0
+    # A second piece follows only a copy's last chunk.
+    pair_after_last: bool = False
+    # The pieces of a cycle use one word in each bank, for the reads and for the write.
+    word_banks: bool = False
+    # A short-period piece that does not end its copy covers whole periods.
+    short_multiple: bool = False
+    # A word that a piece of the last cycle used is kept in the bank's read register. The keeping
+    # piece looks up the merge buffer itself, holds the bank, and refuses the flush of that word.
+    reuse_lookup: bool = False
 
     # queues, buffers and latencies
     merge_entries: int = 32
@@ -202,6 +213,11 @@ class Simulator:
         self.unfinished = {}
         self.events = defaultdict(list)
         self.reads_at = defaultdict(set)
+        self.uses_at = defaultdict(dict)
+        self.kept_at = defaultdict(set)
+        self.previous_words = set()
+        self.current_words = set()
+        self.taken_in = 0
         self.held_words = {}
         self.block_copies = [0] * len(blocks)
         self.block_end_seen = [False] * len(blocks)
@@ -244,6 +260,8 @@ class Simulator:
 
     def flush_banks(self, cycle):
         reads = self.reads_at.pop(cycle, set())
+        kept = self.kept_at.pop(cycle, set())
+        self.uses_at.pop(cycle, None)
         for bank, queue in self.flush_queues.items():
             if not queue:
                 continue
@@ -251,7 +269,7 @@ class Simulator:
             entry = self.entries[key]
             if entry.ready > cycle:
                 continue
-            if bank in reads:
+            if bank in reads or key in kept:
                 self.stats.flush_waits += 1
                 continue
             queue.popleft()
@@ -274,6 +292,8 @@ class Simulator:
         remainder = copy.done % copy.offset
         if copy.offset <= lanes:
             length = min(room, copy.length - copy.done)
+            if self.config.short_multiple and length < copy.length - copy.done:
+                length = copy.offset * (length // copy.offset)
             reads = [] if copy.done else [(start, min(copy.offset, copy.length))]
         else:
             length = min(room, copy.length - copy.done, copy.offset - remainder)
@@ -302,6 +322,8 @@ class Simulator:
         return banks, saved, words
 
     def word_on_hand(self, block, word, low, high, cycle):
+        if self.config.reuse_lookup:
+            return (block, word) in self.previous_words
         visible = self.visible[block]
         held = self.held_words.get((block, word))
         if held is not None and all(visible[p] is not None and visible[p] <= held for p in range(low, high)):
@@ -344,9 +366,12 @@ class Simulator:
         # A second chunk whose read meets a busy bank can take the next cycle, one cycle late.
         banks, saved, words = self.read_words(chunk, cycle)
         delay = 0
-        busy = self.banks_busy(banks, cycle + 1)
+        if config.word_banks:
+            busy, banks, saved = self.word_uses(chunk, words, banks, saved, cycle + 1)
+        else:
+            busy = self.banks_busy(banks, cycle + 1)
         if busy:
-            if not (second and config.bank_schedule) or self.banks_busy(banks, cycle + 2):
+            if config.word_banks or not (second and config.bank_schedule) or self.banks_busy(banks, cycle + 2):
                 return busy
             delay = 1
 
@@ -369,6 +394,13 @@ class Simulator:
         self.stats.bank_delays += delay
         self.stats.chunks += 1
         held = {(chunk.copy.block, word): cycle + 1 + delay for word, _, _ in words}
+        if config.word_banks:
+            block = chunk.copy.block
+            for word, _, _ in words:
+                self.uses_at[cycle + 1][bank_of(block, word)] = (block, word)
+                if (block, word) in self.previous_words:
+                    self.kept_at[cycle + 1].add((block, word))
+                self.current_words.add((block, word))
         if self.pair is not None:
             self.held_words.update(held)
         else:
@@ -380,11 +412,31 @@ class Simulator:
         self.unfinished[chunk.copy.number] = chunk.copy
         return None
 
+    def word_uses(self, chunk, words, banks, saved, read_cycle):
+        """Check the words of a piece against the other piece's words and the urgent flushes."""
+        block = chunk.copy.block
+        uses = self.uses_at.get(read_cycle, {})
+        reads = []
+        for word, _, _ in words:
+            bank = bank_of(block, word)
+            if uses.get(bank, (block, word)) != (block, word):
+                return "bank", banks, saved
+            if self.flush_held(bank, read_cycle):
+                return "hold", banks, saved
+            if bank in banks and uses.get(bank) != (block, word):
+                reads.append(bank)
+        return None, reads, saved + len(banks) - len(reads)
+
+    def pop_fifo(self):
+        self.fifo.popleft()
+        if self.config.intake_buffer:
+            self.taken_in -= 1
+
     def candidate(self, cycle):
         woken = [copy for copy in self.parked if copy.woken]
         if woken:
             return min(woken, key=lambda copy: copy.number), "woken"
-        if self.fifo and self.fifo[0][0] <= cycle:
+        if self.fifo and self.fifo[0][0] <= cycle and (not self.config.intake_buffer or self.taken_in > 0):
             return self.fifo[0][1], "fifo"
         if self.parked:
             return min(self.parked, key=lambda copy: copy.number), "idle"
@@ -403,6 +455,8 @@ class Simulator:
 
         # next chunk of the copy in progress
         if self.current is not None:
+            if pack and config.pair_after_last:
+                return self.missed("same copy")
             if pack:
                 chunk = self.next_chunk(self.current, room)
             else:
@@ -429,14 +483,24 @@ class Simulator:
         # block end marker
         if isinstance(copy, int):
             if first is None or pack:
-                self.fifo.popleft()
+                self.pop_fifo()
                 self.block_end_seen[copy] = True
             return self.missed("end")
 
         if pack:
             chunk = self.next_chunk(copy, room)
+            if chunk.length == 0:
+                return self.missed("phase")
             # The pair writes one destination window of four words, one word a partition.
-            if copy.block != first.copy.block or \
+            if config.word_banks:
+                outside = copy.block != first.copy.block
+                taken = {}
+                for piece in (first, chunk):
+                    for word in range(piece.dest // WORD_BYTES, (piece.dest + piece.length - 1) // WORD_BYTES + 1):
+                        outside = outside or taken.setdefault(word % BANKS, word) != word
+                if outside:
+                    return self.missed("span")
+            elif copy.block != first.copy.block or \
                     (chunk.dest + chunk.length - 1) // WORD_BYTES - first.dest // WORD_BYTES >= BANKS:
                 return self.missed("span")
         else:
@@ -454,7 +518,7 @@ class Simulator:
                     stats.stall_replay_full += 1
                     self.miss = "replay full"
                     return None
-                self.fifo.popleft()
+                self.pop_fifo()
                 self.parked.append(copy)
                 self.unfinished[copy.number] = copy
                 stats.parks += 1
@@ -478,7 +542,7 @@ class Simulator:
                 self.count_stall(reason)
             return self.missed(reason)
         if source == "fifo":
-            self.fifo.popleft()
+            self.pop_fifo()
         else:
             self.parked.remove(copy)
             stats.retries += 1
@@ -500,6 +564,12 @@ class Simulator:
     def copy_engine(self, cycle):
         self.miss = None
         self.pair = None
+        self.previous_words = self.current_words
+        self.current_words = set()
+        config = self.config
+        if config.intake_buffer and self.taken_in < config.intake_buffer and len(self.fifo) > self.taken_in \
+                and self.fifo[self.taken_in][0] <= cycle:
+            self.taken_in += 1
         first = self.decide(cycle, None)
         if first is None:
             self.stats.copy_idle[self.miss] += 1
@@ -764,6 +834,9 @@ CASES = [
                                                               register_reuse=True, second_parks=False)),
     ("16, long runs, packed, reuse", Config(lanes=16, rtl_parser=True, long_runs=True, parser_headroom=3,
                                             pack=True, register_reuse=True)),
+    ("attempt 2 as built", Config(lanes=16, rtl_parser=True, long_runs=True, parser_headroom=3, pack=True,
+                                  decisions=2, second_parks=False, intake_buffer=5, pair_after_last=True,
+                                  word_banks=True, short_multiple=True, register_reuse=True, reuse_lookup=True)),
     ("16, pairs, packed, schedule", Config(lanes=16, **PAIRS, rtl_parser=True, pack=True, bank_schedule=True)),
     ("16, pairs, packed, two decisions", Config(lanes=16, **PAIRS, rtl_parser=True, pack=True, decisions=2,
                                                 bank_schedule=True)),
