@@ -92,8 +92,11 @@ so a 32-byte window could leave too few bytes for one sequence. The parser has f
 #. Position. The length of a token at every window position is decoded in parallel, so that the
    loop from one token to the next only selects the next position. In the common case a whole
    sequence is taken in one cycle: the token, up to 14 literals, the offset and one extra
-   match-length byte taken as a guess. Longer literal runs go at 16 bytes a cycle, and each
-   further extra length byte takes a cycle.
+   match-length byte taken as a guess. A literal run of 15 bytes or more takes the token and its
+   first literal-length byte in one cycle, unless that byte is 255, and then goes at 16 literals a
+   cycle. The offset is taken in the cycle of the last literal piece when both of its bytes are
+   already in the window, and otherwise in a cycle of its own. Each further literal-length byte
+   (runs of 270 bytes and more) and each match-length byte after a long run takes a cycle.
 #. Extract. The literal write is issued, the destination is added up, and the offset and block
    end checks are computed.
 #. Check. The first fault of the block is applied: the step behind it is dropped and the position
@@ -144,11 +147,18 @@ bank and take the buffer's valid bytes, so a source byte is visible as soon as i
 
 The buffer is split into four partitions of eight entries, one for each bank, so that each
 flush port and each lookup selects among eight entries rather than 32. In each cycle a partition
-takes at most one piece of a copy's chunk and one literal piece, and when both are for the same
-new word they share one entry. A full entry moves to the partition's flush register. A bank read
-wins over a flush to the same macro, and a flush that has been refused three times raises an
-urgent flag, so that the copy engine's decision avoids that bank for one cycle and no flush waits
-more than four cycles. When a block ends, every entry of its set is flushed as it stands.
+takes at most one copy word and one literal piece, and when both are for the same new word they
+share one entry. The copy word can carry bytes of both pieces of a packed cycle (section Copy
+engine). A full entry moves to the partition's flush register. A bank read wins over a flush to
+the same macro, and a flush that has been refused three times raises an urgent flag, so that the
+copy engine's decision avoids that bank for one cycle and no flush waits more than four cycles.
+When a block ends, every entry of its set is flushed as it stands.
+
+Each bank has a copy read register in its channel. It is loaded only in the cycle after a copy
+read of that bank, so it keeps its word through idle cycles, flush writes and drain reads until
+the next copy read. A copy piece can take a source word from this register instead of the macro
+(section Kept words). While it does, the flush of that same word is refused for one cycle, as for
+a read.
 
 Merge-buffer size
 ~~~~~~~~~~~~~~~~~
@@ -164,7 +174,10 @@ Credits
 
 Entries are handed out by credit, so that the buffer can never fill with words that wait on
 copies queued behind a blocked one. A chunk needs one free entry in each partition that it
-writes, and it reserves them at its replay decision.
+writes, and it reserves them when it is issued. The two pieces of a packed cycle write at most one
+word in each partition, so they reserve one entry in each partition that either of them writes,
+checked once against the literal accepted in the same cycle and last cycle's reservation. The
+merged write returns the reservation of a partition whose word already has an entry.
 
 The plan held three entries of a shared pool back for the oldest unfinished copy. That can hang.
 Take a chain of 32-byte matches at word boundaries, each reading the one before, while the parser
@@ -182,6 +195,11 @@ held for a former oldest copy, so at least one is always free for the oldest cop
 be starved. The parser's ``lit_ready`` is registered and needs two free entries in every
 partition with the shared count at most four. A younger copy that is refused credits is moved
 aside to a spare register, so that the oldest copy can take the decision slot.
+
+A packed cycle charges an entry to the shared count only when every piece that writes its
+partition is young, so an entry that the oldest copy needs anyway is never counted twice. The
+class is kept per partition from the reservation to the write (``reserve_young`` and
+``wr_young`` are four bits).
 
 Copy engine
 -----------
@@ -207,15 +225,84 @@ until it has room.
 
 In the RTL every unfinished copy (parked, waiting, active or with chunks in flight) holds one of
 the 16 slots of the replay table, and its whole destination range counts as unwritten until its
-last chunk reaches stage 3. The decision compares the candidate's first period with the
+last chunk reaches stage 3. Each decision compares a candidate's first period with the
 registered range of every valid slot of the same set, one comparator level and an OR tree, and
 finds the youngest blocker through a 16 x 16 age matrix. A parked copy watches its blocker's slot
 in every cycle, and a freed slot is reused only a cycle later, so a wake-up cannot be lost.
 Retries go ahead of new descriptors, oldest first.
 
+The table takes up to two new copies a cycle, the candidate's and the next candidate's, and the
+candidate's is the older in the age matrix. When only one slot is free, only the candidate's copy
+is taken in. It also takes two finishes (a copy has issued its last chunk) and two releases (a
+last chunk has reached stage 3) a cycle, one for each piece, and a parked copy's wake-up sees
+both releases. The age answers that decide which copy is the oldest with chunks left leave out
+every copy that issues its last chunk in that cycle.
+
 A period that fits in the lanes is read once and replicated, and each chunk then covers the
 largest multiple of the offset that fits in the lanes. A longer period is read again for each
 chunk and cut at the period's end.
+
+Descriptor intake
+~~~~~~~~~~~~~~~~~
+
+The copy engine takes in one descriptor a cycle from the descriptor FIFO into a queue of three.
+Two registers behind it hold the copies whose decisions are made: the candidate and the next
+candidate. Each is checked against the replay table in every cycle, so two replay decisions are
+made a cycle, side by side. A copy enters the candidate from the replay queue (a woken parked
+copy, oldest first), else from the next candidate, else from the queue head, and the next
+candidate is then filled from the queue. Both can take a new descriptor in the same cycle, so
+two descriptors can leave the queue in one cycle.
+
+A candidate that passes moves to the active register, which issues its chunks, in the cycle
+after its decision. A candidate that fails is parked, so at most one copy is parked a cycle. The
+next candidate is never parked, and moves to the active register only in a cycle in which the
+candidate ends as the second piece. An end-of-block or abort descriptor is taken only at the
+queue head and only when no block end is pending, so two block ends never meet in one cycle.
+
+Packed issue
+~~~~~~~~~~~~
+
+In each cycle the copy engine can issue two pieces that together move at most ``COPY_LANES``
+bytes. The first is the active copy's chunk. When that chunk is the copy's last and leaves lanes
+free, the candidate's first chunk, cut to the free lanes, can go with it as the second piece. If
+the candidate's copy has bytes left, it becomes the active copy in the next cycle. If it ends, the
+next candidate becomes the active copy instead. When no copy is active, the candidate's first
+chunk goes alone in the same way, with all lanes free. A chunk that ends a long period but not its
+copy has no second piece.
+
+The second piece is issued only when all of the following hold:
+
+- The candidate passes its check with the slots released in the last cycle still counted. Its
+  first stage is the cycle of its decision, one cycle earlier than through the active register,
+  and the held releases keep the dependent lookup after the blocker's write. A candidate that
+  passed in an earlier cycle has no such limit.
+- It lies in the active copy's history set.
+- The two pieces write at most one word in each bank, and read at most one word in each bank
+  (the same word may serve both).
+- The merge buffer has an entry for every partition that only the second piece writes, charged
+  as for the active chunk (section Credits).
+- It reads no bank whose urgent flush is being refused, as for the active chunk.
+- The spare register is empty, so that a preempted copy is restored before any new copy starts.
+- For a period of at most ``COPY_LANES`` bytes, the piece ends the copy or covers a whole number
+  of periods, so that the rest of the copy starts at phase 0 of the stored pattern. When no
+  period fits in the free lanes there is no second piece.
+
+A second piece that fails changes nothing: the candidate stays where it is and is decided again
+as usual. Both pieces run down one pipeline. Stage 4 rotates each piece's source out of the same
+four-bank window, stage 5 replicates and aligns each to its destination, and stage 6 merges them
+byte by byte into one write for each bank. The pattern register is loaded from the second piece
+when there is one, because only its copy can continue.
+
+Kept words
+~~~~~~~~~~
+
+A source word that a piece of the previous cycle read or kept, in the same set, is taken from
+the bank's read register without a new read. The kept word still gets its own merge-buffer
+lookup in stage 3, so bytes written after the register was loaded are seen. The bank counts as
+used by the keeping piece in its stage 2: the other piece of its cycle may use that bank only for
+the same word, so the register is not reloaded before stage 4, and the flush of that word is
+refused in that cycle, so its bytes cannot leave the merge buffer before the lookup. A kept word
+is subject to the urgent flag like a read.
 
 The parser writes a sequence's literals before it queues the sequence's match, so bytes below the
 current descriptor's destination are unwritten only inside unfinished copies' ranges. A copy's
@@ -228,8 +315,9 @@ Copy loop
 From the decision to the bytes being written takes six cycles, within the limit of seven cycles
 from a copy's decision to its bytes being visible to a dependent copy. The RTL releases a copy's slot
 when its last chunk reaches stage 3, because the merge-buffer lookup of a later chunk is made in
-its own stage 3, after the earlier chunk's write. A dependent copy is therefore decided four
-cycles after the last chunk of its source.
+its own stage 3, after the earlier chunk's write. A dependent copy is therefore issued four
+cycles after the last chunk of its source at the earliest, through the active register or as a
+second piece. Both pieces of a cycle follow this table.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +351,8 @@ Throughput
 Three limits apply, and the smallest decides:
 
 - The parser takes one sequence a cycle, so output is at most the mean sequence length a cycle.
-- The copy engine issues one chunk of up to ``COPY_LANES`` bytes a cycle.
+- The copy engine issues up to two pieces a cycle that together move at most ``COPY_LANES``
+  bytes.
 - Each bank does one access a cycle. A sequence writes its output once, word by word, and reads
   two or three source words. A sequence of 30 to 36 output bytes costs about five accesses, so
   four banks bound the rate at 4 / 5 x 30 to 36, that is 24 to 28.8 bytes a cycle.
@@ -292,7 +381,36 @@ variant at 21 to 22 bytes a cycle.
 
 The target of 24 bytes a cycle therefore cannot be met on this corpus with four single-port
 banks, whatever the parser and issue rates. It would need about 4.5 bank accesses a cycle. The
-design keeps one sequence and one chunk a cycle, and the shortfall is listed as an open target.
+design keeps one sequence a cycle, and the shortfall is listed as an open target.
+
+At 16 lanes the copy engine sends a second piece into the lanes that a copy's last chunk leaves
+(section Packed issue), and the parser takes long literal runs with fewer cycles (section Input
+buffer and parser). The table gives the testbench's workload, measured from the first input beat
+to the last output beat, so it includes the 512-cycle drain of the last block, and the cycle
+model's case *attempt 2 as built* on the same corpus.
+
+.. list-table:: Workload at 16 lanes
+   :header-rows: 1
+
+   * - Design
+     - Testbench (bytes a cycle)
+     - Cycle model (bytes a cycle)
+   * - one chunk a cycle
+     - 10.13
+     - 10.30
+   * - and long literal runs
+     - 10.17
+     -
+   * - and two pieces a cycle
+     - 11.81
+     -
+   * - and kept source words
+     - 12.03
+     - 12.26
+
+With two pieces a cycle most of the remaining loss is in second pieces that need another word of
+a bank that the first piece reads or keeps, which happens in about four of every ten cycles in
+which a second piece could go. The parser bound of the model is 13.1 bytes a cycle.
 
 The drain reads two words a cycle from the other set, so it never contends with decoding. A
 block of 16 KB drains in 512 cycles.
