@@ -43,6 +43,13 @@ cycle. ``make bench`` runs all eleven runs in about 8 s.
    * - ``test=hazards``
      - the review cases DR-1, DR-5, DR-6, DR-7 and DR-12, chains of dependent copies, parked
        blockers and a block ending on a parked copy, each with a cycle budget
+   * - ``test=packing``
+     - two copy pieces in one cycle: pairs sharing a word, two copies finishing together, copies
+       woken by a slot freed in the cycle before, reuse of a word completed in the merge buffer,
+       pairs across two blocks and sets, short periods and period ends cut to the room, two block
+       ends together, block ends and aborts in the middle of a pair, bank conflicts, and random
+       short matches; literal runs of 15 to 300 bytes before a match and at the end of a block.
+       Credits and replay slots are seen only through the frames, the counters and ``STATUS``
 
 Coverage and mutants
 --------------------

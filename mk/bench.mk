@@ -19,7 +19,8 @@ BENCH_RUNS ?= \
   test=bist,seed=7 \
   test=bist_stuck,stuck_macro=lzd_tb.dut.u_history.u_set1_bank2.u_macro,stuck_bit=77,stuck_value=1,stuck_row=167 \
   test=bist_stuck,stuck_macro=lzd_tb.dut.u_desc_fifo.u_ram1.u_macro,stuck_bit=5,stuck_value=0,stuck_row=85 \
-  test=hazards,seed=8
+  test=hazards,seed=8 \
+  test=packing,seed=10
 
 BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_MODELS := $(wildcard tb/macros/*.sv tb/cells/*.sv)

@@ -602,6 +602,7 @@ module lzd_tb;
   endtask
 
   `include "lzd_tb_tests.svh"
+  `include "lzd_tb_pack.svh"
 
   // run
   realtime time_limit = 300000.0;
@@ -661,6 +662,7 @@ module lzd_tb;
       "bist": test_bist();
       "bist_stuck": test_bist_stuck();
       "hazards": test_hazards();
+      "packing": test_packing();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
