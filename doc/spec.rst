@@ -287,8 +287,10 @@ The second piece is issued only when all of the following hold:
   of periods, so that the rest of the copy starts at phase 0 of the stored pattern. When no
   period fits in the free lanes there is no second piece.
 
-A second piece that fails changes nothing: the candidate stays where it is and is decided again
-as usual. Both pieces run down one pipeline. Stage 4 rotates each piece's source out of the same
+After a second piece of a long period, the copy's next chunk takes the smallest of the lanes,
+the bytes left in the period and the bytes left in the copy, and its source moves on by the
+second piece's length. A second piece that fails changes nothing: the candidate stays where it is
+and is decided again as usual. Both pieces run down one pipeline. Stage 4 rotates each piece's source out of the same
 four-bank window, stage 5 replicates and aligns each to its destination, and stage 6 merges them
 byte by byte into one write for each bank. The pattern register is loaded from the second piece
 when there is one, because only its copy can continue.

@@ -28,6 +28,7 @@
     int plain_position;
     int compressed_length;
     int plain_length;
+    int first_block;
     longint cycles;
     folder = "tests/cases/corpus";
     void'($value$plusargs("corpus=%s", folder));
@@ -49,6 +50,7 @@
     start_up();
 
     // queue every block back to back
+    first_block = next_block;
     compressed_position = 0;
     plain_position = 0;
     for (int block = 0; block < blocks; block++) begin
@@ -77,6 +79,13 @@
     $display("FIGURE output_bytes_per_cycle %0.2f", real'(out_data_bytes) / real'(cycles));
     $display("FIGURE copy_lanes %0d", lzd_pkg::COPY_LANES);
     $display("FIGURE cycles %0d", cycles);
+
+    // report each block's first input beat and last output beat, counted from the first input beat
+    for (int block = first_block; block < first_block + blocks; block++) begin
+      note($sformatf("corpus block %0d: first input beat in cycle %0d, last output beat in cycle %0d",
+                     block - first_block, block_first_cycle[block] - first_in_cycle,
+                     block_done_cycle[block] - first_in_cycle));
+    end
     check_counters("workload");
     check_error_register("workload");
     apb_expect(REG_STATUS, 32'h1, '1, "workload: STATUS");
