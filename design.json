@@ -87,7 +87,8 @@
       "+test=cut_block +seed=11",
       "+test=bist_beat +seed=12 +bist_port=apb",
       "+test=bist_beat +seed=13 +bist_port=tap",
-      "+test=tap_doc +seed=9"
+      "+test=tap_doc +seed=9",
+      "+test=packing +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -183,6 +183,88 @@ plusargs (see *Veranda-LZD testbench*).
        refused. Before the fix the 30-byte block returned an aborted frame.
      - ``test=bist_beat`` (both runs, first beat swept from four cycles before the start to
        four after)
+   * - DR-20
+     - serious
+     - Packed issue. Each piece of a pair reserves its own entry, but two pieces that share a word
+       get one entry and one credit back, so every shared word leaks a credit and the partitions
+       run dry within a block. A pair can also have an oldest and a young piece with one young bit
+       a cycle.
+     - A pair reserves one entry in each partition that either piece writes, checked once together
+       with the parser's claim. The entry counts as held for young copies only when every piece
+       writing it is young, with one bit a partition.
+     - ``test=packing`` (pairs sharing a word and credits)
+   * - DR-21
+     - serious
+     - Packed issue. Both copies of a pair can finish in one cycle, but the replay table releases
+       one slot a cycle, so the other slot stays valid, its set never closes and a copy parked on
+       it never wakes.
+     - The replay table has two finish and two release ports, and the oldest-copy answers leave out
+       every copy finishing in that cycle.
+     - ``test=packing`` (two copies finish in one cycle)
+   * - DR-22
+     - serious
+     - Packed issue. The second piece is decided and issued in the same cycle, one cycle earlier
+       than a first piece, so a copy woken by a slot released in the cycle before looks up the
+       merge buffer before its blocker's write.
+     - The second piece's check counts the slots released in the cycle before as still held.
+     - ``test=packing`` (copies woken by a slot freed in the cycle before)
+   * - DR-23
+     - serious
+     - Packed issue. A source word taken again from the bank's read register misses bytes written
+       into the merge buffer since the read, loses them if the entry is flushed between the read
+       and the new lookup, and is overwritten if the other piece reads another word of that bank.
+     - A kept word gets its own merge-buffer lookup and holds its bank in the keeping piece's read
+       cycle. The other piece may use that bank only for the same word, the flush of that word is
+       refused in that cycle, and the read register loads only after a copy read.
+     - ``test=packing`` (source word completed in the merge buffer; reused bank register and
+       flushes)
+   * - DR-24
+     - serious
+     - Packed issue. A woken copy of one block can pair with a piece of the next block in the other
+       history set, but a cycle has one read, lookup and write set, so one piece goes to the wrong
+       set. Word numbers taken modulo the set also pair word 1,023 with word 0.
+     - Both pieces of a cycle belong to one history set, and the four-word window is compared by
+       row with no wrap.
+     - ``test=packing`` (pair across two blocks and history sets)
+   * - DR-25
+     - serious
+     - Packed issue. A short-period piece (offset up to 16) cut to the lanes that are left ends
+       inside a period, so the next piece starts at another phase while the pattern register holds
+       phase 0. A long-period piece cut to the room breaks the precomputed length of the next chunk
+       in the same way.
+     - A short-period piece that does not end its copy covers whole periods, or there is no second
+       piece. The pattern register loads from the piece whose copy continues, and the next chunk is
+       worked out from the bytes actually sent.
+     - ``test=packing`` (short periods cut to the room; period ends cut to the room)
+   * - DR-26
+     - serious
+     - Packed issue. Two block-end descriptors can be taken in one cycle, one in each piece slot,
+       and one of them is lost, so a frame never appears and its set is never released.
+     - An end or abort descriptor is taken only at the head of the queue, only when no block end is
+       pending, and never as a piece.
+     - ``test=packing`` (two block ends in one cycle)
+   * - DR-27
+     - minor
+     - Packed issue. The state of a second piece that fails its decision is not defined, so a woken
+       copy taken as that piece could be neither parked nor kept.
+     - The second piece comes from a candidate register, and a failed one changes no state.
+     - ``test=packing`` (copies woken by a slot freed in the cycle before; bank conflicts between
+       the two pieces)
+   * - DR-28
+     - minor
+     - Packed issue. The cycle model takes any number of descriptors a cycle, while the FIFO gives
+       one, so the predicted rate is not reachable as written.
+     - One descriptor a cycle enters a queue of three in front of two candidate registers, so up to
+       two leave in a cycle. The model has the same rule in its case of the design as built.
+     - ``test=workload`` (figure ``output_bytes_per_cycle``); run record *Cycle model on the
+       corpus*
+   * - DR-29
+     - serious
+     - Packed issue. A new copy taken as the second piece while the spare register holds a copy
+       that was moved aside for credits becomes the active copy, and the spare copy, now the
+       oldest, can never come back.
+     - No second piece is issued while the spare register holds a copy.
+     - ``test=packing`` (new copy beside a copy moved aside)
 
 The review found these parts of the plan sound: 16 KB per history set, a 32-byte source window
 spanning three different banks, the drain's 512 cycles fitting inside a block's decode, offsets up
@@ -194,3 +276,10 @@ and the Vt mix are design choices.
 
 DR-15 to DR-19 come from a second review of the plan. For a case that the design already
 handles, the Fix column says what handles it.
+
+DR-20 to DR-29 come from the review of the packed copy engine, before its RTL was written, by
+working concrete cases through the change cycle by cycle. It found these cases sound: a literal
+run between the two pieces in one word, a block end behind the first piece's last chunk, an abort
+with a pair in flight, the chain of 32-byte copies of DR-12 (every piece fills the lanes, so no
+pair forms), an overdue flush after a decision, and a second piece that depends on a piece issued
+one to six cycles before.

@@ -12,7 +12,7 @@ Testbench
 The testbench (``tb/``) was written from *Veranda-LZD interface*. It carries its own LZ4 encoder
 for random well-formed blocks, builders for malformed and hazard blocks, and a reference decoder,
 so every output byte, ``tkeep``, ``tlast`` and ``tuser`` is compared. The ring is checked in every
-cycle. ``make bench`` runs all sixteen runs in about 9 s.
+cycle. ``make bench`` runs all eighteen runs in about 20 s.
 
 The copy loop check is on in every run. Each chunk that the copy engine issues must be written
 into the merge buffer in time for a lookup in the seventh cycle, counting the cycle of its issue
@@ -65,6 +65,13 @@ followed in that file alone.
      - DR-17, core resets inside an input block followed by a new block or by the cut block's tail
    * - ``test=bist_beat`` (``bist_port=apb`` and ``bist_port=tap``)
      - DR-19, a BIST start against the first beat of a block from four cycles before to four after
+   * - ``test=packing``
+     - two copy pieces in one cycle: pairs sharing a word, two copies finishing together, copies
+       woken by a slot freed in the cycle before, reuse of a word completed in the merge buffer,
+       pairs across two blocks and sets, short periods and period ends cut to the room, two block
+       ends together, block ends and aborts in the middle of a pair, bank conflicts, and random
+       short matches; literal runs of 15 to 300 bytes before a match and at the end of a block.
+       Credits and replay slots are seen only through the frames, the counters and ``STATUS``
 
 Coverage and mutants
 --------------------

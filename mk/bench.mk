@@ -25,7 +25,8 @@ BENCH_RUNS ?= \
   test=cut_block,seed=11 \
   test=bist_beat,seed=12,bist_port=apb \
   test=bist_beat,seed=13,bist_port=tap \
-  test=tap_doc,seed=9
+  test=tap_doc,seed=9 \
+  test=packing,seed=10
 
 BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_MODELS := $(wildcard tb/macros/*.sv tb/cells/*.sv)

@@ -184,6 +184,7 @@ module lzd
 
   // Copy engine
   logic [3:0] rd_en;
+  logic [3:0] rd_hold;
   logic rd_set;
   logic [3:0][7:0] rd_row;
   logic [3:0][127:0] rd_data;
@@ -200,8 +201,8 @@ module lzd
   logic [3:0] reserve;
   logic [3:0][3:0] avail;
   logic [3:0] fl_urgent;
-  logic wr_young;
-  logic reserve_young;
+  logic [3:0] wr_young;
+  logic [3:0] reserve_young;
   logic [3:0][3:0] shared_count;
   logic [3:0] lit_claim;
   logic [1:0] close;
@@ -220,6 +221,7 @@ module lzd
     .desc_ready(pop_ready),
     .desc(pop_desc),
     .rd_en(rd_en),
+    .rd_hold(rd_hold),
     .rd_set(rd_set),
     .rd_row(rd_row),
     .rd_data(rd_data),
@@ -300,6 +302,7 @@ module lzd
     .rst(core_rst),
     .test_en(scan_en),
     .rd_en(rd_en),
+    .rd_hold(rd_hold),
     .rd_set(rd_set),
     .rd_row(rd_row),
     .rd_data(rd_data),
@@ -361,6 +364,14 @@ module lzd
   logic dec_idle;
 
   assign dec_idle = in_buf_idle & parser_idle & desc_fifo_idle & copy_idle & merge_idle & drain_idle;
+
+  // Checks
+  // Every merge-buffer credit is back once the decoder is idle.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      a_credits_back: assert (core_rst || !dec_idle || ((avail[b] == 4'(MERGE_ENTRIES / BANKS)) && (shared_count[b] == 4'd0)));
+    end
+  end
 
   // Memory BIST
   logic tap_start_req;

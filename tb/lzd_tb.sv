@@ -610,6 +610,7 @@ module lzd_tb;
 
   `include "lzd_tb_tests.svh"
   `include "lzd_tb_doc.svh"
+  `include "lzd_tb_pack.svh"
 
   // run
   realtime time_limit = 300000.0;
@@ -676,6 +677,7 @@ module lzd_tb;
       "cut_block": test_cut_block();
       "bist_beat": test_bist_beat();
       "tap_doc": test_tap_doc();
+      "packing": test_packing();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");

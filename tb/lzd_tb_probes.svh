@@ -2,13 +2,18 @@
 
   // copy engine hook
   // These are the only names inside the DUT that the bench reads. The copy loop check uses the
-  // first group, the issue strobe of the copy engine and its write port to the merge buffer. The
-  // second group only counts how often the hazard and abort tests reach their conditions.
+  // first group, the issue strobes of the copy engine's two pieces and its write port to the
+  // merge buffer. The second group only counts how often the hazard and abort tests reach their
+  // conditions.
   wire probe_copy_reset = dut.u_copy.rst;
   wire probe_issue = dut.u_copy.issue;
   wire probe_issue_set = dut.u_copy.act.set;
   wire [13:0] probe_issue_dest = dut.u_copy.act.dest;
   wire [5:0] probe_issue_count = 6'(dut.u_copy.act.count);
+  wire probe_second_issue = dut.u_copy.second_issue;
+  wire probe_second_set = dut.u_copy.cand_set;
+  wire [13:0] probe_second_dest = dut.u_copy.cand_dest;
+  wire [5:0] probe_second_count = 6'(dut.u_copy.second_count);
   wire [3:0] probe_write = dut.u_copy.wr_en;
   wire probe_write_set = dut.u_copy.wr_set;
   wire [3:0][7:0] probe_write_row = dut.u_copy.wr_row;
@@ -20,13 +25,13 @@
   wire [15:0] probe_slot_set = dut.u_copy.u_replay.slot_set;
   wire probe_head_match = dut.u_copy.head_valid && dut.u_copy.head_match;
   wire probe_head_abort = dut.u_copy.head_valid && !dut.u_copy.end_valid
-                          && dut.u_copy.head_desc.kind == lzd_pkg::DESC_ABORT;
-  wire probe_head_set = dut.u_copy.head_desc.set;
+                          && dut.u_copy.queue_desc[0].kind == lzd_pkg::DESC_ABORT;
+  wire probe_head_set = dut.u_copy.queue_desc[0].set;
   wire probe_park = dut.u_copy.cand_park && !dut.u_copy.cand_pass;
   wire [3:0] probe_park_slot = dut.u_copy.cand_slot;
   wire [3:0] probe_blocker = dut.u_copy.blocker;
-  wire probe_done = dut.u_copy.done;
-  wire [3:0] probe_done_slot = dut.u_copy.done_slot;
+  wire [1:0] probe_done = dut.u_copy.done;
+  wire [1:0][3:0] probe_done_slot = dut.u_copy.done_slot;
   wire probe_retry = dut.u_copy.load_retry;
   wire [3:0] probe_retry_slot = dut.u_copy.retry_slot;
   wire [3:0][7:0] probe_entry_valid = dut.u_merge.entry_valid;
@@ -76,6 +81,27 @@
     end
   endfunction
 
+  function automatic void loop_note(input bit set, input logic [13:0] dest, input logic [5:0] count);
+    if (count == 0 || count > 32) begin
+      loop_fail($sformatf("chunk of %0d bytes issued", count));
+      return;
+    end
+    loop_issue_cycle.push_back(cycle);
+    loop_set.push_back(set);
+    loop_dest.push_back(int'(dest));
+    loop_count.push_back(int'(count));
+    loop_left.push_back((64'h1 << count) - 64'h1);
+    loop_chunks++;
+  endfunction
+
+  // A copy parked in the cycle in which its blocker's slot is released
+  function automatic bit late_release();
+    for (int p = 0; p < 2; p++) begin
+      if (probe_done[p] && probe_blocker == probe_done_slot[p]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void check_copy_loop();
     int cycles;
     if (probe_copy_reset) begin
@@ -117,19 +143,9 @@
       loop_left.delete(i);
     end
 
-    // note the chunk issued in this cycle
-    if (probe_issue) begin
-      if (probe_issue_count == 0 || probe_issue_count > 32) begin
-        loop_fail($sformatf("chunk of %0d bytes issued", probe_issue_count));
-      end else begin
-        loop_issue_cycle.push_back(cycle);
-        loop_set.push_back(probe_issue_set);
-        loop_dest.push_back(int'(probe_issue_dest));
-        loop_count.push_back(int'(probe_issue_count));
-        loop_left.push_back((64'h1 << probe_issue_count) - 64'h1);
-        loop_chunks++;
-      end
-    end
+    // note the pieces issued in this cycle
+    if (probe_issue) loop_note(probe_issue_set, probe_issue_dest, probe_issue_count);
+    if (probe_second_issue) loop_note(probe_second_set, probe_second_dest, probe_second_count);
   endfunction
 
   // A run that decoded matches but saw no chunk has lost its hook.
@@ -169,8 +185,8 @@
         if (late_descriptor_seen) late_parks_behind_descriptor++;
       end
     end
-    if (probe_park && probe_done && probe_blocker == probe_done_slot) late_parks++;
-    if (probe_park && probe_done && probe_blocker == probe_done_slot && !late_watch) begin
+    if (probe_park && late_release()) late_parks++;
+    if (probe_park && late_release() && !late_watch) begin
       late_watch = 1'b1;
       late_descriptor_seen = 1'b1;
       late_slot = int'(probe_park_slot);

@@ -24,6 +24,7 @@ module copy_tb;
 
   // Copy to history and merge buffer
   logic [3:0] rd_en;
+  logic [3:0] rd_hold;
   logic rd_set;
   logic [3:0][7:0] rd_row;
   logic [3:0][127:0] rd_data;
@@ -33,13 +34,13 @@ module copy_tb;
   logic [3:0][127:0] lk_data;
   logic [3:0][15:0] lk_mask;
   logic [3:0] wr_en;
-  logic wr_young;
+  logic [3:0] wr_young;
   logic wr_set;
   logic [3:0][7:0] wr_row;
   logic [3:0][127:0] wr_data;
   logic [3:0][15:0] wr_mask;
   logic [3:0] reserve;
-  logic reserve_young;
+  logic [3:0] reserve_young;
   logic [3:0][3:0] avail;
   logic [3:0][3:0] shared;
   logic [3:0] fl_urgent;
@@ -73,6 +74,7 @@ module copy_tb;
     .desc_ready(desc_ready),
     .desc(desc),
     .rd_en(rd_en),
+    .rd_hold(rd_hold),
     .rd_set(rd_set),
     .rd_row(rd_row),
     .rd_data(rd_data),
@@ -144,6 +146,7 @@ module copy_tb;
     .rst(rst),
     .test_en(1'b0),
     .rd_en(rd_en),
+    .rd_hold(rd_hold),
     .rd_set(rd_set),
     .rd_row(rd_row),
     .rd_data(rd_data),
