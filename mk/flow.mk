@@ -259,15 +259,22 @@ FINAL_CHECK_VARS = NETLIST=$(abspath $(FINAL_NETLIST)) DEF=$(abspath $(FINAL_DEF
 
 # every result from the sources, then sign-off and the project's own checks
 CHECK_TARGETS := check-chains check-scan-shift check-x check-bist-netlist check-targets check-power-ir
-# Every check runs, whatever an earlier one gave, and the target fails if any of them failed.
+# The views come first, since sign-off compares the committed ones with them. The project's
+# checks run beside sign-off, every one whatever an earlier one gave, and the target fails if
+# any of them failed.
 signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	@status=0; \
-	signoff run signoff/lzd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || status=1; \
-	for target in $(CHECK_TARGETS); do \
-		if ! $(MAKE) -n $$target $(FINAL_CHECK_VARS) > /dev/null 2>&1; then \
-			echo "signoff: no make target $$target"; status=1; continue; fi; \
-		$(MAKE) --no-print-directory $$target $(FINAL_CHECK_VARS) || { echo "signoff: $$target failed"; status=1; }; \
-	done; \
 	$(MAKE) --no-print-directory views || status=1; \
+	mkdir -p $(FINAL_CHECK_DIR); \
+	( for target in $(CHECK_TARGETS); do \
+		if ! $(MAKE) -n $$target $(FINAL_CHECK_VARS) > /dev/null 2>&1; then \
+			echo "signoff: no make target $$target"; echo "FAILED $$target"; continue; fi; \
+		$(MAKE) --no-print-directory $$target $(FINAL_CHECK_VARS) || echo "FAILED $$target"; \
+	done ) > $(FINAL_CHECK_DIR)/checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/lzd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || status=1; \
+	wait $$checks; \
+	cat $(FINAL_CHECK_DIR)/checks.log; \
+	if grep -q '^FAILED' $(FINAL_CHECK_DIR)/checks.log; then \
+		grep '^FAILED' $(FINAL_CHECK_DIR)/checks.log | sed 's/^FAILED /signoff: failed /'; status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: at least one check failed, see above"; fi; \
 	exit $$status
