@@ -635,133 +635,131 @@ controller in the centre of the logic band.
 Size
 ~~~~
 
-The first estimate was about 50,000 placed instances. The routed layout of commit 7b04720 has
-91,088 without fill (83,793 cells, 7,283 taps and 12 macros), and the table shows where they come from. Each unit was
-synthesized alone at ``COPY_LANES`` 16 with a 1,000 ps clock. The units alone add up to 71,359
-cells, 2% more than the synthesis of the whole design (69,858), so a unit's own synthesis is a
-fair guide to its share. In the whole design, registers are counted by name, and every other cell
-goes to the unit whose cells it feeds, or to the unit that feeds it where it feeds only output
-ports. The repair, hold and clock-tree cells of the routed netlist are traced in the same way. The
-taps are set by the outline, one every 25 um of each row, and are shared here by standard-cell
-area. The flow adds no inverters for the scan flops. Synthesis uses only flops with a scan twin,
-which have an inverted output, so those inverters are already in the synthesized count.
+The first estimate was about 50,000 placed instances. The routed layout of commit cb246a3 has
+104,327 without fill, of them 7,283 taps and 12 macros, and the table shows where they come
+from (``make size-units``). Registers are counted by name, every other cell goes to the unit whose
+cells it feeds, or to the unit that feeds it where it feeds only output ports, and the repair,
+hold and clock-tree cells of the routed netlist are traced in the same way. The taps are set by
+the outline, one every 25 um of each row, and are shared here by standard-cell area. The flow adds
+no inverters for the scan flops. Synthesis uses only flops with a scan twin, which have an
+inverted output, so those inverters are already in the synthesized count.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Synthesized alone
-     - Synthesized in the design
+     - Synthesized
      - Registers
      - Added by the flow
+     - Of them hold buffers
      - Taps
      - Placed
    * - ``u_merge``
-     - 29,547
-     - 28,928
+     - 29,272
      - 6,839
-     - 3,351
-     - 2,999
-     - 35,278
+     - 4,697
+     - 321
+     - 2,722
+     - 36,691
    * - ``u_copy`` with ``u_replay``
-     - 13,881
-     - 13,609
-     - 2,695
-     - 1,608
-     - 1,322
-     - 16,539
+     - 23,895
+     - 3,232
+     - 2,512
+     - 182
+     - 1,872
+     - 28,279
    * - ``u_parser``
-     - 7,167
-     - 7,319
+     - 7,327
      - 1,085
-     - 489
-     - 629
-     - 8,437
+     - 469
+     - 46
+     - 570
+     - 8,366
    * - ``u_ring``
      - 2,304
-     - 2,304
      - 1,152
-     - 4,808
-     - 523
-     - 7,635
-   * - ``u_drain``
-     - 4,915
-     - 4,911
-     - 1,225
-     - 1,458
-     - 529
-     - 6,898
+     - 4,584
+     - 1,801
+     - 459
+     - 7,347
    * - ``u_history`` (8 macros)
-     - 5,758
-     - 5,316
-     - 1,274
-     - 657
-     - 523
-     - 6,496
+     - 5,872
+     - 1,278
+     - 746
+     - 68
+     - 507
+     - 7,125
+   * - ``u_drain``
+     - 4,988
+     - 1,225
+     - 1,366
+     - 83
+     - 478
+     - 6,832
    * - ``u_in_buf`` (2 macros)
-     - 3,920
-     - 3,764
+     - 3,773
      - 1,026
-     - 1,079
-     - 408
-     - 5,251
+     - 867
+     - 423
+     - 356
+     - 4,996
    * - ``u_desc_fifo`` (2 macros)
-     - 1,506
-     - 1,328
+     - 1,340
      - 313
-     - 214
-     - 126
-     - 1,668
+     - 262
+     - 29
+     - 115
+     - 1,717
    * - ``u_tap``
-     - 783
-     - 791
+     - 812
      - 244
-     - 57
-     - 76
-     - 924
+     - 66
+     - 1
+     - 69
+     - 947
    * - ``u_regs``
-     - 767
      - 706
      - 138
-     - 95
-     - 68
-     - 869
+     - 110
+     - 50
+     - 61
+     - 877
    * - ``u_bist``
-     - 519
-     - 627
+     - 641
      - 143
-     - 38
-     - 54
-     - 719
+     - 69
+     - 10
+     - 50
+     - 760
    * - ``u_apb``
-     - 286
-     - 232
+     - 234
      - 59
-     - 91
-     - 25
-     - 348
-   * - top level and ``u_core_reset``
-     - 6
-     - 23
+     - 106
      - 2
+     - 23
+     - 363
+   * - top level and ``u_core_reset``
+     - 25
      - 2
      - 1
-     - 26
+     - 0
+     - 1
+     - 27
    * - Total
-     - 71,359
-     - 69,858
-     - 16,195
-     - 13,947
+     - 81,189
+     - 16,736
+     - 15,855
+     - 3,016
      - 7,283
-     - 91,088
+     - 104,327
 
-The merge buffer and the copy engine with its replay queue are placed as 35,278 and 16,539
-instances, more than the whole first estimate between them. The merge buffer's 32 entries of 16
-bytes with byte masks are 6,839 registers, and its lookups and flush selection add 22,000 cells.
-Inside the core the flow adds about 11% to a unit's synthesized cells. The ring and the input
-buffer take 2,754 of the 3,941 hold buffers, because their inputs may change right at the clock
-edge while their registers see the clock after the tree's latency, so the ring is placed at more
-than three times its synthesized size.
+The merge buffer and the copy engine with its replay queue are placed as 36,691 and
+28,279 instances, more than the whole first estimate between them. The merge buffer's 32
+entries of 16 bytes with byte masks are 6,839 registers, and its lookups and flush selection add
+about 22,000 cells. The copy engine grew by about 10,000 cells with its second piece a cycle
+(section Throughput). The ring and the input buffer take most of the hold buffers, because their
+inputs may change right at the clock edge while their registers see the clock after the tree's
+latency, so the ring is placed at three times its synthesized size.
 
 Pins
 ~~~~

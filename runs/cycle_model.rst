@@ -6,7 +6,7 @@ parser, the descriptor FIFO, the replay decision and queue, the seven-cycle copy
 buffer with its credits and the four banks of each history set. It carries no data, only the
 cycle in which each output byte becomes visible. Every run checks that no chunk reads a byte
 before that cycle, that every byte is written exactly once and that nothing is left in a queue at
-the end. You run it with ``make cycle-model``, which takes about 25 s for the 26 cases, the first 14 in the table below.
+the end. You run it with ``make cycle-model``, which takes about 25 s for the 27 cases, the first 14 in the table below.
 
 The input is the throughput corpus in ``tests/cases/corpus``: eight blocks of 16,384 bytes,
 131,072 bytes decoded from 43,350 compressed bytes (3.02:1).
@@ -350,11 +350,77 @@ word that holds its bank against the other piece and against a flush of that wor
 gives about 12.3, against the 12.0 that the testbench must show. Parser pairs with packed issue
 give 13.40, at the cost of a second sequence decoder and two descriptor pushes a cycle.
 
+Packed issue as built
+---------------------
+
+The RTL of the packed copy engine keeps rules that the chosen case left free (*Design review*,
+DR-20 to DR-29): one descriptor a cycle into a queue of three in front of two candidate
+registers, a second piece only after a copy's last chunk and only from another copy, short
+periods in whole periods, a kept word that holds its bank, and no second piece in the same bank
+for another word. The case ``16, packed issue as built`` has these rules and gives 12.26 bytes a
+cycle to the last output beat (12.88 decode-only). The testbench's workload on the RTL of commit
+cb246a3 gives 12.03, so the model is 1.9% optimistic, as it was on the first design (10.30
+against 10.13).
+
+.. list-table:: Last output beat of each corpus block, cycles from the first input beat
+   :header-rows: 1
+
+   * - Block
+     - RTL
+     - RTL, this block
+     - Model
+     - Model, this block
+   * - 0
+     - 1,833
+     - 1,833
+     - 1,810
+     - 1,810
+   * - 1
+     - 3,110
+     - 1,277
+     - 3,049
+     - 1,239
+   * - 2
+     - 4,408
+     - 1,298
+     - 4,322
+     - 1,273
+   * - 3
+     - 5,715
+     - 1,307
+     - 5,633
+     - 1,311
+   * - 4
+     - 6,991
+     - 1,276
+     - 6,875
+     - 1,242
+   * - 5
+     - 8,277
+     - 1,286
+     - 8,133
+     - 1,258
+   * - 6
+     - 9,555
+     - 1,278
+     - 9,379
+     - 1,246
+   * - 7
+     - 10,892
+     - 1,337
+     - 10,693
+     - 1,314
+
+The RTL takes about 25 cycles a block more than the model, spread evenly over the blocks, so no
+single block or event accounts for the difference. The model decides and issues a copy in the same
+cycle, keeps its credits in one pool rather than by partition, and frees a finished copy's slot
+after six cycles, and each of these makes it slightly faster than the RTL.
+
 Not checked
 -----------
 
-- The model has been compared with the RTL on the whole workload only (10.30 against 10.13), not
-  block by block.
+- The first design was compared with the RTL on the whole workload only (10.30 against 10.13),
+  and the packed design block by block.
 - Merge-buffer write ports are not limited. The remedy cases use up to two literal writes and
   two chunk writes a cycle.
 - Output back-pressure and the drain's bank port are not modelled.
