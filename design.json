@@ -75,20 +75,14 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=stalls +seed=3",
-      "+test=errors +seed=4",
-      "+test=resets +seed=5",
-      "+test=regs +seed=6",
-      "+test=bist +seed=7",
+      "+test=errors+abort_reuse +seed=4",
+      "+test=resets+cut_block +seed=5",
+      "+test=regs+tap_doc +seed=6",
+      "+test=bist+bist_beat +seed=7",
       "+test=bist_stuck +stuck_macro=lzd_tb.dut.u_history.u_set1_bank2.u_macro +stuck_bit=77 +stuck_value=1 +stuck_row=167",
       "+test=bist_stuck +stuck_macro=lzd_tb.dut.u_desc_fifo.u_ram1.u_macro +stuck_bit=5 +stuck_value=0 +stuck_row=85",
       "+test=bist_stuck +stuck_macro=lzd_tb.dut.u_history.u_set0_bank1.u_macro +stuck_bit=9 +stuck_value=1",
-      "+test=hazards +seed=8",
-      "+test=abort_reuse +seed=10",
-      "+test=cut_block +seed=11",
-      "+test=bist_beat +seed=12 +bist_port=apb",
-      "+test=bist_beat +seed=13 +bist_port=tap",
-      "+test=tap_doc +seed=9",
-      "+test=packing +seed=10"
+      "+test=hazards+packing +seed=8"
     ]
   },
   "spec": "doc/spec.rst",

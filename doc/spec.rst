@@ -612,6 +612,11 @@ sites and whole rows). With margins of 2.16 um the die is 281.772 x 177.930 um, 
 The floorplan takes these sizes from the flow settings and prints the estimate from synthesis
 beside them.
 
+The RTL was first frozen at commit b94580a, and the outline with it. The throughput goal was then
+still missed, so the copy engine and the parser were changed for it (section Throughput), and the
+RTL is now frozen at commit cb246a3. The outline was kept: the packed engine adds about 1,400 um\ :sup:`2`
+of cells, and the routed layout is at 54.8% of the core.
+
 The eight history macros stand in one row along the north edge of the core, unrotated, as four
 facing pairs. Set 0 bank ``i`` is mirrored (MY) so its pins face east, set 1 bank ``i`` stays R0 so
 its pins face west, and the channel between them holds the read registers, the BIST collars and

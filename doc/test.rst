@@ -269,8 +269,9 @@ to each rising edge of ``tck``. Spaces only separate groups, ``b*N`` stands for 
 ``b``, and a dash in ``TDO`` marks an edge whose sample does not matter. ``TDO`` is the value sampled
 at that rising edge. The tables give the state after each group of edges.
 
-The bench run ``test=tap_doc,seed=9`` (``make bench-one TEST=tap_doc``) drives the three sequences
-in this order, exactly as written here, and judges every ``TDO`` character that is not a dash.
+The test ``tap_doc`` (bench run ``test=regs+tap_doc,seed=6``, or ``make bench-one TEST=tap_doc``
+alone) drives the three sequences in this order, exactly as written here, and judges every
+``TDO`` character that is not a dash.
 
 Reading IDCODE
 ~~~~~~~~~~~~~~

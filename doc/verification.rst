@@ -12,18 +12,25 @@ Testbench
 The testbench (``tb/``) was written from *Veranda-LZD interface*. It carries its own LZ4 encoder
 for random well-formed blocks, builders for malformed and hazard blocks, and a reference decoder,
 so every output byte, ``tkeep``, ``tlast`` and ``tuser`` is compared. The ring is checked in every
-cycle. ``make bench`` runs all eighteen runs in about 20 s.
+cycle.
 
-The copy loop check is on in every run. Each chunk that the copy engine issues must be written
-into the merge buffer in time for a lookup in the seventh cycle, counting the cycle of its issue
-as the first, and no byte may be written that no issued chunk is waiting for. The run prints the
-number of chunks, the longest loop and the cycles with an overdue flush, and fails if matches
-were decoded but no chunk was seen. It takes a write on the port as visible to lookups in the next
-cycle and does not read the merge buffer itself. The testbench reads signals inside the design only in
-``tb/lzd_tb_probes.svh``: the copy engine's issue strobe and its write port to the merge buffer
-for this check, and replay-queue and merge-buffer state for the counts that show that
-``test=hazards`` and ``test=abort_reuse`` reach their cases. A change of the copy engine is
-followed in that file alone.
+Sign-off allows at most twelve runs, so a run can chain tests with ``+`` (for example
+``test=errors+abort_reuse``), each starting from reset. ``make bench`` runs the twelve runs in
+about 20 s, and ``make bench-one TEST=NAME`` runs one test alone. The testbench reads only the
+ports, as sign-off requires, so it runs unchanged on the netlists.
+
+The seven-cycle copy loop (DR-18) is checked by assertions in the RTL, which are on in every run:
+each piece reaches the write stage with all of its bytes in its mask (``a_loop_whole`` in the copy
+engine), no stage holds a piece, a copy read always wins its bank over a flush (``a_read_first``
+in the history), and the merge buffer always has an entry for a copy write (``a_copy_room``). A
+piece issued in cycle 1 is therefore written in cycle 6 and can be looked up in cycle 7. While
+the cases of the second review were added, a development build of the testbench also probed the
+copy engine: it measured every chunk from issue to write in every run (at most seven cycles, with
+583 cycles of overdue flushes in the workload), a full replay queue with the oldest parked copy
+waiting in ``test=hazards`` (DR-15), and ten parked copies and two partial words at each abort of
+``test=abort_reuse`` with none left when the aborted frame was sent (DR-16). Those probes reached
+inside the design, which sign-off's bench rules forbid, so they are not part of the committed
+testbench, and those counts are not checked in every run.
 
 ``test=bist_beat`` failed before the input buffer counted a beat accepted in the start's cycle
 (DR-19), and passes since.
@@ -41,30 +48,33 @@ followed in that file alone.
        matches, 16 KB blocks, back-to-back and empty blocks
    * - ``test=stalls``
      - random output back-pressure and input gaps
-   * - ``test=errors``
+   * - ``test=errors`` (with ``abort_reuse``)
      - every abort code, each TRUNCATED case, each followed by a good block; ``ERROR`` and the
        counters over APB
-   * - ``test=resets``
+   * - ``test=resets`` (with ``cut_block``)
      - each reset alone in mid-traffic, and an access in the first cycle after each reset ends
-   * - ``test=regs``
+   * - ``test=regs`` (with ``tap_doc``)
      - every APB register and strobe, unmapped addresses, TAP IDCODE, BYPASS and SCAN_CFG
-   * - ``test=bist``
+   * - ``test=bist`` (with ``bist_beat``)
      - BIST from APB and from the TAP, a start refused while decoding, starts from both ports in
        the same cycle and a cycle apart
-   * - ``test=bist_stuck`` (two runs)
-     - a stuck bit in a history bank and in a descriptor FIFO macro, reported with its first
-       failing address
-   * - ``test=hazards``
+   * - ``test=bist_stuck`` (three runs)
+     - a stuck bit in one row of a history bank and of a descriptor FIFO macro, reported with its
+       first failing address, and a stuck bit in every row of another history bank, which fails
+       first at address 0 and next at address 1
+   * - ``test=hazards`` (with ``packing``)
      - the review cases DR-1, DR-5, DR-6, DR-7, DR-12, DR-15 and DR-18, chains of dependent
-       copies, parked blockers, copies parked as their blocker becomes visible, a full replay
-       queue with a match waiting, sequences of 30 to 36 bytes and a block ending on a parked
-       copy, most with a cycle budget
+       copies, parked blockers, copies parked as their blocker becomes visible, chains that fill
+       the replay queue, sequences of 30 to 36 bytes and a block ending on a parked copy, most
+       with a cycle budget
    * - ``test=abort_reuse``
      - DR-16, aborts behind ten parked copies followed by good blocks in the same history set
    * - ``test=cut_block``
      - DR-17, core resets inside an input block followed by a new block or by the cut block's tail
-   * - ``test=bist_beat`` (``bist_port=apb`` and ``bist_port=tap``)
+   * - ``test=bist_beat`` (both ports in one run)
      - DR-19, a BIST start against the first beat of a block from four cycles before to four after
+   * - ``test=tap_doc``
+     - the worked TAP sequences of *Veranda-LZD test notes*, driven exactly as written
    * - ``test=packing``
      - two copy pieces in one cycle: pairs sharing a word, two copies finishing together, copies
        woken by a slot freed in the cycle before, reuse of a word completed in the merge buffer,

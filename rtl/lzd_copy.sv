@@ -950,6 +950,12 @@ module lzd_copy (
     a_pair_lanes: assert (rst || (r5_valid != 2'b11) || ((r5[0].count + r5[1].count) <= COUNT_W'(LANES)));
     a_pair_disjoint: assert (rst || ((dest_mask[0] & dest_mask[1]) == 64'h0));
     a_pair_phase: assert (rst || !second_issue || second_last || !cand_init.short_period || (second_count == fit_periods(cand_init.offset, second_count)));
+
+    // A piece reaches the write stage five cycles after its issue with all of its bytes, since no
+    // stage holds one, so a dependent decision sees them within seven cycles (DR-18).
+    for (int p = 0; p < 2; p++) begin
+      a_loop_whole: assert (rst || !r5_valid[p] || ($countones(dest_mask[p]) == 32'(r5[p].count)));
+    end
     for (int b = 0; b < 4; b++) begin
       a_pair_word: assert (rst || (dest_mask[0][b * 16 +: 16] == 16'h0) || (dest_mask[1][b * 16 +: 16] == 16'h0) || (piece_row_a[b] == piece_row_b[b]));
     end

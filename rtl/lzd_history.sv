@@ -256,6 +256,7 @@ module lzd_history (
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       a_read_or_kept: assert (rst || !(rd_en[b] && rd_hold[b]));
+      a_read_first: assert (rst || !rd_en[b] || !fl_taken[b] || (rd_set != fl_set[b]));
     end
   end
 

@@ -179,7 +179,7 @@ fails = "bench:run/test=workload"
 [[fault]]
 name = "replay_in_flight"
 patch = "tests/cases/faults/replay_in_flight.patch"
-fails = "bench:run/test=hazards,seed=8"
+fails = "bench:run/test=hazards+packing,seed=8"
 
 [[fault]]
 name = "bist_second_failure_history"
@@ -195,7 +195,7 @@ says = "BIST_FAIL_ADDR 11 after the APB start reads 00000001"
 [[fault]]
 name = "parser_offset_range"
 patch = "tests/cases/faults/parser_offset_range.patch"
-fails = "bench:run/test=errors,seed=4"
+fails = "bench:run/test=errors+abort_reuse,seed=4"
 
 [[fault]]
 name = "drain_last_keep"
@@ -215,22 +215,22 @@ fails = "bench:run/test=random,seed=1"
 [[fault]]
 name = "credit_reserve"
 patch = "tests/cases/faults/credit_reserve.patch"
-fails = "bench:run/test=hazards,seed=8"
+fails = "bench:run/test=hazards+packing,seed=8"
 
 [[fault]]
 name = "tap_bist_ctrl_decode"
 patch = "tests/cases/faults/tap_bist_ctrl_decode.patch"
-fails = "bench:run/test=regs,seed=6"
+fails = "bench:run/test=regs+tap_doc,seed=6"
 
 [[fault]]
 name = "error_clear_strobe"
 patch = "tests/cases/faults/error_clear_strobe.patch"
-fails = "bench:run/test=regs,seed=6"
+fails = "bench:run/test=regs+tap_doc,seed=6"
 
 [[fault]]
 name = "reset_bypass_inverted"
 patch = "tests/cases/faults/reset_bypass_inverted.patch"
-fails = "bench:run/test=resets,seed=5"
+fails = "bench:run/test=resets+cut_block,seed=5"
 
 [[fault]]
 name = "chain_order"

@@ -66,7 +66,6 @@ module lzd_tb;
 
   `include "lzd_tb_lz4.svh"
   `include "lzd_tb_bus.svh"
-  `include "lzd_tb_probes.svh"
 
   // clocks
   // The three clocks start at unrelated phases so that no edges meet.
@@ -196,7 +195,6 @@ module lzd_tb;
     int block;
     int difference;
     code = codec.decode();
-    if (code == CODE_OK) expected_matches += codec.match_total;
     block = next_block;
     next_block++;
     if (code != expected_code) begin
@@ -597,7 +595,6 @@ module lzd_tb;
   task automatic finish_run();
     wait_idle(20000, "end of run");
     wait_cycles(20);
-    copy_loop_report();
     if (error_count == 0 && checks_on) begin
       note($sformatf("%0d frames checked, %0d APB accesses of %0d to %0d cycles, %0d core cycles",
                      frames_done, apb_accesses, apb_fewest_cycles, apb_most_cycles, cycle));
@@ -614,6 +611,28 @@ module lzd_tb;
 
   // run
   realtime time_limit = 300000.0;
+  string test_names[$];
+
+  function automatic void split_tests();
+    int start;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == "+") begin
+        test_names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic realtime test_time_limit(input string name);
+    case (name)
+      "workload", "regs": return 100000.0;
+      "bist_stuck", "abort_reuse", "cut_block": return 60000.0;
+      "bist", "hazards": return 150000.0;
+      "bist_beat": return 200000.0;
+      default: return 300000.0;
+    endcase
+  endfunction
 
   task automatic run_watchdog();
     wait (checks_on);
@@ -643,7 +662,6 @@ module lzd_tb;
       run_apb_server();
       run_tap_server();
       run_watchdog();
-      run_probes();
     join_none
 
     // Judge no output until the synchronizers have seen the reset.
@@ -654,36 +672,34 @@ module lzd_tb;
       end
     join_none
 
-    case (test_name)
-      "workload", "regs": time_limit = 100000.0;
-      "bist_stuck": time_limit = 60000.0;
-      "bist", "hazards": time_limit = 150000.0;
-      "abort_reuse", "cut_block": time_limit = 60000.0;
-      "bist_beat": time_limit = 200000.0;
-      default: time_limit = 300000.0;
-    endcase
+    // A run can chain tests with '+', each starting from reset.
+    split_tests();
+    time_limit = 0.0;
+    foreach (test_names[i]) time_limit += test_time_limit(test_names[i]);
 
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "stalls": test_stalls();
-      "errors": test_errors();
-      "resets": test_resets();
-      "regs": test_regs();
-      "bist": test_bist();
-      "bist_stuck": test_bist_stuck();
-      "hazards": test_hazards();
-      "abort_reuse": test_abort_reuse();
-      "cut_block": test_cut_block();
-      "bist_beat": test_bist_beat();
-      "tap_doc": test_tap_doc();
-      "packing": test_packing();
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        $display("BENCH FAIL");
-        $finish;
-      end
-    endcase
+    foreach (test_names[i]) begin
+      case (test_names[i])
+        "workload": test_workload();
+        "random": test_random();
+        "stalls": test_stalls();
+        "errors": test_errors();
+        "resets": test_resets();
+        "regs": test_regs();
+        "bist": test_bist();
+        "bist_stuck": test_bist_stuck();
+        "hazards": test_hazards();
+        "abort_reuse": test_abort_reuse();
+        "cut_block": test_cut_block();
+        "bist_beat": test_bist_beat();
+        "tap_doc": test_tap_doc();
+        "packing": test_packing();
+        default: begin
+          fail($sformatf("unknown test %s", test_names[i]));
+          $display("BENCH FAIL");
+          $finish;
+        end
+      endcase
+    end
     finish_run();
   end
 

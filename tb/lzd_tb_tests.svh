@@ -902,43 +902,20 @@
   endtask
 
   // hazards
-  longint block_full_waits = 0;
-  longint full_first = 0;
-  longint late_first = 0;
-
-  // Report the cycles of the last block with a full replay queue, a parked copy and a match
-  // waiting, and its copies parked as their blocker became visible
-  function automatic void note_replay(input string label);
-    block_full_waits = full_queue_waits - full_first;
-    if (block_full_waits > 0) begin
-      note($sformatf("%s: replay queue full with a copy parked and a match waiting in %0d cycles",
-                     label, block_full_waits));
-    end
-    if (late_parks > late_first) begin
-      note($sformatf("%s: %0d copies parked in the cycle in which their blocker became visible", label,
-                     late_parks - late_first));
-    end
-  endfunction
-
   task automatic run_hazard(input string label);
     int block;
     longint cycles;
-    full_first = full_queue_waits;
-    late_first = late_parks;
     block = queue_block(CODE_OK, 1'b0, label);
     wait_idle(20000, label);
     cycles = block_done_cycle[block] - block_first_cycle[block] + 1;
     note($sformatf("%s: %0d bytes in %0d cycles (%0.2f bytes a cycle)", label, codec.plain.size(),
                    cycles, real'(codec.plain.size()) / real'(cycles)));
-    note_replay(label);
   endtask
 
   task automatic run_bounded(input string label);
     int block;
     longint cycles;
     longint budget;
-    full_first = full_queue_waits;
-    late_first = late_parks;
     budget = codec.cycle_budget(lzd_pkg::COPY_LANES);
     block = queue_block(CODE_OK, 1'b0, label);
     wait_idle(20000, label);
@@ -946,7 +923,6 @@
     note($sformatf("%s: %0d bytes in %0d cycles, budget %0d", label, codec.plain.size(), cycles,
                    budget));
     if (cycles > budget) fail($sformatf("%s: %0d cycles, over the budget of %0d", label, cycles, budget));
-    note_replay(label);
   endtask
 
   task automatic test_hazards();
@@ -956,10 +932,6 @@
     int block;
     longint cycles;
     longint budget;
-    longint parks_before;
-    longint behind_before;
-    longint full_before;
-    longint urgent_before;
     start_up();
 
     // DR-1 with a long match that holds the copy engine and short sequences that wait on it
@@ -972,9 +944,6 @@
     end
     codec.final_literals(7);
     run_hazard("DR-1 long match then 16 short dependent sequences");
-
-    // DR-15 needs this block to fill the replay queue while the oldest parked copy waits.
-    if (block_full_waits == 0) fail("DR-1 dependent block: the replay queue never filled with a match waiting");
 
     codec.clear();
     codec.sequence_of(64, 64, 3000);
@@ -1053,32 +1022,18 @@
     // DR-15 with a copy parked in the cycle in which its blocker becomes visible, then a chain of
     // copies that fills the replay queue while matches wait in the descriptor queue
     note("copies parked as their blocker becomes visible, then a full replay queue");
-    parks_before = late_parks;
-    behind_before = late_parks_behind_descriptor;
-    full_before = full_queue_waits;
     for (int spacers = 0; spacers <= 3; spacers++) begin
       for (length = 32; length <= 96; length += 16) begin
         codec.late_park_block(spacers, length, 30);
         run_bounded($sformatf("late park with %0d spacers behind a %0d-byte blocker", spacers, length));
       end
     end
-    note($sformatf("late parks: %0d, %0d of them with a match waiting until the retry, retried at most %0d cycles after parking; %0d cycles with a full replay queue",
-                   late_parks - parks_before, late_parks_behind_descriptor - behind_before,
-                   late_retry_longest, full_queue_waits - full_before));
-    if (late_parks_behind_descriptor == behind_before) begin
-      fail("no copy parked in the cycle in which its blocker became visible with a match waiting");
-    end
-    if (full_queue_waits == full_before) fail("late park blocks: the replay queue never filled");
 
     // DR-18 with sequences of 30 to 36 bytes, which keep the banks busy enough for flushes to wait
-    urgent_before = loop_urgent_cycles;
     for (int i = 0; i < 2; i++) begin
       codec.bank_pressure_block(BLOCK_LIMIT);
       run_hazard("sequences of 30 to 36 bytes");
     end
-    note($sformatf("sequences of 30 to 36 bytes: %0d cycles with an overdue flush",
-                   loop_urgent_cycles - urgent_before));
-    if (loop_urgent_cycles == urgent_before) fail("sequences of 30 to 36 bytes: no flush became overdue");
 
     // time a literal block, which the parser takes at 16 bytes a cycle
     codec.literal_block(BLOCK_LIMIT);
@@ -1136,11 +1091,6 @@
     foreach (codes[i]) begin
       name = codes[i] == CODE_OFFSET_ZERO ? "offset 0" : "offset past the destination";
       note($sformatf("%s behind ten parked copies, then blocks that reuse its history set", name));
-      abort_copies = -1;
-      abort_parked = -1;
-      abort_partial = -1;
-      abort_left_copies = -1;
-      abort_left_entries = -1;
 
       // The third block decodes in the aborted block's set and writes literals into the word
       // that the aborted block left partial.
@@ -1153,15 +1103,6 @@
       void'(queue_block(CODE_OK, 1'b0, $sformatf("literals into bytes 4 to 15 of word %0d", word)));
       wait_idle(20000, name);
 
-      note($sformatf("%s: at the abort %0d unfinished copies in set %0d (%0d parked) and %0d partial words; when its frame was sent %0d copies and %0d entries of that set",
-                     name, abort_copies, abort_set, abort_parked, abort_partial, abort_left_copies,
-                     abort_left_entries));
-      if (abort_copies < 10 || abort_parked < 1 || abort_partial < 1) begin
-        fail($sformatf("%s: the abort did not meet queued copies and partial words", name));
-      end
-      if (abort_left_copies != 0 || abort_left_entries != 0) begin
-        fail($sformatf("%s: copies or merge-buffer entries of the aborted block left when its frame was sent", name));
-      end
       check_counters(name);
       check_error_register(name);
     end
@@ -1176,7 +1117,7 @@
     while (input_beats < base + count) @(negedge core_clk);
     wait_cycles(8);
     @(negedge core_clk);
-    note($sformatf("core reset with %0d copies unfinished", set_copies(0, 1'b0) + set_copies(1, 1'b0)));
+    note("core reset in the middle of the block");
     #(core_period * 0.1);
     core_rst_n = 1'b0;
     wait_core_reset_active();
