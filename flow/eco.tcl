@@ -67,6 +67,23 @@ if {$scan_hold < 0} {
   puts [format "eco: scan_shift hold WNS %.1f ps after repair" [worst_slack -min]]
 }
 
+# Repair the slew of the scan enable tree
+# Every mode holds scan_en by case analysis, so no earlier repair sees the slew of its nets.
+unset_case_analysis [get_ports scan_en]
+with_output_to_variable enable_report {
+  report_check_types -max_slew -violators
+}
+if {[string trim $enable_report] ne ""} {
+  puts $enable_report
+  reroute {
+    repair_design -slew_margin $::env(SLEW_MARGIN)
+  }
+}
+with_output_to_variable enable_report {
+  report_check_types -max_slew -violators
+}
+puts "eco: scan enable slew [expr {[string trim $enable_report] eq "" ? "met" : "broken"}]"
+
 write_db $out/$::env(DESIGN_NAME).eco.odb
 write_def $out/$::env(DESIGN_NAME).eco.def
 puts "eco: wrote $out/$::env(DESIGN_NAME).eco.odb"
