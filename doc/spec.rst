@@ -822,10 +822,10 @@ block is flat, so the budget is not shared with another level. For IR analysis e
 256x128 macro draws 4 mW and each 1R1W macro 1.5 mW, 38 mW in all, of which the history row
 draws 32 mW in about 11,000 um\ :sup:`2`. Same-rail bumps are 71 um apart on the diagonal.
 
-The IR target is judged at the decode power of the project's power check, 81.17 mW on the final
-layout (run record *Netlist checks on the final netlist*). Sign-off's power check reads 125.45 mW on the same
-layout and workload (run record *Release sign-off*). Both read the kit's typical Liberty at 0.7 V and 25 °C,
-take zero-delay activity of the final netlist from the testbench's workload run, so neither has
+The IR target is judged at the decode power of the project's power check. On the layout of commit
+7b04720 it read 81.17 mW (run record *Netlist checks on the final netlist*), and sign-off's power
+check read 125.45 mW on the same layout and workload (run record *Release sign-off*). Both read
+the kit's typical Liberty at 0.7 V and 25 °C, take zero-delay activity of the final netlist from the testbench's workload run, so neither has
 glitch power, and take parasitics extracted from the routed layout. Their standard cells agree
 within 0.7 mW. The check's own extraction, which keeps no coupling capacitance apart, gives
 0.55 mW more switching power than sign-off's SPEF. Its window of 5,000 cycles of steady decode

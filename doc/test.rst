@@ -138,25 +138,31 @@ that ``make views`` traces on the final netlist, in STIL (``lzd.stil``) and in r
      - Clocks
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - 996
+     - 1,030
      - no
      - 1 (``scan_lockup_0``)
      - ``apb_clk``, then ``core_clk``
-   * - 1 to 15
+   * - 4, 8 and 12
      - ``scan_in[i]``, ``scan_out[i]``
-     - 997 each
+     - 1,030 each
+     - no
+     - none
+     - ``core_clk``
+   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
+     - ``scan_in[i]``, ``scan_out[i]``
+     - 1,031 each
      - yes
      - none
      - ``core_clk``
 
 Chain 0 passes from ``apb_clk`` to ``core_clk`` after ``u_apb.u_core_rst_sync.stage2_q`` through
 ``scan_lockup_0``, a ``DLLx1_ASAP7_75t_R`` latch clocked by ``apb_clk`` and open while it is low. The
-latch adds no shift cycle, so 997 shift cycles load every chain. A synchronizer's first stage shifts
-only into its own second stage. On the final netlist of commit 7b04720 the chain trace found 16
-chains of 996 to 997 flops (0.10% spread) with this one lockup latch, and four patterns shifted at
-10 ns gave 47,857 ``scan_out`` bits and 47,853 flop states right (*Netlist checks on the final
-netlist*, ``check-chains`` and ``check-scan-shift``). Scan-shift power at 10 ns with random data is
-13.42 mW in the same record.
+latch adds no shift cycle, so 1,031 shift cycles load every chain. A synchronizer's first stage
+shifts only into its own second stage. On the final netlist of the layout of commit cb246a3 the
+chain trace found 16 chains of 1,030 to 1,031 flops (0.10% spread) with this one lockup latch,
+and four patterns shifted at 10 ns gave 49,492 ``scan_out`` bits and 49,476 flop states right
+(*Complete sign-off of the packed-engine layout*, ``check-chains`` and ``check-scan-shift``).
+Scan-shift power at 10 ns with random data is 14.26 mW in the same record.
 
 Leave scan by taking the TAP through Test-Logic-Reset, by ``trst_n``, or by shifting 0 into
 ``SCAN_CFG``. Every scanned flop then holds the last shifted state, so assert ``core_rst_n`` and

@@ -158,3 +158,43 @@ once the clock tree and routing exist.
      - 0
      - 24,804
      - *Release sign-off*
+   * - cycle model, packed issue at 16 lanes
+     - 2d6e52d
+     - model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Cycle model on the corpus*
+   * - packed engine, placed
+     - 7a49ed7
+     - global placement
+     - +14.3
+     - 0
+     - 
+     - 
+     - 
+     - 23,506 (synthesis)
+     - *Complete sign-off of the packed-engine layout*
+   * - packed engine, routed
+     - cb246a3
+     - detailed route
+     - +7.2 (flow)
+     - 0
+     - +10.5 (FF, flow)
+     - 0 (3 gcell edges over the reserve)
+     - 0
+     - 26,198
+     - *Complete sign-off of the packed-engine layout*
+   * - complete sign-off
+     - cb246a3 (layout), 083502d (run)
+     - sign-off
+     - +11.1
+     - 0
+     - +13.5 (every mode, FF)
+     - 0 (3 gcell edges over the reserve)
+     - 0
+     - 26,198
+     - *Complete sign-off of the packed-engine layout*
