@@ -870,3 +870,8 @@ model at 1.25 times each power, the worse rail drops 0.94% at the check's figure
 macros at their Liberty power alone (88.15 mW) and 2.45% at sign-off's 125.45 mW, all under 3%. In
 the last two cases the worst point moves to the input-buffer register file ``u_in_buf/u_ram0``
 (8.36 x 28.00 um), which then draws 5.5 to 7.0 mW.
+
+On the layout of the packed copy engine (commit cb246a3) the power check reads 87.21 mW for
+decode and 14.26 mW for scan shift, with 0.93% on ``VDD`` and 0.89% on ``VSS`` at 1.25 times decode,
+and sign-off reads 130.57 mW with 1.33% on ``VDD`` and 1.74% on ``VSS`` (run record *Complete
+sign-off of the packed-engine layout*).

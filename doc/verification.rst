@@ -86,10 +86,10 @@ testbench, and those counts are not checked in every run.
 Coverage and mutants
 --------------------
 
-With all eleven runs, lines reach 99.3% and branches 98.8% (sign-off run on commit a98a411). The mutants
-check caught 28 of 30 mutants over all modules and 17 of 20 in control logic (CI run on commit
-2f86da5, and the same mutants with the same survivors in *Third full sign-off*). The cycle budgets in ``test=hazards`` catch the input buffer's prefetch-count mutant,
-which survived an earlier bench. These survivors remain, and are weaknesses of the bench:
+With the twelve runs, lines reach 99.4% and branches 98.6% on the RTL of commit b729b33 (sign-off
+run of the testbench checks in *Complete sign-off of the packed-engine layout*). The mutants
+check caught 28 of 30 mutants over all modules (93.3%, bar 85%) and 15 of 20 in control logic
+(75%, bar 70%) in the same run. The survivors are weaknesses of the bench:
 
 .. list-table::
    :header-rows: 1
@@ -101,14 +101,21 @@ which survived an earlier bench. These survivors remain, and are weaknesses of t
      - a parked copy may wait on an older blocker than the youngest
      - the mutation hits one pair of slots, which the hazard blocks do not produce
    * - ``lzd_replay``: ``slot_issued`` of slot 10 inverted
-     - a younger copy may be delayed by up to two cycles
+     - a younger copy may be delayed, and the oldest copy found a cycle late
      - no stimulus found that shows it at the ports
    * - ``lzd_replay``: wake-up term stuck at 0 or at 1 (two mutants)
      - about one cycle more for each wake-up through one slot
-     - the dependent chain's budget leaves more margin than the 12 cycles that this adds
-   * - ``lzd_copy``: set compare in the end-of-block drain inverted
-     - a block ends one cycle earlier, after its last write has reached the merge buffer
-     - the frame is still correct, and the interface does not fix the frame's first cycle
+     - the dependent chain's budget leaves more margin than the cycles that this adds
+   * - ``lzd_replay``: slot 12 always taken in the free-pair search
+     - fewer second pieces while slot 12 is free
+     - only the rate changes, and no run has a cycle budget tight enough for one slot
+   * - ``lzd_parser``: the first literal-length byte never decoded with the token
+     - long literal runs take one cycle more
+     - only the rate changes, and the workload's figure is reported, not bounded, by its run
+   * - ``lzd_parser``: the offset step's fill test inverted
+     - the offset step can take two bytes before both are in the window
+     - the step is reached only where the offset did not arrive with the last literal piece,
+       which the random blocks rarely produce
 
 Not checked by the bench: the same-cycle rules of ``ERROR``, the counters and ``BIST_STATUS``
 (the core cycle of an APB write is not visible at the ports), an APB access already handed to the
