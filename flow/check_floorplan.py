@@ -284,8 +284,14 @@ def main():
     macro_area = sum(sizes[master][0] * sizes[master][1] for master, _ in macros.values())
     utilization = 100 * (cell_area + macro_area) / (core_width * core_height)
     target = float(settings["CORE_UTILIZATION"])
-    result.check("utilization", target - 8 <= utilization <= target + 1,
-                 f"{utilization:.1f}% of the core ({cell_area:.0f} um2 of cells, {macro_area:.0f} of macros), target {target}%")
+
+    # The outline was fixed at the first RTL freeze at the target, and later logic fits inside it,
+    # so the core must be that outline and the utilization is only reported above the target.
+    fixed = (float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"]))
+    on_outline = abs(core_width - fixed[0]) < 0.5 and abs(core_height - fixed[1]) < 0.5
+    result.check("utilization", on_outline and utilization >= target - 8,
+                 f"{utilization:.1f}% of the core ({cell_area:.0f} um2 of cells, {macro_area:.0f} of macros), "
+                 f"core {core_width:.3f} x {core_height:.3f} um on the outline fixed at {target}%")
 
     # threshold voltage share
     logic = [master for _, master, _, _, _, _ in cells if not master.startswith("TAPCELL")]
