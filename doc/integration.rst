@@ -2,8 +2,8 @@ Veranda-LZD integration notes
 =============================
 
 Veranda-LZD (level ``lzd``) is one flat ASAP7 block with a die of 281.772 x 177.930 um, 12 SRAM
-macros and 83,793 standard cells in its final layout (*Netlist checks on the final netlist*, commit
-7b04720). You place it as a hard macro and connect three clocks, three resets, the two streams, the
+macros and 97,032 standard cells in its final layout (*Complete sign-off of the packed-engine
+layout*, layout of commit cb246a3). You place it as a hard macro and connect three clocks, three resets, the two streams, the
 result ring, APB, the TAP and the scan ports. Ports and behaviour are given in *Veranda-LZD
 interface*, and test use in *Veranda-LZD test notes*. This document gives what your chip must provide
 and what it can assume.
@@ -140,9 +140,9 @@ the ``m_axis`` outputs with 10 fF because they run to a distant fabric port. ``t
 falling edge of ``tck``, drives 0 outside the Shift-IR and Shift-DR states and has no output
 enable, so if you join it to other TAPs you must add the enable on the chip.
 
-With these budgets the final layout meets setup by +30.6 ps in ``func``, ``bist`` and ``tap`` at SS
-and hold by +39.1 ps at SS and +12.6 ps at FF in every mode (*Release sign-off*, layout of commit
-7b04720).
+With these budgets the final layout meets setup by +11.1 ps in ``func`` and ``tap`` and by
++13.6 ps in ``bist`` at SS, and hold by +34.7 ps at SS and +13.5 ps at FF in every mode (*Complete
+sign-off of the packed-engine layout*, layout of commit cb246a3).
 
 Result ring
 -----------
@@ -222,18 +222,19 @@ bump position carries is not given in the repository.
      - Value
      - Run
    * - sustained decode power
-     - 81.17 mW
-     - *Netlist checks on the final netlist*, ``make check-power-ir`` on the final layout of commit
-       7b04720, typical corner
+     - 87.21 mW
+     - *Complete sign-off of the packed-engine layout*, ``make check-power-ir`` on the final
+       layout of commit cb246a3, typical corner
    * - scan-shift power at 10 ns
-     - 13.42 mW
+     - 14.26 mW
      - the same run
-   * - static drop at 1.25 times decode (101.46 mW)
-     - ``VDD`` 6.60 mV (0.94%), ``VSS`` 5.82 mV (0.83%)
+   * - static drop at 1.25 times decode (109.01 mW)
+     - ``VDD`` 6.53 mV (0.93%), ``VSS`` 6.21 mV (0.89%)
      - the same run
    * - sign-off's own decode power and drop
-     - 125.45 mW, with ``VDD`` at 1.33% and ``VSS`` at 1.74%
-     - *Release sign-off*, layout of commit 7b04720
+     - 130.57 mW, with ``VDD`` at 1.33% and ``VSS`` at 1.74%
+     - *Complete sign-off of the packed-engine layout*, testbench checks on the layout of commit
+       cb246a3
 
 Decode power assumes every macro active at 4 mW for each 256x128 macro and 1.5 mW for each 1R1W
 macro, 38 mW in all. The simulations have no delays, so glitch power is left out.
@@ -309,17 +310,17 @@ includes them is an estimate.
 Open in this release
 --------------------
 
-- The block is not signed off. The throughput goal is missed, with 10.13 bytes a cycle at 16 copy
-  lanes, 20.26 scaled to 32 lanes, against 24 (bench ``test=workload`` in the sign-off run on commit
-  f18bbf1). On the corpus the four single-port history banks bound every variant of the cycle model
-  at 21 to 22 bytes a cycle (*Veranda-LZD specification*, section Throughput).
-- The size is 89,064 placed instances (*Copy lane count*, commit 1394f7f) against the planned
-  50,000, under the limit of 100,000.
-- Sign-off's constraint audits (``clocks``, ``sdc``, ``constrained`` and ``exceptions``) were not
-  run on the final layout. They passed in *Third full sign-off*, on the layout before the outline
-  was fixed, with the same constraints.
+- The block is not signed off. The complete sign-off of the layout of commit cb246a3 found 18
+  scan-enable pins of the ring's stage-2 flops at 0.407 ns of slew at SS against 0.32 ns. The flow
+  now repairs the scan-enable tree, and that layout has not been signed off.
+- The throughput goal is met with almost no margin: 12.03 bytes a cycle at 16 copy lanes, 24.06
+  scaled to 32 lanes, against 24 (*Veranda-LZD specification*, section Throughput).
+- The size is 104,327 placed instances without fill, against a first estimate of 50,000
+  (*Veranda-LZD specification*, section Size).
 - The sign-off command's mutants check can stop with a missing proof log, and the bench runs stand
   in for it when it does.
-- ``make signoff`` was not run to its end in one piece.
-- The release sign-off did not run the ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and
-  ``faults`` checks (*Release sign-off*).
+- Sign-off's constraint audits (``clocks``, ``sdc``, ``constrained`` and ``exceptions``) had not
+  ended on this layout (*Complete sign-off of the packed-engine layout*). On the placed layout,
+  with the same constraints, ``sdc``, ``constrained`` and ``exceptions`` pass in CI's early
+  sign-off.
+- ``make signoff`` has not been run from a clean checkout, and there is no release record yet.
