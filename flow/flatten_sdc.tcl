@@ -124,7 +124,7 @@ proc flat_sdc::evaluate {sdc_file} {
   }
   $child alias flat_record ::flat_sdc::record_from_child
 
-  # Only the project's own files are read; helpers installed elsewhere are answered by this session.
+  # Only the project's own files are read; files installed elsewhere are answered by this session.
   set project [file dirname [file normalize $sdc_file]]
   $child eval {rename source flat_source}
   $child eval [list proc source {path} [format {
