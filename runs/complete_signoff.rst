@@ -295,12 +295,18 @@ Faults
 ------
 
 The 13 ``[[fault]]`` entries (``tests/cases/faults/README.rst``) did not run in the complete run.
-A separate run of the ``faults`` check on the same layout, at commit b729b33, had not ended when
-the record was written. Before the packed engine, on the layout of commit 7b04720 with the
-16-run testbench, 12 of the 13 faults were caught, and the history collar's second-address fault
-was not. The third ``test=bist_stuck`` run was added for it, and it fails with that fault and
-passes without it in a scratch copy of commit b5a9650. The patches of the credit reserve and the
-replay decision were made again for the packed engine's RTL and not yet tried.
+A separate run of the ``faults`` check on the same layout, at commit ed51f09, caught all of them:
+
+::
+
+   signoff run signoff/lzd.toml --only faults -j 2
+
+   PASS  faults       13 of 13 items passed, 3336 s
+           note: the project is over 3 GB, so its copies lack 838 built files of over 1 MB; a fault's needs = [paths] adds some
+
+The history collar's second-address fault is caught by the third ``test=bist_stuck`` run, which
+sticks a bit in every row, and the credit-reserve fault only by the merge buffer's assertion
+``a_shared_range``.
 
 Not run or not judged
 ---------------------
