@@ -613,9 +613,10 @@ The floorplan takes these sizes from the flow settings and prints the estimate f
 beside them.
 
 The RTL was first frozen at commit b94580a, and the outline with it. The throughput goal was then
-still missed, so the copy engine and the parser were changed for it (section Throughput), and the
-RTL is now frozen at commit cb246a3. The outline was kept: the packed engine adds about 1,400 um\ :sup:`2`
-of cells, and the routed layout is at 54.8% of the core.
+still missed, so the copy engine and the parser were changed for it (section Throughput). The
+logic last changed at commit cb246a3, and the RTL is frozen at commit b729b33, which adds
+assertions only and gives the same netlist. The outline was kept: the packed engine adds about
+1,400 um\ :sup:`2` of cells, and the released layout is at 54.9% of the core.
 
 The eight history macros stand in one row along the north edge of the core, unrotated, as four
 facing pairs. Set 0 bank ``i`` is mirrored (MY) so its pins face east, set 1 bank ``i`` stays R0 so
@@ -640,9 +641,9 @@ controller in the centre of the logic band.
 Size
 ~~~~
 
-The first estimate was about 50,000 placed instances. The routed layout of commit cb246a3 has
-104,327 without fill, of them 7,283 taps and 12 macros, and the table shows where they come
-from (``make size-units``). Registers are counted by name, every other cell goes to the unit whose
+The first estimate was about 50,000 placed instances. The released layout (the RTL of commit
+cb246a3, built by the flow of commit 14bb5a0) has 104,355 without fill, of them 7,283 taps and 12
+macros, and the table shows where they come from (``make size-units``). Registers are counted by name, every other cell goes to the unit whose
 cells it feeds, or to the unit that feeds it where it feeds only output ports, and the repair,
 hold and clock-tree cells of the routed netlist are traced in the same way. The taps are set by
 the outline, one every 25 um of each row, and are shared here by standard-cell area. The flow adds
@@ -662,59 +663,59 @@ inverted output, so those inverters are already in the synthesized count.
    * - ``u_merge``
      - 29,272
      - 6,839
-     - 4,697
+     - 4,700
      - 321
-     - 2,722
-     - 36,691
+     - 2,721
+     - 36,693
    * - ``u_copy`` with ``u_replay``
      - 23,895
      - 3,232
-     - 2,512
+     - 2,518
      - 182
-     - 1,872
-     - 28,279
+     - 1,873
+     - 28,286
    * - ``u_parser``
      - 7,327
      - 1,085
-     - 469
+     - 472
      - 46
      - 570
-     - 8,366
+     - 8,369
    * - ``u_ring``
      - 2,304
      - 1,152
-     - 4,584
+     - 4,593
      - 1,801
      - 459
-     - 7,347
+     - 7,356
    * - ``u_history`` (8 macros)
      - 5,872
      - 1,278
-     - 746
+     - 748
      - 68
      - 507
-     - 7,125
+     - 7,127
    * - ``u_drain``
      - 4,988
      - 1,225
-     - 1,366
+     - 1,368
      - 83
      - 478
-     - 6,832
+     - 6,834
    * - ``u_in_buf`` (2 macros)
      - 3,773
      - 1,026
-     - 867
+     - 868
      - 423
      - 356
-     - 4,996
+     - 4,997
    * - ``u_desc_fifo`` (2 macros)
      - 1,340
      - 313
-     - 262
+     - 263
      - 29
      - 115
-     - 1,717
+     - 1,718
    * - ``u_tap``
      - 812
      - 244
@@ -732,10 +733,10 @@ inverted output, so those inverters are already in the synthesized count.
    * - ``u_bist``
      - 641
      - 143
-     - 69
+     - 70
      - 10
      - 50
-     - 760
+     - 761
    * - ``u_apb``
      - 234
      - 59
@@ -753,13 +754,13 @@ inverted output, so those inverters are already in the synthesized count.
    * - Total
      - 81,189
      - 16,736
-     - 15,855
+     - 15,883
      - 3,016
      - 7,283
-     - 104,327
+     - 104,355
 
-The merge buffer and the copy engine with its replay queue are placed as 36,691 and
-28,279 instances, more than the whole first estimate between them. The merge buffer's 32
+The merge buffer and the copy engine with its replay queue are placed as 36,693 and
+28,286 instances, more than the whole first estimate between them. The merge buffer's 32
 entries of 16 bytes with byte masks are 6,839 registers, and its lookups and flush selection add
 about 22,000 cells. The copy engine grew by about 10,000 cells with its second piece a cycle
 (section Throughput). The ring and the input buffer take most of the hold buffers, because their
