@@ -1,14 +1,14 @@
 name,figure,value
 lzd,bench_copy_lanes,16
-lzd,bench_cycles,12933
-lzd,bench_output_bytes_per_cycle,10.13
-lzd,cell_area_um2,12537.9
+lzd,bench_cycles,10893
+lzd,bench_output_bytes_per_cycle,12.03
+lzd,cell_area_um2,13950.4
 lzd,core_area_um2,48168.4
 lzd,die_area_um2,50135.7
-lzd,hold_slack_ns,0.012623
-lzd,output_bytes_per_cycle_at_32_lanes,20.26
+lzd,hold_slack_ns,0.013521
+lzd,output_bytes_per_cycle_at_32_lanes,24.06
 lzd,period_ns,1
-lzd,power_mw,125.45
-lzd,setup_slack_ns,0.030592
-lzd,synth_cells,69846
-lzd,wire_length_um,915007
+lzd,power_mw,130.567
+lzd,setup_slack_ns,0.011196
+lzd,synth_cells,81177
+lzd,wire_length_um,1.03858e+06
