@@ -693,6 +693,7 @@ module lzd_tb;
         "bist_beat": test_bist_beat();
         "tap_doc": test_tap_doc();
         "packing": test_packing();
+        "parser_steps": test_parser_steps();
         default: begin
           fail($sformatf("unknown test %s", test_names[i]));
           $display("BENCH FAIL");

@@ -1337,3 +1337,96 @@
     wait_idle(20000, "after the sweep");
     check_counters("after the sweep");
   endtask
+
+  // parser steps
+  // Veranda-LZD specification, section Input buffer and parser: the offset is taken with the last
+  // literal piece when both of its bytes are in the window, and otherwise in a cycle of its own; a
+  // literal run of 15 bytes or more takes its token and first literal-length byte in one cycle.
+
+  // Send the block's first beats, hold the source for a gap, then send the rest
+  task automatic run_paused(input string label, input int beats, input int gap);
+    int block;
+    source_beat_limit = input_beats + beats;
+    block = queue_block(CODE_OK, 1'b0, label);
+    while (input_beats < source_beat_limit) @(negedge core_clk);
+    wait_cycles(gap);
+    source_beat_limit = 64'h7FFF_FFFF_FFFF_FFFF;
+    wait_idle(20000, label);
+  endtask
+
+  task automatic test_parser_steps();
+    int literal_count;
+    int match_length;
+    int parser_cycles;
+    int block;
+    longint cycles;
+    longint budget;
+    start_up();
+
+    // The offset arrives after the last literal piece: the run ends at the end of a beat, or one
+    // byte before it, and the source holds the next beat back.
+    note("offsets that arrive after the last literal piece");
+    for (int i = 0; i < 4; i++) begin
+      literal_count = i < 2 ? 30 - i : 46 - (i - 2);
+      for (int extra = 0; extra < 2; extra++) begin
+        codec.clear();
+        match_length = extra == 1 ? 40 : 8;
+        codec.sequence_of(literal_count, literal_count - 3, match_length);
+        codec.sequence_of(2, 11, 6);
+        codec.final_literals(9);
+        run_paused($sformatf("%0d literals, offset in a later beat, %0d-byte match", literal_count,
+                             match_length), (literal_count + 3) / 16, 24);
+      end
+    end
+
+    // the same behind a short sequence, so that the run starts inside a beat
+    codec.clear();
+    codec.sequence_of(5, 5, 8);
+    codec.sequence_of(22, 20, 40);
+    codec.final_literals(6);
+    run_paused("22 literals behind a sequence, offset in a later beat", 2, 24);
+
+    // a run with two literal-length bytes, ending at the end of beat 19
+    codec.clear();
+    codec.sequence_of(301, 100, 12);
+    codec.final_literals(5);
+    run_paused("301 literals, offset in a later beat", 19, 24);
+
+    // then the same blocks with no hold, which take the offset with the last piece
+    codec.clear();
+    codec.sequence_of(30, 27, 8);
+    codec.sequence_of(2, 11, 6);
+    codec.final_literals(9);
+    run_hazard("30 literals, offset with the last piece");
+
+    // Time sequences of 15 to 18 literals. Each takes its token and first literal-length byte in
+    // one cycle and its literals and offset in the next, so the parser takes two cycles for each
+    // and the final run one cycle and one for each 16 literals. The budget adds the drain at 32
+    // bytes a cycle and the 128 cycles that the other budgets allow for the latencies from the
+    // input port to the parser and from the parser through the copy engine to the drain.
+    note("sequences of 15 to 18 literals against the parser's rate");
+    for (int round = 0; round < 2; round++) begin
+      codec.clear();
+      parser_cycles = 0;
+      for (int i = 0; i < 600; i++) begin
+        literal_count = codec.range(15, 18);
+        match_length = codec.range(4, 6);
+        codec.sequence_of(literal_count, codec.range(1, codec.plain.size() + literal_count),
+                          match_length);
+        parser_cycles += 1 + (literal_count + 15) / 16;
+      end
+      codec.final_literals(20);
+      parser_cycles += 1 + (20 + 15) / 16;
+      budget = 128 + parser_cycles + (codec.plain.size() + 31) / 32;
+      block = queue_block(CODE_OK, 1'b0, "600 sequences of 15 to 18 literals");
+      wait_idle(20000, "600 sequences of 15 to 18 literals");
+      cycles = block_done_cycle[block] - block_first_cycle[block] + 1;
+      note($sformatf("600 sequences of 15 to 18 literals: %0d bytes in %0d cycles, %0d parser cycles, budget %0d",
+                     codec.plain.size(), cycles, parser_cycles, budget));
+      if (cycles > budget) begin
+        fail($sformatf("600 sequences of 15 to 18 literals: %0d cycles, over the budget of %0d",
+                       cycles, budget));
+      end
+    end
+    check_counters("parser steps");
+  endtask
