@@ -12,7 +12,7 @@ BENCH_RUNS ?= \
   test=workload \
   test=random,seed=1 \
   test=random,seed=2 \
-  test=stalls,seed=3 \
+  test=stalls+parser_steps,seed=3 \
   test=errors+abort_reuse,seed=4 \
   test=resets+cut_block,seed=5 \
   test=regs+tap_doc,seed=6 \
