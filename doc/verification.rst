@@ -46,8 +46,16 @@ testbench, and those counts are not checked in every run.
    * - ``test=random`` (seeds 1 and 2)
      - literal-only blocks, offsets 1 to 33, 100, 191 and up to the destination, overlapping
        matches, 16 KB blocks, back-to-back and empty blocks
-   * - ``test=stalls``
+   * - ``test=stalls`` (with ``parser_steps``)
      - random output back-pressure and input gaps
+   * - ``test=parser_steps``
+     - the parser steps of *Veranda-LZD specification*, section Input buffer and parser: literal
+       runs of 29, 30, 45, 46 and 301 bytes, and of 22 bytes behind a short sequence, that end at
+       the end of a beat or one byte before it while the source holds the next beat back for 24
+       cycles, so that the offset is taken in a cycle of its own, with and without a match-length
+       byte; and two blocks of 600 sequences of 15 to 18 literals, each within a budget of the
+       parser's stated cycles (two for a run of 15 or 16 literals, three for 17 or 18), the drain
+       at 32 bytes a cycle and the bench's 128 fixed cycles
    * - ``test=errors`` (with ``abort_reuse``)
      - every abort code, each TRUNCATED case, each followed by a good block; ``ERROR`` and the
        counters over APB
@@ -89,33 +97,58 @@ Coverage and mutants
 With the twelve runs, lines reach 99.4% and branches 98.6% on the RTL of commit b729b33 (sign-off
 run of the testbench checks in *Complete sign-off of the packed-engine layout*). The mutants
 check caught 28 of 30 mutants over all modules (93.3%, bar 85%) and 15 of 20 in control logic
-(75%, bar 70%) in the same run. The survivors are weaknesses of the bench:
+(75%, bar 70%) in the same run. The survivors are weaknesses of the bench. ``test=parser_steps``
+was added for the two parser survivors after that run, so the figures above do not count it. Each
+mutation was then applied by hand to the RTL and the twelve runs were run on it; the table gives
+what failed. The replay survivors only change the rate by about a cycle, and the documents state
+no bound that tight, so they still live.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Effect
-     - Why the bench misses it
+     - Bench
+   * - ``lzd_parser``: the offset step's fill test inverted
+     - the offset step moves the read position while fewer than two bytes are in the window, and
+       not when both are
+     - killed by ``test=parser_steps`` in the run ``test=stalls+parser_steps,seed=3``: the first
+       block whose offset arrives a beat after its last literal piece ends in an aborted frame
+       (``block 26 beat 0: tkeep 0x00000000 tlast 1 tuser 1, expected tkeep 0xffffffff tlast 0
+       tuser 0``). The random blocks rarely produce this step, because the offset almost always
+       arrives with the last literal piece
+   * - ``lzd_parser``: the first literal-length byte never decoded with the token
+     - every literal run of 15 bytes or more takes one cycle more
+     - killed by ``test=parser_steps`` in the run ``test=stalls+parser_steps,seed=3``: the first
+       block of 600 sequences of 15 to 18 literals takes 2,536 cycles against a budget of 2,038
+       (1,936 without the mutation). The budget rests on the parser's cycles that *Veranda-LZD
+       specification*, section Input buffer and parser, states
    * - ``lzd_replay``: youngest-blocker tag term stuck at 0
      - a parked copy may wait on an older blocker than the youngest
-     - the mutation hits one pair of slots, which the hazard blocks do not produce
+     - still lives. Stuck at 0 for every pair of slots, the tag of a copy with two blockers names
+       the OR of their slots, and eight of the twelve runs stop with no progress; the mutant of the
+       mutants check hits one pair of slots, which its report does not name, so it was not applied
+       by hand. That pair is not produced by the hazard blocks
    * - ``lzd_replay``: ``slot_issued`` of slot 10 inverted
-     - a younger copy may be delayed, and the oldest copy found a cycle late
-     - no stimulus found that shows it at the ports
+     - a copy in slot 10 still counts as having chunks to issue for the two cycles from its last
+       chunk to its release, so a younger copy may wait that long for the reserved merge-buffer
+       entries
+     - still lives: all twelve runs pass with it. Only the rate changes, and the documents state
+       no bound on a wait for credits
    * - ``lzd_replay``: wake-up term stuck at 0 or at 1 (two mutants)
-     - about one cycle more for each wake-up through one slot
-     - the dependent chain's budget leaves more margin than the cycles that this adds
+     - a parked copy is woken one cycle after its blocker's release instead of in the same cycle
+     - still lives: both mutants leave the same logic. With the term stuck on every slot all
+       twelve runs pass; most hazard blocks take one cycle more (191 to 192 cycles for the last
+       copy reading two of two parked copies), the two blocks of sequences of 30 to 36 bytes 26
+       and 20 more (1,735 to 1,761 and 1,729 to 1,749), and one credit chain two fewer.
+       *Veranda-LZD specification*, section Copy loop, gives four cycles from the last
+       chunk of a source to a dependent copy only as the earliest, and section Replay decision
+       retries a parked copy when its blocker becomes visible, which the copy loop puts within
+       seven cycles of the decision; a wake-up one cycle later meets both
    * - ``lzd_replay``: slot 12 always taken in the free-pair search
-     - fewer second pieces while slot 12 is free
-     - only the rate changes, and no run has a cycle budget tight enough for one slot
-   * - ``lzd_parser``: the first literal-length byte never decoded with the token
-     - long literal runs take one cycle more
-     - only the rate changes, and the workload's figure is reported, not bounded, by its run
-   * - ``lzd_parser``: the offset step's fill test inverted
-     - the offset step can take two bytes before both are in the window
-     - the step is reached only where the offset did not arrive with the last literal piece,
-       which the random blocks rarely produce
+     - when slot 12 is one of exactly two free slots, only the candidate's copy is taken in
+     - still lives: all twelve runs pass with it. The specification says the table takes up to
+       two new copies a cycle, and states no rate that one slot could break
 
 Not checked by the bench: the same-cycle rules of ``ERROR``, the counters and ``BIST_STATUS``
 (the core cycle of an APB write is not visible at the ports), an APB access already handed to the
