@@ -1392,7 +1392,7 @@
     codec.final_literals(5);
     run_paused("301 literals, offset in a later beat", 19, 24);
 
-    // then the same blocks with no hold, which take the offset with the last piece
+    // then a block of the same shape with no hold, which takes the offset with the last piece
     codec.clear();
     codec.sequence_of(30, 27, 8);
     codec.sequence_of(2, 11, 6);
@@ -1400,10 +1400,11 @@
     run_hazard("30 literals, offset with the last piece");
 
     // Time sequences of 15 to 18 literals. Each takes its token and first literal-length byte in
-    // one cycle and its literals and offset in the next, so the parser takes two cycles for each
-    // and the final run one cycle and one for each 16 literals. The budget adds the drain at 32
-    // bytes a cycle and the 128 cycles that the other budgets allow for the latencies from the
-    // input port to the parser and from the parser through the copy engine to the drain.
+    // one cycle, then its literals at 16 a cycle with the offset in the last of those cycles, so
+    // the parser takes two cycles for 15 or 16 literals and three for 17 or 18, and the final run
+    // one cycle and one for each 16 literals. The budget adds the drain at 32 bytes a cycle and
+    // the 128 cycles that the other budgets allow for the latencies from the input port to the
+    // parser and from the parser through the copy engine to the drain.
     note("sequences of 15 to 18 literals against the parser's rate");
     for (int round = 0; round < 2; round++) begin
       codec.clear();
