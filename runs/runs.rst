@@ -198,3 +198,33 @@ once the clock tree and routing exist.
      - 0
      - 26,198
      - *Complete sign-off of the packed-engine layout*
+   * - recorded figures
+     - 0f14980
+     - sign-off, the checks that give the recorded figures
+     - +11.2
+     - 0
+     - +13.5 (every mode, FF)
+     - 0 (3 gcell edges over the reserve)
+     - 0
+     - 26,198
+     - *Release 1.0 sign-off*
+   * - release bars
+     - aaa6d9d
+     - sign-off with the release bars, from a clean checkout; only ``record`` failed
+     - +11.2
+     - 0
+     - +13.5 (every mode, FF)
+     - 0 (3 gcell edges over the reserve)
+     - 0
+     - 26,198
+     - *Release 1.0 sign-off*
+   * - release 1.0
+     - b1a052b
+     - complete sign-off with ``--record``, from a clean checkout
+     - +11.2
+     - 0
+     - +13.5 (every mode, FF)
+     - 0 (3 gcell edges over the reserve)
+     - 0
+     - 26,198
+     - *Release 1.0 sign-off*
