@@ -2,13 +2,13 @@ Veranda-LZD integration notes
 =============================
 
 Veranda-LZD (level ``lzd``) is one flat ASAP7 block with a die of 281.772 x 177.930 um, 12 SRAM
-macros and 97,032 standard cells in its final layout (*Complete sign-off of the packed-engine
-layout*, layout of commit cb246a3). You place it as a hard macro and connect three clocks, three resets, the two streams, the
+macros and 97,060 standard cells without taps in its released layout (*Veranda-LZD release 1.0*,
+run record *Release 1.0 sign-off*, build of commit b1a052b). You place it as a hard macro and connect three clocks, three resets, the two streams, the
 result ring, APB, the TAP and the scan ports. Ports and behaviour are given in *Veranda-LZD
 interface*, and test use in *Veranda-LZD test notes*. This document gives what your chip must provide
 and what it can assume.
 
-The block is not signed off in this release. The items that are still open are listed at the end.
+The items that are still open in this release are listed at the end.
 
 Clocks
 ------
@@ -41,8 +41,30 @@ clocks to each other in mission mode. In the scan modes you must drive ``core_cl
 from one tester waveform, because a chain passes from one clock to the other through a lockup latch
 and the paths between them are timed as synchronous.
 
-The clock insertion delay of the block is not given in the repository. Take it from the Liberty
-views.
+The clock insertion delay from each clock port to the registers of the released layout is given
+below (run record *Release 1.0 sign-off*, section Clocks). The Liberty views hold the same trees in
+their arcs, which start at the clock ports, so a chip that times with them must not add these
+delays again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean at SS (ps)
+     - Mean at FF (ps)
+     - Spread at SS (ps)
+   * - ``core_clk``
+     - 261.5
+     - 156.0
+     - 232.3 to 285.1
+   * - ``apb_clk``
+     - 144.9
+     - 90.1
+     - 144.3 to 145.4
+   * - ``tck``
+     - 171.9
+     - 100.9
+     - 171.2 to 172.5
 
 Resets
 ------
@@ -140,9 +162,9 @@ the ``m_axis`` outputs with 10 fF because they run to a distant fabric port. ``t
 falling edge of ``tck``, drives 0 outside the Shift-IR and Shift-DR states and has no output
 enable, so if you join it to other TAPs you must add the enable on the chip.
 
-With these budgets the final layout meets setup by +11.1 ps in ``func`` and ``tap`` and by
-+13.6 ps in ``bist`` at SS, and hold by +34.7 ps at SS and +13.5 ps at FF in every mode (*Complete
-sign-off of the packed-engine layout*, layout of commit cb246a3).
+With these budgets the released layout meets setup by +11.2 ps in ``func`` and ``tap`` and by
++13.6 ps in ``bist`` at SS, and hold by +34.7 ps at SS and +13.5 ps at FF in every mode (run record
+*Release 1.0 sign-off*).
 
 Result ring
 -----------
@@ -223,8 +245,7 @@ bump position carries is not given in the repository.
      - Run
    * - sustained decode power
      - 87.21 mW
-     - *Complete sign-off of the packed-engine layout*, ``make check-power-ir`` on the final
-       layout of commit cb246a3, typical corner
+     - *Release 1.0 sign-off*, ``make check-power-ir`` on the released layout, typical corner
    * - scan-shift power at 10 ns
      - 14.26 mW
      - the same run
@@ -233,8 +254,7 @@ bump position carries is not given in the repository.
      - the same run
    * - sign-off's own decode power and drop
      - 130.57 mW, with ``VDD`` at 1.33% and ``VSS`` at 1.74%
-     - *Complete sign-off of the packed-engine layout*, testbench checks on the layout of commit
-       cb246a3
+     - *Release 1.0 sign-off*, sign-off's ``power`` and ``ir`` checks
 
 Decode power assumes every macro active at 4 mW for each 256x128 macro and 1.5 mW for each 1R1W
 macro, 38 mW in all. The simulations have no delays, so glitch power is left out.
@@ -310,17 +330,15 @@ includes them is an estimate.
 Open in this release
 --------------------
 
-- The block is not signed off. The complete sign-off of the layout of commit cb246a3 found 18
-  scan-enable pins of the ring's stage-2 flops at 0.407 ns of slew at SS against 0.32 ns. The flow
-  now repairs the scan-enable tree, and that layout has not been signed off.
+- The SRAM macros have typical timing and power views only. Their delays are derated as above, and
+  every power and IR figure that includes them is an estimate. Sign-off's power figure
+  (130.57 mW) counts each macro twice and is an upper bound.
 - The throughput goal is met with almost no margin: 12.03 bytes a cycle at 16 copy lanes, 24.06
   scaled to 32 lanes, against 24 (*Veranda-LZD specification*, section Throughput).
-- The size is 104,327 placed instances without fill, against a first estimate of 50,000
+- The size is 104,355 placed instances without fill, against a first estimate of 50,000
   (*Veranda-LZD specification*, section Size).
-- The sign-off command's mutants check can stop with a missing proof log, and the bench runs stand
-  in for it when it does.
-- Sign-off's constraint audits (``clocks``, ``sdc``, ``constrained`` and ``exceptions``) had not
-  ended on this layout (*Complete sign-off of the packed-engine layout*). On the placed layout,
-  with the same constraints, ``sdc``, ``constrained`` and ``exceptions`` pass in CI's early
-  sign-off.
-- ``make signoff`` has not been run from a clean checkout, and there is no release record yet.
+- Five mutants of the replay queue survive the testbench (*Veranda-LZD verification*).
+- A halo, the share of the supply drop that the chip may take and the net of each bump position
+  are not given.
+- No run with the release bars has passed. The one at commit aaa6d9d failed only its ``record``
+  check (run record *Release 1.0 sign-off*).

@@ -641,8 +641,8 @@ controller in the centre of the logic band.
 Size
 ~~~~
 
-The first estimate was about 50,000 placed instances. The released layout (the RTL of commit
-cb246a3, built by the flow of commit 14bb5a0) has 104,355 without fill, of them 7,283 taps and 12
+The first estimate was about 50,000 placed instances. The layout of release 1.0 (the RTL of commit
+cb246a3, built at commit b1a052b) has 104,355 without fill, of them 7,283 taps and 12
 macros, and the table shows where they come from (``make size-units``). Registers are counted by name, every other cell goes to the unit whose
 cells it feeds, or to the unit that feeds it where it feeds only output ports, and the repair,
 hold and clock-tree cells of the routed netlist are traced in the same way. The taps are set by
@@ -872,7 +872,9 @@ macros at their Liberty power alone (88.15 mW) and 2.45% at sign-off's 125.45 mW
 the last two cases the worst point moves to the input-buffer register file ``u_in_buf/u_ram0``
 (8.36 x 28.00 um), which then draws 5.5 to 7.0 mW.
 
-On the layout of the packed copy engine (commit cb246a3) the power check reads 87.21 mW for
-decode and 14.26 mW for scan shift, with 0.93% on ``VDD`` and 0.89% on ``VSS`` at 1.25 times decode,
-and sign-off reads 130.57 mW with 1.33% on ``VDD`` and 1.74% on ``VSS`` (run record *Complete
-sign-off of the packed-engine layout*).
+On the released layout (the packed copy engine, RTL of commit cb246a3) the power check reads
+87.21 mW for decode and 14.26 mW for scan shift, with 0.93% on ``VDD`` and 0.89% on ``VSS`` at 1.25
+times decode, and sign-off reads 130.57 mW with 1.33% on ``VDD`` and 1.74% on ``VSS`` (run record
+*Release 1.0 sign-off*). Sign-off's figure still counts each macro twice, so the target is judged
+at the power check's figure as above. Sign-off's 1.74% is also under the 2.4% that the target
+allows at the workload's own power.

@@ -158,10 +158,10 @@ that ``make views`` traces on the final netlist, in STIL (``lzd.stil``) and in r
 Chain 0 passes from ``apb_clk`` to ``core_clk`` after ``u_apb.u_core_rst_sync.stage2_q`` through
 ``scan_lockup_0``, a ``DLLx1_ASAP7_75t_R`` latch clocked by ``apb_clk`` and open while it is low. The
 latch adds no shift cycle, so 1,031 shift cycles load every chain. A synchronizer's first stage
-shifts only into its own second stage. On the final netlist of the layout of commit cb246a3 the
+shifts only into its own second stage. On the final netlist of the released layout the
 chain trace found 16 chains of 1,030 to 1,031 flops (0.10% spread) with this one lockup latch,
 and four patterns shifted at 10 ns gave 49,492 ``scan_out`` bits and 49,476 flop states right
-(*Complete sign-off of the packed-engine layout*, ``check-chains`` and ``check-scan-shift``).
+(run record *Release 1.0 sign-off*, ``check-chains`` and ``check-scan-shift``).
 Scan-shift power at 10 ns with random data is 14.26 mW in the same record.
 
 Leave scan by taking the TAP through Test-Logic-Reset, by ``trst_n``, or by shifting 0 into
@@ -169,8 +169,10 @@ Leave scan by taking the TAP through Test-Logic-Reset, by ``trst_n``, or by shif
 ``apb_rst_n`` before mission use. The ring flops have no reset and pass their state to
 ``ring_out_*`` within two cycles.
 
-ATPG patterns, the fault models and the fault coverage are not given in this release. The release
-sign-off did not run its ``faults`` check (*Release sign-off*).
+ATPG patterns, the fault models and the fault coverage are not given in this release. Sign-off's
+``faults`` check plants faults of the design and of its checks, such as a swapped pair of ring bits
+or a BIST collar that reports the wrong address, and asks that a test or check catch each one (13
+of 13 in the run record *Release 1.0 sign-off*). It is no measure of manufacturing fault coverage.
 
 Memory BIST
 -----------

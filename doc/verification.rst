@@ -94,14 +94,13 @@ testbench, and those counts are not checked in every run.
 Coverage and mutants
 --------------------
 
-With the twelve runs, lines reach 99.4% and branches 98.6% on the RTL of commit b729b33 (sign-off
-run of the testbench checks in *Complete sign-off of the packed-engine layout*). The mutants
-check caught 28 of 30 mutants over all modules (93.3%, bar 85%) and 15 of 20 in control logic
-(75%, bar 70%) in the same run. The survivors are weaknesses of the bench. ``test=parser_steps``
-was added for the two parser survivors after that run, so the figures above do not count it. Each
-mutation was then applied by hand to the RTL and the twelve runs were run on it; the table gives
-what failed. The replay survivors only change the rate by about a cycle, and the documents state
-no bound that tight, so they still live.
+With the twelve runs, lines reach 99.7% and branches 99.1% on the RTL of commit b1a052b
+(run record *Release 1.0 sign-off*, the complete run). The mutants check caught 28 of 30 mutants over
+all modules (bar 85%) and 17 of 20 in control logic (bar 70%) in the same run. The run with the
+release bars before it, at commit aaa6d9d without ``test=parser_steps``, gave 99.4%, 98.6%, 28 of 30
+and 15 of 20. The new test catches the two parser mutants of the control draw, and the table
+gives what failed when each mutation was applied by hand to the RTL. The replay survivors are weaknesses of the bench.
+They only change the rate by about a cycle, and the documents state no bound that tight.
 
 .. list-table::
    :header-rows: 1
