@@ -421,6 +421,12 @@ flat, with no hardened block inside). What the checks left out, from their notes
 - ``slack`` gives paths through the SRAM macros as estimates, because their timing views are
   typical only.
 
-Open after these runs: the surviving mutants above, and a run with the release bars, which has not
+The pending list is empty in both runs. Its last row named the mutants check's stop on a missing
+proof log, a fault of the sign-off command that earlier runs met once at six jobs. The check was
+tried again without the row (commit 0f14980) and completed in both runs of this record and in the
+CI run of commit b1a052b.
+
+Open after these runs: the five surviving mutants of the replay queue (the notes of ``mutants``
+above), and a run with the release bars, which has not
 yet passed. ``runs/signoff.csv`` now holds every figure, so such a run from a clean checkout of a
 later commit compares them all.
