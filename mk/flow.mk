@@ -37,10 +37,10 @@ FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN_NAME).final.v
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN_NAME).final.gds
 SIGNOFF_DIR := $(BUILD)/signoff
 
-# The constraint audits run one mode a job, so a complete run wants every core.
+# The constraint audits run one mode a job, so a complete run takes every core of the machine.
 # Nothing is listed as open in signoff/pending, so the release bars apply by default; SIGNOFF_ARGS=--record
 # runs every check without them and renews runs/signoff.csv.
-SIGNOFF_JOBS ?= $(NUM_CORES)
+SIGNOFF_JOBS ?= $(shell nproc)
 SIGNOFF_ARGS ?= --release
 
 export FLOORPLAN_DB SCAN_DB SYNTH_NETLIST FLOW_SDC SCAN_SDC PLACE_DB CTS_DB ROUTE_DB ECO_DB
