@@ -73,7 +73,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random+replay_slots +seed=2",
       "+test=stalls+parser_steps +seed=3",
       "+test=errors+abort_reuse +seed=4",
       "+test=resets+cut_block +seed=5",

@@ -228,7 +228,8 @@ the 16 slots of the replay table, and its whole destination range counts as unwr
 last chunk reaches stage 3. Each decision compares a candidate's first period with the
 registered range of every valid slot of the same set, one comparator level and an OR tree, and
 finds the youngest blocker through a 16 x 16 age matrix. A parked copy watches its blocker's slot
-in every cycle, and a freed slot is reused only a cycle later, so a wake-up cannot be lost.
+in every cycle, and a freed slot is reused only a cycle later, so a wake-up cannot be lost. New
+copies take the lowest free slots.
 Retries go ahead of new descriptors, oldest first.
 
 The table takes up to two new copies a cycle, the candidate's and the next candidate's, and the

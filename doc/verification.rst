@@ -75,6 +75,13 @@ testbench, and those counts are not checked in every run.
        copies, parked blockers, copies parked as their blocker becomes visible, chains that fill
        the replay queue, sequences of 30 to 36 bytes and a block ending on a parked copy, most
        with a cycle budget
+   * - ``test=replay_slots`` (with ``random``, seed 2)
+     - copies blocked by exactly two unfinished copies whose slots OR to a third slot, which is
+       the blocked copy's own or that of a later copy that reads it, in seven blocks of slots i
+       and i + 1 and in 43 seeded blocks whose first copies are released in an order set by their
+       depth. Twelve more blocks decide a long copy a cycle after the copy in slot 10 has issued
+       its last chunk, with 120 short sequences behind it whose literals hold merge-buffer entries
+       in every partition
    * - ``test=abort_reuse``
      - DR-16, aborts behind ten parked copies followed by good blocks in the same history set
    * - ``test=cut_block``
@@ -99,8 +106,10 @@ With the twelve runs, lines reach 99.7% and branches 99.1% on the RTL of commit 
 all modules (bar 85%) and 17 of 20 in control logic (bar 70%) in the same run. The run with the
 release bars before it, at commit aaa6d9d without ``test=parser_steps``, gave 99.4%, 98.6%, 28 of 30
 and 15 of 20. The new test catches the two parser mutants of the control draw, and the table
-gives what failed when each mutation was applied by hand to the RTL. The replay survivors are weaknesses of the bench.
-They only change the rate by about a cycle, and the documents state no bound that tight.
+gives what failed when each mutation was applied by hand to the RTL. ``test=replay_slots`` was
+added for the replay survivors. It kills the ``slot_issued`` mutant, and the tag mutant for 53
+of the 240 pairs of slots beyond the ten that ``test=random`` kills in the same run. The wake-up
+and free-pair mutants still live, because the specification states no timing that they break.
 
 .. list-table::
    :header-rows: 1
@@ -122,32 +131,51 @@ They only change the rate by about a cycle, and the documents state no bound tha
        block of 600 sequences of 15 to 18 literals takes 2,536 cycles against a budget of 2,038
        (1,936 without the mutation). The budget rests on the parser's cycles that *Veranda-LZD
        specification*, section Input buffer and parser, states
-   * - ``lzd_replay``: youngest-blocker tag term stuck at 0
-     - a parked copy may wait on an older blocker than the youngest
-     - still lives. Stuck at 0 for every pair of slots, the tag of a copy with two blockers names
-       the OR of their slots, and eight of the twelve runs stop with no progress; the mutant of the
-       mutants check hits one pair of slots, which its report does not name, so it was not applied
-       by hand. That pair is not produced by the hazard blocks
+   * - ``lzd_replay``: youngest-blocker tag term stuck at 0 for one pair of slots
+     - when the two youngest copies that block a copy are in slots i (the older) and j, the copy
+       is parked with the tag i OR j
+     - killed for 53 pairs by ``test=replay_slots`` in the run ``test=random+replay_slots,seed=2``.
+       The mutants check does not name its pair, so each of the 240 ordered pairs was applied in
+       turn through a condition in a copy of the RTL. In that run 63 pairs fail, every one by a
+       hang, for example ``tag block 320: no progress for 20000 cycles, 0 blocks waiting at the
+       input, 1 frames due`` for i = 6 and j = 3. Ten of them already fail in ``test=random``, which
+       the run had before, so the pair of the mutants check is not among those ten.
+       ``test=replay_slots`` alone kills 62 pairs. Stuck at 0 for every pair, the run fails in
+       ``test=random`` and ``test=replay_slots`` alone in its first block (``copy in slot 3 behind
+       slots 1 and 2: no progress for 20000 cycles``). The 65 pairs in which the bits of i lie
+       inside those of j give the right tag, so they are equivalent. In the 65 in which the bits of
+       j lie inside those of i, the tag names the older blocker, which never waits on the parked
+       copy, so the copy is only retried at another time. The 47 other pairs, whose OR is a third
+       slot, still live, 32 of them with the OR 15. They need the blocked copy in the slot i OR j,
+       with every lower slot taken and slots i and j filled by two consecutive copies, and no block
+       of the bench frees the slots in that order
    * - ``lzd_replay``: ``slot_issued`` of slot 10 inverted
      - a copy in slot 10 still counts as having chunks to issue for the two cycles from its last
-       chunk to its release, so a younger copy may wait that long for the reserved merge-buffer
-       entries
-     - still lives: all twelve runs pass with it. Only the rate changes, and the documents state
-       no bound on a wait for credits
+       chunk to its release. A copy that becomes active in those cycles is taken for a younger
+       copy until its last chunk, even when it is the oldest copy with chunks to issue
+     - killed by ``test=replay_slots`` in the run ``test=random+replay_slots,seed=2``. The first
+       block of that kind hangs (``copy in slot 10 waking on slot 3, long copy on slot 3: no
+       progress for 20000 cycles, 0 blocks waiting at the input, 1 frames due``). The long copy,
+       decided a cycle after the copy in slot 10 issued its last chunk, is refused the entries
+       kept for the oldest copy (*Veranda-LZD specification*, section Credits), while the words
+       that hold the other entries wait on it
    * - ``lzd_replay``: wake-up term stuck at 0 or at 1 (two mutants)
      - a parked copy is woken one cycle after its blocker's release instead of in the same cycle
-     - still lives: both mutants leave the same logic. With the term stuck on every slot all
-       twelve runs pass; most hazard blocks take one cycle more (191 to 192 cycles for the last
-       copy reading two of two parked copies), the two blocks of sequences of 30 to 36 bytes 26
-       and 20 more (1,735 to 1,761 and 1,729 to 1,749), and one credit chain two fewer.
-       *Veranda-LZD specification*, section Copy loop, gives four cycles from the last
-       chunk of a source to a dependent copy only as the earliest, and section Replay decision
-       retries a parked copy when its blocker becomes visible, which the copy loop puts within
-       seven cycles of the decision; a wake-up one cycle later meets both
+     - still lives. Both mutants leave the same logic, and all twelve runs pass with it. The blocks
+       of ``test=replay_slots`` take from one cycle less to seven more, most of them one to three
+       more, and two of the slot-10 blocks 18 more (346 to 364 and 347 to 365). Most hazard blocks
+       take one cycle more (191 to 192 cycles for the last copy reading two of two parked copies),
+       the two blocks of sequences of 30 to 36 bytes 26 and 20 more (1,735 to 1,761 and 1,729 to
+       1,749), and one credit chain two fewer. *Veranda-LZD specification*, section Replay decision,
+       says that a wake-up cannot be lost and sees both releases of a cycle, which a later wake-up
+       also meets, and section Copy loop gives four cycles from the last chunk of a source to a
+       dependent copy only as the earliest. No stated cycle count is broken
    * - ``lzd_replay``: slot 12 always taken in the free-pair search
-     - when slot 12 is one of exactly two free slots, only the candidate's copy is taken in
-     - still lives: all twelve runs pass with it. The specification says the table takes up to
-       two new copies a cycle, and states no rate that one slot could break
+     - when slots 12 and one lower slot are the only free ones, only the candidate's copy is taken
+       in
+     - still lives. All twelve runs pass with it, and no block of ``test=replay_slots`` changes its
+       cycle count. The specification says that the table takes up to two new copies a cycle, and
+       only one when one slot is free, and states no intake rate that one lost pair would break
 
 Not checked by the bench: the same-cycle rules of ``ERROR``, the counters and ``BIST_STATUS``
 (the core cycle of an APB write is not visible at the ports), an APB access already handed to the

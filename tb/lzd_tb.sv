@@ -694,6 +694,7 @@ module lzd_tb;
         "tap_doc": test_tap_doc();
         "packing": test_packing();
         "parser_steps": test_parser_steps();
+        "replay_slots": test_replay_slots();
         default: begin
           fail($sformatf("unknown test %s", test_names[i]));
           $display("BENCH FAIL");

@@ -1431,3 +1431,151 @@
     end
     check_counters("parser steps");
   endtask
+
+  // replay tags and the oldest copy
+  // Veranda-LZD specification, section Replay decision: a copy that fails is parked with the tag
+  // of the youngest copy that blocks it, and retried when that copy becomes visible. The blocks
+  // rely on the replay table taking the lowest free slot, which only decides where the copies
+  // go. Nothing is checked beyond the frames, so a wrong tag shows as a hang.
+
+  // Fill the replay table behind a long copy in slot 0 with 8-byte copies that read it, one slot
+  // each in order. Return the destination of the first of them.
+  function automatic int queue_parked_copies(input int count);
+    int first;
+    codec.clear();
+    codec.sequence_of(64, 64, 1000);
+    first = codec.plain.size();
+    for (int k = 0; k < count; k++) codec.sequence_of(0, codec.plain.size() - (64 + 8 * k), 8);
+    return first;
+  endfunction
+
+  // Build a block of 8-byte copies behind a long copy in slot 0, shaped by a seed of its own. The
+  // first 15 copies read the long copy or an earlier one of them, so they are released in an
+  // order set by their depth, and the copies behind them take the freed slots. Each later copy
+  // reads one of the four deepest of the first 15, or the last four bytes of a recent later copy
+  // and the first four of the next, which blocks it on both.
+  function automatic void queue_tag_block(input int seed);
+    Lz4Codec shape;
+    int parent;
+    int chance;
+    int roll;
+    int depth[16];
+    int filler_destination[16];
+    int deep[4];
+    int copies;
+    int span_chance;
+    int copy_destination[$];
+    int source;
+    int pick;
+    bit taken;
+    shape = new;
+    shape.set_seed(seed);
+    codec.clear();
+    codec.sequence_of(64, 64, 1000);
+
+    // first 15 copies
+    depth[0] = 0;
+    chance = shape.range(10, 60);
+    for (int k = 1; k < 16; k++) begin
+      roll = shape.range(0, 99);
+      if (roll < chance) parent = 0;
+      else if (roll < chance + 25) parent = k - 1;
+      else parent = shape.range(0, k - 1);
+      depth[k] = depth[parent] + 1;
+      filler_destination[k] = codec.plain.size();
+      codec.sequence_of(0, codec.plain.size() - (parent == 0 ? 64 + 8 * k : filler_destination[parent]), 8);
+    end
+
+    // find the four deepest, the lower slot first on a tie
+    for (int n = 0; n < 4; n++) begin
+      deep[n] = 0;
+      for (int k = 1; k < 16; k++) begin
+        taken = 1'b0;
+        for (int m = 0; m < n; m++) if (deep[m] == k) taken = 1'b1;
+        if (!taken && (deep[n] == 0 || depth[k] > depth[deep[n]])) deep[n] = k;
+      end
+    end
+
+    // later copies
+    copies = shape.range(12, 29);
+    span_chance = shape.range(20, 80);
+    for (int n = 0; n < copies; n++) begin
+      if (n >= 2 && shape.range(0, 99) < span_chance) begin
+        pick = shape.range(0, 99) < 60 ? n - 2 : shape.range(n > 6 ? n - 6 : 0, n - 2);
+        source = copy_destination[pick] + 4;
+      end else if (shape.range(0, 99) < 70) begin
+        source = filler_destination[deep[shape.range(0, 3)]];
+      end else begin
+        source = filler_destination[shape.range(1, 15)];
+      end
+      copy_destination.push_back(codec.plain.size());
+      codec.sequence_of(0, codec.plain.size() - source, 8);
+    end
+    codec.final_literals(3);
+  endfunction
+
+  // Each seed gives a block in which some copy C is blocked by exactly two copies in slots i
+  // and j, and i OR j is C's own slot. The seeds were chosen so that, with the blocks of slots i
+  // and i + 1, as many as possible of the pairs whose OR is a third slot occur.
+  int tag_seeds[] = '{
+    320, 1327, 1341, 1793, 2665, 2682, 3141, 3591, 5089, 5605,
+    5678, 6159, 6514, 6765, 7267, 7304, 8332, 8377, 9190, 10320,
+    12943, 13333, 13341, 13384, 14248, 14731, 15158, 15441, 16804, 17225,
+    17617, 18137, 18766, 19490, 20551, 21194, 21391, 22736, 22794, 23349,
+    23402, 23455, 23676
+  };
+
+  task automatic test_replay_slots();
+    int first;
+    int older;
+    int tag;
+    int copy_slot;
+    int destination;
+    int younger;
+    int waiter;
+    start_up();
+
+    // Copy C in slot c reads the last bytes of the copy in slot i and the first of the one in
+    // slot i + 1, and only those two block it. For every odd i below 15, i OR (i + 1) is a third
+    // slot: C's own when it is i + 2, else the slot of a later copy D that reads C and so waits
+    // on it. A tag naming C or D would never be released, so a wrong youngest-blocker tag hangs
+    // the block.
+    note("copies blocked by two parked copies in slots i and i + 1");
+    for (older = 1; older < 15; older += 2) begin
+      tag = older | (older + 1);
+      first = queue_parked_copies(older + 1);
+      copy_slot = older + 2;
+      destination = codec.plain.size();
+      codec.sequence_of(0, destination - (first + 8 * (older - 1) + 4), 8);
+      for (int k = copy_slot + 1; k < tag; k++) codec.sequence_of(0, codec.plain.size() - (600 + 8 * k), 8);
+      if (tag > copy_slot) codec.sequence_of(0, codec.plain.size() - destination, 8);
+      codec.final_literals(3);
+      run_hazard($sformatf("copy in slot %0d behind slots %0d and %0d", copy_slot, older, older + 1));
+    end
+
+    note($sformatf("%0d blocks of copies blocked by two copies in other slots", tag_seeds.size()));
+    foreach (tag_seeds[n]) begin
+      queue_tag_block(tag_seeds[n]);
+      run_hazard($sformatf("tag block %0d", tag_seeds[n]));
+    end
+
+    // Copies A and Y park in slots 10 and 11 on one or two of nine parked copies, and A is
+    // retried just before Y. In some of these blocks Y, a long copy, is decided while A still
+    // holds slot 10 but has issued its last chunk, and Y is then the oldest copy with chunks to
+    // issue. The short sequences behind Y wait on it, and their literals hold merge-buffer
+    // entries in every partition, so Y needs the entries kept for the oldest copy.
+    note("a long copy decided just after the copy in slot 10 has issued its last chunk");
+    for (int blocker = 3; blocker <= 8; blocker++) begin
+      for (younger = 0; younger < 2; younger++) begin
+        first = queue_parked_copies(9);
+        codec.sequence_of(0, codec.plain.size() - (first + 8 * (blocker - 1)), 8);
+        waiter = blocker + younger;
+        destination = codec.plain.size();
+        codec.sequence_of(0, destination - (first + 8 * waiter - 600), 600);
+        for (int k = 0; k < 120; k++) codec.sequence_of(2, codec.plain.size() + 2 - (destination + 4 * k), 4);
+        codec.final_literals(5);
+        run_hazard($sformatf("copy in slot 10 waking on slot %0d, long copy on slot %0d", blocker, waiter));
+      end
+    end
+    check_counters("replay slots");
+  endtask
