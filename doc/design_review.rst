@@ -63,8 +63,9 @@ plusargs (see *Veranda-LZD testbench*).
      - A copy that depends on the one before it fails its retry at every completion for six
        cycles, and a retry only on completion can miss a wake-up at the end of a block.
      - A parked copy carries the tag of the youngest blocker and is retried when that copy's
-       bytes are visible. The oldest parked copy is also retried in any cycle with no new
-       descriptor.
+       bytes are visible. The oldest parked copy was also to be retried in any cycle with no
+       new descriptor. DR-13 replaced that rule with a parked copy that watches its blocker's
+       slot, and the RTL has no other retry.
      - Murphi pipeline model; ``test=hazards`` (last match depending on the copy before it)
    * - DR-7
      - minor

@@ -219,7 +219,7 @@ and its merge-buffer credits are free. The decision is made once, for the first 
 covers the whole period, so only the first chunk can wait on an earlier copy. A copy that fails
 is parked in the replay queue with the tag of the youngest copy that blocks it, and the engine
 goes on with the next descriptor. A parked copy is retried when the copy in its tag becomes
-visible, and the oldest parked copy is also retried in any cycle with no new descriptor, so a
+visible, and at no other time. It watches that copy from the cycle in which it is parked, so a
 wake-up that coincides with parking is not lost. When the queue is full, no descriptor is popped
 until it has room.
 
@@ -643,7 +643,7 @@ Size
 ~~~~
 
 The first estimate was about 50,000 placed instances. The layout of release 1.0 (the RTL of commit
-cb246a3, built at commit b1a052b) has 104,355 without fill, of them 7,283 taps and 12
+cb246a3, built at commit bd508f5) has 104,355 without fill, of them 7,283 taps and 12
 macros, and the table shows where they come from (``make size-units``). Registers are counted by name, every other cell goes to the unit whose
 cells it feeds, or to the unit that feeds it where it feeds only output ports, and the repair,
 hold and clock-tree cells of the routed netlist are traced in the same way. The taps are set by

@@ -78,10 +78,11 @@ testbench, and those counts are not checked in every run.
    * - ``test=replay_slots`` (with ``random``, seed 2)
      - copies blocked by exactly two unfinished copies whose slots OR to a third slot, which is
        the blocked copy's own or that of a later copy that reads it, in seven blocks of slots i
-       and i + 1 and in 43 seeded blocks whose first copies are released in an order set by their
-       depth. Twelve more blocks decide a long copy a cycle after the copy in slot 10 has issued
-       its last chunk, with 120 short sequences behind it whose literals hold merge-buffer entries
-       in every partition
+       and i + 1, in one block of slots 11 and 13 with the blocked copy in slot 15, and in 43
+       seeded blocks whose first copies are released in an order set by their depth. Sixteen
+       more blocks decide a long copy one or two cycles after the copy in slot 10 has issued its
+       last chunk, with 120 short sequences behind it whose literals hold merge-buffer entries in
+       every partition
    * - ``test=abort_reuse``
      - DR-16, aborts behind ten parked copies followed by good blocks in the same history set
    * - ``test=cut_block``
@@ -107,9 +108,9 @@ all modules (bar 85%) and 17 of 20 in control logic (bar 70%) in the same run. T
 release bars before it, at commit aaa6d9d without ``test=parser_steps``, gave 99.4%, 98.6%, 28 of 30
 and 15 of 20. The new test catches the two parser mutants of the control draw, and the table
 gives what failed when each mutation was applied by hand to the RTL. ``test=replay_slots`` was
-added for the replay survivors. It kills the ``slot_issued`` mutant, and the tag mutant for 53
-of the 240 pairs of slots beyond the ten that ``test=random`` kills in the same run. The wake-up
-and free-pair mutants still live, because the specification states no timing that they break.
+added for the replay survivors, and kills the tag and ``slot_issued`` mutants of the draw when
+they are applied by hand as the mutants check applies them. The wake-up and free-pair mutants
+still live, because the specification states no timing that they break.
 
 .. list-table::
    :header-rows: 1
@@ -131,34 +132,33 @@ and free-pair mutants still live, because the specification states no timing tha
        block of 600 sequences of 15 to 18 literals takes 2,536 cycles against a budget of 2,038
        (1,936 without the mutation). The budget rests on the parser's cycles that *Veranda-LZD
        specification*, section Input buffer and parser, states
-   * - ``lzd_replay``: youngest-blocker tag term stuck at 0 for one pair of slots
-     - when the two youngest copies that block a copy are in slots i (the older) and j, the copy
-       is parked with the tag i OR j
-     - killed for 53 pairs by ``test=replay_slots`` in the run ``test=random+replay_slots,seed=2``.
-       The mutants check does not name its pair, so each of the 240 ordered pairs was applied in
-       turn through a condition in a copy of the RTL. In that run 63 pairs fail, every one by a
-       hang, for example ``tag block 320: no progress for 20000 cycles, 0 blocks waiting at the
-       input, 1 frames due`` for i = 6 and j = 3. Ten of them already fail in ``test=random``, which
-       the run had before, so the pair of the mutants check is not among those ten.
-       ``test=replay_slots`` alone kills 62 pairs. Stuck at 0 for every pair, the run fails in
-       ``test=random`` and ``test=replay_slots`` alone in its first block (``copy in slot 3 behind
-       slots 1 and 2: no progress for 20000 cycles``). The 65 pairs in which the bits of i lie
-       inside those of j give the right tag, so they are equivalent. In the 65 in which the bits of
-       j lie inside those of i, the tag names the older blocker, which never waits on the parked
-       copy, so the copy is only retried at another time. The 47 other pairs, whose OR is a third
-       slot, still live, 32 of them with the OR 15. They need the blocked copy in the slot i OR j,
-       with every lower slot taken and slots i and j filled by two consecutive copies, and no block
-       of the bench frees the slots in that order
-   * - ``lzd_replay``: ``slot_issued`` of slot 10 inverted
-     - a copy in slot 10 still counts as having chunks to issue for the two cycles from its last
-       chunk to its release. A copy that becomes active in those cycles is taken for a younger
+   * - ``lzd_replay``: youngest-blocker term of slot 11 for slot 13 dropped
+     - slot 11 ignores a younger blocker in slot 13. When the copies that block a copy are in
+       slots 11 and 13 and in slots older than 11, both count as youngest and the copy is parked
+       with the tag 11 OR 13 = 15
+     - killed by ``test=replay_slots`` in the run ``test=random+replay_slots,seed=2``. The block in
+       which copy C in slot 15 reads the last bytes of the copy in slot 11 and the first of the
+       copy in slot 13 hangs (``copy in slot 15 behind slots 11 and 13: no progress for 20000
+       cycles, 0 blocks waiting at the input, 1 frames due``). C is parked with its own slot as the
+       tag, so it is never woken. In that block, slots 11 and 13 are first taken by copies that
+       read their own literals and are freed while the copies in slots 12 and 14 wait on a long
+       copy, so the next copies take slots 11, 13 and 15 in that order. No block before it builds
+       this order, and every earlier block passes with the mutant
+   * - ``lzd_replay``: ``slot_issued`` of slot 10 toggling
+     - while the copy in slot 10 is neither taken in nor issuing its last chunk, its flag is
+       inverted every cycle. A copy with chunks left counts as issued in every other cycle, and a
+       finished copy counts as having chunks left again two cycles after its last chunk, the last
+       cycle before its release. A copy that becomes active in such a cycle is taken for a younger
        copy until its last chunk, even when it is the oldest copy with chunks to issue
      - killed by ``test=replay_slots`` in the run ``test=random+replay_slots,seed=2``. The first
-       block of that kind hangs (``copy in slot 10 waking on slot 3, long copy on slot 3: no
-       progress for 20000 cycles, 0 blocks waiting at the input, 1 frames due``). The long copy,
-       decided a cycle after the copy in slot 10 issued its last chunk, is refused the entries
-       kept for the oldest copy (*Veranda-LZD specification*, section Credits), while the words
-       that hold the other entries wait on it
+       block in which the long copy waits on slot 9 hangs (``copy in slot 10 waking on slot 3, long
+       copy on slot 9: no progress for 20000 cycles, 0 blocks waiting at the input, 1 frames
+       due``). The long copy is woken a cycle after the copy in slot 10 is retried, is decided two
+       cycles after that copy's last chunk and is refused the entries kept for the oldest copy
+       (*Veranda-LZD specification*, section Credits), while the words that hold the other entries
+       wait on it. The twelve blocks before it decide the long copy a cycle after the last chunk,
+       when the toggling flag reads as issued, so they pass with this mutant. They kill the
+       variant in which the flag is never set by the last chunk
    * - ``lzd_replay``: wake-up term stuck at 0 or at 1 (two mutants)
      - a parked copy is woken one cycle after its blocker's release instead of in the same cycle
      - still lives. Both mutants leave the same logic, and all twelve runs pass with it. The blocks

@@ -1514,6 +1514,21 @@
     codec.final_literals(3);
   endfunction
 
+  // Queue copy A in slot 10, which reads the copy in slot blocker, and the 600-byte copy Y, which
+  // reads the copies up to slot waiter, behind nine parked copies. The short sequences behind Y
+  // wait on it, and their literals hold merge-buffer entries in every partition, so Y needs the
+  // entries kept for the oldest copy.
+  function automatic void queue_slot10_wakeup(input int blocker, input int waiter);
+    int first;
+    int destination;
+    first = queue_parked_copies(9);
+    codec.sequence_of(0, codec.plain.size() - (first + 8 * (blocker - 1)), 8);
+    destination = codec.plain.size();
+    codec.sequence_of(0, destination - (first + 8 * waiter - 600), 600);
+    for (int k = 0; k < 120; k++) codec.sequence_of(2, codec.plain.size() + 2 - (destination + 4 * k), 4);
+    codec.final_literals(5);
+  endfunction
+
   // Each seed gives a block in which some copy C is blocked by exactly two copies in slots i
   // and j, and i OR j is C's own slot. The seeds were chosen so that, with the blocks of slots i
   // and i + 1, as many as possible of the pairs whose OR is a third slot occur.
@@ -1533,6 +1548,7 @@
     int destination;
     int younger;
     int waiter;
+    int chain;
     start_up();
 
     // Copy C in slot c reads the last bytes of the copy in slot i and the first of the one in
@@ -1553,6 +1569,26 @@
       run_hazard($sformatf("copy in slot %0d behind slots %0d and %0d", copy_slot, older, older + 1));
     end
 
+    // C reads the last bytes of X in slot 11 and the first of Y in slot 13, and 11 OR 13 is C's own
+    // slot 15. Slots 11 and 13 are first taken by copies that read their own literals, so they are
+    // freed while the copies in slots 12 and 14 still wait on a long copy in slot 1. The next copy
+    // refills slot 0, and X, Y and C then take slots 11, 13 and 15.
+    note("copy in slot 15 behind slots 11 and 13");
+    codec.clear();
+    codec.sequence_of(64, 64, 1000);
+    chain = codec.plain.size();
+    codec.sequence_of(0, chain - 72, 1000);
+    for (int k = 2; k < 11; k++) codec.sequence_of(0, codec.plain.size() - (chain + 8 * k), 8);
+    codec.sequence_of(16, 8, 8);
+    codec.sequence_of(0, codec.plain.size() - (chain + 88), 8);
+    codec.sequence_of(16, 8, 8);
+    for (int k = 14; k < 16; k++) codec.sequence_of(0, codec.plain.size() - (chain + 8 * k), 8);
+    destination = codec.plain.size();
+    for (int k = 16; k < 18; k++) codec.sequence_of(0, codec.plain.size() - (chain + 8 * k), 8);
+    codec.sequence_of(0, codec.plain.size() - (destination + 4), 8);
+    codec.final_literals(3);
+    run_hazard("copy in slot 15 behind slots 11 and 13");
+
     note($sformatf("%0d blocks of copies blocked by two copies in other slots", tag_seeds.size()));
     foreach (tag_seeds[n]) begin
       queue_tag_block(tag_seeds[n]);
@@ -1562,20 +1598,22 @@
     // Copies A and Y park in slots 10 and 11 on one or two of nine parked copies, and A is
     // retried just before Y. In some of these blocks Y, a long copy, is decided while A still
     // holds slot 10 but has issued its last chunk, and Y is then the oldest copy with chunks to
-    // issue. The short sequences behind Y wait on it, and their literals hold merge-buffer
-    // entries in every partition, so Y needs the entries kept for the oldest copy.
+    // issue.
     note("a long copy decided just after the copy in slot 10 has issued its last chunk");
     for (int blocker = 3; blocker <= 8; blocker++) begin
       for (younger = 0; younger < 2; younger++) begin
-        first = queue_parked_copies(9);
-        codec.sequence_of(0, codec.plain.size() - (first + 8 * (blocker - 1)), 8);
         waiter = blocker + younger;
-        destination = codec.plain.size();
-        codec.sequence_of(0, destination - (first + 8 * waiter - 600), 600);
-        for (int k = 0; k < 120; k++) codec.sequence_of(2, codec.plain.size() + 2 - (destination + 4 * k), 4);
-        codec.final_literals(5);
+        queue_slot10_wakeup(blocker, waiter);
         run_hazard($sformatf("copy in slot 10 waking on slot %0d, long copy on slot %0d", blocker, waiter));
       end
+    end
+
+    // Y waits on the last of the nine, which is released a cycle after A is retried. Y is then
+    // decided two cycles after A's last chunk, the last cycle in which A still holds slot 10.
+    note("a long copy decided two cycles after the copy in slot 10 has issued its last chunk");
+    for (int blocker = 3; blocker <= 6; blocker++) begin
+      queue_slot10_wakeup(blocker, 9);
+      run_hazard($sformatf("copy in slot 10 waking on slot %0d, long copy on slot 9", blocker));
     end
     check_counters("replay slots");
   endtask
