@@ -3,7 +3,7 @@ Veranda-LZD integration notes
 
 Veranda-LZD (level ``lzd``) is one flat ASAP7 block with a die of 281.772 x 177.930 um, 12 SRAM
 macros and 97,060 standard cells without taps in its released layout (*Veranda-LZD release 1.0*,
-run record *Release 1.0 sign-off*, build of commit b1a052b). You place it as a hard macro and connect three clocks, three resets, the two streams, the
+run record *Release 1.0 sign-off*, build of commit 625f2a8). You place it as a hard macro and connect three clocks, three resets, the two streams, the
 result ring, APB, the TAP and the scan ports. Ports and behaviour are given in *Veranda-LZD
 interface*, and test use in *Veranda-LZD test notes*. This document gives what your chip must provide
 and what it can assume.
@@ -337,8 +337,6 @@ Open in this release
   scaled to 32 lanes, against 24 (*Veranda-LZD specification*, section Throughput).
 - The size is 104,355 placed instances without fill, against a first estimate of 50,000
   (*Veranda-LZD specification*, section Size).
-- Five mutants of the replay queue survive the testbench (*Veranda-LZD verification*).
+- Three mutants of the replay queue survive the testbench (*Veranda-LZD verification*).
 - A halo, the share of the supply drop that the chip may take and the net of each bump position
   are not given.
-- No run with the release bars has passed. The one at commit aaa6d9d failed only its ``record``
-  check (run record *Release 1.0 sign-off*).

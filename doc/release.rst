@@ -1,12 +1,12 @@
 Veranda-LZD release 1.0
 =======================
 
-Release 1.0 is the layout that ``make signoff`` builds at commit b1a052b. Its RTL is the one frozen
+Release 1.0 is the layout that ``make signoff`` builds at commit 625f2a8. Its RTL is the one frozen
 at commit b729b33, whose logic last changed at commit cb246a3, and its outline is the one fixed at
-the first RTL freeze. ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of that commit
-ended with SIGNOFF PASS, and every project check on the final netlist passed. The run record
-*Release 1.0 sign-off* gives the lines of that run and of the run with the release bars before it,
-at commit aaa6d9d, which built the same layout and failed only its ``record`` check.
+the first RTL freeze. ``make signoff`` applies the release bars, and from a clean checkout of that
+commit it ended with SIGNOFF PASS, with every project check on the final netlist passed. The run
+record *Release 1.0 sign-off* gives the lines of that run and of the runs before it, which built
+the same layout.
 
 What the block is
 -----------------
@@ -47,22 +47,19 @@ Figures
      - 16 scan chains of 1,030 to 1,031 flops with one lockup latch; March C- BIST on all 12
        macros from APB and the TAP
    * - Testbench
-     - 12 runs on the RTL and on both netlists; lines 99.7%, branches 99.1%; 28 of 30 and
+     - 12 runs on the RTL and on both netlists; lines 99.7%, branches 99.1%; 30 of 30 and
        17 of 20 mutants caught; 13 of 13 planted faults caught
 
 What is open
 ------------
 
-- Five mutants of the replay queue survive the testbench. Each only changes the rate by a cycle or
-  two, and the documents state no bound that tight (*Veranda-LZD verification*, section Coverage
-  and mutants).
+- Three mutants of the replay queue survive the testbench (*Veranda-LZD verification*, section
+  Coverage and mutants). They are weaknesses of the bench, not known faults of the design.
 - The throughput goal is met with 0.06 to spare, and the size is about twice the first estimate
   of 50,000 placed instances (*Veranda-LZD specification*, sections Throughput and Size).
 - The SRAM macros have typical timing and power views only, so their paths are derated and every
   power and IR figure that includes them is an estimate.
 - No ATPG patterns or fault coverage are given.
-- No run with the release bars has passed: the one at commit aaa6d9d failed its ``record`` check
-  only. ``runs/signoff.csv`` now holds every figure, so the next such run can compare them.
 
 What the release holds
 ----------------------
@@ -76,7 +73,7 @@ as the release build made them.
 Rebuilding the views
 --------------------
 
-From a clean checkout of commit b1a052b or later, with the tools that the README lists:
+From a clean checkout of commit 625f2a8 or later, with the tools that the README lists:
 
 ::
 
@@ -88,6 +85,6 @@ description under ``build/views/``; ``views/README.rst`` lists them. Each stage 
 content of its inputs changes, so a second call rebuilds nothing. The flow pins its thread counts
 and seeds. Three clean builds gave byte-equal netlist and SPEF files, and GDS files that differ
 only in their write dates (``python3 check/gds_same.py A.gds B.gds`` compares two builds).
-``make signoff SIGNOFF_ARGS=--release`` applies the release bars. It compares the main figures with
-``runs/signoff.csv``, so it needs a file that a run with ``--record`` wrote from the same layout
-with every check.
+``make signoff`` applies the release bars. They compare the main figures with ``runs/signoff.csv``,
+so they need a file that a run with ``SIGNOFF_ARGS=--record`` wrote from the same layout with every
+check.

@@ -643,7 +643,7 @@ Size
 ~~~~
 
 The first estimate was about 50,000 placed instances. The layout of release 1.0 (the RTL of commit
-cb246a3, built at commit bd508f5) has 104,355 without fill, of them 7,283 taps and 12
+cb246a3, built at commit 625f2a8) has 104,355 without fill, of them 7,283 taps and 12
 macros, and the table shows where they come from (``make size-units``). Registers are counted by name, every other cell goes to the unit whose
 cells it feeds, or to the unit that feeds it where it feeds only output ports, and the repair,
 hold and clock-tree cells of the routed netlist are traced in the same way. The taps are set by

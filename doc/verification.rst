@@ -102,15 +102,14 @@ testbench, and those counts are not checked in every run.
 Coverage and mutants
 --------------------
 
-With the twelve runs, lines reach 99.7% and branches 99.1% on the RTL of commit b1a052b
-(run record *Release 1.0 sign-off*, the complete run). The mutants check caught 28 of 30 mutants over
-all modules (bar 85%) and 17 of 20 in control logic (bar 70%) in the same run. The run with the
-release bars before it, at commit aaa6d9d without ``test=parser_steps``, gave 99.4%, 98.6%, 28 of 30
-and 15 of 20. The new test catches the two parser mutants of the control draw, and the table
-gives what failed when each mutation was applied by hand to the RTL. ``test=replay_slots`` was
-added for the replay survivors, and kills the tag and ``slot_issued`` mutants of the draw when
-they are applied by hand as the mutants check applies them. The wake-up and free-pair mutants
-still live, because the specification states no timing that they break.
+With the twelve runs, lines reach 99.7% and branches 99.1% on the RTL of commit 625f2a8 (run
+record *Release 1.0 sign-off*, the release run). The mutants check caught 30 of 30 mutants over all
+modules (bar 85%) and 17 of 20 in control logic (bar 70%) in the same run. Earlier runs of the
+same draw gave 28 of 30 and 17 of 20 at commit b1a052b, before ``test=replay_slots``, and 28 of 30
+and 15 of 20 at commit aaa6d9d, before ``test=parser_steps``. Each of those tests was added for the
+survivors of the run before it, and the table gives what failed when each mutation was applied by
+hand to the RTL as the mutants check applies it. The wake-up and free-pair mutants still live,
+because the specification states no timing that they break.
 
 .. list-table::
    :header-rows: 1

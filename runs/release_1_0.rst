@@ -3,16 +3,40 @@ Release 1.0 sign-off
 
 Release 1.0 is the layout that ``make signoff`` builds from the RTL of commit cb246a3 (frozen at
 commit b729b33, which adds assertions only), with the ECO stage's repair of the scan-enable tree.
-Two runs of ``make signoff`` from clean checkouts judged it, each with the flow to GDS, the views,
-the complete sign-off and the project's own checks on the final netlist:
+Since commit ecff455 a plain ``make signoff`` applies the release bars, and since commit a0da459
+it gives sign-off every core of the machine. Five runs of ``make signoff`` from clean checkouts
+judged the layout, each with the flow to GDS, the views, the sign-off and the project's own checks
+on the final netlist:
 
-- at commit aaa6d9d with the release bars (``SIGNOFF_ARGS=--release``), which failed only its
-  ``record`` check, because the recorded figures lacked the four that the constraint audits give;
-- at commit b1a052b with ``SIGNOFF_ARGS=--record``, which adds a directed parser test to the
-  testbench and writes every figure into ``runs/signoff.csv``.
+.. list-table::
+   :header-rows: 1
 
-The two builds give the same layout: the final netlist, both SPEF files and every committed view are
-equal byte for byte, and the GDS files are equal record by record apart from their write dates.
+   * - Commit
+     - Sign-off
+     - Verdict
+   * - aaa6d9d
+     - release bars (``SIGNOFF_ARGS=--release``)
+     - SIGNOFF FAIL, only ``record``, because the recorded figures lacked the four that the
+       constraint audits give
+   * - b1a052b
+     - every check with ``SIGNOFF_ARGS=--record``, after a directed parser test was added to the
+       testbench, writing every figure into ``runs/signoff.csv``
+     - SIGNOFF PASS, 30 passed
+   * - a0da459
+     - release bars, the default
+     - SIGNOFF PASS, 31 passed
+   * - bd508f5
+     - release bars, the default, after the first part of the ``replay_slots`` test was added
+     - stopped at 21:36 UTC in its constraint audits. The 25 checks that had ended all passed,
+       and ``faults`` and ``record`` had not run. Its ``mutants`` check showed that the five
+       survivors still lived, because two of its mutations differ from the ones applied by hand
+   * - 625f2a8
+     - release bars, the default, with the whole ``replay_slots`` test
+     - SIGNOFF PASS, 31 passed; mutants 30 of 30 over all modules and 17 of 20 in control logic
+
+The release run is the one at commit 625f2a8. The five builds give the same layout: the final
+netlist, both SPEF files and every committed view are equal byte for byte, and the GDS files are
+equal record by record apart from their write dates.
 
 Recorded figures
 ----------------
@@ -38,10 +62,10 @@ netlist and SPEF byte for byte, and the same GDS apart from its write dates):
      die_area_um2=50136 core_area_um2=48168 cell_area_um2=13950 wire_length_um=1.0386e+06 power_mw=130.57
      period_ns=1 setup_slack_ns=0.011196 hold_slack_ns=0.013521 output_bytes_per_cycle_at_32_lanes=24.06
 
-Commit aaa6d9d holds that file, and the release run was made from it.
+Commit aaa6d9d holds that file, and the first run with the release bars was made from it.
 
-The release run
----------------
+The first run with the release bars
+-----------------------------------
 
 ::
 
@@ -138,7 +162,7 @@ The same command with ``SIGNOFF_ARGS=--record SIGNOFF_JOBS=15``, from a clean ch
 b1a052b, started at 15:30 UTC. Its flow and views took eleven minutes, as the CI run of the same
 commit shared the machine for the first ten, and sign-off ended at 17:41 UTC. It wrote all 17 figures
 into ``runs/signoff.csv``, which the next commit holds. The project's checks gave the
-same lines as in the release run.
+same lines as in the first run with the release bars.
 
 ::
 
@@ -209,16 +233,127 @@ same lines as in the release run.
    figures: bench_output_bytes_per_cycle=12.03 bench_copy_lanes=16 bench_cycles=10893 synth_cells=81177 die_area_um2=50136 core_area_um2=48168 cell_area_um2=13950 wire_length_um=1.0386e+06 power_mw=130.57 period_ns=1 setup_slack_ns=0.011196 hold_slack_ns=0.013521 timed_endpoints=1.7787e+05 exceptions=19 excepted_endpoints=10722 max_delays_ns=11 output_bytes_per_cycle_at_32_lanes=24.06
    SIGNOFF PASS lzd: 30 passed; not applicable: frozen, antenna, levels, record
 
-The figures equal the release run's, and the worst path of every mode and corner is the same. The
+The figures equal those of the first run with the release bars, and the worst path of every mode
+and corner is the same. The
 testbench's differ: ``test=parser_steps`` in the run ``test=stalls+parser_steps,seed=3`` catches the
 two parser mutants, so the control draw rose from 15 to 17 of 20, and lines and branches from 99.4%
 and 98.6% to 99.7% and 99.1%.
+
+The release runs
+----------------
+
+::
+
+   git clone <repository> && cd <clone>      # build/ a link to an empty cache folder
+   make signoff
+
+The run of commit a0da459 started at 18:40 UTC on the same machine (15 cores, 48 GB). The flow
+reached GDS in under four minutes (synthesis 13 s, placement 32 s, clock tree 69 s, routing 82 s,
+ECO 25 s), the views were written by 18:48, and sign-off ended at 20:35 UTC, 6,023 s of it in the
+constraint audits. Every check passed and ``record`` compared all 17 recorded figures with this
+run's, which are the same. The project's checks gave the same lines as in the earlier runs. The
+notes of each check are the ones given above for the complete run, with the same five survivors
+of ``mutants``.
+
+::
+
+   signoff 1.6d: lzd (block, asap7); logs in build/signoff
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      12 of 12 items passed, 8 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 57 s
+   PASS  size         2 of 2 items passed, 57 s
+   PASS  structure    7 of 7 items passed, 68 s
+   PASS  design       14 of 14 items passed, 71 s
+   PASS  grid         7 of 7 items passed, 87 s
+   PASS  crossings    18 of 18 items passed, 246 s
+   PASS  equiv        6 of 6 items passed, 901 s
+   PASS  bench        17 of 17 items passed, 913 s
+   PASS  rtl          6 of 6 items passed, 936 s
+   PASS  coverage     3 of 3 items passed, 1012 s
+   PASS  lvs          7 of 7 items passed, 1210 s
+   PASS  gatesim      24 of 24 items passed, 1329 s
+   PASS  macros       15 of 15 items passed, 1447 s
+   PASS  electrical   31 of 31 items passed, 1505 s
+   PASS  parasitics   3 of 3 items passed, 1507 s
+   PASS  drc          3 of 3 items passed, 1518 s
+   PASS  slack        120 of 120 items passed, 1521 s
+   PASS  corners      20 of 20 items passed, 1522 s
+   PASS  power        5 of 5 items passed, 1529 s
+   PASS  mutants      2 of 2 items passed, 1644 s
+   PASS  ir           2 of 2 items passed, 1714 s
+   PASS  routing      5 of 5 items passed, 1903 s
+   PASS  exceptions   3 of 3 items passed, 6018 s
+   PASS  clocks       55 of 55 items passed, 6020 s
+   PASS  constrained  40 of 40 items passed, 6020 s
+   PASS  sdc          49 of 49 items passed, 6023 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       13 of 13 items passed, 397 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: bench_output_bytes_per_cycle=12.03 bench_copy_lanes=16 bench_cycles=10893 synth_cells=81177 die_area_um2=50136 core_area_um2=48168 cell_area_um2=13950 wire_length_um=1.0386e+06 power_mw=130.57 period_ns=1 setup_slack_ns=0.011196 hold_slack_ns=0.013521 timed_endpoints=1.7787e+05 exceptions=19 excepted_endpoints=10722 max_delays_ns=11 output_bytes_per_cycle_at_32_lanes=24.06
+   SIGNOFF PASS lzd: 31 passed; not applicable: frozen, antenna, levels
+
+The run of commit 625f2a8, the release run, started at 21:36 UTC with the same command. The flow
+reached GDS in under three minutes (synthesis 11 s, placement 22 s, clock tree 49 s, routing 65 s,
+ECO 24 s), the views were written by 21:42, and sign-off ended at 22:55 UTC, 4,093 s of it in the
+constraint audits, while the CI run of the same commit shared the machine from 22:10 to 22:24.
+Every check passed, ``record``
+found all 17 figures equal to the recorded ones, and the project's checks gave the same lines as
+in the earlier runs (next sections). The notes are left out below except for the mutants check's
+survivors. Its draw is the same as before: the tag and ``slot_issued`` mutants are now caught, and
+lines and branches are unchanged at 99.7% and 99.1%.
+
+::
+
+   signoff 1.6d: lzd (block, asap7); logs in build/signoff
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      12 of 12 items passed, 5 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 46 s
+   PASS  size         2 of 2 items passed, 47 s
+   PASS  structure    7 of 7 items passed, 54 s
+   PASS  design       14 of 14 items passed, 56 s
+   PASS  grid         7 of 7 items passed, 71 s
+   PASS  crossings    18 of 18 items passed, 185 s
+   PASS  equiv        6 of 6 items passed, 250 s
+   PASS  bench        17 of 17 items passed, 694 s
+   PASS  rtl          6 of 6 items passed, 737 s
+   PASS  lvs          7 of 7 items passed, 847 s
+   PASS  coverage     3 of 3 items passed, 886 s
+   PASS  macros       15 of 15 items passed, 1022 s
+   PASS  gatesim      24 of 24 items passed, 1057 s
+   PASS  electrical   31 of 31 items passed, 1084 s
+   PASS  parasitics   3 of 3 items passed, 1086 s
+   PASS  slack        120 of 120 items passed, 1095 s
+   PASS  drc          3 of 3 items passed, 1096 s
+   PASS  corners      20 of 20 items passed, 1096 s
+   PASS  power        5 of 5 items passed, 1149 s
+   PASS  mutants      2 of 2 items passed, 1185 s
+           note: survivor 102 (control): rtl/lzd_replay.sv:195: '!valid_after[slot_wait[i]]' stuck at 0 in 'slot_cleared[i] || slot_woken[i] || !valid_after[slot_wait[i]]', in the logic of u_copy.u_replay.ready
+           note: survivor 103 (control): rtl/lzd_replay.sv:124: u_copy.u_replay.slot_valid[12] stuck at 1 in '!slot_valid[i]', in the logic of u_copy.u_replay.free_pair_valid
+           note: survivor 107 (control): rtl/lzd_replay.sv:195: 'valid_after[slot_wait[i]]' stuck at 1, in the logic of u_copy.u_replay.ready
+   PASS  routing      5 of 5 items passed, 1273 s
+   PASS  ir           2 of 2 items passed, 1302 s
+   PASS  exceptions   3 of 3 items passed, 4089 s
+   PASS  constrained  40 of 40 items passed, 4090 s
+   PASS  clocks       55 of 55 items passed, 4090 s
+   PASS  sdc          49 of 49 items passed, 4093 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       13 of 13 items passed, 282 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: bench_output_bytes_per_cycle=12.03 bench_copy_lanes=16 bench_cycles=10893 synth_cells=81177 die_area_um2=50136 core_area_um2=48168 cell_area_um2=13950 wire_length_um=1.0386e+06 power_mw=130.57 period_ns=1 setup_slack_ns=0.011196 hold_slack_ns=0.013521 timed_endpoints=1.7787e+05 exceptions=19 excepted_endpoints=10722 max_delays_ns=11 output_bytes_per_cycle_at_32_lanes=24.06
+   SIGNOFF PASS lzd: 31 passed; not applicable: frozen, antenna, levels
 
 Timing by mode
 --------------
 
 Worst paths at SS with maximum RC and at FF with minimum RC, with 5% OCV and the specification's
-uncertainty (``python3 check/worst_paths.py`` on the run's timing tables). The ``tap`` mode has the
+uncertainty (``python3 check/worst_paths.py build/signoff`` on the timing tables of the release run,
+which give the same table as those of the complete run). The ``tap`` mode has the
 constraints of ``func``. In the scan modes ``core_clk`` has 10 ns, so their worst setup path is the
 TAP's ``tdo`` output on ``tck``.
 
@@ -373,8 +508,9 @@ Decode power is 87.21 mW and scan-shift power 14.26 mW in the power check.
 Views of the release build
 --------------------------
 
-The text views under ``views/`` equal the ones of both builds (``rebuilt``, 12 of 12 in each run).
-The files that are not committed, as the build of commit b1a052b wrote them under ``build/views/``:
+The text views under ``views/`` equal the ones of every build of this record (``rebuilt``, 12 of 12
+in each run). The files that are not committed, as the release build of commit 625f2a8 wrote them
+under ``build/views/``:
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +520,7 @@ The files that are not committed, as the build of commit b1a052b wrote them unde
      - SHA-256
    * - ``lzd.final.gds``
      - 160,033,670
-     - ``74d0fa4a421538aaec16a31ffcf7550fca7834f96d8f8139a1efdabc07584c73``
+     - ``ca226c40c095b655a0a4f8d2efb48588ec8f0a02343d23f34ca82fd49582743c``
    * - ``lzd.final.v``
      - 13,795,278
      - ``831d100de4b187d599eca03e68e7909015f9730695ef837661b70732020657b5``
@@ -395,17 +531,17 @@ The files that are not committed, as the build of commit b1a052b wrote them unde
      - 90,749,780
      - ``1c9121376791912653ec8d650571eeea9d2e53d1148efa7fea6ccee70e931045``
 
-The netlist and SPEF files came out byte-equal in all three clean builds of this record (commits
-0f14980, aaa6d9d and b1a052b). The GDS stamps its write time into its BGNLIB record and each BGNSTR
-record, so its checksum changes from build to build (the build of commit aaa6d9d gave
-``17e494719227c2179bd9366093f0f3c7b92d2a9e28abd1b00e9d0c78976e0641``). ``python3
-check/gds_same.py`` compared the GDS of the build of commit aaa6d9d with each of the other two:
-all 18,068,761 records are equal, 293 of them apart from their dates.
+The netlist and SPEF files came out byte-equal in all six clean builds of this record (commits
+0f14980, aaa6d9d, b1a052b, a0da459, bd508f5 and 625f2a8). The GDS stamps its write time into its
+BGNLIB record and each BGNSTR record, so its checksum changes from build to build (the build of
+commit b1a052b gave ``74d0fa4a421538aaec16a31ffcf7550fca7834f96d8f8139a1efdabc07584c73``).
+``python3 check/gds_same.py`` compared the GDS of the release build with those of commits b1a052b
+and a0da459: all 18,068,761 records are equal, 293 of them apart from their dates.
 
 Not run, not applicable and open
 --------------------------------
 
-Not applicable in both runs: ``frozen`` (the configuration freezes no database, since the layout
+Not applicable in every run: ``frozen`` (the configuration freezes no database, since the layout
 is built whole from the RTL), ``antenna`` (the kit has no antenna rules) and ``levels`` (the block is
 flat, with no hardened block inside). What the checks left out, from their notes:
 
@@ -421,12 +557,12 @@ flat, with no hardened block inside). What the checks left out, from their notes
 - ``slack`` gives paths through the SRAM macros as estimates, because their timing views are
   typical only.
 
-The pending list is empty in both runs. Its last row named the mutants check's stop on a missing
+The pending list is empty in every run. Its last row named the mutants check's stop on a missing
 proof log, a fault of the sign-off command that earlier runs met once at six jobs. The check was
-tried again without the row (commit 0f14980) and completed in both runs of this record and in the
-CI run of commit b1a052b.
+tried again without the row (commit 0f14980) and completed in every run of this record and in the
+CI runs since.
 
-Open after these runs: the five surviving mutants of the replay queue (the notes of ``mutants``
-above), and a run with the release bars, which has not
-yet passed. ``runs/signoff.csv`` now holds every figure, so such a run from a clean checkout of a
-later commit compares them all.
+Open after the release run: the three surviving mutants of the control draw (the wake-up term
+twice and the free-pair search, notes of ``mutants`` above), which change only the rate, while
+the specification states no cycle count that they break (*Veranda-LZD verification*, section
+Coverage and mutants).

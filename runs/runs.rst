@@ -218,9 +218,39 @@ once the clock tree and routing exist.
      - 0
      - 26,198
      - *Release 1.0 sign-off*
-   * - release 1.0
+   * - all figures recorded
      - b1a052b
      - complete sign-off with ``--record``, from a clean checkout
+     - +11.2
+     - 0
+     - +13.5 (every mode, FF)
+     - 0 (3 gcell edges over the reserve)
+     - 0
+     - 26,198
+     - *Release 1.0 sign-off*
+   * - release bars passed
+     - a0da459
+     - sign-off with the release bars, from a clean checkout
+     - +11.2
+     - 0
+     - +13.5 (every mode, FF)
+     - 0 (3 gcell edges over the reserve)
+     - 0
+     - 26,198
+     - *Release 1.0 sign-off*
+   * - release bars, stopped
+     - bd508f5
+     - sign-off with the release bars, stopped in the constraint audits; two mutants still lived
+     - +11.2
+     - 0
+     - +13.5 (every mode, FF)
+     - 0 (3 gcell edges over the reserve)
+     - 0
+     - 26,198
+     - *Release 1.0 sign-off*
+   * - release 1.0
+     - 625f2a8
+     - sign-off with the release bars, from a clean checkout; SIGNOFF PASS
      - +11.2
      - 0
      - +13.5 (every mode, FF)
