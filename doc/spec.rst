@@ -213,9 +213,10 @@ therefore never waits on its own bytes, whatever its offset. A period that fits 
 Replay decision
 ~~~~~~~~~~~~~~~
 
-A copy is issued when every byte of its first period is either below the written watermark or
-outside the destination range of every unfinished copy (parked, or issued and not yet written),
-and its merge-buffer credits are free. The decision is made once, for the first chunk, and
+A copy is issued when every byte that it reads from its first period (the first period, or its
+first ``length`` bytes when the match is shorter than its offset) is either below the written
+watermark or outside the destination range of every unfinished copy (parked, or issued and not
+yet written), and its merge-buffer credits are free. The decision is made once, for the first chunk, and
 covers the whole period, so only the first chunk can wait on an earlier copy. A copy that fails
 is parked in the replay queue with the tag of the youngest copy that blocks it, and the engine
 goes on with the next descriptor. A parked copy is retried when the copy in its tag becomes
@@ -229,8 +230,9 @@ last chunk reaches stage 3. Each decision compares a candidate's first period wi
 registered range of every valid slot of the same set, one comparator level and an OR tree, and
 finds the youngest blocker through a 16 x 16 age matrix. A parked copy watches its blocker's slot
 in every cycle, and a freed slot is reused only a cycle later, so a wake-up cannot be lost. New
-copies take the lowest free slots.
-Retries go ahead of new descriptors, oldest first.
+copies take the lowest free slots. A parked copy is ready in the cycle in which the copy in its
+tag is released. Retries go ahead of new descriptors, oldest first, and one ready copy enters the
+candidate register a cycle, in the cycle after it is ready at the earliest.
 
 The table takes up to two new copies a cycle, the candidate's and the next candidate's, and the
 candidate's is the older in the age matrix. When only one slot is free, only the candidate's copy
@@ -321,6 +323,15 @@ when its last chunk reaches stage 3, because the merge-buffer lookup of a later 
 its own stage 3, after the earlier chunk's write. A dependent copy is therefore issued four
 cycles after the last chunk of its source at the earliest, through the active register or as a
 second piece. Both pieces of a cycle follow this table.
+
+A copy that is parked on its source meets that earliest cycle when nothing else holds it. It is
+ready at the release, two cycles after the source's last chunk, and is the candidate in the next
+cycle, where the held releases keep it from going as a second piece (section Packed issue). It
+passes there and issues from the active register in the cycle after. A second copy parked on the
+same source is the candidate one cycle after the first and has no held release against it, so it
+can go as the second piece beside the first copy's chunk when that chunk is the first copy's last.
+Two short copies that read the same source are therefore both issued four cycles after its last
+chunk.
 
 .. list-table::
    :header-rows: 1

@@ -1529,6 +1529,41 @@
     codec.final_literals(5);
   endfunction
 
+  // Queue groups of copy L, which repeats the last period bytes written over length bytes, and
+  // copies W1 and W2 of 8 bytes that read L, then hold the block to the copy loop's rate.
+  task automatic run_wake_chain(input int groups, input int lead, input int length, input int period);
+    string label;
+    int group_cycles;
+    int block;
+    longint cycles;
+    longint budget;
+    label = $sformatf("%0d groups of a %0d-byte copy from byte %0d", groups, length, lead);
+
+    // build the chain
+    codec.clear();
+    for (int k = 0; k < groups; k++) begin
+      codec.sequence_of(k == 0 ? lead : 0, period, length);
+      codec.sequence_of(0, length, 8);
+      codec.sequence_of(0, 16, 8);
+    end
+    codec.final_literals(3);
+
+    // W1 and W2 are ready when L is released, two cycles after its chunk. W1 is the candidate a
+    // cycle later and issues from the active register in the cycle after, with W2 beside it as the
+    // second piece. The next L waits on W2 in the same way. The budget adds the drain at 32 bytes a
+    // cycle and the usual 128 cycles of latency through the input, the parser and the copy engine.
+    group_cycles = 2 * (2 + 1 + 1);
+    budget = 128 + groups * group_cycles + (codec.plain.size() + 31) / 32;
+
+    // run and check
+    block = queue_block(CODE_OK, 1'b0, label);
+    wait_idle(20000, label);
+    cycles = block_done_cycle[block] - block_first_cycle[block] + 1;
+    note($sformatf("%s: %0d bytes in %0d cycles, %0d cycles a group, budget %0d", label,
+                   codec.plain.size(), cycles, group_cycles, budget));
+    if (cycles > budget) fail($sformatf("%s: %0d cycles, over the budget of %0d", label, cycles, budget));
+  endtask
+
   // Each seed gives a block in which some copy C is blocked by exactly two copies in slots i
   // and j, and i OR j is C's own slot. The seeds were chosen so that, with the blocks of slots i
   // and i + 1, as many as possible of the pairs whose OR is a third slot occur.
@@ -1615,5 +1650,16 @@
       queue_slot10_wakeup(blocker, 9);
       run_hazard($sformatf("copy in slot 10 waking on slot %0d, long copy on slot 9", blocker));
     end
+
+    // wake-up timing
+    // Veranda-LZD specification, sections Replay decision, Packed issue, Copy loop and Drain: a
+    // parked copy is ready in the cycle in which its blocker is released and is the candidate in
+    // the next cycle, and two short copies parked on the same source both issue four cycles after
+    // the source's last chunk. A design that wakes parked copies a cycle late loses a cycle in
+    // every group.
+    note("chains of copies woken by the copy before them");
+    run_wake_chain(200, 16, 16, 8);
+    run_wake_chain(200, 12, 16, 8);
+    run_wake_chain(200, 8, 12, 4);
     check_counters("replay slots");
   endtask
