@@ -82,7 +82,10 @@ testbench, and those counts are not checked in every run.
        seeded blocks whose first copies are released in an order set by their depth. Sixteen
        more blocks decide a long copy one or two cycles after the copy in slot 10 has issued its
        last chunk, with 120 short sequences behind it whose literals hold merge-buffer entries in
-       every partition
+       every partition. Three blocks of 200 groups, each a short copy and two 8-byte copies
+       parked on it, with the next group's copy parked on the last of them, are held to eight
+       cycles a group, the wake-up timing that *Veranda-LZD specification*, section Copy loop,
+       states
    * - ``test=abort_reuse``
      - DR-16, aborts behind ten parked copies followed by good blocks in the same history set
    * - ``test=cut_block``
@@ -109,7 +112,9 @@ same draw gave 28 of 30 and 17 of 20 at commit b1a052b, before ``test=replay_slo
 and 15 of 20 at commit aaa6d9d, before ``test=parser_steps``. Each of those tests was added for the
 survivors of the run before it, and the table gives what failed when each mutation was applied by
 hand to the RTL as the mutants check applies it. The wake-up and free-pair mutants still live,
-because the specification states no timing that they break.
+because the specification states no timing that they break. The wake-up blocks of
+``test=replay_slots`` came after the release. With them, the CI run of commit b595b57 gave lines
+99.7%, branches 99.3%, and the same mutant score with the same three survivors.
 
 .. list-table::
    :header-rows: 1
@@ -158,17 +163,20 @@ because the specification states no timing that they break.
        wait on it. The twelve blocks before it decide the long copy a cycle after the last chunk,
        when the toggling flag reads as issued, so they pass with this mutant. They kill the
        variant in which the flag is never set by the last chunk
-   * - ``lzd_replay``: wake-up term stuck at 0 or at 1 (two mutants)
-     - a parked copy is woken one cycle after its blocker's release instead of in the same cycle
-     - still lives. Both mutants leave the same logic, and all twelve runs pass with it. The blocks
-       of ``test=replay_slots`` take from one cycle less to seven more, most of them one to three
-       more, and two of the slot-10 blocks 18 more (346 to 364 and 347 to 365). Most hazard blocks
-       take one cycle more (191 to 192 cycles for the last copy reading two of two parked copies),
-       the two blocks of sequences of 30 to 36 bytes 26 and 20 more (1,735 to 1,761 and 1,729 to
-       1,749), and one credit chain two fewer. *Veranda-LZD specification*, section Replay decision,
-       says that a wake-up cannot be lost and sees both releases of a cycle, which a later wake-up
-       also meets, and section Copy loop gives four cycles from the last chunk of a source to a
-       dependent copy only as the earliest. No stated cycle count is broken
+   * - ``lzd_replay``: the wake-up term of one slot stuck (slot 11 for one mutant, slot 4 for the
+       other)
+     - a copy parked in that slot is ready one cycle after its blocker's release instead of in the
+       same cycle
+     - still lives. All twelve runs pass with either mutant. The late copy is the candidate a cycle
+       later, when the held releases no longer stop it, so it goes alone as a second piece in the
+       cycle in which it would have issued from the active register, and loses nothing. In the
+       blocks tried, a cycle was lost only when two copies woken by the same release were both
+       late, which one slot can't make. Chains with one or two independent copies after each link
+       lost nothing even with every slot late. The wake-up blocks of ``test=replay_slots`` show this. With the term removed for every
+       slot by hand, the first of them takes 2,028 cycles against a budget of 1,929 and the run
+       fails, while with either mutant it takes 1,828 cycles, as without one. In the rest of the
+       run, one tag block takes a cycle less with the slot-11 mutant, and three take a cycle more
+       or less with the slot-4 mutant
    * - ``lzd_replay``: slot 12 always taken in the free-pair search
      - when slots 12 and one lower slot are the only free ones, only the candidate's copy is taken
        in

@@ -563,6 +563,27 @@ tried again without the row (commit 0f14980) and completed in every run of this 
 CI runs since.
 
 Open after the release run: the three surviving mutants of the control draw (the wake-up term
-twice and the free-pair search, notes of ``mutants`` above), which change only the rate, while
-the specification states no cycle count that they break (*Veranda-LZD verification*, section
-Coverage and mutants).
+of slot 11 and of slot 4, and the free-pair search of slot 12, notes of ``mutants`` above), which
+change only the rate, while the specification states no cycle count that they break
+(*Veranda-LZD verification*, section Coverage and mutants).
+
+After the release
+-----------------
+
+Commit b595b57 adds wake-up blocks to ``test=replay_slots``, held to the wake-up timing that the
+specification now states, and changes nothing else that the layout is built from. Its CI run
+(``.ci/run`` from a clean clone, 14 minutes) passed. The sign-off part of it reported:
+
+::
+
+   PASS  bench        17 of 17 items passed, 206 s
+   PASS  coverage     3 of 3 items passed, 209 s
+   PASS  mutants      2 of 2 items passed, 566 s
+           note: survivor 102 (control): rtl/lzd_replay.sv:195: '!valid_after[slot_wait[i]]' stuck at 0 ...
+           note: survivor 103 (control): rtl/lzd_replay.sv:124: u_copy.u_replay.slot_valid[12] stuck at 1 ...
+           note: survivor 107 (control): rtl/lzd_replay.sv:195: 'valid_after[slot_wait[i]]' stuck at 1 ...
+
+Lines reach 99.7% and branches 99.3%, and the mutants check again caught 30 of 30 and 17 of 20.
+The new blocks fail when the wake-up term is removed for every slot by hand, but each of the two
+wake-up mutants removes it for one slot only, which these blocks don't slow. The release's layout,
+views and sign-off figures are unchanged by this commit.
