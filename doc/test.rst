@@ -491,4 +491,5 @@ source bit shows the TAP, and every ``BIST_FAIL_ADDR`` reads 0. The bench run ch
 sequence. When macro ``i`` fails, the sample at edge 238 (pass) is 0, the sample at edge 240 + ``i``
 is 1, and edges 252 + 8 ``i`` to 259 + 8 ``i`` give its first failing address from bit 0. The
 ``bist_stuck`` bench runs check this layout with a stuck bit in a history bank and in a descriptor
-FIFO macro.
+FIFO macro, and with a coupling fault in an input-buffer macro and in another history bank, which
+only the descending elements find.

@@ -69,7 +69,10 @@ testbench, and those counts are not checked in every run.
    * - ``test=bist_stuck`` (three runs)
      - a stuck bit in one row of a history bank and of a descriptor FIFO macro, reported with its
        first failing address, and a stuck bit in every row of another history bank, which fails
-       first at address 0 and next at address 1
+       first at address 0 and next at address 1. The first two runs also couple a bit of a lower
+       row to a higher one, in an input-buffer macro (set when the higher row's bit rises) and in
+       a history bank (cleared when it falls). Only ``down(r0,w1)`` and ``down(r1,w0)`` find these,
+       so both runs fail when the BIST runs those elements upwards, which was tried by hand
    * - ``test=hazards`` (with ``packing``)
      - the review cases DR-1, DR-5, DR-6, DR-7, DR-12, DR-15 and DR-18, chains of dependent
        copies, parked blockers, copies parked as their blocker becomes visible, chains that fill
@@ -186,8 +189,8 @@ because the specification states no timing that they break. The wake-up blocks o
 
 Not checked by the bench: the same-cycle rules of ``ERROR``, the counters and ``BIST_STATUS``
 (the core cycle of an APB write is not visible at the ports), an APB access already handed to the
-core when its reset starts, counter wrap, and BIST faults that only the descending March elements
-find.
+core when its reset starts, counter wrap, and BIST faults other than stuck bits and the two
+coupling faults.
 
 Models and model checks
 -----------------------

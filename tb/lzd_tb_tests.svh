@@ -812,27 +812,40 @@
     check_counters("after BIST");
   endtask
 
-  // stuck bit
-  // Run March C- on a memory of words with one bit stuck in row stuck_row,
-  // or in every row when it is negative, and return the first failing address.
-  function automatic int march_first_failure(input int words, input int stuck_value,
-                                             input int stuck_row);
-    bit memory[];
+  // stuck bit and coupling fault
+  // Run March C- on one macro and return the first failing address, or -1 when every read is right.
+  // A negative bit leaves its fault out, and a negative stuck_row puts the stuck bit in every row.
+  function automatic int march_first_failure(input int words, input int stuck_bit, input int stuck_value,
+                                             input int stuck_row, input int couple_bit,
+                                             input int couple_value, input int couple_aggressor,
+                                             input int couple_victim);
+    bit [127:0] memory[];
+    bit [127:0] word;
     bit expected;
+    bit written;
     int address;
     memory = new[words];
     for (int element = 0; element <= 5; element++) begin
       expected = element == 2 || element == 4;
+      written = element == 1 || element == 3;
       for (int step = 0; step < words; step++) begin
-        address = element <= 2 || element == 5 ? step : words - 1 - step;
+        address = element == 3 || element == 4 ? words - 1 - step : step;
+
+        // read
         if (element > 0) begin
-          if (stuck_row < 0 || stuck_row == address) begin
-            if (stuck_value[0] != expected) return address;
-          end else if (memory[address] != expected) begin
-            return address;
-          end
+          word = memory[address];
+          if (stuck_bit >= 0 && (stuck_row < 0 || stuck_row == address)) word[stuck_bit] = stuck_value[0];
+          if (word != {128{expected}}) return address;
         end
-        if (element < 5) memory[address] = element == 1 || element == 3;
+
+        // write, then force the victim on the aggressor's transition
+        if (element < 5) begin
+          if (couple_bit >= 0 && address == couple_aggressor && memory[address][couple_bit] != couple_value[0]
+              && written == couple_value[0]) begin
+            memory[couple_victim][couple_bit] = couple_value[0];
+          end
+          memory[address] = {128{written}};
+        end
       end
     end
     return -1;
@@ -852,44 +865,92 @@
     return -1;
   endfunction
 
+  // Return the BIST number of the macro at path, or -1
+  function automatic int macro_number(input string path);
+    if (path_has(path, "u_history")) return 4 * path_digit(path, "_set") + path_digit(path, "_bank");
+    if (path_has(path, "u_desc_fifo")) return 8 + path_digit(path, "u_ram");
+    if (path_has(path, "u_in_buf")) return 10 + path_digit(path, "u_ram");
+    return -1;
+  endfunction
+
   task automatic test_bist_stuck();
     string path;
+    string couple_path;
+    int stuck_bit;
     int stuck_value;
     int stuck_row;
     int macro;
-    int words;
-    int address;
+    int couple_bit;
+    int couple_value;
+    int couple_aggressor;
+    int couple_victim;
+    int couple_macro;
+    int addresses[12];
     int polls;
     logic [31:0] expected;
     logic [111:0] tap_expected;
     path = "";
+    stuck_bit = 0;
     stuck_value = 0;
     stuck_row = -1;
-    macro = -1;
     void'($value$plusargs("stuck_macro=%s", path));
+    void'($value$plusargs("stuck_bit=%d", stuck_bit));
     void'($value$plusargs("stuck_value=%d", stuck_value));
     void'($value$plusargs("stuck_row=%d", stuck_row));
-    if (path_has(path, "u_history")) macro = 4 * path_digit(path, "_set") + path_digit(path, "_bank");
-    if (path_has(path, "u_desc_fifo")) macro = 8 + path_digit(path, "u_ram");
-    if (path_has(path, "u_in_buf")) macro = 10 + path_digit(path, "u_ram");
+    macro = macro_number(path);
     void'($value$plusargs("stuck_number=%d", macro));
     if (macro < 0 || macro > 11) begin
       fail($sformatf("bist_stuck: no macro number for +stuck_macro=%s", path));
       return;
     end
-    words = macro < 8 ? 256 : (macro < 10 ? 128 : 64);
-    address = march_first_failure(words, stuck_value, stuck_row);
+
+    // read the optional coupling fault
+    couple_path = "";
+    couple_bit = 0;
+    couple_value = 0;
+    couple_aggressor = -1;
+    couple_victim = -1;
+    couple_macro = -1;
+    if ($value$plusargs("couple_macro=%s", couple_path)) begin
+      void'($value$plusargs("couple_bit=%d", couple_bit));
+      void'($value$plusargs("couple_value=%d", couple_value));
+      void'($value$plusargs("couple_aggressor=%d", couple_aggressor));
+      void'($value$plusargs("couple_victim=%d", couple_victim));
+      couple_macro = macro_number(couple_path);
+      void'($value$plusargs("couple_number=%d", couple_macro));
+      if (couple_macro < 0 || couple_macro > 11) begin
+        fail($sformatf("bist_stuck: no macro number for +couple_macro=%s", couple_path));
+        return;
+      end
+    end
+
+    // expect each macro's first failure from its own March C- run
+    expected = 32'h2;
+    tap_expected = 112'h2;
+    for (int i = 0; i < 12; i++) begin
+      addresses[i] = march_first_failure(i < 8 ? 256 : (i < 10 ? 128 : 64),
+                                         i == macro ? stuck_bit : -1, stuck_value, stuck_row,
+                                         i == couple_macro ? couple_bit : -1, couple_value,
+                                         couple_aggressor, couple_victim);
+      if (addresses[i] >= 0) begin
+        expected |= 32'h1 << (16 + i);
+        tap_expected |= (112'h1 << (4 + i)) | (112'(addresses[i]) << (16 + 8 * i));
+      end
+    end
     note($sformatf("macro %0d (%s), row %0d stuck at %0d, first failing address %0d", macro, path,
-                   stuck_row, stuck_value, address));
+                   stuck_row, stuck_value, addresses[macro]));
+    if (couple_macro >= 0) begin
+      note($sformatf("macro %0d (%s), bit %0d of row %0d coupled to row %0d at %0d, first failing address %0d",
+                     couple_macro, couple_path, couple_bit, couple_victim, couple_aggressor, couple_value,
+                     addresses[couple_macro]));
+    end
     start_up();
 
-    expected = 32'h2 | (32'h1 << (16 + macro));
-    tap_expected = 112'h2 | (112'h1 << (4 + macro)) | (112'(address) << (16 + 8 * macro));
     apb_write(REG_BIST_CTRL, 32'h1);
     wait_bist_done("stuck bit from APB", polls);
     apb_expect(REG_BIST_STATUS, expected, '1, "BIST_STATUS with a stuck bit");
     for (int i = 0; i < 12; i++) begin
-      apb_expect(REG_BIST_FAIL_ADDR + 12'(4 * i), i == macro ? 32'(address) : 32'h0, '1,
+      apb_expect(REG_BIST_FAIL_ADDR + 12'(4 * i), addresses[i] >= 0 ? 32'(addresses[i]) : 32'h0, '1,
                  $sformatf("BIST_FAIL_ADDR %0d", i));
     end
     tap_expect_bist_status(tap_expected, "stuck bit");

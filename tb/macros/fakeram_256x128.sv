@@ -13,6 +13,10 @@ module fakeram_256x128 (
   logic [127:0] stuck_mask;
   logic [127:0] stuck_bits;
   int stuck_row;
+  logic [127:0] couple_mask;
+  logic [127:0] couple_bits;
+  int couple_aggressor;
+  int couple_victim;
   string path;
   string target;
   int bit_index;
@@ -59,6 +63,10 @@ module fakeram_256x128 (
     stuck_mask = '0;
     stuck_bits = '0;
     stuck_row = -1;
+    couple_mask = '0;
+    couple_bits = '0;
+    couple_aggressor = -1;
+    couple_victim = -1;
     rd_out = '0;
     for (int row = 0; row < 256; row++) begin
       memory[row] = '0;
@@ -84,6 +92,27 @@ module fakeram_256x128 (
       end
       $display("%s: bit %0d stuck at %0d in row %0d, or every row if negative", path, bit_index, bit_value[0], stuck_row);
     end
+
+    // Load the optional coupling fault
+    bit_index = 0;
+    bit_value = 0;
+    if ($value$plusargs("couple_macro=%s", target) && path_matches(path, target)) begin
+      void'($value$plusargs("couple_bit=%d", bit_index));
+      void'($value$plusargs("couple_value=%d", bit_value));
+      void'($value$plusargs("couple_aggressor=%d", couple_aggressor));
+      void'($value$plusargs("couple_victim=%d", couple_victim));
+      if (bit_index < 0 || bit_index >= 128 || bit_value < 0 || bit_value > 1) begin
+        $fatal(1, "%s: coupled bit %0d or value %0d out of range", path, bit_index, bit_value);
+      end
+      if (couple_aggressor < 0 || couple_aggressor >= 256 || couple_victim < 0 || couple_victim >= 256
+          || couple_aggressor == couple_victim) begin
+        $fatal(1, "%s: aggressor row %0d or victim row %0d out of range", path, couple_aggressor, couple_victim);
+      end
+      couple_mask[bit_index] = 1'b1;
+      couple_bits[bit_index] = bit_value[0];
+      $display("%s: a change of bit %0d to %0d in row %0d forces it in row %0d", path, bit_index, bit_value[0],
+               couple_aggressor, couple_victim);
+    end
   end
 
   // Write all bits or read one word
@@ -91,6 +120,11 @@ module fakeram_256x128 (
     if (ce_in) begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
+        // Force the victim bit when the aggressor's bit changes to the fault value
+        if (couple_aggressor == int'(addr_in) && (memory[addr_in] & couple_mask) != couple_bits
+            && (wd_in & couple_mask) == couple_bits) begin
+          memory[couple_victim] <= (memory[couple_victim] & ~couple_mask) | couple_bits;
+        end
       end else begin
         if (stuck_row < 0 || stuck_row == int'(addr_in)) begin
         rd_out <= (memory[addr_in] & ~stuck_mask) | stuck_bits;

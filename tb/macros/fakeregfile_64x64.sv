@@ -16,6 +16,10 @@ module fakeregfile_64x64 (
   logic [63:0] stuck_mask;
   logic [63:0] stuck_bits;
   int stuck_row;
+  logic [63:0] couple_mask;
+  logic [63:0] couple_bits;
+  int couple_aggressor;
+  int couple_victim;
   string path;
   string target;
   int bit_index;
@@ -62,6 +66,10 @@ module fakeregfile_64x64 (
     stuck_mask = '0;
     stuck_bits = '0;
     stuck_row = -1;
+    couple_mask = '0;
+    couple_bits = '0;
+    couple_aggressor = -1;
+    couple_victim = -1;
     rdata_out = '0;
     for (int row = 0; row < 64; row++) begin
       memory[row] = '0;
@@ -87,12 +95,38 @@ module fakeregfile_64x64 (
       end
       $display("%s: bit %0d stuck at %0d in row %0d, or every row if negative", path, bit_index, bit_value[0], stuck_row);
     end
+
+    // Load the optional coupling fault
+    bit_index = 0;
+    bit_value = 0;
+    if ($value$plusargs("couple_macro=%s", target) && path_matches(path, target)) begin
+      void'($value$plusargs("couple_bit=%d", bit_index));
+      void'($value$plusargs("couple_value=%d", bit_value));
+      void'($value$plusargs("couple_aggressor=%d", couple_aggressor));
+      void'($value$plusargs("couple_victim=%d", couple_victim));
+      if (bit_index < 0 || bit_index >= 64 || bit_value < 0 || bit_value > 1) begin
+        $fatal(1, "%s: coupled bit %0d or value %0d out of range", path, bit_index, bit_value);
+      end
+      if (couple_aggressor < 0 || couple_aggressor >= 64 || couple_victim < 0 || couple_victim >= 64
+          || couple_aggressor == couple_victim) begin
+        $fatal(1, "%s: aggressor row %0d or victim row %0d out of range", path, couple_aggressor, couple_victim);
+      end
+      couple_mask[bit_index] = 1'b1;
+      couple_bits[bit_index] = bit_value[0];
+      $display("%s: a change of bit %0d to %0d in row %0d forces it in row %0d", path, bit_index, bit_value[0],
+               couple_aggressor, couple_victim);
+    end
   end
 
   // Write masked bits
   always @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      // Force the victim bit when the aggressor's bit changes to the fault value
+      if (couple_aggressor == int'(waddr_in) && (wmask_in & couple_mask) != '0
+          && (memory[waddr_in] & couple_mask) != couple_bits && (wdata_in & couple_mask) == couple_bits) begin
+        memory[couple_victim] <= (memory[couple_victim] & ~couple_mask) | couple_bits;
+      end
     end
   end
 
