@@ -117,7 +117,9 @@ survivors of the run before it, and the table gives what failed when each mutati
 hand to the RTL as the mutants check applies it. The wake-up and free-pair mutants still live,
 because the specification states no timing that they break. The wake-up blocks of
 ``test=replay_slots`` came after the release. With them, the CI run of commit b595b57 gave lines
-99.7%, branches 99.3%, and the same mutant score with the same three survivors.
+99.7%, branches 99.3%, and the same mutant score with the same three survivors. With the coupling
+faults of the ``bist_stuck`` runs as well, the CI run of commit 684147f gave lines 99.9% and
+branches 99.5%, again with 30 of 30, 17 of 20 and the same survivors.
 
 .. list-table::
    :header-rows: 1

@@ -587,3 +587,21 @@ Lines reach 99.7% and branches 99.3%, and the mutants check again caught 30 of 3
 The new blocks fail when the wake-up term is removed for every slot by hand, but each of the two
 wake-up mutants removes it for one slot only, which these blocks don't slow. The release's layout,
 views and sign-off figures are unchanged by this commit.
+
+Commit 684147f adds a coupling fault to each of the first two ``bist_stuck`` runs, found only by
+the descending March elements. Its CI run passed in 17 minutes with lines 99.9%, branches 99.5%
+and the same mutant score. ``make signoff`` then ran from a clean clone of that commit, on the same
+machine, from 01:29 to 02:52 UTC (4,084 s in the constraint audits):
+
+::
+
+   PASS  bench        17 of 17 items passed, 953 s
+   PASS  coverage     3 of 3 items passed, 986 s
+   PASS  gatesim      24 of 24 items passed, 1380 s
+   PASS  mutants      2 of 2 items passed, 1484 s
+   PASS  faults       13 of 13 items passed, 489 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lzd: 31 passed; not applicable: frozen, antenna, levels
+
+Every project check passed, with the same figures as the release run. The final netlist and both
+SPEF files are equal byte for byte to the release build's, and the GDS has the same size.

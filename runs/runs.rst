@@ -258,3 +258,14 @@ once the clock tree and routing exist.
      - 0
      - 26,198
      - *Release 1.0 sign-off*
+   * - after the release
+     - 684147f
+     - sign-off with the release bars, from a clean checkout, after two testbench additions;
+       SIGNOFF PASS
+     - +11.2
+     - 0
+     - +13.5 (every mode, FF)
+     - 0 (3 gcell edges over the reserve)
+     - 0
+     - 26,198
+     - *Release 1.0 sign-off*, section After the release
