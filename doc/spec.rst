@@ -71,7 +71,8 @@ it out while the next block decodes into the other set.
    * - Wrappers
      - ``lzd_sram_sp256x128``, ``lzd_sram_rf128x64``, ``lzd_sram_rf64x64``, ``lzd_clock_gate``,
        ``lzd_sync``, ``lzd_reset_sync``
-     - macros with their BIST collars, clock gates, two-flop synchronizers
+     - macros with their BIST collars, a clock gate (listed but not instantiated: this release
+       gates no clock), two-flop synchronizers
 
 The number of copy byte lanes is the package parameter ``COPY_LANES``. The throughput target
 scales with it: 24 bytes a cycle at 32 lanes.
@@ -552,7 +553,9 @@ chains whose lengths are within 2% of each other. TAP flops are not scanned, sin
 up the test. Chains are ordered by placement after the first global placement, with a lockup
 latch wherever a chain passes from one clock to another. A synchronizer's first stage shifts only
 into its own second stage, so no chain ends on a first stage and no lockup latch follows one.
-Clock gates take ``scan_en`` on their test enable.
+The design has no clock gate: ``lzd_clock_gate`` is in the file list but is not instantiated, and
+every register is clocked in every cycle, a load-enabled one through a feedback multiplexer.
+``scan_en`` therefore reaches only the scan enables of the scan flops.
 
 BIST runs March C- on all 12 macros at once. Each macro reports pass or fail and its first
 failing address, readable over APB and in the TAP's ``BIST_STATUS``. The start rules are given in

@@ -116,8 +116,8 @@ Drive ``core_clk`` and ``apb_clk`` at 100 MHz from one tester waveform. The cons
 modes this way, with every ``core_clk`` port driven and sampled at 40% of the 10 ns period.
 ``scan_en`` at 1 selects shift and at 0 capture. It is a static case in each mode's constraints, so
 its change between shift and capture is not timed, and the settling time it needs is not given.
-Hold ``core_rst_n`` and ``apb_rst_n`` steady through each capture. Clock gates take ``scan_en`` on
-their test enable. While ``scan_en`` is high the collars of the eight 256x128 history macros hold the
+Hold ``core_rst_n`` and ``apb_rst_n`` steady through each capture. The design has no clock gate,
+so ``scan_en`` reaches only the scan flops' scan enables. While ``scan_en`` is high the collars of the eight 256x128 history macros hold the
 macro's chip enable low, so shifting cannot write the history. How the four register-file macros
 behave in shift and capture, and the history macros in capture, is not given.
 
