@@ -91,6 +91,7 @@ module lzd
   lzd_in_buf u_in_buf (
     .clk(core_clk),
     .rst(core_rst),
+    .test_en(scan_en),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tkeep(s_axis_tkeep),
     .s_axis_tlast(s_axis_tlast),
@@ -130,6 +131,7 @@ module lzd
   lzd_parser u_parser (
     .clk(core_clk),
     .rst(core_rst),
+    .test_en(scan_en),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .in_data(in_data),
@@ -159,6 +161,7 @@ module lzd
   lzd_desc_fifo u_desc_fifo (
     .clk(core_clk),
     .rst(core_rst),
+    .test_en(scan_en),
     .desc_valid(push_valid),
     .desc_ready(push_ready),
     .desc(push_desc),
@@ -217,6 +220,7 @@ module lzd
   lzd_copy u_copy (
     .clk(core_clk),
     .rst(core_rst),
+    .test_en(scan_en),
     .desc_valid(pop_valid),
     .desc_ready(pop_ready),
     .desc(pop_desc),
@@ -263,6 +267,7 @@ module lzd
   lzd_merge u_merge (
     .clk(core_clk),
     .rst(core_rst),
+    .test_en(scan_en),
     .lit_valid(lit_valid),
     .lit_ready(lit_ready),
     .lit_set(lit_set),
@@ -335,6 +340,7 @@ module lzd
   lzd_drain u_drain (
     .clk(core_clk),
     .rst(core_rst),
+    .test_en(scan_en),
     .bist_mode(bist_mode),
     .blk_valid(blk_valid),
     .blk_ready(blk_ready),
@@ -390,6 +396,7 @@ module lzd
   lzd_bist u_bist (
     .clk(core_clk),
     .rst(core_rst),
+    .test_en(scan_en),
     .dec_idle(dec_idle),
     .apb_start(apb_bist_start),
     .tap_start_req(tap_start_req),
@@ -450,6 +457,7 @@ module lzd
   lzd_regs u_regs (
     .clk(core_clk),
     .rst(core_rst),
+    .test_en(scan_en),
     .req(reg_req),
     .addr(reg_addr),
     .write(reg_write),

@@ -3,6 +3,7 @@
 module lzd_bist (
   input  logic clk,
   input  logic rst,
+  input  logic test_en,
   input  logic dec_idle,
   input  logic apb_start,
   input  logic tap_start_req,

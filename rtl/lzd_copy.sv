@@ -3,6 +3,7 @@
 module lzd_copy (
   input  logic clk,
   input  logic rst,
+  input  logic test_en,
   input  logic desc_valid,
   output logic desc_ready,
   input  lzd_pkg::desc_t desc,
@@ -542,6 +543,7 @@ module lzd_copy (
   lzd_replay u_replay (
     .clk(clk),
     .rst(rst),
+    .test_en(test_en),
     .free_valid(free_valid),
     .free_slot(free_slot),
     .free_pair_valid(free_pair_valid),

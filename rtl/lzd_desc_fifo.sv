@@ -5,6 +5,7 @@ module lzd_desc_fifo
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_en,
 
   input  logic desc_valid,
   output logic desc_ready,
@@ -111,6 +112,7 @@ module lzd_desc_fifo
   lzd_sram_rf128x64 u_ram0 (
     .clk(clk),
     .rst(rst),
+    .test_en(test_en),
     .wen(write_enable[0]),
     .waddr(write_row),
     .wdata(write_data),
@@ -130,6 +132,7 @@ module lzd_desc_fifo
   lzd_sram_rf128x64 u_ram1 (
     .clk(clk),
     .rst(rst),
+    .test_en(test_en),
     .wen(write_enable[1]),
     .waddr(write_row),
     .wdata(write_data),

@@ -3,6 +3,7 @@
 module lzd_drain (
   input  logic clk,
   input  logic rst,
+  input  logic test_en,
   input  logic bist_mode,
   input  logic blk_valid,
   output logic blk_ready,

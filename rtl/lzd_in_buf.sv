@@ -5,6 +5,7 @@ module lzd_in_buf
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_en,
   input  logic hold,
 
   input  logic [127:0] s_axis_tdata,
@@ -145,6 +146,7 @@ module lzd_in_buf
   lzd_sram_rf64x64 u_ram0 (
     .clk(clk),
     .rst(rst),
+    .test_en(test_en),
     .wen(beat_valid),
     .waddr(beat_addr),
     .wdata(beat_data[63:0]),
@@ -164,6 +166,7 @@ module lzd_in_buf
   lzd_sram_rf64x64 u_ram1 (
     .clk(clk),
     .rst(rst),
+    .test_en(test_en),
     .wen(beat_valid),
     .waddr(beat_addr),
     .wdata(beat_data[127:64]),

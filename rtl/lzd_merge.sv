@@ -3,6 +3,7 @@
 module lzd_merge (
   input  logic clk,
   input  logic rst,
+  input  logic test_en,
   input  logic lit_valid,
   output logic lit_ready,
   input  logic lit_set,

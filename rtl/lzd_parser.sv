@@ -5,6 +5,7 @@ module lzd_parser
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_en,
 
   input  logic in_valid,
   output logic in_ready,

@@ -3,6 +3,7 @@
 module lzd_regs (
   input  logic clk,
   input  logic rst,
+  input  logic test_en,
   input  logic req,
   input  logic [11:0] addr,
   input  logic write,

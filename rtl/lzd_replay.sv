@@ -3,6 +3,7 @@
 module lzd_replay (
   input  logic clk,
   input  logic rst,
+  input  logic test_en,
   output logic free_valid,
   output logic [3:0] free_slot,
   output logic free_pair_valid,

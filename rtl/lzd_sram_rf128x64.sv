@@ -3,6 +3,7 @@
 module lzd_sram_rf128x64 (
   input  logic clk,
   input  logic rst,
+  input  logic test_en,
   input  logic wen,
   input  logic [6:0] waddr,
   input  logic [63:0] wdata,
