@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Static IR drop at the higher of decode and scan shift power."""
+"""Power by group in decode, idle and scan shift, and static IR drop at the higher of decode and shift."""
 
 import argparse
 import concurrent.futures
@@ -32,24 +32,50 @@ CORPUS_FILES = ("index.memh", "blocks.memh", "decoded.memh")
 # Requirement figures for a macro that is accessed in every cycle of sustained decode
 DECODE_MACRO_WATTS = {"fakeram_256x128": 4.0e-3, "fakeregfile_128x64": 1.5e-3, "fakeregfile_64x64": 1.5e-3}
 
+# The grid is judged at decode and shift power, and idle power is only reported
+IR_MODES = ("decode", "shift")
+IDLE_LEAST_CYCLES = 2000
+IDLE_HARNESS = [os.path.join("check", "power_idle_tb.sv")]
+
 MODES = {
     "decode": {
         "label": "sustained decode",
         "sdc": os.path.join(ROOT, "constraints", "lzd_func.sdc"),
         "top": "power_decode_tb",
+        "scope": "power_decode_tb/bench/dut",
         "harness": [os.path.join("rtl", "lzd_pkg.sv"), os.path.join("tb", "lzd_tb.sv"),
                     os.path.join("check", "power_decode_tb.sv")],
         "period_ps": 1000,
+    },
+    "idle_reset": {
+        "label": "idle after reset",
+        "sdc": os.path.join(ROOT, "constraints", "lzd_func.sdc"),
+        "top": "power_idle_tb",
+        "scope": "power_idle_tb/dut",
+        "harness": IDLE_HARNESS,
+        "period_ps": 1000,
+        "window": "reset",
+    },
+    "idle_drained": {
+        "label": "idle after a block",
+        "sdc": os.path.join(ROOT, "constraints", "lzd_func.sdc"),
+        "top": "power_idle_tb",
+        "scope": "power_idle_tb/dut",
+        "harness": IDLE_HARNESS,
+        "period_ps": 1000,
+        "window": "drained",
     },
     "shift": {
         "label": "scan shift",
         "sdc": os.path.join(ROOT, "constraints", "lzd_scan_shift.sdc"),
         "top": "power_shift_tb",
+        "scope": "power_shift_tb/bench/dut",
         "harness": [os.path.join("check", "check_tap.sv"), os.path.join("check", "scan_shift_tb.sv"),
                     os.path.join("check", "power_shift_tb.sv")],
         "period_ps": 10000,
     },
 }
+IDLE_MODES = [mode for mode in MODES if mode.startswith("idle_")]
 
 
 class CheckError(Exception):
@@ -194,11 +220,68 @@ def judge_shift(text, code):
     return {"start_ps": start, "end_ps": end, "cycles": cycles}
 
 
+def judge_idle(text, code, mode):
+    failures = []
+    if code != 0:
+        failures.append(f"the simulator exited with {code}")
+    failures += re.findall(r"^POWER idle FAIL (.*)$", text, re.M)
+    verdict = re.search(r"^POWER idle (PASS|FAIL)$", text, re.M)
+    if not verdict:
+        failures.append("the harness gave no verdict")
+
+    # Every window must be idle in every cycle, the dumped one and the other
+    dumped = None
+    for name in ("reset", "drained"):
+        where = MODES[f"idle_{name}"]["label"][len("idle "):]
+        match = re.search(rf"^POWER idle {name} window start (\d+) ps end (\d+) ps cycles (\d+) "
+                          r"sampled (\d+)( dumped)?$", text, re.M)
+        traffic = re.search(rf"^POWER idle {name} input valid (\d+) beats (\d+) output valid (\d+) beats (\d+) "
+                            r"tms changes (\d+)$", text, re.M)
+        if not match or not traffic:
+            failures.append(f"no report of the window {where}")
+            continue
+        start, end, cycles, sampled = (int(group) for group in match.groups()[:4])
+        counts = dict(zip(("input valid cycles", "input beats", "output valid cycles", "output beats",
+                           "tms changes"), (int(group) for group in traffic.groups())))
+        busy = [f"{value} {key}" for key, value in counts.items() if value]
+        if sampled != cycles:
+            busy.append(f"{sampled} of {cycles} cycles sampled")
+        if busy:
+            failures.append(f"the window {where} was not idle: " + ", ".join(busy))
+        if cycles < IDLE_LEAST_CYCLES:
+            failures.append(f"the window {where} has {cycles} cycles, fewer than {IDLE_LEAST_CYCLES}")
+        if match.group(5):
+            if name != MODES[mode]["window"]:
+                failures.append(f"the window {where} was dumped")
+            dumped = {"start_ps": start, "end_ps": end, "cycles": cycles,
+                      **{key.replace(" ", "_"): value for key, value in counts.items()}}
+    block = re.search(r"^POWER idle block of (\d+) input beats decoded to (\d+) output beats of (\d+) bytes "
+                      r"with (\d+) mismatches in (\d+) cycles$", text, re.M)
+    if not block:
+        failures.append("no report of the decoded block")
+    if verdict and verdict.group(1) == "FAIL" and not failures:
+        failures.append("the harness failed")
+    if failures:
+        raise CheckError(f"{MODES[mode]['label']} simulation: " + "; ".join(failures))
+    if dumped is None:
+        raise CheckError(f"{MODES[mode]['label']} simulation: no window was dumped")
+    if dumped["end_ps"] - dumped["start_ps"] != dumped["cycles"] * MODES[mode]["period_ps"]:
+        raise CheckError(f"the window {MODES[mode]['label']} runs from {dumped['start_ps']} to {dumped['end_ps']} "
+                         f"ps, not {dumped['cycles']} periods of {MODES[mode]['period_ps']} ps")
+    dumped["block_output_bytes"] = int(block.group(3))
+    say(f"{MODES[mode]['label']}: window of {dumped['cycles']} core_clk cycles from {dumped['start_ps'] / 1000:.1f} "
+        f"ns; no stream valid, no beat and no TAP move in any cycle of either window; the block between them "
+        f"decoded to {block.group(3)} bytes in {block.group(5)} cycles")
+    return dumped
+
+
 def simulate_mode(mode, arguments, plusargs, extra_files):
     files, gates = simulate.design_files(arguments.netlist, arguments.kit_cells)
     files = files + extra_files + MODES[mode]["harness"]
     log = os.path.join(arguments.out, f"{mode}_sim.log")
     text, code = simulate.run(MODES[mode]["top"], files, plusargs, gates, log, arguments.timeout)
+    if mode in IDLE_MODES:
+        return judge_idle(text, code, mode)
     return judge_decode(text, code) if mode == "decode" else judge_shift(text, code)
 
 
@@ -352,6 +435,10 @@ def mode_power(arguments, mode, prepared, masters):
         raise CheckError(f"{mode} power: the layout tool exited with {code}: {last_error(text)}")
 
     # Check the annotation of the window
+    # The timer takes a clock gate's clock pin at the constraint's rate, not the dump's, so the two must agree.
+    mismatched = re.findall(r"^\[WARNING STA-1452\] (.*)$", text, re.M)
+    if mismatched:
+        raise CheckError(f"{mode} power: the simulated clocks differ from the constraints: {mismatched[0]}")
     annotated = re.findall(r"^Annotated (\d+) pin activities\.$", text, re.M)
     counts = re.search(rf"^power_ir: {mode} pins (\d+) ports (\d+)$", text, re.M)
     if len(annotated) != 1 or not counts:
@@ -392,17 +479,31 @@ def mode_power(arguments, mode, prepared, masters):
         for name, master in macros.items():
             powers[name] = DECODE_MACRO_WATTS[master]
     total = sum(powers.values())
+    macro_total = sum(powers[name] for name in macros)
     groups = {group: values["total"] for group, values in design.items() if group != "Total"}
-    say(f"{mode}: cells {total - sum(powers[name] for name in macros):.4g} W, macros "
-        f"{sum(powers[name] for name in macros):.4g} W "
-        f"({'requirement figures' if mode == 'decode' else 'Liberty'}), total {total:.4g} W")
-    return {"total": total, "groups": groups, "liberty_total": design["Total"]["total"],
-            "macros": sum(powers[name] for name in macros), "macros_liberty": library_macros,
+
+    # Split the standard cells by the timer's groups, which must hold every cell but the macros
+    try:
+        by_group = {"clock": groups["Clock"], "registers": groups["Sequential"], "other": groups["Combinational"]}
+    except KeyError as error:
+        raise CheckError(f"{mode} power: the power report has no group {error}")
+    cells = total - macro_total
+    tolerance = 1e-3 * design["Total"]["total"]
+    if abs(groups.get("Macro", 0.0) - library_macros) > tolerance or abs(sum(by_group.values()) - cells) > tolerance:
+        raise CheckError(f"{mode} power: the groups do not split the design at its macros: clock, register and "
+                         f"other cells add up to {sum(by_group.values()):.6g} W against {cells:.6g} W, macros "
+                         f"{groups.get('Macro', 0.0):.6g} W against {library_macros:.6g} W")
+    by_group.update(cells=cells, macros=macro_total, total=total)
+    say(f"{mode}: clock tree {1000 * by_group['clock']:.2f} mW, registers {1000 * by_group['registers']:.2f} mW, "
+        f"other cells {1000 * by_group['other']:.2f} mW, macros {1000 * macro_total:.2f} mW "
+        f"({'requirement figures' if mode == 'decode' else 'Liberty'}), total {1000 * total:.2f} mW")
+    return {"total": total, "groups": groups, "by_group": by_group, "liberty_total": design["Total"]["total"],
+            "macros": macro_total, "macros_liberty": library_macros,
             "macro_count": len(macros), "annotated_share": share, "instances": powers}
 
 
 def scope_of(mode):
-    return f"{MODES[mode]['top']}/bench/dut"
+    return MODES[mode]["scope"]
 
 
 def feed_grid(arguments):
@@ -503,30 +604,50 @@ def worst_pin(path, rail):
 
 def write_report(arguments, identity, windows, modes, higher, rails, resistances, failures):
     limit = 1000 * DROP_SHARE * SUPPLY
-    lines = ["Static IR drop", "==============", ""]
+    settle = arguments.settle_cycles
+    lines = ["Power and static IR drop", "========================", ""]
     if identity:
         lines += [f"The block was measured on ``{identity['database']}`` (SHA-256 "
                   f"``{identity['database_sha'][:16]}``) and ``{identity['netlist']}`` (SHA-256 "
                   f"``{identity['netlist_sha'][:16]}``) at commit {identity['commit']}. Each rail may drop at most "
                   f"{100 * DROP_SHARE:.0f}% of {SUPPLY} V ({limit:.1f} mV) at {POWER_MARGIN} times the higher of "
-                  "the two powers below.", ""]
+                  "decode and scan shift power.", ""]
     else:
         lines += ["The run could not be named, so nothing was measured.", ""]
-    if modes:
+    if windows:
         lines += ["Each mode's activity is a zero-delay simulation of the netlist over the window, read by the timer "
                   "at the typical corner with the extracted parasitics. In sustained decode every macro is accessed "
                   "and takes the requirement figure (4 mW for each 256x128 macro, 1.5 mW for each 1R1W register "
-                  "file). In scan shift the macros are not accessed and keep their Liberty power.", "",
+                  "file). In the idle windows the clocks run at their constraint periods, the streams, APB and TAP "
+                  "carry no traffic and the ring inputs are held at zero. There and in scan shift the macros are not "
+                  "accessed and keep their Liberty power, which charges every edge of each macro clock.", "",
                   ".. list-table::", "   :header-rows: 1", "",
-                  "   * - Mode", "     - Window", "     - Cells (mW)", "     - Macros (mW)", "     - Total (mW)"]
-        for mode, figures in modes.items():
-            window = windows[mode]
-            lines += [f"   * - {MODES[mode]['label']}",
-                      f"     - {window['cycles']} cycles from {window['start_ps'] / 1000:.1f} ns",
-                      f"     - {1000 * (figures['total'] - figures['macros']):.2f}",
-                      f"     - {1000 * figures['macros']:.2f}",
-                      f"     - {1000 * figures['total']:.2f}"]
+                  "   * - Mode", "     - Window"]
+        for mode, window in sorted(windows.items(), key=lambda item: list(MODES).index(item[0])):
+            text = f"{window['cycles']} cycles from {window['start_ps'] / 1000:.1f} ns"
+            if mode == "decode":
+                text += f", {window['output_bytes']} bytes out"
+            elif mode == "idle_drained":
+                text += f", {settle} cycles after a {window['block_output_bytes']}-byte frame left"
+            elif mode == "idle_reset":
+                text += f", {settle} cycles after reset"
+            lines += [f"   * - {MODES[mode]['label'].capitalize()}", f"     - {text}"]
         lines.append("")
+        if any(mode in windows for mode in IDLE_MODES):
+            lines += ["No stream was valid and no beat passed in any cycle of either idle window.", ""]
+    if modes:
+        shown_modes = [mode for mode in MODES if mode in modes]
+        rows = (("clock", "Clock tree"), ("registers", "Registers"), ("other", "Other cells"),
+                ("cells", "Standard cells"), ("macros", "Macros"), ("total", "Total"))
+        lines += [".. list-table:: Power by group (mW)", "   :header-rows: 1", "", "   * - Group"]
+        lines += [f"     - {MODES[mode]['label'].capitalize()}" for mode in shown_modes]
+        for key, label in rows:
+            lines.append(f"   * - {label}")
+            lines += [f"     - {1000 * modes[mode]['by_group'][key]:.2f}" for mode in shown_modes]
+        lines += ["", "The clock tree, register and other-cell groups are the timer's Clock, Sequential and "
+                  "Combinational groups. The macros of sustained decode are given at the requirement figures, "
+                  "and their Liberty power there was "
+                  + (f"{1000 * modes['decode']['macros_liberty']:.2f} mW." if "decode" in modes else "not read."), ""]
     if higher:
         lines += [f"{MODES[higher]['label'].capitalize()} is the higher, so each instance takes {POWER_MARGIN} times "
                   f"its power in that mode ({1000 * POWER_MARGIN * modes[higher]['total']:.2f} mW in all). Each rail "
@@ -569,6 +690,9 @@ def main():
     parser.add_argument("--decode-cycles", type=int, default=5000)
     parser.add_argument("--settle-cycles", type=int, default=200)
     parser.add_argument("--shift-cycles", type=int, default=1000)
+    parser.add_argument("--idle-cycles", type=int, default=IDLE_LEAST_CYCLES)
+    parser.add_argument("--idle-bad-cycle", type=int,
+                        help="send one input beat in this cycle of each idle window, which must fail")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=2, help="layout sessions side by side")
     parser.add_argument("--least-annotated", type=float, default=0.95)
@@ -619,6 +743,23 @@ def main():
         netlist = nl.read_netlist(arguments.netlist)
         masters = {name: instance.cell for name, instance in netlist.instances.items()}
         aliases = pin_aliases(netlist)
+        raw = {mode: os.path.join(arguments.out, f"{mode}_raw.vcd") for mode in MODES}
+        for path in raw.values():
+            if os.path.exists(path):
+                os.remove(path)
+
+        # Simulate the idle windows first, which need no chains and fail fast on a busy window
+        # Each run makes and checks both windows and dumps one of them.
+        simulate.build_kit_cells(arguments.kit_cells)
+        say(f"simulating two idle windows of {arguments.idle_cycles} cycles, after reset and after a block")
+        for mode in IDLE_MODES:
+            plusargs = [f"+power_vcd={raw[mode]}", f"+power_window={MODES[mode]['window']}",
+                        f"+power_settle={arguments.settle_cycles}", f"+power_cycles={arguments.idle_cycles}"]
+            if arguments.idle_bad_cycle is not None:
+                plusargs.append(f"+power_bad_cycle={arguments.idle_bad_cycle}")
+            windows[mode] = simulate_mode(mode, arguments, plusargs, [])
+
+        # Read the chains
         if arguments.chains:
             with open(arguments.chains) as handle:
                 description = json.load(handle)
@@ -632,17 +773,12 @@ def main():
             description = trace_chains(netlist, arguments)
         fill = max(chain["length"] for chain in description["chains"])
 
-        # Simulate both windows
-        simulate.build_kit_cells(arguments.kit_cells)
+        # Simulate the shift and decode windows
         vectors, states, check_cycles, flop_list = shift_plan(description, arguments.seed, fill,
                                                               arguments.shift_cycles)
         plan_folder = os.path.join(arguments.out, "shift_plan")
         vector_file, state_file, plan_file = scan_shift.write_plan(plan_folder, vectors, states, check_cycles,
                                                                    flop_list)
-        raw = {mode: os.path.join(arguments.out, f"{mode}_raw.vcd") for mode in MODES}
-        for path in raw.values():
-            if os.path.exists(path):
-                os.remove(path)
         say(f"simulating {arguments.shift_cycles} shift cycles after a fill of {fill}, then "
             f"{arguments.decode_cycles} cycles of sustained decode")
         plusargs = {
@@ -676,10 +812,10 @@ def main():
                 raise CheckError("; ".join(errors))
         for path in prepared.values():
             os.remove(path)
-        higher = max(MODES, key=lambda mode: modes[mode]["total"])
+        higher = max(IR_MODES, key=lambda mode: modes[mode]["total"])
         powers = modes[higher]["instances"]
-        say(f"decode {1000 * modes['decode']['total']:.2f} mW, shift {1000 * modes['shift']['total']:.2f} mW: "
-            f"{MODES[higher]['label']} is the higher")
+        say(", ".join(f"{mode} {1000 * modes[mode]['total']:.2f} mW" for mode in MODES)
+            + f": {MODES[higher]['label']} is the higher of decode and shift")
 
         # Drop of each rail at the margin over the higher mode
         say(f"solving both rails at {POWER_MARGIN} x {1000 * modes[higher]['total']:.2f} mW = "
