@@ -71,8 +71,7 @@ it out while the next block decodes into the other set.
    * - Wrappers
      - ``lzd_sram_sp256x128``, ``lzd_sram_rf128x64``, ``lzd_sram_rf64x64``, ``lzd_clock_gate``,
        ``lzd_sync``, ``lzd_reset_sync``
-     - macros with their BIST collars, a clock gate (listed but not instantiated: this release
-       gates no clock), two-flop synchronizers
+     - macros with their BIST collars, the clock gate, two-flop synchronizers
 
 The number of copy byte lanes is the package parameter ``COPY_LANES``. The throughput target
 scales with it: 24 bytes a cycle at 32 lanes.
@@ -510,6 +509,203 @@ the synchronizer, because synthesis merged a written selector into the registers
 and case analysis on ``test_mode`` then no longer cut the raw resets from the registers in the
 mission modes.
 
+Clock gating
+~~~~~~~~~~~~
+
+Register groups on ``core_clk`` that load in only some cycles are clocked through clock gates, and
+every idle macro is kept from seeing a clock edge. Each gate is an ``lzd_clock_gate``, the kit's
+latch-based integrated clock gate (ICGx1). Its enable is latched while the clock is low, and its
+test enable is ``scan_en``, so that shift opens every gate and capture tests the functional
+enables. A gated register has no feedback multiplexer where the gate's enable is exactly its load
+condition. Where only part of a group loads in a cycle, as with the byte enables of a merge entry,
+the inner multiplexer stays and the gate saves the clock of the whole group in every other cycle.
+A group with a synchronous reset has ``rst`` in its gate's enable, so reset still acts.
+
+.. list-table:: Gated groups
+   :header-rows: 1
+   :widths: 16 30 30 8 8
+
+   * - Unit
+     - Group
+     - Enable
+     - Gates
+     - Flops each
+   * - Merge buffer
+     - entry (data, mask, full, set, row, shared)
+     - a copy or literal write selects the entry
+     - 32
+     - 155
+   * -
+     - literal stage
+     - a literal is accepted
+     - 1
+     - 609
+   * -
+     - flush register of a bank
+     - a full entry is moved to the flush register
+     - 4
+     - 145
+   * -
+     - lookup result of a bank
+     - a lookup, the cycle after one, or reset
+     - 4
+     - 144
+   * - History
+     - copy read data of a bank
+     - a copy read of the bank in the cycle before
+     - 4
+     - 128
+   * -
+     - drain read data of a bank
+     - a drain read of the bank in the cycle before
+     - 4
+     - 128
+   * - Drain
+     - skid entry
+     - the entry is written or shifted
+     - 3
+     - 267
+   * -
+     - output data
+     - a beat is loaded into the port register
+     - 1
+     - 256
+   * -
+     - frame record, row pair
+     - a frame is accepted, a row pair is issued
+     - 3
+     - 16 to 20
+   * - Copy engine
+     - descriptor queue entry
+     - the entry is written or shifted
+     - 3
+     - 49
+   * -
+     - candidate, next, active and spare copy
+     - each register's load
+     - 4
+     - 108 to 122
+   * -
+     - read row, lookup row
+     - a read is issued, a lookup is made
+     - 2
+     - 32
+   * -
+     - piece stages 2 to 5
+     - the piece is issued, or valid in the stage before
+     - 8
+     - 35 to 157
+   * -
+     - pattern, write data and row
+     - a period is read, a write leaves stage 5
+     - 2
+     - 128, 544
+   * -
+     - write mask
+     - a write, the cycle after one, or reset
+     - 1
+     - 64
+   * - Replay table
+     - slot (set, destination, ends, start)
+     - the slot is allocated
+     - 16
+     - 58
+   * -
+     - wait flags, age matrix
+     - a copy is parked, a slot is allocated
+     - 2
+     - 80, 120
+   * - Input buffer
+     - beat register
+     - a beat is accepted
+     - 1
+     - 151
+   * -
+     - side bytes, four entries a gate
+     - a beat writes one of the four entries
+     - 16
+     - 24
+   * -
+     - read queue entry
+     - a read lands in the entry
+     - 3
+     - 134
+   * - Parser
+     - window slot
+     - a word is loaded into the slot
+     - 4
+     - 128
+   * -
+     - step, literal, check and output registers
+     - the stage takes a new value
+     - 4
+     - 55 to 204
+   * -
+     - destination and match length
+     - a sequence is extracted, or reset
+     - 1
+     - 31
+   * - Descriptor queue
+     - write register, read queue entry
+     - a push, a read landing in the entry
+     - 4
+     - 64 to 71
+   * - BIST engine
+     - March state, status
+     - BIST runs, starts or ends, or reset
+     - 2
+     - 16, 112
+   * - Register file
+     - read data, counters
+     - an access, the counter's event or clear, or reset
+     - 4
+     - 32 to 33
+   * - Macro wrappers
+     - BIST collar
+     - BIST mode, or the cycle after it
+     - 12
+     - 14 to 19
+   * -
+     - macro clock (256x128 ``clk``, register files' ``wclk`` and ``rclk``)
+     - the macro's chip, write or read enable
+     - 16
+     - macro
+
+That makes 161 gates, 145 of them in front of about 14,600 flops and 16 in front of the 12
+macros. The smallest group worth a gate is 16 flops, whose clock-pin power is about that of the
+gate itself; the BIST collars of 14 to 19 flops are gated too, because outside BIST they would
+otherwise be clocked in every cycle of the block's life for nothing.
+
+These registers stay on the free clock:
+
+- the ring's 1,152 flops, which keep their exact two-cycle latency and are clocked in every cycle;
+- valid bits, counters, state machines, pointers and every other register with a reset that
+  forms a group of fewer than 16 flops, and the parser's remaining-literal count, whose load
+  condition is the deepest enable of the parser;
+- the synchronizers and the reset synchronizer;
+- the APB front end's 59 flops on ``apb_clk`` at 10 ns and the TAP's 243 flops on ``tck``, whose
+  clock power is below 0.1 mW.
+
+Most gated registers take the same value in every cycle as without the gate. These may hold an
+older value in cycles where nothing reads them: the literal stage and the copy engine's piece
+stages, rows and write data while their valid bits are clear, the descriptor queue entries while
+empty, the drain read data of the history, the BIST collar registers outside BIST, and a merge
+entry's full flag before the entry is first written. One of them shows at a port:
+``m_axis_tdata`` holds the last beat's data while ``m_axis_tvalid`` is low.
+
+An idle macro would otherwise be the block's largest load on the clock. The macro models charge
+every clock edge whether or not the macro is accessed (44.59 mW of the 70.00 mW that the block
+drew idle after reset without gates, run record *Power baseline of release 1.0*), and a gate on
+the macro's own enable removes that power in every cycle without an access. In BIST the enable is
+the BIST operation, so the March test reaches every macro as before. The macro gates sit on the
+macros' clock pins, and the tree reaches them one level above its leaf buffers, as it reached the
+macros before.
+
+Each gate's enable is timed as a clock-gating setup and hold check in every mode. The gate sees
+the clock earlier than the flops behind it, by its own delay and that of the tree below it, so an
+enable has that much less time than a register's data input. The clock trees are built through
+the gates, and the tree builder balances the gated branches against the free ones.
+
 Modes
 -----
 
@@ -553,9 +749,8 @@ chains whose lengths are within 2% of each other. TAP flops are not scanned, sin
 up the test. Chains are ordered by placement after the first global placement, with a lockup
 latch wherever a chain passes from one clock to another. A synchronizer's first stage shifts only
 into its own second stage, so no chain ends on a first stage and no lockup latch follows one.
-The design has no clock gate: ``lzd_clock_gate`` is in the file list but is not instantiated, and
-every register is clocked in every cycle, a load-enabled one through a feedback multiplexer.
-``scan_en`` therefore reaches only the scan enables of the scan flops.
+Every clock gate takes ``scan_en`` on its test enable, so all gates are open in shift, and in
+capture each gate follows its functional enable.
 
 BIST runs March C- on all 12 macros at once. Each macro reports pass or fail and its first
 failing address, readable over APB and in the TAP's ``BIST_STATUS``. The start rules are given in
