@@ -55,6 +55,10 @@ module lzd_bist (
   logic toggle_pending_q;
   logic [5:0] toggle_wait_q;
   logic toggle_flip;
+  logic march_load;
+  logic march_clock;
+  logic status_load;
+  logic status_clock;
 
   // Detect the rising edge of the TAP request
   // The synchronizer is not reset, so a request left high across a core reset is acknowledged but
@@ -78,12 +82,18 @@ module lzd_bist (
   assign accept = start && dec_idle && !status_running;
   assign refuse = start && !accept;
 
+  // Gate the March registers outside a run
+  // Open on start rather than accept, because accept waits on dec_idle from every unit. A refused
+  // start then opens the gate for one cycle without a load.
+  assign march_load = rst || start || bist_mode;
+  lzd_clock_gate u_march_gate (.clk(clk), .en(march_load), .test_en(test_en), .gclk(march_clock));
+
   // Step through the March elements
   assign two_ops = element_q != 3'd0 && element_q != LAST_ELEMENT;
   assign descending = element_q == 3'd3 || element_q == 3'd4;
   assign element_end = (two_ops ? phase_q : 1'b1) && bist_addr == (descending ? 8'd0 : 8'd255);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge march_clock) begin
     if (rst) begin
       bist_valid <= 1'b0;
       element_q <= '0;
@@ -113,7 +123,7 @@ module lzd_bist (
   // Wait for the collars after the last read
   assign finish = settling_q && settle_q == SETTLE;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge march_clock) begin
     if (rst) begin
       settling_q <= 1'b0;
       settle_q <= '0;
@@ -143,29 +153,37 @@ module lzd_bist (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      status_refused <= 1'b0;
+    end else begin
+      status_refused <= refused_next;
+    end
+  end
+
+  // Gate the run status on a start or the finish
+  assign status_load = rst || start || finish;
+  lzd_clock_gate u_status_gate (.clk(clk), .en(status_load), .test_en(test_en), .gclk(status_clock));
+
+  always_ff @(posedge status_clock) begin
+    if (rst) begin
       status_running <= 1'b0;
       status_done <= 1'b0;
       status_pass <= 1'b0;
-      status_refused <= 1'b0;
       status_source <= 1'b0;
       status_fail <= '0;
       status_fail_addr <= '0;
-    end else begin
-      status_refused <= refused_next;
-      if (accept) begin
-        status_running <= 1'b1;
-        status_done <= 1'b0;
-        status_pass <= 1'b0;
-        status_source <= tap_start && !apb_start;
-        status_fail <= '0;
-        status_fail_addr <= '0;
-      end else if (finish) begin
-        status_running <= 1'b0;
-        status_done <= 1'b1;
-        status_pass <= macro_fail == '0;
-        status_fail <= macro_fail;
-        status_fail_addr <= macro_fail_addr;
-      end
+    end else if (accept) begin
+      status_running <= 1'b1;
+      status_done <= 1'b0;
+      status_pass <= 1'b0;
+      status_source <= tap_start && !apb_start;
+      status_fail <= '0;
+      status_fail_addr <= '0;
+    end else if (finish) begin
+      status_running <= 1'b0;
+      status_done <= 1'b1;
+      status_pass <= macro_fail == '0;
+      status_fail <= macro_fail;
+      status_fail_addr <= macro_fail_addr;
     end
   end
 

@@ -75,12 +75,16 @@ module lzd_copy (
   } chunk_info_t;
 
   // Descriptor queue
-  // The spare bits and the top bits of offset and length are never set for a match.
+  // The spare bits and the top bits of offset and length are never set for a match. Each entry has
+  // its own clock gate, which lint reports as several drivers.
   /* verilator lint_off UNUSEDSIGNAL */
+  /* verilator lint_off MULTIDRIVEN */
   lzd_pkg::desc_t [QUEUE_DEPTH-1:0] queue_desc;
+  /* verilator lint_on MULTIDRIVEN */
   /* verilator lint_on UNUSEDSIGNAL */
   logic [QUEUE_DEPTH-1:0] queue_valid;
   logic [QUEUE_DEPTH-1:0] queue_kept;
+  logic [QUEUE_DEPTH-1:0] queue_load;
   lzd_pkg::desc_t [QUEUE_DEPTH-1:0] queue_shifted;
   logic [1:0] queue_pop;
   logic push;
@@ -122,6 +126,7 @@ module lzd_copy (
   logic cand_hold;
   logic cand_park;
   logic cand_load;
+  logic cand_fill;
   logic load_retry;
   logic load_next;
   logic load_new;
@@ -143,6 +148,7 @@ module lzd_copy (
   logic next_go;
   logic next_shift;
   logic next_load;
+  logic next_fill;
   logic next_from_head;
   logic next_from_second;
 
@@ -168,6 +174,7 @@ module lzd_copy (
   logic act_valid;
   chunk_state_t act;
   chunk_state_t act_next;
+  logic act_load;
   logic spare_valid;
   chunk_state_t spare;
   logic act_oldest;
@@ -217,22 +224,25 @@ module lzd_copy (
   logic [13:0] after_limit;
 
   // Pipeline, piece 0 is the active copy's and piece 1 the second
+  // Each piece has its own clock gate, which lint reports as several drivers.
   logic [1:0] r2_valid;
+  logic [1:0] r3_valid;
+  logic [1:0] r4_valid;
+  logic [1:0] r5_valid;
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0][3:0] r2_slot;
   logic [1:0] r2_last;
   logic [1:0][5:0] r2_src;
   chunk_info_t [1:0] r2;
-  logic [1:0] r3_valid;
   logic [1:0][3:0] r3_slot;
   logic [1:0] r3_last;
   logic [1:0][5:0] r3_src;
   chunk_info_t [1:0] r3;
-  logic [1:0] r4_valid;
   logic [1:0][5:0] r4_src;
   chunk_info_t [1:0] r4;
-  logic [1:0] r5_valid;
   chunk_info_t [1:0] r5;
   logic [1:0][LANE_BITS-1:0] r5_lanes;
+  /* verilator lint_on MULTIDRIVEN */
   logic [LANE_BITS-1:0] pattern;
   logic r6_valid;
   logic r6_set;
@@ -244,6 +254,8 @@ module lzd_copy (
   logic [1:0][63:0] dest_mask;
   logic [3:0][7:0] piece_row_a;
   logic [3:0][7:0] piece_row_b;
+  logic [3:0] first_writes;
+  logic [3:0] second_writes;
 
   // Block end
   logic end_valid;
@@ -356,8 +368,19 @@ module lzd_copy (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load an entry on a shift or a push
+  // An entry that stays empty keeps its old descriptor, which nothing reads.
+  always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_load[i] = queue_kept[i] ? (queue_pop != 2'd0) : (push && ((i == 0) || queue_kept[i - 1]));
+    end
+  end
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    logic entry_clock;
+    lzd_clock_gate u_entry_gate (.clk(clk), .en(queue_load[i]), .test_en(test_en), .gclk(entry_clock));
+
+    always_ff @(posedge entry_clock) begin
       if (queue_kept[i]) begin
         queue_desc[i] <= queue_shifted[i];
       end else begin
@@ -508,32 +531,53 @@ module lzd_copy (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the candidate clock
+  logic cand_clock;
+  assign cand_fill = load_retry || load_next || load_new;
+  lzd_clock_gate u_cand_gate (.clk(clk), .en(cand_fill), .test_en(test_en), .gclk(cand_clock));
+
+  always_ff @(posedge cand_clock) begin
     if (load_retry) begin
       cand_init <= start_copy(retry_slot, retry_set, retry_dest, retry_dest_end, retry_start);
       cand_src_end <= retry_src_end;
-      cand_cleared <= retry_cleared;
     end else if (load_next) begin
       cand_init <= next_init;
       cand_src_end <= next_src_end;
-      cand_cleared <= next_pass;
-    end else if (load_new) begin
+    end else begin
       cand_init <= start_copy(free_slot, queue_desc[0].set, head_dest, head_dest_end, head_start);
       cand_src_end <= head_src_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_retry) begin
+      cand_cleared <= retry_cleared;
+    end else if (load_next) begin
+      cand_cleared <= next_pass;
+    end else if (load_new) begin
       cand_cleared <= 1'b0;
     end else if (cand_hold) begin
       cand_cleared <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the next candidate clock
+  logic next_clock;
+  assign next_fill = next_from_head || next_from_second;
+  lzd_clock_gate u_next_gate (.clk(clk), .en(next_fill), .test_en(test_en), .gclk(next_clock));
+
+  always_ff @(posedge next_clock) begin
     if (next_from_head) begin
       next_init <= start_copy(free_slot, queue_desc[0].set, head_dest, head_dest_end, head_start);
       next_src_end <= head_src_end;
-      next_cleared <= 1'b0;
-    end else if (next_from_second) begin
+    end else begin
       next_init <= start_copy(free_second_slot, queue_desc[1].set, second_dest, second_dest_end, second_start);
       next_src_end <= second_src_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_fill) begin
       next_cleared <= 1'b0;
     end else begin
       next_cleared <= next_pass;
@@ -554,7 +598,7 @@ module lzd_copy (
     .alloc_dest_end(head_dest_end),
     .alloc_start(head_start),
     .alloc_src_end(head_src_end),
-    .alloc_next(next_from_head || next_from_second),
+    .alloc_next(next_fill),
     .alloc_next_set(next_from_second ? queue_desc[1].set : queue_desc[0].set),
     .alloc_next_dest(next_from_second ? second_dest : head_dest),
     .alloc_next_dest_end(next_from_second ? second_dest_end : head_dest_end),
@@ -655,8 +699,12 @@ module lzd_copy (
     end
   end
 
+  // Load the active copy
+  // A second piece is issued only with cand_go, so the enable leaves out second_issue and its
+  // bank checks to shorten the gate's path.
+  assign act_load = cand_go || (issue && !act.last) || (act_free && spare_valid);
+
   always_comb begin
-    act_next = act;
     if (swap) begin
       act_next = cand_init;
     end else if (issue && !act.last) begin
@@ -667,7 +715,7 @@ module lzd_copy (
       act_next = cand_after;
     end else if (next_go) begin
       act_next = next_init;
-    end else if (cand_go) begin
+    end else begin
       act_next = cand_init;
     end
   end
@@ -704,13 +752,21 @@ module lzd_copy (
     end
   end
 
-  // A preempted short copy reads its period again, because the pattern register is reused.
-  always_ff @(posedge clk) begin
+  logic act_clock;
+  lzd_clock_gate u_act_gate (.clk(clk), .en(act_load), .test_en(test_en), .gclk(act_clock));
+
+  always_ff @(posedge act_clock) begin
     act <= act_next;
-    if (swap) begin
-      spare <= act;
-      spare.reuse <= 1'b0;
-    end
+  end
+
+  // Keep the preempted copy
+  // A preempted short copy reads its period again, because the pattern register is reused.
+  logic spare_clock;
+  lzd_clock_gate u_spare_gate (.clk(clk), .en(swap), .test_en(test_en), .gclk(spare_clock));
+
+  always_ff @(posedge spare_clock) begin
+    spare <= act;
+    spare.reuse <= 1'b0;
   end
 
   // Stage 2 requests the source words from the banks
@@ -734,12 +790,30 @@ module lzd_copy (
   always_ff @(posedge clk) begin
     rd_set <= act_valid ? act.set : cand_set;
     for (int b = 0; b < 4; b++) begin
-      rd_row[b] <= first_read_banks[b] ? read_row[b] : second_read_row[b];
       reserve_young[b] <= (!first_write_banks[b] || !act_oldest) && !(second_issue && second_write_banks[b] && !second_young);
     end
-    r2_slot <= {cand_slot, act.slot};
-    r2_last <= {second_last, act.last};
-    r2_src <= {cand_start[5:0], act.src[5:0]};
+  end
+
+  // Load the read rows on an issue
+  logic row_load;
+  logic row_clock;
+  assign row_load = issue || second_issue;
+  lzd_clock_gate u_row_gate (.clk(clk), .en(row_load), .test_en(test_en), .gclk(row_clock));
+
+  always_ff @(posedge row_clock) begin
+    for (int b = 0; b < 4; b++) begin
+      rd_row[b] <= first_read_banks[b] ? read_row[b] : second_read_row[b];
+    end
+  end
+
+  // Load each piece on its issue
+  logic first_clock;
+  lzd_clock_gate u_first_gate (.clk(clk), .en(issue), .test_en(test_en), .gclk(first_clock));
+
+  always_ff @(posedge first_clock) begin
+    r2_slot[0] <= act.slot;
+    r2_last[0] <= act.last;
+    r2_src[0] <= act.src[5:0];
     r2[0].set <= act.set;
     r2[0].young <= !act_oldest;
     r2[0].read <= !act.reuse;
@@ -747,6 +821,15 @@ module lzd_copy (
     r2[0].count <= act.count;
     r2[0].short_period <= act.short_period;
     r2[0].offset <= act.offset;
+  end
+
+  logic second_clock;
+  lzd_clock_gate u_second_gate (.clk(clk), .en(second_issue), .test_en(test_en), .gclk(second_clock));
+
+  always_ff @(posedge second_clock) begin
+    r2_slot[1] <= cand_slot;
+    r2_last[1] <= second_last;
+    r2_src[1] <= cand_start[5:0];
     r2[1].set <= cand_set;
     r2[1].young <= second_young;
     r2[1].read <= 1'b1;
@@ -767,12 +850,29 @@ module lzd_copy (
     end
   end
 
+  for (genvar p = 0; p < 2; p++) begin : g_stage3
+    logic piece_clock;
+    lzd_clock_gate u_piece_gate (.clk(clk), .en(r2_valid[p]), .test_en(test_en), .gclk(piece_clock));
+
+    always_ff @(posedge piece_clock) begin
+      r3[p] <= r2[p];
+      r3_slot[p] <= r2_slot[p];
+      r3_last[p] <= r2_last[p];
+      r3_src[p] <= r2_src[p];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    r3 <= r2;
-    r3_slot <= r2_slot;
-    r3_last <= r2_last;
-    r3_src <= r2_src;
     lk_set <= rd_set;
+  end
+
+  // Load the lookup rows after a read or a kept word
+  logic lookup_load;
+  logic lookup_clock;
+  assign lookup_load = (rd_en | rd_hold) != 4'b0000;
+  lzd_clock_gate u_lookup_gate (.clk(clk), .en(lookup_load), .test_en(test_en), .gclk(lookup_clock));
+
+  always_ff @(posedge lookup_clock) begin
     lk_row <= rd_row;
   end
 
@@ -792,9 +892,14 @@ module lzd_copy (
     end
   end
 
-  always_ff @(posedge clk) begin
-    r4 <= r3;
-    r4_src <= r3_src;
+  for (genvar p = 0; p < 2; p++) begin : g_stage4
+    logic piece_clock;
+    lzd_clock_gate u_piece_gate (.clk(clk), .en(r3_valid[p]), .test_en(test_en), .gclk(piece_clock));
+
+    always_ff @(posedge piece_clock) begin
+      r4[p] <= r3[p];
+      r4_src[p] <= r3_src[p];
+    end
   end
 
   // Stage 4 merges buffered bytes over bank bytes and rotates each piece's source to lane 0
@@ -817,9 +922,14 @@ module lzd_copy (
     end
   end
 
-  always_ff @(posedge clk) begin
-    r5 <= r4;
-    r5_lanes <= source_lanes;
+  for (genvar p = 0; p < 2; p++) begin : g_stage5
+    logic piece_clock;
+    lzd_clock_gate u_piece_gate (.clk(clk), .en(r4_valid[p]), .test_en(test_en), .gclk(piece_clock));
+
+    always_ff @(posedge piece_clock) begin
+      r5[p] <= r4[p];
+      r5_lanes[p] <= source_lanes[p];
+    end
   end
 
   // Stage 5 replicates a short period and aligns each piece to its destination
@@ -847,10 +957,15 @@ module lzd_copy (
   end
 
   // Keep the pattern of the copy that continues, which is the second piece's when there is one
-  always_ff @(posedge clk) begin
+  logic pattern_load;
+  logic pattern_clock;
+  assign pattern_load = r5_valid[1] || (r5_valid[0] && r5[0].read);
+  lzd_clock_gate u_pattern_gate (.clk(clk), .en(pattern_load), .test_en(test_en), .gclk(pattern_clock));
+
+  always_ff @(posedge pattern_clock) begin
     if (r5_valid[1]) begin
       pattern <= repeat_lanes[1];
-    end else if (r5_valid[0] && r5[0].read) begin
+    end else begin
       pattern <= repeat_lanes[0];
     end
   end
@@ -875,15 +990,41 @@ module lzd_copy (
     r6_set <= r5_valid[0] ? r5[0].set : r5[1].set;
     wr_set <= r5_valid[0] ? r5[0].set : r5[1].set;
     for (int b = 0; b < 4; b++) begin
-      logic first_writes;
-      logic second_writes;
-      first_writes = dest_mask[0][b * 16 +: 16] != 16'h0;
-      second_writes = dest_mask[1][b * 16 +: 16] != 16'h0;
-      wr_young[b] <= (!first_writes || r5[0].young) && (!second_writes || r5[1].young);
-      wr_row[b] <= first_writes ? piece_row_a[b] : piece_row_b[b];
+      wr_young[b] <= (!first_writes[b] || r5[0].young) && (!second_writes[b] || r5[1].young);
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      first_writes[b] = dest_mask[0][b * 16 +: 16] != 16'h0;
+      second_writes[b] = dest_mask[1][b * 16 +: 16] != 16'h0;
+    end
+  end
+
+  // Gate the write words
+  logic write_load;
+  logic write_clock;
+  assign write_load = r5_valid != 2'b00;
+  lzd_clock_gate u_write_gate (.clk(clk), .en(write_load), .test_en(test_en), .gclk(write_clock));
+
+  always_ff @(posedge write_clock) begin
+    for (int b = 0; b < 4; b++) begin
+      wr_row[b] <= first_writes[b] ? piece_row_a[b] : piece_row_b[b];
       for (int k = 0; k < 16; k++) begin
         wr_data[b][k * 8 +: 8] <= dest_mask[0][b * 16 + k] ? dest_ring[0][(b * 16 + k) * 8 +: 8] : dest_ring[1][(b * 16 + k) * 8 +: 8];
       end
+    end
+  end
+
+  // Gate the write masks
+  // The masks clear in the cycle after the last piece, so the gate stays open for one more cycle.
+  logic mask_load;
+  logic mask_clock;
+  assign mask_load = write_load || r6_valid || rst;
+  lzd_clock_gate u_mask_gate (.clk(clk), .en(mask_load), .test_en(test_en), .gclk(mask_clock));
+
+  always_ff @(posedge mask_clock) begin
+    for (int b = 0; b < 4; b++) begin
       wr_mask[b] <= dest_mask[0][b * 16 +: 16] | dest_mask[1][b * 16 +: 16];
     end
   end
@@ -948,6 +1089,7 @@ module lzd_copy (
     a_count: assert (rst || !act_valid || ((act.count != '0) && (14'(act.count) <= act.remain)));
     a_last: assert (rst || !act_valid || (act.last == (14'(act.count) == act.remain)));
     a_swap_spare: assert (rst || !swap || !spare_valid);
+    a_second_go: assert (rst || !second_issue || cand_go);
     a_pair_set: assert (rst || (r5_valid != 2'b11) || (r5[1].set == r5[0].set));
     a_pair_lanes: assert (rst || (r5_valid != 2'b11) || ((r5[0].count + r5[1].count) <= COUNT_W'(LANES)));
     a_pair_disjoint: assert (rst || ((dest_mask[0] & dest_mask[1]) == 64'h0));

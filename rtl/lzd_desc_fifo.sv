@@ -38,6 +38,7 @@ module lzd_desc_fifo
   logic [1:0] write_enable;
   logic [ROW_BITS-1:0] write_row;
   logic [63:0] write_data;
+  logic write_clock;
 
   logic read_issue;
   logic [1:0] read_enable;
@@ -71,11 +72,12 @@ module lzd_desc_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      write_row <= write_ptr[PTR_W-1:1];
-      write_data <= desc;
-    end
+  // Gate the write clock
+  lzd_clock_gate u_write_gate (.clk(clk), .en(push), .test_en(test_en), .gclk(write_clock));
+
+  always_ff @(posedge write_clock) begin
+    write_row <= write_ptr[PTR_W-1:1];
+    write_data <= desc;
   end
 
   // Issue reads ahead of the output queue
@@ -166,10 +168,20 @@ module lzd_desc_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_data_valid) begin
-      queue_data[queue_tail] <= ram_rdata[read_data_bank];
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    logic entry_load;
+    logic entry_clock;
+    logic [63:0] entry_data;
+
+    // Gate the entry clock
+    assign entry_load = read_data_valid && (queue_tail == 2'(e));
+    lzd_clock_gate u_entry_gate (.clk(clk), .en(entry_load), .test_en(test_en), .gclk(entry_clock));
+
+    always_ff @(posedge entry_clock) begin
+      entry_data <= ram_rdata[read_data_bank];
     end
+
+    assign queue_data[e] = entry_data;
   end
 
   assign out_valid = queue_count != 2'd0;

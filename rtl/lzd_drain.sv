@@ -81,6 +81,7 @@ module lzd_drain (
   logic issue;
   logic issue_last;
   logic load_port;
+  logic load_data;
   logic shift;
   logic push;
   logic [1:0] push_slot;
@@ -117,19 +118,26 @@ module lzd_drain (
     end
   end
 
+  // Hold the block's frame
+  logic frame_clock;
+  lzd_clock_gate u_frame_gate (.clk(clk), .en(accept), .test_en(test_en), .gclk(frame_clock));
+
+  always_ff @(posedge frame_clock) begin
+    frame_set_q <= blk_set;
+    frame_code_q <= blk_error;
+    frame_empty_q <= blk_error != 3'd0 || blk_length == 15'd0;
+    if (blk_error != 3'd0 || blk_length == 15'd0) begin
+      last_beat_q <= '0;
+      last_bytes_q <= '0;
+    end else begin
+      last_beat_q <= 9'((blk_length - 15'd1) >> 5);
+      last_bytes_q <= blk_length[4:0] == 5'd0 ? 6'd32 : {1'b0, blk_length[4:0]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (accept) begin
-      frame_set_q <= blk_set;
-      frame_code_q <= blk_error;
-      frame_empty_q <= blk_error != 3'd0 || blk_length == 15'd0;
       beat_q <= '0;
-      if (blk_error != 3'd0 || blk_length == 15'd0) begin
-        last_beat_q <= '0;
-        last_bytes_q <= '0;
-      end else begin
-        last_beat_q <= 9'((blk_length - 15'd1) >> 5);
-        last_bytes_q <= blk_length[4:0] == 5'd0 ? 6'd32 : {1'b0, blk_length[4:0]};
-      end
     end else if (issue) begin
       beat_q <= beat_q + 9'd1;
     end
@@ -155,15 +163,20 @@ module lzd_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue && !frame_empty_q && !beat_q[0]) begin
-      drn_row[0] <= beat_q[8:1];
-      drn_row[1] <= beat_q[8:1];
+  for (genvar pair = 0; pair < 2; pair++) begin : g_row
+    logic row_load;
+    logic row_clock;
+    logic [1:0][7:0] row_q;
+
+    assign row_load = issue && !frame_empty_q && (beat_q[0] == 1'(pair));
+    lzd_clock_gate u_row_gate (.clk(clk), .en(row_load), .test_en(test_en), .gclk(row_clock));
+
+    always_ff @(posedge row_clock) begin
+      row_q[0] <= beat_q[8:1];
+      row_q[1] <= beat_q[8:1];
     end
-    if (issue && !frame_empty_q && beat_q[0]) begin
-      drn_row[2] <= beat_q[8:1];
-      drn_row[3] <= beat_q[8:1];
-    end
+
+    assign drn_row[2 * pair +: 2] = row_q;
   end
 
   assign drn_set = frame_set_q;
@@ -248,11 +261,21 @@ module lzd_drain (
 
   always_ff @(posedge clk) begin
     if (load_port) begin
-      m_axis_tdata <= port_data;
       out_bytes_q <= port_bytes;
       out_code_q <= port_code;
       out_set_q <= port_set;
     end
+  end
+
+  // Load the port data only with a beat
+  // tdata is undefined while tvalid is low, so the register keeps the last beat rather than
+  // loading an idle read.
+  logic port_clock;
+  assign load_data = load_port && (shift || arrive_valid_q);
+  lzd_clock_gate u_port_gate (.clk(clk), .en(load_data), .test_en(test_en), .gclk(port_clock));
+
+  always_ff @(posedge port_clock) begin
+    m_axis_tdata <= port_data;
   end
 
   // Park a read that finds the port register busy
@@ -264,29 +287,51 @@ module lzd_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SKID - 1; slot++) begin
-      if (push && push_slot == 2'(slot)) begin
-        skid_data_q[slot] <= arrive_data;
-        skid_bytes_q[slot] <= arrive_bytes_q;
-        skid_last_q[slot] <= arrive_last_q;
-        skid_code_q[slot] <= arrive_code_q;
-        skid_set_q[slot] <= arrive_set_q;
-      end else if (shift) begin
-        skid_data_q[slot] <= skid_data_q[slot + 1];
-        skid_bytes_q[slot] <= skid_bytes_q[slot + 1];
-        skid_last_q[slot] <= skid_last_q[slot + 1];
-        skid_code_q[slot] <= skid_code_q[slot + 1];
-        skid_set_q[slot] <= skid_set_q[slot + 1];
+  for (genvar slot = 0; slot < SKID; slot++) begin : g_skid
+    logic slot_push;
+    logic slot_load;
+    logic slot_clock;
+    logic [255:0] data_q;
+    logic [5:0] bytes_q;
+    logic last_q;
+    logic [2:0] code_q;
+    logic set_q;
+
+    assign slot_push = push && push_slot == 2'(slot);
+    assign slot_load = slot_push || (shift && slot < SKID - 1);
+    lzd_clock_gate u_slot_gate (.clk(clk), .en(slot_load), .test_en(test_en), .gclk(slot_clock));
+
+    if (slot < SKID - 1) begin : g_shift
+      always_ff @(posedge slot_clock) begin
+        if (slot_push) begin
+          data_q <= arrive_data;
+          bytes_q <= arrive_bytes_q;
+          last_q <= arrive_last_q;
+          code_q <= arrive_code_q;
+          set_q <= arrive_set_q;
+        end else begin
+          data_q <= skid_data_q[slot + 1];
+          bytes_q <= skid_bytes_q[slot + 1];
+          last_q <= skid_last_q[slot + 1];
+          code_q <= skid_code_q[slot + 1];
+          set_q <= skid_set_q[slot + 1];
+        end
+      end
+    end else begin : g_top
+      always_ff @(posedge slot_clock) begin
+        data_q <= arrive_data;
+        bytes_q <= arrive_bytes_q;
+        last_q <= arrive_last_q;
+        code_q <= arrive_code_q;
+        set_q <= arrive_set_q;
       end
     end
-    if (push && push_slot == 2'(SKID - 1)) begin
-      skid_data_q[SKID-1] <= arrive_data;
-      skid_bytes_q[SKID-1] <= arrive_bytes_q;
-      skid_last_q[SKID-1] <= arrive_last_q;
-      skid_code_q[SKID-1] <= arrive_code_q;
-      skid_set_q[SKID-1] <= arrive_set_q;
-    end
+
+    assign skid_data_q[slot] = data_q;
+    assign skid_bytes_q[slot] = bytes_q;
+    assign skid_last_q[slot] = last_q;
+    assign skid_code_q[slot] = code_q;
+    assign skid_set_q[slot] = set_q;
   end
 
   // Report the accepted beat

@@ -38,6 +38,7 @@ module lzd_history (
   logic [1:0][3:0] drain_hit;
   logic [3:0] flush_refused;
   logic [3:0] rd_en_q;
+  logic [3:0] drn_en_q;
   logic rd_set_q;
   logic drn_set_q;
 
@@ -78,8 +79,10 @@ module lzd_history (
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_en_q <= '0;
+      drn_en_q <= '0;
     end else begin
       rd_en_q <= rd_en;
+      drn_en_q <= drn_en;
     end
   end
 
@@ -88,13 +91,29 @@ module lzd_history (
     drn_set_q <= drn_set;
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (rd_en_q[b]) begin
-        rd_data[b] <= rd_set_q ? macro_rdata[4 + b] : macro_rdata[b];
-      end
-      drn_rdata[b] <= drn_set_q ? macro_rdata[4 + b] : macro_rdata[b];
+  // Gate the read registers of each bank
+  // A drain read register loads only in the cycle after a drain read and keeps an old word
+  // otherwise. The drain takes a bank's word only for a beat that read the bank and clears every
+  // byte of a beat that read nothing, so the old word is never used.
+  for (genvar b = 0; b < 4; b++) begin : g_read
+    logic copy_clock;
+    logic drain_clock;
+    logic [127:0] copy_q;
+    logic [127:0] drain_q;
+
+    lzd_clock_gate u_copy_gate (.clk(clk), .en(rd_en_q[b]), .test_en(test_en), .gclk(copy_clock));
+    lzd_clock_gate u_drain_gate (.clk(clk), .en(drn_en_q[b]), .test_en(test_en), .gclk(drain_clock));
+
+    always_ff @(posedge copy_clock) begin
+      copy_q <= rd_set_q ? macro_rdata[4 + b] : macro_rdata[b];
     end
+
+    always_ff @(posedge drain_clock) begin
+      drain_q <= drn_set_q ? macro_rdata[4 + b] : macro_rdata[b];
+    end
+
+    assign rd_data[b] = copy_q;
+    assign drn_rdata[b] = drain_q;
   end
 
   // Set 0 banks

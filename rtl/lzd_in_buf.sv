@@ -34,6 +34,8 @@ module lzd_in_buf
 
   localparam int ADDR_W = $clog2(IN_DEPTH);
   localparam int QUEUE_DEPTH = 3;
+  localparam int SIDE_GROUP = 4;
+  localparam int SIDE_GROUP_W = $clog2(SIDE_GROUP);
 
   logic [ADDR_W:0] write_ptr;
   logic [ADDR_W:0] read_ptr;
@@ -46,6 +48,7 @@ module lzd_in_buf
   logic [15:0] beat_keep;
   logic beat_last;
   logic [4:0] beat_bytes;
+  logic beat_clock;
 
   logic [IN_DEPTH-1:0][4:0] side_bytes;
   logic [IN_DEPTH-1:0] side_last;
@@ -85,13 +88,14 @@ module lzd_in_buf
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      beat_addr <= write_ptr[ADDR_W-1:0];
-      beat_data <= s_axis_tdata;
-      beat_keep <= s_axis_tkeep;
-      beat_last <= s_axis_tlast;
-    end
+  // Gate the beat clock
+  lzd_clock_gate u_beat_gate (.clk(clk), .en(accept), .test_en(test_en), .gclk(beat_clock));
+
+  always_ff @(posedge beat_clock) begin
+    beat_addr <= write_ptr[ADDR_W-1:0];
+    beat_data <= s_axis_tdata;
+    beat_keep <= s_axis_tkeep;
+    beat_last <= s_axis_tlast;
   end
 
   // Count kept bytes
@@ -106,11 +110,23 @@ module lzd_in_buf
   end
 
   // Keep byte count and last flag beside the data
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      side_bytes[beat_addr] <= beat_bytes;
-      side_last[beat_addr] <= beat_last;
+  // An entry holds only six flops, so one gate serves a group of four entries.
+  for (genvar g = 0; g < IN_DEPTH / SIDE_GROUP; g++) begin : g_side
+    logic side_load;
+    logic side_clock;
+    logic [SIDE_GROUP-1:0][4:0] group_bytes;
+    logic [SIDE_GROUP-1:0] group_last;
+
+    assign side_load = beat_valid && (beat_addr[ADDR_W-1:SIDE_GROUP_W] == (ADDR_W - SIDE_GROUP_W)'(g));
+    lzd_clock_gate u_side_gate (.clk(clk), .en(side_load), .test_en(test_en), .gclk(side_clock));
+
+    always_ff @(posedge side_clock) begin
+      group_bytes[beat_addr[SIDE_GROUP_W-1:0]] <= beat_bytes;
+      group_last[beat_addr[SIDE_GROUP_W-1:0]] <= beat_last;
     end
+
+    assign side_bytes[g * SIDE_GROUP +: SIDE_GROUP] = group_bytes;
+    assign side_last[g * SIDE_GROUP +: SIDE_GROUP] = group_last;
   end
 
   // Issue reads ahead of the output queue
@@ -200,12 +216,26 @@ module lzd_in_buf
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_data_valid) begin
-      queue_data[queue_tail] <= {ram1_rdata, ram0_rdata};
-      queue_bytes[queue_tail] <= read_bytes;
-      queue_last[queue_tail] <= read_last;
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    logic entry_load;
+    logic entry_clock;
+    logic [127:0] entry_data;
+    logic [4:0] entry_bytes;
+    logic entry_last;
+
+    // Gate the entry clock
+    assign entry_load = read_data_valid && (queue_tail == 2'(e));
+    lzd_clock_gate u_entry_gate (.clk(clk), .en(entry_load), .test_en(test_en), .gclk(entry_clock));
+
+    always_ff @(posedge entry_clock) begin
+      entry_data <= {ram1_rdata, ram0_rdata};
+      entry_bytes <= read_bytes;
+      entry_last <= read_last;
     end
+
+    assign queue_data[e] = entry_data;
+    assign queue_bytes[e] = entry_bytes;
+    assign queue_last[e] = entry_last;
   end
 
   assign in_valid = queue_count != 2'd0;

@@ -85,6 +85,9 @@ module lzd_merge (
   logic [3:0][DEPTH-1:0] fl_entry;
   logic [3:0][1:0] fl_wait;
 
+  // Lookup
+  logic [3:0] lk_live;
+
   // Credits
   logic [3:0][4:0] avail_next;
   logic [3:0][4:0] shared_next;
@@ -117,7 +120,12 @@ module lzd_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load the stage only with a literal
+  // Every reader of the stage qualifies it with lq_valid or lq_en, so it may keep an old literal.
+  logic literal_clock;
+  lzd_clock_gate u_literal_gate (.clk(clk), .en(lit_accept), .test_en(test_en), .gclk(literal_clock));
+
+  always_ff @(posedge literal_clock) begin
     lq_set <= lit_set;
     for (int b = 0; b < 4; b++) begin
       if (lit_word[1:0] == 2'(b)) begin
@@ -214,28 +222,49 @@ module lzd_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      for (int e = 0; e < DEPTH; e++) begin
+  // Clock an entry only when a write selects it
+  // The mask and full bit change only in such a cycle, so they need no enable of their own.
+  for (genvar b = 0; b < 4; b++) begin : g_entry_bank
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic entry_load;
+      logic entry_clock;
+      logic set_q;
+      logic [7:0] row_q;
+      logic shared_q;
+      logic [15:0] mask_q;
+      logic full_q;
+      logic [127:0] data_q;
+
+      assign entry_load = copy_sel[b][e] || lit_sel[b][e];
+      lzd_clock_gate u_entry_gate (.clk(clk), .en(entry_load), .test_en(test_en), .gclk(entry_clock));
+
+      always_ff @(posedge entry_clock) begin
         if (copy_alloc[b][e]) begin
-          entry_set[b][e] <= wr_set;
-          entry_row[b][e] <= wr_row[b];
-          entry_shared[b][e] <= wr_young[b];
+          set_q <= wr_set;
+          row_q <= wr_row[b];
+          shared_q <= wr_young[b];
         end else if (lit_alloc[b][e]) begin
-          entry_set[b][e] <= lq_set;
-          entry_row[b][e] <= lq_row[b];
-          entry_shared[b][e] <= 1'b1;
+          set_q <= lq_set;
+          row_q <= lq_row[b];
+          shared_q <= 1'b1;
         end
-        entry_mask[b][e] <= mask_next[b][e];
-        entry_full[b][e] <= mask_next[b][e] == 16'hffff;
+        mask_q <= mask_next[b][e];
+        full_q <= mask_next[b][e] == 16'hffff;
         for (int k = 0; k < 16; k++) begin
           if (copy_sel[b][e] && wr_mask[b][k]) begin
-            entry_data[b][e][k * 8 +: 8] <= wr_data[b][k * 8 +: 8];
+            data_q[k * 8 +: 8] <= wr_data[b][k * 8 +: 8];
           end else if (lit_sel[b][e] && lq_mask[b][k]) begin
-            entry_data[b][e][k * 8 +: 8] <= lq_data[b][k * 8 +: 8];
+            data_q[k * 8 +: 8] <= lq_data[b][k * 8 +: 8];
           end
         end
       end
+
+      assign entry_set[b][e] = set_q;
+      assign entry_row[b][e] = row_q;
+      assign entry_shared[b][e] = shared_q;
+      assign entry_mask[b][e] = mask_q;
+      assign entry_full[b][e] = full_q;
+      assign entry_data[b][e] = data_q;
     end
   end
 
@@ -260,35 +289,60 @@ module lzd_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (flush_load[b]) begin
-        logic flush_set;
-        logic [7:0] flush_row;
-        logic [127:0] flush_data;
-        flush_set = 1'b0;
-        flush_row = '0;
-        flush_data = '0;
-        for (int e = 0; e < DEPTH; e++) begin
-          if (flush_pick[b][e]) begin
-            flush_set = flush_set | entry_set[b][e];
-            flush_row = flush_row | entry_row[b][e];
-            flush_data = flush_data | entry_data[b][e];
-          end
+  // Gate each flush register on its load
+  for (genvar b = 0; b < 4; b++) begin : g_flush
+    logic flush_clock;
+    logic [DEPTH-1:0] entry_q;
+    logic set_q;
+    logic [7:0] row_q;
+    logic [127:0] data_q;
+
+    lzd_clock_gate u_flush_gate (.clk(clk), .en(flush_load[b]), .test_en(test_en), .gclk(flush_clock));
+
+    always_ff @(posedge flush_clock) begin
+      logic flush_set;
+      logic [7:0] flush_row;
+      logic [127:0] flush_data;
+      flush_set = 1'b0;
+      flush_row = '0;
+      flush_data = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (flush_pick[b][e]) begin
+          flush_set = flush_set | entry_set[b][e];
+          flush_row = flush_row | entry_row[b][e];
+          flush_data = flush_data | entry_data[b][e];
         end
-        fl_entry[b] <= flush_pick[b];
-        fl_set[b] <= flush_set;
-        fl_row[b] <= flush_row;
-        fl_data[b] <= flush_data;
       end
+      entry_q <= flush_pick[b];
+      set_q <= flush_set;
+      row_q <= flush_row;
+      data_q <= flush_data;
     end
+
+    assign fl_entry[b] = entry_q;
+    assign fl_set[b] = set_q;
+    assign fl_row[b] = row_q;
+    assign fl_data[b] = data_q;
   end
 
   assign fl_urgent = {fl_en[3] && (fl_wait[3] == 2'd3), fl_en[2] && (fl_wait[2] == 2'd3), fl_en[1] && (fl_wait[1] == 2'd3), fl_en[0] && (fl_wait[0] == 2'd3)};
 
   // Look up copy source words
+  // The gate stays open for one cycle after a lookup, so the result returns to zero.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
+    lk_live <= lk_en;
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_lookup
+    logic lookup_load;
+    logic lookup_clock;
+    logic [127:0] data_q;
+    logic [15:0] mask_q;
+
+    assign lookup_load = lk_en[b] || lk_live[b] || rst;
+    lzd_clock_gate u_lookup_gate (.clk(clk), .en(lookup_load), .test_en(test_en), .gclk(lookup_clock));
+
+    always_ff @(posedge lookup_clock) begin
       logic [127:0] data;
       logic [15:0] mask;
       data = '0;
@@ -299,9 +353,12 @@ module lzd_merge (
           mask = mask | entry_mask[b][e];
         end
       end
-      lk_data[b] <= data;
-      lk_mask[b] <= mask;
+      data_q <= data;
+      mask_q <= mask;
     end
+
+    assign lk_data[b] = data_q;
+    assign lk_mask[b] = mask_q;
   end
 
   // Count entries per bank

@@ -194,15 +194,33 @@ module lzd_parser
   logic out_free;
   logic out_load;
 
+  // Gated clocks
+  logic step_clock;
+  logic extract_load;
+  logic extract_clock;
+  logic lit_clock;
+  logic check_clock;
+  logic out_clock;
+
   // Load whole beats into free slots
   assign in_ready = !last_loaded && !((tail[PTR_W-1] != head[PTR_W-1]) && (tail[PTR_W-2:4] == head[PTR_W-2:4]));
   assign load = in_valid && in_ready;
   assign window_bytes = window;
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      window[tail[PTR_W-2:4]] <= in_data;
+  for (genvar w = 0; w < WINDOW_SLOTS; w++) begin : g_window
+    logic slot_load;
+    logic slot_clock;
+    logic [127:0] slot_data;
+
+    // Gate the slot clock
+    assign slot_load = load && (tail[PTR_W-2:4] == (PTR_W - 5)'(w));
+    lzd_clock_gate u_slot_gate (.clk(clk), .en(slot_load), .test_en(test_en), .gclk(slot_clock));
+
+    always_ff @(posedge slot_clock) begin
+      slot_data <= in_data;
     end
+
+    assign window[w] = slot_data;
   end
 
   // Decode a token at every position
@@ -515,28 +533,29 @@ module lzd_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      step_literals <= (state == ST_TOKEN) ? 5'(token_literal) : ((state == ST_LITS) ? lit_piece : 5'd0);
-      step_data <= (state == ST_TOKEN) ? view[16:1] : view[15:0];
-      step_check_run <= (state == ST_TOKEN) || (state == ST_LITS);
-      step_run <= (state == ST_TOKEN) ? 15'(token_literal) : lit_left;
-      step_run_big <= (state == ST_LITS) && lit_big;
-      step_offset <= emit_offset;
-      step_offset_value <= record_offset;
-      step_guess <= emit_guess;
-      step_guess_byte <= record_guess;
-      step_match_extra <= record_match == 4'd15;
-      step_length <= record_length;
-      step_total <= 6'(record_length) + ((state == ST_TOKEN) ? 6'(token_literal) : ((state == ST_LITS) ? 6'(lit_piece) : 6'd0));
-      step_byte <= token;
-      step_extra <= emit_extra;
-      step_truncated <= emit_truncated;
-      step_end <= emit_end;
-      step_abort <= emit_abort;
-      step_code <= abort_code;
-      step_set <= parse_set;
-    end
+  // Gate the step record clock
+  lzd_clock_gate u_step_gate (.clk(clk), .en(advance), .test_en(test_en), .gclk(step_clock));
+
+  always_ff @(posedge step_clock) begin
+    step_literals <= (state == ST_TOKEN) ? 5'(token_literal) : ((state == ST_LITS) ? lit_piece : 5'd0);
+    step_data <= (state == ST_TOKEN) ? view[16:1] : view[15:0];
+    step_check_run <= (state == ST_TOKEN) || (state == ST_LITS);
+    step_run <= (state == ST_TOKEN) ? 15'(token_literal) : lit_left;
+    step_run_big <= (state == ST_LITS) && lit_big;
+    step_offset <= emit_offset;
+    step_offset_value <= record_offset;
+    step_guess <= emit_guess;
+    step_guess_byte <= record_guess;
+    step_match_extra <= record_match == 4'd15;
+    step_length <= record_length;
+    step_total <= 6'(record_length) + ((state == ST_TOKEN) ? 6'(token_literal) : ((state == ST_LITS) ? 6'(lit_piece) : 6'd0));
+    step_byte <= token;
+    step_extra <= emit_extra;
+    step_truncated <= emit_truncated;
+    step_end <= emit_end;
+    step_abort <= emit_abort;
+    step_code <= abort_code;
+    step_set <= parse_set;
   end
 
   // Check the literal run against the block end
@@ -616,19 +635,27 @@ module lzd_parser
 
   assign entry_load = (step_error != ERR_NONE) || step_offset || extra_push || step_end || step_abort;
 
-  always_ff @(posedge clk) begin
+  // Gate the destination and match length
+  // The gate also opens in reset for dest, so match_len keeps its own load condition.
+  assign extract_load = step_moves && (fault == ERR_NONE);
+  lzd_clock_gate u_extract_gate (.clk(clk), .en(rst || extract_load), .test_en(test_en), .gclk(extract_clock));
+
+  always_ff @(posedge extract_clock) begin
     if (rst) begin
       dest <= 15'd0;
-    end else if (step_moves && (fault == ERR_NONE)) begin
+    end else begin
       dest <= next_dest;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step_moves && (fault == ERR_NONE)) begin
+  always_ff @(posedge extract_clock) begin
+    if (extract_load) begin
       match_len <= next_match_len;
       match_big <= next_match_big;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (step_moves && step_offset) begin
       saved_offset <= step_offset_value[14:0];
     end
@@ -645,13 +672,14 @@ module lzd_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lit_free) begin
-      lit_set <= step_set;
-      lit_addr <= dest[13:0];
-      lit_count <= step_literals;
-      lit_data <= step_data;
-    end
+  // Gate the literal register clock
+  lzd_clock_gate u_lit_gate (.clk(clk), .en(lit_free), .test_en(test_en), .gclk(lit_clock));
+
+  always_ff @(posedge lit_clock) begin
+    lit_set <= step_set;
+    lit_addr <= dest[13:0];
+    lit_count <= step_literals;
+    lit_data <= step_data;
   end
 
   // Check stage
@@ -668,17 +696,18 @@ module lzd_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (check_free) begin
-      check_push <= entry_push;
-      check_kind <= entry_kind;
-      check_set <= step_set;
-      check_error <= entry_error;
-      check_fault <= entry_fault;
-      check_dest <= entry_dest;
-      check_offset_value <= entry_offset;
-      check_length_value <= entry_length;
-    end
+  // Gate the check register clock
+  lzd_clock_gate u_check_gate (.clk(clk), .en(check_free), .test_en(test_en), .gclk(check_clock));
+
+  always_ff @(posedge check_clock) begin
+    check_push <= entry_push;
+    check_kind <= entry_kind;
+    check_set <= step_set;
+    check_error <= entry_error;
+    check_fault <= entry_fault;
+    check_dest <= entry_dest;
+    check_offset_value <= entry_offset;
+    check_length_value <= entry_length;
   end
 
   // Keep the first fault of the block for its abort descriptor
@@ -718,16 +747,17 @@ module lzd_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      out_desc.unused <= '0;
-      out_desc.kind <= check_kind;
-      out_desc.set <= check_set;
-      out_desc.error <= (check_kind == DESC_ABORT) ? check_error : ERR_NONE;
-      out_desc.dest <= (check_kind == DESC_ABORT) ? 15'd0 : check_dest;
-      out_desc.offset <= (check_kind == DESC_MATCH) ? check_offset_value : 15'd0;
-      out_desc.length <= (check_kind == DESC_MATCH) ? check_length_value : 15'd0;
-    end
+  // Gate the descriptor clock
+  lzd_clock_gate u_out_gate (.clk(clk), .en(out_free), .test_en(test_en), .gclk(out_clock));
+
+  always_ff @(posedge out_clock) begin
+    out_desc.unused <= '0;
+    out_desc.kind <= check_kind;
+    out_desc.set <= check_set;
+    out_desc.error <= (check_kind == DESC_ABORT) ? check_error : ERR_NONE;
+    out_desc.dest <= (check_kind == DESC_ABORT) ? 15'd0 : check_dest;
+    out_desc.offset <= (check_kind == DESC_MATCH) ? check_offset_value : 15'd0;
+    out_desc.length <= (check_kind == DESC_MATCH) ? check_length_value : 15'd0;
   end
 
   assign idle = (state == ST_START) && (fill == '0) && !last_loaded && !step_valid && !check_valid && !out_valid && !lit_valid;

@@ -59,6 +59,13 @@ module lzd_regs (
   logic [31:0] block_base;
   logic [31:0] error_base;
   logic [31:0] byte_base;
+  logic read_clock;
+  logic block_load;
+  logic error_load;
+  logic byte_load;
+  logic block_clock;
+  logic error_clock;
+  logic byte_clock;
 
   // request crossing
   lzd_sync u_req_sync (
@@ -119,11 +126,11 @@ module lzd_regs (
 
   // Leave rdata and slverr without reset. A core reset can clear ack while apb_clk is still
   // sampling them, so they must hold their value through the reset.
-  always_ff @(posedge clk) begin
-    if (access) begin
-      rdata <= read_value;
-      slverr <= !mapped;
-    end
+  lzd_clock_gate u_read_gate (.clk(clk), .en(access), .test_en(test_en), .gclk(read_clock));
+
+  always_ff @(posedge read_clock) begin
+    rdata <= read_value;
+    slverr <= !mapped;
   end
 
   // BIST pulses
@@ -155,15 +162,36 @@ module lzd_regs (
   assign error_base = errors_clear ? '0 : error_count;
   assign byte_base = bytes_clear ? '0 : byte_count;
 
+  // Gate each counter on its count or clear
+  assign block_load = rst || stat_block || block_clear;
+  assign error_load = rst || stat_error || errors_clear;
+  assign byte_load = rst || (stat_bytes != '0) || bytes_clear;
+
+  lzd_clock_gate u_block_gate (.clk(clk), .en(block_load), .test_en(test_en), .gclk(block_clock));
+  lzd_clock_gate u_error_gate (.clk(clk), .en(error_load), .test_en(test_en), .gclk(error_clock));
+  lzd_clock_gate u_byte_gate (.clk(clk), .en(byte_load), .test_en(test_en), .gclk(byte_clock));
+
   // counters
-  always_ff @(posedge clk) begin
+  always_ff @(posedge block_clock) begin
     if (rst) begin
       block_count <= '0;
-      error_count <= '0;
-      byte_count <= '0;
     end else begin
       block_count <= block_base + {31'd0, stat_block};
+    end
+  end
+
+  always_ff @(posedge error_clock) begin
+    if (rst) begin
+      error_count <= '0;
+    end else begin
       error_count <= error_base + {31'd0, stat_error};
+    end
+  end
+
+  always_ff @(posedge byte_clock) begin
+    if (rst) begin
+      byte_count <= '0;
+    end else begin
       byte_count <= byte_base + {26'd0, stat_bytes};
     end
   end

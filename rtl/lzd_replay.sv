@@ -63,12 +63,15 @@ module lzd_replay (
 
   localparam int SLOTS = lzd_pkg::REPLAY_ENTRIES;
 
+  // Each slot has its own clock gate, which lint reports as several drivers.
   logic [SLOTS-1:0] slot_valid;
+  /* verilator lint_off MULTIDRIVEN */
   logic [SLOTS-1:0] slot_set;
   logic [SLOTS-1:0][13:0] slot_dest;
   logic [SLOTS-1:0][14:0] slot_dest_end;
   logic [SLOTS-1:0][13:0] slot_start;
   logic [SLOTS-1:0][13:0] slot_src_end;
+  /* verilator lint_on MULTIDRIVEN */
   logic [SLOTS-1:0] slot_issued;
   logic [SLOTS-1:0] slot_parked;
   logic [SLOTS-1:0] slot_cleared;
@@ -288,25 +291,48 @@ module lzd_replay (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
+  // Load each slot's range as it is allocated
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic slot_load;
+    logic slot_clock;
+    assign slot_load = alloc_hot[i] || alloc_next_hot[i];
+    lzd_clock_gate u_slot_gate (.clk(clk), .en(slot_load), .test_en(test_en), .gclk(slot_clock));
+
+    always_ff @(posedge slot_clock) begin
       if (alloc_hot[i]) begin
         slot_set[i] <= alloc_set;
         slot_dest[i] <= alloc_dest;
         slot_dest_end[i] <= alloc_dest_end;
         slot_start[i] <= alloc_start;
         slot_src_end[i] <= alloc_src_end;
-      end else if (alloc_next_hot[i]) begin
+      end else begin
         slot_set[i] <= alloc_next_set;
         slot_dest[i] <= alloc_next_dest;
         slot_dest_end[i] <= alloc_next_dest_end;
         slot_start[i] <= alloc_next_start;
         slot_src_end[i] <= alloc_next_src_end;
       end
-      if (park && (park_slot == 4'(i))) begin
+    end
+  end
+
+  // Record the blocker of a parked copy
+  logic park_clock;
+  lzd_clock_gate u_park_gate (.clk(clk), .en(park), .test_en(test_en), .gclk(park_clock));
+
+  always_ff @(posedge park_clock) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (park_slot == 4'(i)) begin
         slot_cleared[i] <= park_cleared;
-        slot_woken[i] <= 1'b0;
         slot_wait[i] <= park_wait;
+      end
+    end
+  end
+
+  // Watch for the blocker's release
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (park && (park_slot == 4'(i))) begin
+        slot_woken[i] <= 1'b0;
       end else begin
         slot_woken[i] <= slot_woken[i] || !valid_after[slot_wait[i]];
       end
@@ -314,7 +340,12 @@ module lzd_replay (
   end
 
   // Keep the age order
-  always_ff @(posedge clk) begin
+  logic age_load;
+  logic age_clock;
+  assign age_load = alloc || alloc_next;
+  lzd_clock_gate u_age_gate (.clk(clk), .en(age_load), .test_en(test_en), .gclk(age_clock));
+
+  always_ff @(posedge age_clock) begin
     for (int i = 0; i < SLOTS; i++) begin
       for (int j = i + 1; j < SLOTS; j++) begin
         if (alloc_hot[i]) begin

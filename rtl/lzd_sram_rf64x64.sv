@@ -35,6 +35,10 @@ module lzd_sram_rf64x64 (
   logic macro_ren;
   logic [5:0] macro_raddr;
   logic mismatch;
+  logic collar_load;
+  logic collar_clock;
+  logic macro_write_clock;
+  logic macro_read_clock;
 
   // Register the BIST operation
   // Drop operations beyond the depth because the engine walks 256 rows.
@@ -52,7 +56,13 @@ module lzd_sram_rf64x64 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the collar clock outside BIST
+  // The operation and check registers are read only while mode_q or check_q is set, so they may
+  // keep stale values while BIST is idle.
+  assign collar_load = bist_mode | mode_q;
+  lzd_clock_gate u_collar_gate (.clk(clk), .en(collar_load), .test_en(test_en), .gclk(collar_clock));
+
+  always_ff @(posedge collar_clock) begin
     op_addr_q <= bist_addr[5:0];
     op_data_q <= bist_data;
   end
@@ -64,13 +74,17 @@ module lzd_sram_rf64x64 (
   assign macro_ren = mode_q ? op_ren_q : ren;
   assign macro_raddr = mode_q ? op_addr_q : raddr;
 
+  // Gate the macro clocks
+  lzd_clock_gate u_write_gate (.clk(clk), .en(macro_wen), .test_en(test_en), .gclk(macro_write_clock));
+  lzd_clock_gate u_read_gate (.clk(clk), .en(macro_ren), .test_en(test_en), .gclk(macro_read_clock));
+
   fakeregfile_64x64 u_macro (
-    .wclk(clk),
+    .wclk(macro_write_clock),
     .wen_in(macro_wen),
     .waddr_in(macro_waddr),
     .wdata_in(macro_wdata),
     .wmask_in({64{1'b1}}),
-    .rclk(clk),
+    .rclk(macro_read_clock),
     .ren_in(macro_ren),
     .raddr_in(macro_raddr),
     .rdata_out(rdata)
@@ -85,7 +99,7 @@ module lzd_sram_rf64x64 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clock) begin
     check_addr_q <= op_addr_q;
     check_data_q <= op_data_q;
   end

@@ -32,6 +32,9 @@ module lzd_sram_sp256x128 (
   logic [7:0] macro_addr;
   logic [127:0] macro_wdata;
   logic mismatch;
+  logic collar_load;
+  logic collar_clock;
+  logic macro_clock;
 
   // Register the BIST operation
   always_ff @(posedge clk) begin
@@ -44,7 +47,13 @@ module lzd_sram_sp256x128 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the collar clock outside BIST
+  // The operation and check registers are read only while mode_q or check_q is set, so they may
+  // keep stale values while BIST is idle.
+  assign collar_load = bist_mode | mode_q;
+  lzd_clock_gate u_collar_gate (.clk(clk), .en(collar_load), .test_en(test_en), .gclk(collar_clock));
+
+  always_ff @(posedge collar_clock) begin
     op_we_q <= bist_write;
     op_addr_q <= bist_addr;
     op_data_q <= bist_data;
@@ -57,8 +66,11 @@ module lzd_sram_sp256x128 (
   assign macro_addr = mode_q ? op_addr_q : addr;
   assign macro_wdata = mode_q ? {128{op_data_q}} : wdata;
 
+  // Gate the macro clock
+  lzd_clock_gate u_macro_gate (.clk(clk), .en(macro_ce), .test_en(test_en), .gclk(macro_clock));
+
   fakeram_256x128 u_macro (
-    .clk(clk),
+    .clk(macro_clock),
     .ce_in(macro_ce),
     .we_in(macro_we),
     .addr_in(macro_addr),
@@ -75,7 +87,7 @@ module lzd_sram_sp256x128 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clock) begin
     check_addr_q <= op_addr_q;
     check_data_q <= op_data_q;
   end

@@ -5,3 +5,5 @@ tb/macros/fakeram_256x128.sv
 tb/macros/fakeregfile_128x64.sv
 tb/macros/fakeregfile_64x64.sv
 tb/unit/collar_tb.sv
+rtl/lzd_clock_gate.sv
+tb/cells/ICGx1_ASAP7_75t_R.sv

@@ -7,3 +7,5 @@ rtl/lzd_in_buf.sv
 rtl/lzd_parser.sv
 rtl/lzd_desc_fifo.sv
 tb/unit/front_tb.sv
+rtl/lzd_clock_gate.sv
+tb/cells/ICGx1_ASAP7_75t_R.sv

@@ -6,3 +6,5 @@ rtl/lzd_regs.sv
 tb/unit/regs_tb.sv
 tb/cells/INVx1_ASAP7_75t_R.sv
 tb/cells/AOI22x1_ASAP7_75t_R.sv
+rtl/lzd_clock_gate.sv
+tb/cells/ICGx1_ASAP7_75t_R.sv

@@ -24,12 +24,12 @@ fi
 # Lint the RTL
 echo "lint copy subsystem"
 lint_log="$work/lint.log"
-if ! verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module lzd_copy rtl/lzd_pkg.sv rtl/lzd_replay.sv rtl/lzd_copy.sv > "$lint_log" 2>&1; then
+if ! verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module lzd_copy rtl/lzd_pkg.sv rtl/lzd_clock_gate.sv tb/cells/ICGx1_ASAP7_75t_R.sv rtl/lzd_replay.sv rtl/lzd_copy.sv > "$lint_log" 2>&1; then
   echo "MISS lint lzd_copy, see $lint_log"
   misses+=("lint lzd_copy")
 fi
 for top in lzd_merge lzd_history; do
-  if ! verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module "$top" rtl/lzd_pkg.sv tb/macros/fakeram_256x128.sv rtl/lzd_sram_sp256x128.sv "rtl/$top.sv" >> "$lint_log" 2>&1; then
+  if ! verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module "$top" rtl/lzd_pkg.sv rtl/lzd_clock_gate.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/macros/fakeram_256x128.sv rtl/lzd_sram_sp256x128.sv "rtl/$top.sv" >> "$lint_log" 2>&1; then
     echo "MISS lint $top, see $lint_log"
     misses+=("lint $top")
   fi
