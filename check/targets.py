@@ -16,6 +16,9 @@ SLVT_LIMIT = 28.0
 HOLD_LIMIT = 8.0
 CHAINS = 16
 SPREAD_LIMIT = 2.0
+# Release 1.1 keeps the standard-cell area and utilization of release 1.0's final layout
+CELL_AREA_LIMIT = 13950.42
+UTILIZATION_LIMIT = 54.9
 ROW_HEIGHT = 0.27
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FILL = re.compile(r"^(FILLER|DECAP)")
@@ -182,6 +185,8 @@ def main():
         registers += 1
         driver = connectivity.driver.get(connectivity.net(name, library[instance.cell]["clock"][0]))
         unbuffered += driver is not None and driver[0] == "PORT"
+    results.add("standard-cell area", "pass" if round(cell_area, 2) <= CELL_AREA_LIMIT else "FAIL", f"{cell_area:.2f} um2",
+                f"{len(cells)} cells without taps, fill and macros, at most {CELL_AREA_LIMIT} um2")
     if hold:
         results.add("hold buffers", "pass" if hold_share < HOLD_LIMIT else "FAIL", f"{hold_share:.2f}%",
                     f"{len(hold)} buffers named like '{arguments.hold_pattern}', {hold_area:.1f} of "
@@ -237,10 +242,11 @@ def main():
     height = core[3] - core[1]
     fixed = (float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"]))
     on_outline = abs(width - fixed[0]) < 0.5 and abs(height - fixed[1]) < 0.5
-    good = on_outline and utilization >= target - 8 and not unplaced
+    good = on_outline and target - 8 <= utilization <= UTILIZATION_LIMIT and not unplaced
     results.add("utilization", "pass" if good else "FAIL", f"{utilization:.1f}%",
                 f"{placed_area:.0f} of {core_area:.0f} um2 of a {width:.2f} x {height:.2f} um core, "
-                f"{len(unplaced)} unplaced; outline {fixed[0]:g} x {fixed[1]:g} um, fixed at {target:g}%")
+                f"{len(unplaced)} unplaced; outline {fixed[0]:g} x {fixed[1]:g} um, fixed at {target:g}%, "
+                f"at most {UTILIZATION_LIMIT}%")
 
     # Ring latency on the netlist
     good_bits = 0

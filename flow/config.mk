@@ -11,8 +11,9 @@ export NUM_CORES ?= 8
 # synthesis
 # SLVT stays below 28% of cells; the slow corner of every Vt is read.
 export ASAP7_USE_VT = RVT LVT SLVT
-# DFFHQx4 and DFFLQx4 have Q where their scan twins have only QN.
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICGx*
+# DFFHQx4 and DFFLQx4 have Q where their scan twins have only QN. The clock gate wrapper's ICGx1 is the only
+# clock gate allowed, and synthesis is not asked to infer gates of its own.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 export SYNTH_EFFORT ?= 2
 
 # floorplan

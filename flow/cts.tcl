@@ -29,121 +29,51 @@ foreach group [$block getGroups] {
   }
 }
 
-# Take the macros' clock pins off the tree
-# The tree builder would give the SRAMs a tree of their own, clocked well before their registers, so they are hung on the register tree afterwards.
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm isInputSignal] && [[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      lappend macro_clock_pins [list $inst $iterm [$net getName]]
-      $iterm disconnect
-    }
-  }
-}
-puts "cts: took [llength $macro_clock_pins] macro clock pins off the tree"
-
 # Build the trees
 set_cts_config -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 report_cts -out_file $out/cts.rpt
 
-# Clock port behind a net, through the tree's buffers
-proc clock_root {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+# Clock each macro two levels earlier
+# The tree builder balances each macro's clock gate and the buffer behind it against the registers, which left the macro clock pins about 30 ps after the registers' mean and cost thousands of hold buffers on the macro inputs, which need 50 ps of hold. The gate's clock pin is moved up the tree by two buffers.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
-    set input NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set input [[$iterm getInst] findITerm A]
-      }
-    }
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
   }
-  return ""
+  return NULL
 }
-
-# Leaf buffers of one clock: tree buffers that drive register clock pins
-proc leaf_buffers {block clock} {
-  set leaves {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+set macro_gates 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {clk rclk wclk}} {
       continue
     }
-    set driver ""
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        incr sinks
+    set gate [net_driver [$iterm getNet]]
+    while {$gate ne "NULL" && [string match BUF* [[$gate getMaster] getName]]} {
+      set gate [net_driver [[$gate findITerm A] getNet]]
+    }
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "cts: [$inst getName]/[[$iterm getMTerm] getName] is not behind a clock gate"
+    }
+    set clock_pin [$gate findITerm CLK]
+    for {set level 0} {$level < 2} {incr level} {
+      set tree_buffer [net_driver [$clock_pin getNet]]
+      if {$tree_buffer eq "NULL" || ![string match BUF* [[$tree_buffer getMaster] getName]]} {
+        error "cts: the clock gate [$gate getName] of [$inst getName] hangs on no tree buffer"
       }
+      $clock_pin disconnect
+      $clock_pin connect [[$tree_buffer findITerm A] getNet]
+      puts "cts: [$gate getName] of [$inst getName] moved from [$tree_buffer getName] to its input"
     }
-    if {$driver ne "" && $sinks > 0 && [string match BUF* [[$driver getMaster] getName]] && [clock_root $net] eq $clock} {
-      lappend leaves $driver
-    }
+    incr macro_gates
   }
-  return $leaves
 }
-
-# Hang each macro on a buffer beside the nearest leaf buffer
-# The new buffer copies that leaf buffer one level up the tree, because a copy on the leaf's own input net clocked the macros about 30 ps after their registers.
-set macro_pins [dict create]
-set macro_clocks [dict create]
-set leaves [dict create]
-foreach entry $macro_clock_pins {
-  lassign $entry inst iterm clock
-  dict lappend macro_pins $inst $iterm
-  dict set macro_clocks $inst $clock
-}
-set macro_buffers 0
-dict for {inst pins} $macro_pins {
-  set pin_box [[lindex $pins 0] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best_distance 1e18
-  set clock [dict get $macro_clocks $inst]
-  if {![dict exists $leaves $clock]} {
-    dict set leaves $clock [leaf_buffers $block $clock]
-  }
-  foreach driver [dict get $leaves $clock] {
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set leaf_driver $driver
-      set best_distance $distance
-    }
-  }
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clock_macro_buffer_$macro_buffers"]
-  set buffer_net [odb::dbNet_create $block "clock_macro_$macro_buffers"]
-  $buffer_net setSigType CLOCK
-  set input_net [[$leaf_driver findITerm A] getNet]
-  foreach iterm [$input_net getITerms] {
-    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
-      set input_net [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm Y] connect $buffer_net
-  foreach pin $pins {
-    $pin connect $buffer_net
-  }
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s hangs on %s beside %s, %.1f um away" [$inst getName] [$buffer getName] \
-    [$leaf_driver getName] [ord::dbu_to_microns $best_distance]]
-  incr macro_buffers
-}
-global_connect
-detailed_placement
+puts "cts: moved $macro_gates macro clock gates two levels up the tree"
 
 # Time port budgets against the built tree
 set ::clock_tree_built 1
@@ -191,6 +121,8 @@ source $flow_dir/report_layout.tcl
 # The tester clocks apb_clk and core_clk from one waveform in the scan modes, so the APB crossing has a hold check there and none in func. Reading this mode's constraints replaces func's for the rest of the stage. Its D-pin checks are those of scan_capture too.
 read_sdc -mode scan_shift $::env(SCAN_SDC)
 set_propagated_clock [all_clocks]
+# Free scan_en, because a clock gate whose test enable is held at 1 passes no clock edge in the timer, which would leave the registers behind the gates untimed in shift.
+unset_case_analysis [get_ports scan_en]
 source $flow_dir/scan_hold_guard.tcl
 estimate_parasitics -placement
 puts [format "cts: scan_shift hold WNS %.1f ps before repair" [worst_slack -min]]

@@ -56,6 +56,8 @@ source $flow_dir/report_layout.tcl
 # Its constraints replace func's for the rest of the stage, so the func report above leaves out any hold cells added here.
 read_sdc -mode scan_shift $::env(SCAN_SDC)
 set_propagated_clock [all_clocks]
+# Free scan_en, because a clock gate whose test enable is held at 1 passes no clock edge in the timer, which would leave the registers behind the gates untimed in shift.
+unset_case_analysis [get_ports scan_en]
 source $flow_dir/scan_hold_guard.tcl
 set scan_hold [worst_slack -min]
 puts [format "eco: scan_shift hold WNS %.1f ps" $scan_hold]
@@ -68,8 +70,7 @@ if {$scan_hold < 0} {
 }
 
 # Repair the slew of the scan enable tree
-# Every mode holds scan_en by case analysis, so no earlier repair sees the slew of its nets.
-unset_case_analysis [get_ports scan_en]
+# Every mode holds scan_en by case analysis, so no earlier slew repair sees its nets. It is free here since the shift repair above.
 with_output_to_variable enable_report {
   report_check_types -max_slew -violators
 }

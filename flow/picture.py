@@ -135,7 +135,8 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "true")
 view.set_config("default-text-size", "3")
-view.set_config("text-font", "1")
+# Label in the view's plain sans-serif font
+view.set_config("text-font", "2")
 view.max_hier()
 styles = {glue_layer: (GLUE_COLOUR, "glue logic")}
 for index, unit in enumerate(unit_names):

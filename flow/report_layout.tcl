@@ -99,6 +99,7 @@ foreach pin [all_registers -clock_pins] {
 puts $report [format "clock slew at registers at most %.1f ps (%s)" $worst_slew $worst_pin]
 close $report
 puts "$stage: [exec cat $out/$stage.rpt]"
+source $flow_dir/report_gates.tcl
 report_clock_skew > $out/$stage.skew.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/$stage.setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/$stage.hold.rpt

@@ -147,7 +147,7 @@ flow-check: $(PLACE_DEF)
 
 # clock trees, then setup and hold repair at both corners
 $(CTS_DIR)/inputs.sha: FORCE | $(PLACE_DB)
-	$(call stamp,$(PLACE_DB) $(SDC_FILES) $(SCAN_SDC) flow/read_corners.tcl flow/cts.tcl flow/scan_hold_guard.tcl flow/test_mode_nets.tcl flow/report_layout.tcl flow/layout.mk flow/config.mk)
+	$(call stamp,$(PLACE_DB) $(SDC_FILES) $(SCAN_SDC) flow/read_corners.tcl flow/cts.tcl flow/scan_hold_guard.tcl flow/test_mode_nets.tcl flow/report_layout.tcl flow/report_gates.tcl flow/layout.mk flow/config.mk)
 
 $(CTS_DB) $(CTS_DEF) &: $(CTS_DIR)/inputs.sha
 	$(call stage,cts,$(CTS_DIR),$(PNR_RUN) flow/cts.tcl)
@@ -156,7 +156,7 @@ cts: $(CTS_DB)
 
 # global route, fill and detailed route
 $(ROUTE_DIR)/inputs.sha: FORCE | $(CTS_DB)
-	$(call stamp,$(CTS_DB) $(SDC_FILES) flow/read_corners.tcl flow/load_layout.tcl flow/route.tcl flow/test_mode_nets.tcl flow/report_layout.tcl flow/layout.mk flow/config.mk)
+	$(call stamp,$(CTS_DB) $(SDC_FILES) flow/read_corners.tcl flow/load_layout.tcl flow/route.tcl flow/test_mode_nets.tcl flow/report_layout.tcl flow/report_gates.tcl flow/layout.mk flow/config.mk)
 
 $(ROUTE_DB) $(ROUTE_DEF) &: $(ROUTE_DIR)/inputs.sha
 	$(call stage,route,$(ROUTE_DIR),$(PNR_RUN) flow/route.tcl)
@@ -165,7 +165,7 @@ route: $(ROUTE_DB)
 
 # repair of what the routed layout still misses
 $(ECO_DIR)/inputs.sha: FORCE | $(ROUTE_DB)
-	$(call stamp,$(ROUTE_DB) $(SDC_FILES) $(SCAN_SDC) flow/read_corners.tcl flow/load_layout.tcl flow/eco.tcl flow/scan_hold_guard.tcl flow/test_mode_nets.tcl flow/report_layout.tcl flow/layout.mk flow/config.mk)
+	$(call stamp,$(ROUTE_DB) $(SDC_FILES) $(SCAN_SDC) flow/read_corners.tcl flow/load_layout.tcl flow/eco.tcl flow/scan_hold_guard.tcl flow/test_mode_nets.tcl flow/report_layout.tcl flow/report_gates.tcl flow/layout.mk flow/config.mk)
 
 $(ECO_DB) $(ECO_DEF) &: $(ECO_DIR)/inputs.sha
 	$(call stage,eco,$(ECO_DIR),$(PNR_RUN) flow/eco.tcl)
