@@ -266,6 +266,100 @@ plusargs (see *Veranda-LZD testbench*).
        oldest, can never come back.
      - No second piece is issued while the spare register holds a copy.
      - ``test=packing`` (new copy beside a copy moved aside)
+   * - DR-30
+     - serious
+     - The BIST collar registers are gated by BIST mode without a reset, so after power-up, a scan
+       load or a core reset in mid-BIST they hold an old operation, which the plan as written let
+       reach the macro pins, the macro's gate and the compare in the first cycles of the next run.
+     - The plan now names the gated collar flops (the operation's address, data and write flag and
+       the compare address and data). The chip enable and the compare-valid flag, which decide
+       whether the macro or the compare acts, stay on the free clock with their reset, and the
+       gate loads the operation at every edge of BIST mode, a cycle before the collar's mode flag
+       lets it reach the macro.
+     - ``test=bist+bist_beat,seed=7``, the three ``test=bist_stuck`` runs; ``check-bist-netlist``
+       and ``check-x`` on the final netlist
+   * - DR-31
+     - serious
+     - The wait flags of the replay table were listed behind a gate that opens only when a copy is
+       parked or a slot allocated, so a blocker's release would not be recorded and a parked copy
+       would never be retried.
+     - The plan now says that only the blocker tag and the cleared flag are gated on the park,
+       and that the parked, woken and released flags stay on the free clock.
+     - ``test=random+replay_slots,seed=2`` (wake-up timing blocks), ``test=hazards+packing,seed=8``
+   * - DR-32
+     - moderate
+     - The parser's destination is gated on the extraction of a sequence, and the plan named no
+       event that sets it back for a new block, so a block after an abort could start at the
+       aborted block's destination.
+     - The plan now states that the destination takes, in the same load, the next sequence's
+       destination, which is 0 for a block's first sequence.
+     - ``test=errors+abort_reuse,seed=4``
+   * - DR-33
+     - moderate
+     - A merge entry keeps its full flag, mask, row and set after it is flushed, so any reader not
+       qualified by the entry's valid bit would flush or look up a stale word.
+     - The values were kept without gates too. The plan now lists them and states that every
+       reader takes them with the entry's valid bit.
+     - every bench run, with the merge buffer's assertions that each byte is written once and each
+       new word finds an entry
+   * - DR-34
+     - moderate
+     - A gate on the macro clock pin delays the macro clock by its own delay, which costs the macro
+       read path into the copy engine's read register setup time at the slow corner and the macro
+       inputs hold time at the fast one, and the plan restated no budget.
+     - The tree builder balances each gated macro branch, and the flow moves each macro gate two
+       buffers up the tree, so the macros are clocked before their registers as without gates.
+       The layout report gives the macro pins' offset after each stage.
+     - sign-off's slack check in every mode at SS and FF, run record *Release 1.1 sign-off*
+   * - DR-35
+     - moderate
+     - Gated port registers (``m_axis_tdata``, the input beat register) sit beside free ones (the
+       ring, the stream controls), and the plan gave no figure for their skew against the 30 ps
+       limit on port registers.
+     - The layout report gives the port registers' largest offset from the mean at both corners
+       after each stage.
+     - sign-off's clocks check (port skew), run record *Release 1.1 sign-off*
+   * - DR-36
+     - minor
+     - The idle gain from the macro gates rests on the kit's placeholder macro Liberty, and decode
+       power, which takes the requirement's figures, does not move with it.
+     - The plan marks the macro figure as an estimate and says that decode power does not move.
+     - run record *Release 1.1 sign-off*, power by group
+   * - DR-37
+     - minor
+     - The BIST collar gates drive fewer than the plan's smallest group of 16 flops.
+     - None. By the kit's Liberty a closed gate's clock pin costs about one or two flops' clock
+       pins, and the collars have 14 to 19 flops (19 for each 256x128 macro), so each gate saves.
+     - idle power by group, run record *Release 1.1 sign-off*
+   * - DR-38
+     - minor
+     - ``m_axis_tdata`` now holds the last beat's data while ``m_axis_tvalid`` is low, which the
+       rule that bytes outside ``m_axis_tkeep`` are 0 did not cover.
+     - The rule now applies to every beat, the empty beat of an empty or aborted block included,
+       and the specification and the interface notes state the held data between beats.
+     - every bench run (output checks), ``test=errors+abort_reuse,seed=4`` (empty beats)
+   * - DR-39
+     - serious
+     - The crossing table still gave the TAP's BIST start as a toggle with both edges detected,
+       where a TAP reset could look like a start, while the test section gave a four-phase
+       request.
+     - The design has the four-phase request with its acknowledge, and the table now says so
+       and lists the acknowledge crossing.
+     - ``test=bist+bist_beat,seed=7`` (TAP starts), sign-off's crossings check
+   * - DR-40
+     - moderate
+     - A status change made up to four ``tck`` periods after a toggle edge can change the held
+       status while the TAP copies it, so one copy can mix old and new bits.
+     - None in the design. Every change is followed by a toggle edge, so the next copy, at most
+       48 core cycles and the synchronizer later, holds the final status; the specification says
+       so.
+     - not covered by a test
+   * - DR-41
+     - minor
+     - The test section repeated a paragraph, the TAP's flop count differed between sections, and
+       the Floorplan section still named the RTL freeze of release 1.0.
+     - Text corrected, and the Floorplan section records the new freeze.
+     - the specification
 
 The review found these parts of the plan sound: 16 KB per history set, a 32-byte source window
 spanning three different banks, the drain's 512 cycles fitting inside a block's decode, offsets up
@@ -284,3 +378,10 @@ run between the two pieces in one word, a block end behind the first piece's las
 with a pair in flight, the chain of 32-byte copies of DR-12 (every piece fills the lanes, so no
 pair forms), an overdue flush after a decision, and a second piece that depends on a piece issued
 one to six cycles before.
+
+DR-30 to DR-41 come from the review of the clock-gating plan, which worked these cases through it
+and found them sound: a gated register in a synchronous reset, an enable glitch at the latch-based
+gate, late stream enables at the slow corner, scan shift and capture with a closed functional
+enable, BIST through the macro gates, an access in the first cycle after each reset, a drain skid
+entry held by back-pressure, a merge entry looked up in the cycle it is written, the ring on the
+free clock, equivalence, the crossings and IR drop.

@@ -425,7 +425,9 @@ The drain starts a frame when the copy engine reports a finished set. It reads w
 read data in a three-entry skid buffer behind the port register, so that back-pressure never
 loses a beat and a full-rate frame has no gaps. The first beat is valid five cycles after the
 drain takes the block, and frames are separated by one idle cycle. Bytes outside
-``m_axis_tkeep`` are 0. When the last beat is taken, the set is released to the parser.
+``m_axis_tkeep`` are 0 on every beat, the empty beat of an empty or aborted block included. While
+``m_axis_tvalid`` is low, ``m_axis_tdata`` holds the last beat's data. When the last beat is taken,
+the set is released to the parser.
 
 Clocks and resets
 -----------------
@@ -475,8 +477,12 @@ Crossings
      - two-flop synchronizer
    * - ``tck``
      - ``core_clk``
-     - BIST start toggle
-     - two-flop synchronizer, both edges detected
+     - BIST start request
+     - two-flop synchronizer, four-phase with the acknowledge below
+   * - ``core_clk``
+     - ``tck``
+     - BIST start acknowledge
+     - two-flop synchronizer
    * - ``core_clk``
      - ``tck``
      - BIST status
@@ -611,7 +617,7 @@ A group with a synchronous reset has ``rst`` in its gate's enable, so reset stil
      - 16
      - 58
    * -
-     - wait flags, age matrix
+     - blocker and cleared flag of each parked copy, age matrix
      - a copy is parked, a slot is allocated
      - 2
      - 80, 120
@@ -661,7 +667,7 @@ A group with a synchronous reset has ``rst`` in its gate's enable, so reset stil
      - 4
      - 32 to 33
    * - Macro wrappers
-     - BIST collar
+     - BIST collar (operation's address, data and write flag, compare address and data)
      - BIST mode, or the cycle after it
      - 12
      - 14 to 19
@@ -671,10 +677,11 @@ A group with a synchronous reset has ``rst`` in its gate's enable, so reset stil
      - 16
      - macro
 
-That makes 161 gates, 145 of them in front of about 14,600 flops and 16 in front of the 12
-macros. The smallest group worth a gate is 16 flops, whose clock-pin power is about that of the
-gate itself; the BIST collars of 14 to 19 flops are gated too, because outside BIST they would
-otherwise be clocked in every cycle of the block's life for nothing.
+That makes 161 gates, 145 of them in front of 14,575 flops and 16 in front of the 12 macros. By
+the kit's Liberty a closed gate's clock pin costs about as much as one or two flops' clock pins, so
+a gate pays from a few flops on. Groups of fewer than 16 flops stay ungated to keep the gate count
+down, except the BIST collars of 14 to 19 flops, which outside BIST would otherwise be clocked in
+every cycle for nothing.
 
 These registers stay on the free clock:
 
@@ -683,8 +690,12 @@ These registers stay on the free clock:
   forms a group of fewer than 16 flops, and the parser's remaining-literal count, whose load
   condition is the deepest enable of the parser;
 - the synchronizers and the reset synchronizer;
-- the APB front end's 59 flops on ``apb_clk`` at 10 ns and the TAP's 243 flops on ``tck``, whose
-  clock power is below 0.1 mW.
+- the APB front end's 59 flops on ``apb_clk`` at 10 ns and the TAP's 244 flops on ``tck``, whose
+  clock power is below 0.1 mW;
+- in the macro wrappers, each collar's mode flag, chip and write enables, compare-valid flag and
+  fail flag and address, which have a reset;
+- in the replay table, the parked, woken and released flags, so that a blocker's release is
+  recorded in its own cycle whatever the gates do.
 
 Most gated registers take the same value in every cycle as without the gate. These may hold an
 older value in cycles where nothing reads them: the literal stage and the copy engine's piece
@@ -693,13 +704,34 @@ empty, the drain read data of the history, the BIST collar registers outside BIS
 entry's full flag before the entry is first written. One of them shows at a port:
 ``m_axis_tdata`` holds the last beat's data while ``m_axis_tvalid`` is low.
 
+A merge entry's set, row, mask and full flag keep their values after the entry is flushed, until
+it is next allocated, as they did without the gate, and every reader (the flush selection, the
+lookups and the sets' empty flags) takes them together with the entry's valid bit. The parser's
+destination loads, in the same enable as every sequence, the destination of the next sequence,
+which is 0 for the first sequence of a block, so an aborted block leaves no destination behind.
+A BIST collar's gate loads the operation at every edge of BIST mode, one cycle before the
+collar's mode flag lets it reach the macro, and the compare registers at the edge after, while
+the chip enable and the compare-valid flag that decide whether anything happens stay on the free
+clock with their reset. A collar that still holds an old operation from power-up, a scan load or a
+reset in mid-BIST therefore never drives its macro or its compare.
+
 An idle macro would otherwise be the block's largest load on the clock. The macro models charge
-every clock edge whether or not the macro is accessed (44.59 mW of the 70.00 mW that the block
-drew idle after reset without gates, run record *Power baseline of release 1.0*), and a gate on
-the macro's own enable removes that power in every cycle without an access. In BIST the enable is
-the BIST operation, so the March test reaches every macro as before. The macro gates sit on the
-macros' clock pins, and the tree reaches them one level above its leaf buffers, as it reached the
-macros before.
+1.345 pJ for every clock edge whether or not the macro is accessed (44.59 mW of the 70.00 mW that
+the block drew idle after reset without gates, run record *Power baseline of release 1.0*), and a
+gate on the macro's own enable removes that power in every cycle without an access. That figure
+rests on the kit's placeholder macro models, so it is an estimate. Decode power takes the
+requirement's figures for the macros and does not move with it. In BIST the enable is the BIST
+operation, so the March test reaches every macro as before.
+
+The tree builder builds each macro's gated branch, the gate and a buffer at the macro's clock pin,
+and balances it against the registers. The flow then moves each macro gate two buffers up the
+tree, so that the macros are clocked a little before their registers, as they were without gates,
+because the macro reads reach the copy engine's read register within the cycle. The gated port
+registers (``m_axis_tdata`` and the input beat register) and their free companions (the ring, the
+stream controls) are balanced by the tree builder alike. The layout report after each stage gives
+the gates, the flops behind each, the insertion delay and skew of gated and free registers at both
+corners, the macro clock pins' offset from the registers' mean and the port registers' largest
+offset from it, which sign-off limits to 30 ps.
 
 Each gate's enable is timed as a clock-gating setup and hold check in every mode. The gate sees
 the clock earlier than the flops behind it, by its own delay and that of the tree below it, so an
@@ -752,11 +784,9 @@ into its own second stage, so no chain ends on a first stage and no lockup latch
 Every clock gate takes ``scan_en`` on its test enable, so all gates are open in shift, and in
 capture each gate follows its functional enable.
 
-BIST runs March C- on all 12 macros at once. Each macro reports pass or fail and its first
-failing address, readable over APB and in the TAP's ``BIST_STATUS``. The start rules are given in
-*Veranda-LZD interface*, section Memory BIST.
-
-BIST runs March C- on all 12 macros at once, 2,560 operations over 256 addresses. Each collar
+BIST runs March C- on all 12 macros at once, 2,560 operations over 256 addresses. Each macro
+reports pass or fail and its first failing address, readable over APB and in the TAP's
+``BIST_STATUS``. The start rules are given in *Veranda-LZD interface*, section Memory BIST. Each collar
 registers the broadcast operation once, the macro clocks in the next cycle, and the read data is
 compared in the cycle after that. The 128- and 64-word collars ignore addresses at or above their
 depth. ``status_done`` rises 2,564 cycles after the cycle that accepted the start. The fail flags
@@ -767,7 +797,10 @@ The TAP's BIST start is a four-phase request to the core, so that a TAP reset ca
 start. A request that is pending across a core reset is acknowledged and dropped. The core's BIST
 status reaches the TAP through a status toggle whose edges are at least 48 core cycles apart,
 the first one after a core reset included, and the TAP copies the held status on each
-synchronized edge.
+synchronized edge. Every status change is followed by a toggle edge, so the TAP's last copy
+always holds the final status. A copy that the TAP takes while a later change is being made,
+up to four ``tck`` periods after an edge, can mix old and new bits until the next edge's copy
+replaces it, at most 48 core cycles and the synchronizer later.
 
 
 Memories
@@ -827,6 +860,12 @@ still missed, so the copy engine and the parser were changed for it (section Thr
 logic last changed at commit cb246a3, and the RTL is frozen at commit b729b33, which adds
 assertions only and gives the same netlist. The outline was kept: the packed engine adds about
 1,400 um\ :sup:`2` of cells, and the released layout is at 54.9% of the core.
+
+For release 1.1 the RTL is frozen again at commit 884d4dc, which adds the clock gates (section
+Clock gating). The review of the gating plan (DR-30 to DR-41 in *Design review*)
+changed only the specification, and the power check on the first gated layout met the release's
+power targets, so the gated RTL was frozen as it stood. The outline is kept, and the gates'
+savings in feedback multiplexers pay for the gates and the extra hold buffers.
 
 The eight history macros stand in one row along the north edge of the core, unrotated, as four
 facing pairs. Set 0 bank ``i`` is mirrored (MY) so its pins face east, set 1 bank ``i`` stays R0 so

@@ -35,7 +35,7 @@ clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLE
 report_cts -out_file $out/cts.rpt
 
 # Clock each macro two levels earlier
-# The tree builder balances each macro's clock gate and the buffer behind it against the registers, which left the macro clock pins about 30 ps after the registers' mean and cost thousands of hold buffers on the macro inputs, which need 50 ps of hold. The gate's clock pin is moved up the tree by two buffers.
+# The tree builder balances each macro's clock gate and the buffer behind it against the registers, which left the macro clock pins up to 28 ps after the registers' mean, where the trees without gates had them up to 14 ps before it. The macro reads reach the copy engine's read register within the cycle, so the gate's clock pin is moved up the tree by two buffers.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
