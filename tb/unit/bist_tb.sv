@@ -29,6 +29,7 @@ module bist_tb;
   lzd_bist dut (
     .clk(clk),
     .rst(rst),
+    .test_en(1'b0),
     .dec_idle(dec_idle),
     .apb_start(apb_start),
     .tap_start_req(tap_start_req),
@@ -81,6 +82,7 @@ module bist_tb;
     lzd_sram_rf128x64 u_sram (
       .clk(clk),
       .rst(rst),
+      .test_en(1'b0),
       .wen(1'b0),
       .waddr(7'd0),
       .wdata(64'd0),
@@ -102,6 +104,7 @@ module bist_tb;
     lzd_sram_rf64x64 u_sram (
       .clk(clk),
       .rst(rst),
+      .test_en(1'b0),
       .wen(1'b0),
       .waddr(6'd0),
       .wdata(64'd0),

@@ -65,6 +65,7 @@ module collar_tb;
   lzd_sram_rf128x64 u_rf128 (
     .clk(clk),
     .rst(rst),
+    .test_en(test_en),
     .wen(rf128_wen),
     .waddr(rf128_waddr),
     .wdata(rf128_wdata),
@@ -84,6 +85,7 @@ module collar_tb;
   lzd_sram_rf64x64 u_rf64 (
     .clk(clk),
     .rst(rst),
+    .test_en(test_en),
     .wen(rf64_wen),
     .waddr(rf64_waddr),
     .wdata(rf64_wdata),

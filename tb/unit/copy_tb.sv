@@ -70,6 +70,7 @@ module copy_tb;
   lzd_copy u_copy (
     .clk(clk),
     .rst(rst),
+    .test_en(1'b0),
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc(desc),
@@ -108,6 +109,7 @@ module copy_tb;
   lzd_merge u_merge (
     .clk(clk),
     .rst(rst),
+    .test_en(1'b0),
     .lit_valid(lit_valid),
     .lit_ready(lit_ready),
     .lit_set(lit_set),
@@ -487,6 +489,8 @@ module copy_tb;
   always @(posedge clk) begin
     if (rst) begin
       desc_next <= 0;
+      desc_valid <= 1'b0;
+      desc <= '0;
     end else begin
       if ((desc_next < desc_ops.size()) && (desc_ops[desc_next].lit_need <= lits_accepted) && (desc_ops[desc_next].block < (blocks_released + 2)) && (fifo.size() < DESC_DEPTH) && ($urandom_range(99) >= desc_gap_percent)) begin
         fifo_entry_t entry;
@@ -498,11 +502,13 @@ module copy_tb;
       if (desc_valid && desc_ready) begin
         void'(fifo.pop_front());
       end
+
+      // Register the queue head
+      // The queue changes before the gated flops sample it, so desc must not follow the queue directly.
+      desc_valid <= (fifo.size() > 0) && (fifo[0].visible <= cycle + 1);
+      desc <= (fifo.size() > 0) ? fifo[0].desc : '0;
     end
   end
-
-  assign desc_valid = (fifo.size() > 0) && (fifo[0].visible <= cycle);
-  assign desc = (fifo.size() > 0) ? fifo[0].desc : '0;
 
   // Drain finished sets and compare them with the reference
   logic drain_busy;
@@ -728,7 +734,11 @@ module copy_tb;
     end
     rst = 1'b1;
     repeat (4) @(posedge clk);
-    rst <= 1'b0;
+
+    // Release reset on the falling edge
+    // The simulator runs a nonblocking assignment in an initial block as a blocking one.
+    @(negedge clk);
+    rst = 1'b0;
     @(posedge clk);
 
     if ((only == "all") || (only == "literal")) begin

@@ -31,6 +31,7 @@ module drain_tb;
   lzd_drain dut (
     .clk(clk),
     .rst(rst),
+    .test_en(1'b0),
     .bist_mode(bist_mode),
     .blk_valid(blk_valid),
     .blk_ready(blk_ready),

@@ -59,6 +59,7 @@ module front_tb;
   lzd_in_buf u_in_buf (
     .clk(clk),
     .rst(rst),
+    .test_en(1'b0),
     .hold(hold),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tkeep(s_axis_tkeep),
@@ -84,6 +85,7 @@ module front_tb;
   lzd_parser u_parser (
     .clk(clk),
     .rst(rst),
+    .test_en(1'b0),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .in_data(in_data),
@@ -107,6 +109,7 @@ module front_tb;
   lzd_desc_fifo u_desc_fifo (
     .clk(clk),
     .rst(rst),
+    .test_en(1'b0),
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc(desc),
@@ -884,8 +887,12 @@ module front_tb;
     // Reset, with the stream offered during it
     s_axis_tvalid = 1'b1;
     repeat (5) @(posedge clk);
-    rst <= 1'b0;
-    s_axis_tvalid <= 1'b0;
+
+    // Release reset on the falling edge
+    // The simulator runs a nonblocking assignment in an initial block as a blocking one.
+    @(negedge clk);
+    rst = 1'b0;
+    s_axis_tvalid = 1'b0;
     @(posedge clk);
 
     // Random traffic, back-pressure and hold

@@ -124,6 +124,7 @@ module regs_tb;
   lzd_regs u_regs (
     .clk(core_clk),
     .rst(core_rst),
+    .test_en(1'b0),
     .req(req),
     .addr(addr),
     .write(write),
@@ -568,8 +569,10 @@ module regs_tb;
         begin
           @(posedge req);
           repeat (offset) @(posedge core_clk);
+          #0.1;
           core_rst_n = 1'b0;
           repeat (40) @(posedge core_clk);
+          #0.1;
           core_rst_n = 1'b1;
         end
       join

@@ -11,7 +11,7 @@ if [ ${#benches[@]} -eq 0 ]; then
   benches=(regs_tb tap_tb)
 fi
 
-work=build/regs
+work=${REGS_WORK:-build/regs}
 time_limit=600
 
 # check the simulator
