@@ -525,7 +525,11 @@ test enable is ``scan_en``, so that shift opens every gate and capture tests the
 enables. A gated register has no feedback multiplexer where the gate's enable is exactly its load
 condition. Where only part of a group loads in a cycle, as with the byte enables of a merge entry,
 the inner multiplexer stays and the gate saves the clock of the whole group in every other cycle.
-A group with a synchronous reset has ``rst`` in its gate's enable, so reset still acts.
+A group with a synchronous reset has ``rst`` in its gate's enable, so reset still acts. The
+drain's skid entries and output data load on ``m_axis_tready``, which arrives 550 ps into the
+cycle, too late for an enable that the gate needs well before the registers' clock edge. Their
+gates therefore open on registered conditions, whenever a beat arrives or the skid holds one, and
+the registers keep their own load select.
 
 .. list-table:: Gated groups
    :header-rows: 1
@@ -568,12 +572,12 @@ A group with a synchronous reset has ``rst`` in its gate's enable, so reset stil
      - 128
    * - Drain
      - skid entry
-     - the entry is written or shifted
+     - a beat arrives, or the skid holds one
      - 3
      - 267
    * -
      - output data
-     - a beat is loaded into the port register
+     - a beat arrives, or the skid holds one
      - 1
      - 256
    * -

@@ -269,13 +269,18 @@ module lzd_drain (
 
   // Load the port data only with a beat
   // tdata is undefined while tvalid is low, so the register keeps the last beat rather than
-  // loading an idle read.
+  // loading an idle read. The gate opens whenever a beat could load, from registers alone,
+  // because m_axis_tready arrives too late for a gate's enable.
   logic port_clock;
+  logic beat_possible;
   assign load_data = load_port && (shift || arrive_valid_q);
-  lzd_clock_gate u_port_gate (.clk(clk), .en(load_data), .test_en(test_en), .gclk(port_clock));
+  assign beat_possible = arrive_valid_q || skid_count_q != 2'd0;
+  lzd_clock_gate u_port_gate (.clk(clk), .en(beat_possible), .test_en(test_en), .gclk(port_clock));
 
   always_ff @(posedge port_clock) begin
-    m_axis_tdata <= port_data;
+    if (load_data) begin
+      m_axis_tdata <= port_data;
+    end
   end
 
   // Park a read that finds the port register busy
@@ -289,7 +294,6 @@ module lzd_drain (
 
   for (genvar slot = 0; slot < SKID; slot++) begin : g_skid
     logic slot_push;
-    logic slot_load;
     logic slot_clock;
     logic [255:0] data_q;
     logic [5:0] bytes_q;
@@ -297,9 +301,11 @@ module lzd_drain (
     logic [2:0] code_q;
     logic set_q;
 
+    // Open the slot's gate when a push or a shift could load it
+    // The exact load depends on m_axis_tready, which arrives too late for a gate's enable, so
+    // the gate takes the registered conditions and the slot keeps its own load select.
     assign slot_push = push && push_slot == 2'(slot);
-    assign slot_load = slot_push || (shift && slot < SKID - 1);
-    lzd_clock_gate u_slot_gate (.clk(clk), .en(slot_load), .test_en(test_en), .gclk(slot_clock));
+    lzd_clock_gate u_slot_gate (.clk(clk), .en(beat_possible), .test_en(test_en), .gclk(slot_clock));
 
     if (slot < SKID - 1) begin : g_shift
       always_ff @(posedge slot_clock) begin
@@ -309,7 +315,7 @@ module lzd_drain (
           last_q <= arrive_last_q;
           code_q <= arrive_code_q;
           set_q <= arrive_set_q;
-        end else begin
+        end else if (shift) begin
           data_q <= skid_data_q[slot + 1];
           bytes_q <= skid_bytes_q[slot + 1];
           last_q <= skid_last_q[slot + 1];
@@ -319,11 +325,13 @@ module lzd_drain (
       end
     end else begin : g_top
       always_ff @(posedge slot_clock) begin
-        data_q <= arrive_data;
-        bytes_q <= arrive_bytes_q;
-        last_q <= arrive_last_q;
-        code_q <= arrive_code_q;
-        set_q <= arrive_set_q;
+        if (slot_push) begin
+          data_q <= arrive_data;
+          bytes_q <= arrive_bytes_q;
+          last_q <= arrive_last_q;
+          code_q <= arrive_code_q;
+          set_q <= arrive_set_q;
+        end
       end
     end
 
