@@ -58,15 +58,29 @@ puts "scan: $core_count core_clk and $apb_count apb_clk flops"
 # The APB flops, which sit in the north-west end region, go first, so only one chain crosses clocks.
 set core_box [$block getCoreArea]
 set band_height [expr {([$core_box yMax] - [$core_box yMin]) / (2 * $chains)}]
+# Within a band the flops behind one clock gate follow each other, in the order of their mean position,
+# because a chain that hops between gated branches meets their skew on every hop: with plain location order,
+# hold repair on the scan inputs took about 4,500 buffer chains.
 proc serpentine {entries top band_height} {
   set keyed {}
+  set positions [dict create]
   foreach entry $entries {
     lassign $entry inst x y
     set band [expr {int(($top - $y) / $band_height)}]
     set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along $inst]
+    set group "$band [[[$inst findITerm CLK] getNet] getName]"
+    dict lappend positions $group $along
+    lappend keyed [list $band $group $along $inst]
   }
-  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+  set ordered {}
+  foreach entry $keyed {
+    lassign $entry band group along inst
+    set places [dict get $positions $group]
+    lappend ordered [list $band [expr {double([tcl::mathop::+ {*}$places]) / [llength $places]}] $along $inst]
+  }
+  set ordered [lsort -integer -index 2 $ordered]
+  set ordered [lsort -real -index 1 $ordered]
+  lmap entry [lsort -integer -index 0 $ordered] { lindex $entry 3 }
 }
 set order {}
 if {$apb_count} {
