@@ -427,7 +427,9 @@ loses a beat and a full-rate frame has no gaps. The first beat is valid five cyc
 drain takes the block, and frames are separated by one idle cycle. Bytes outside
 ``m_axis_tkeep`` are 0 on every beat, the empty beat of an empty or aborted block included. While
 ``m_axis_tvalid`` is low, ``m_axis_tdata`` holds the last beat's data. When the last beat is taken,
-the set is released to the parser.
+the set is released to the parser. ``m_axis_tready`` arrives 550 ps into the cycle, so the drain
+works out its skid selects from its registers for both values of the ready and lets the ready pick
+one of the two last.
 
 Clocks and resets
 -----------------

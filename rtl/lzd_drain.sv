@@ -223,9 +223,32 @@ module lzd_drain (
   end
 
   // Refill the port register from the skid buffer, else from the read
+  // Each select is decided from the registers for both values of m_axis_tready, which arrives
+  // 550 ps into the cycle, and the port's ready picks one of the two at the end.
+  logic load_ready;
+  logic shift_ready;
+  logic shift_stall;
+  logic push_ready;
+  logic push_stall;
+  logic [SKID-1:0] slot_push_ready;
+  logic [SKID-1:0] slot_push_stall;
+
+  assign load_ready = !out_valid_q || (!rst && !bist_mode);
+  assign shift_ready = load_ready && skid_count_q != 2'd0;
+  assign shift_stall = !out_valid_q && skid_count_q != 2'd0;
+  assign push_ready = arrive_valid_q && !(load_ready && skid_count_q == 2'd0);
+  assign push_stall = arrive_valid_q && !(!out_valid_q && skid_count_q == 2'd0);
+
+  always_comb begin
+    for (int slot = 0; slot < SKID; slot++) begin
+      slot_push_ready[slot] = push_ready && (skid_count_q - {1'b0, shift_ready}) == 2'(slot);
+      slot_push_stall[slot] = push_stall && (skid_count_q - {1'b0, shift_stall}) == 2'(slot);
+    end
+  end
+
   assign load_port = !out_valid_q || pop;
-  assign shift = load_port && skid_count_q != 2'd0;
-  assign push = arrive_valid_q && !(load_port && skid_count_q == 2'd0);
+  assign shift = m_axis_tready ? shift_ready : shift_stall;
+  assign push = m_axis_tready ? push_ready : push_stall;
   assign push_slot = skid_count_q - {1'b0, shift};
 
   assign port_data = shift ? skid_data_q[0] : arrive_data;
@@ -236,7 +259,7 @@ module lzd_drain (
 
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
-      port_keep[lane] = port_bytes > 6'(lane);
+      port_keep[lane] = shift ? skid_bytes_q[0] > 6'(lane) : arrive_bytes_q > 6'(lane);
     end
   end
 
@@ -304,7 +327,7 @@ module lzd_drain (
     // Open the slot's gate when a push or a shift could load it
     // The exact load depends on m_axis_tready, which arrives too late for a gate's enable, so
     // the gate takes the registered conditions and the slot keeps its own load select.
-    assign slot_push = push && push_slot == 2'(slot);
+    assign slot_push = m_axis_tready ? slot_push_ready[slot] : slot_push_stall[slot];
     lzd_clock_gate u_slot_gate (.clk(clk), .en(beat_possible), .test_en(test_en), .gclk(slot_clock));
 
     if (slot < SKID - 1) begin : g_shift
