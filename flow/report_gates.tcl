@@ -52,14 +52,24 @@ if {$gates == 0} {
 }
 
 # Insertion delay and skew of gated and free registers at each corner
-# The arrivals are sign-off's, midway between early and late, with the macros left out.
+# The arrivals are sign-off's, midway between early and late. The macros are left out.
+set macro_names [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macro_names [string map {\\ ""} [$inst getName]] 1
+  }
+}
 dict for {corner pins} [::clock_arrival::sinks core_clk] {
   set groups [dict create gated {} free {}]
+  set all {}
   dict for {pin time} $pins {
     set name [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]]
+    if {[dict exists $macro_names $name]} {
+      continue
+    }
     dict lappend groups [expr {[dict exists $gate_of $name] ? "gated" : "free"}] $time
+    lappend all $time
   }
-  set all [dict values $pins]
   foreach group {gated free} {
     set times [dict get $groups $group]
     if {[llength $times] == 0} {
