@@ -867,11 +867,13 @@ logic last changed at commit cb246a3, and the RTL is frozen at commit b729b33, w
 assertions only and gives the same netlist. The outline was kept: the packed engine adds about
 1,400 um\ :sup:`2` of cells, and the released layout is at 54.9% of the core.
 
-For release 1.1 the RTL is frozen again at commit 884d4dc, which adds the clock gates (section
-Clock gating). The review of the gating plan (DR-30 to DR-41 in *Design review*)
-changed only the specification, and the power check on the first gated layout met the release's
-power targets, so the gated RTL was frozen as it stood. The outline is kept, and the gates'
-savings in feedback multiplexers pay for the gates and the extra hold buffers.
+For release 1.1 the RTL is frozen again at commit 87300f9, which adds the clock gates (section
+Clock gating). The review of the gating plan (DR-30 to DR-41 in *Design review*) changed only the
+specification, and the power check on the first gated layout already met the release's power
+targets. Sign-off's timing of that layout then missed setup on ``m_axis_tready``'s paths into the
+drain by up to 6.6 ps, so the drain's gates took registered enables (commit 76bf4fe) and its skid
+selects were split on the ready (commit 87300f9). The outline is kept, and the gates' savings in
+feedback multiplexers pay for the gates and the extra hold buffers.
 
 The eight history macros stand in one row along the north edge of the core, unrotated, as four
 facing pairs. Set 0 bank ``i`` is mirrored (MY) so its pins face east, set 1 bank ``i`` stays R0 so
