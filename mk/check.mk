@@ -99,6 +99,13 @@ check-targets-bad: check-chains
 	@grep "FAIL     ring pin order: 574 of 576" $(CHECK_DIR)/ring_pins.log || { echo "check: the target check failed for another reason"; exit 1; }
 	@grep "^TARGETS FAIL" $(CHECK_DIR)/ring_pins.log
 	@echo "check: the target check fails the exchanged ring pins, as it must"
+	python3 $(CHECK_CASES)/extra_cells.py $(NETLIST) $(CHECK_DIR)/extra_cells.v 1000
+	@echo "check: targets of the netlist with 1,000 extra buffers, which must fail"
+	@if python3 check/targets.py --netlist $(CHECK_DIR)/extra_cells.v --def $(DEF) --chains $(CHECK_CHAINS) \
+		--library-cache $(CHECK_LIBRARY) > $(CHECK_DIR)/extra_cells.log; then \
+		echo "check: the target check passed the extra cells"; exit 1; fi
+	@grep "FAIL     standard-cell area" $(CHECK_DIR)/extra_cells.log || { echo "check: the target check failed for another reason"; exit 1; }
+	@echo "check: the target check fails the extra cell area, as it must"
 
 # placed size by unit, from the synthesized netlist and the final layout
 .PHONY: size-units
