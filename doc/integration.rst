@@ -2,8 +2,8 @@ Veranda-LZD integration notes
 =============================
 
 Veranda-LZD (level ``lzd``) is one flat ASAP7 block with a die of 281.772 x 177.930 um, 12 SRAM
-macros and 97,060 standard cells without taps in its released layout (*Veranda-LZD release 1.0*,
-run record *Release 1.0 sign-off*, build of commit 625f2a8). You place it as a hard macro and connect three clocks, three resets, the two streams, the
+macros and 93,115 standard cells without taps in its released layout (*Veranda-LZD release 1.1*,
+run record *Release 1.1 sign-off*, build of commit 05d2d04). You place it as a hard macro and connect three clocks, three resets, the two streams, the
 result ring, APB, the TAP and the scan ports. Ports and behaviour are given in *Veranda-LZD
 interface*, and test use in *Veranda-LZD test notes*. This document gives what your chip must provide
 and what it can assume.
@@ -42,9 +42,9 @@ from one tester waveform, because a chain passes from one clock to the other thr
 and the paths between them are timed as synchronous.
 
 The clock insertion delay from each clock port to the registers of the released layout is given
-below (run record *Release 1.0 sign-off*, section Clocks). The Liberty views hold the same trees in
-their arcs, which start at the clock ports, so a chip that times with them must not add these
-delays again.
+below (run record *Release 1.1 sign-off*, section Clocks). The ``core_clk`` figures count the 12
+macro clock pins too. The Liberty views hold the same trees in their arcs, which start at the clock
+ports, so a chip that times with them must not add these delays again.
 
 .. list-table::
    :header-rows: 1
@@ -54,17 +54,24 @@ delays again.
      - Mean at FF (ps)
      - Spread at SS (ps)
    * - ``core_clk``
-     - 261.5
-     - 156.0
-     - 232.3 to 285.1
+     - 305.2
+     - 182.0
+     - 238.4 to 331.6
    * - ``apb_clk``
-     - 144.9
-     - 90.1
-     - 144.3 to 145.4
+     - 138.3
+     - 90.7
+     - 137.4 to 139.4
    * - ``tck``
-     - 171.9
-     - 100.9
-     - 171.2 to 172.5
+     - 167.9
+     - 102.2
+     - 166.6 to 168.9
+
+Release 1.1 gates the ``core_clk`` tree: 161 clock gates (``lzd_clock_gate``, an ``ICGx1`` cell each, of which
+the released layout holds 106 of the SLVT and 55 of the LVT flavour) drive 14,575 registers and the clock pins of the 12 macros (*Veranda-LZD specification*,
+section Clock gating). Every gate is open while ``scan_en`` is high. The ``core_clk`` insertion
+delay rose from 261.5 ps at SS in release 1.0, because the tree now passes through the gates. The
+ports are timed against the tree of their own registers, which lie within 16.0 ps of the mean at SS
+and 8.5 ps at FF.
 
 Resets
 ------
@@ -162,9 +169,8 @@ the ``m_axis`` outputs with 10 fF because they run to a distant fabric port. ``t
 falling edge of ``tck``, drives 0 outside the Shift-IR and Shift-DR states and has no output
 enable, so if you join it to other TAPs you must add the enable on the chip.
 
-With these budgets the released layout meets setup by +11.2 ps in ``func`` and ``tap`` and by
-+13.6 ps in ``bist`` at SS, and hold by +34.7 ps at SS and +13.5 ps at FF in every mode (run record
-*Release 1.0 sign-off*).
+With these budgets the released layout meets setup by +17.9 ps in ``func`` and ``tap`` and by +22.9 ps in ``bist`` at SS, and hold by +34.6 ps at SS and +8.7 ps at FF in every mode (run record
+*Release 1.1 sign-off*).
 
 Result ring
 -----------
@@ -244,20 +250,25 @@ bump position carries is not given in the repository.
      - Value
      - Run
    * - sustained decode power
-     - 87.21 mW
-     - *Release 1.0 sign-off*, ``make check-power-ir`` on the released layout, typical corner
-   * - scan-shift power at 10 ns
-     - 14.26 mW
+     - 71.26 mW (standard cells 33.26 mW, macros 38.00 mW)
+     - *Release 1.1 sign-off*, ``make check-power-ir`` on the released layout, typical corner
+   * - idle power, clocks running and both streams idle, after reset and after a drained block
+     - 6.86 mW and 6.99 mW
      - the same run
-   * - static drop at 1.25 times decode (109.01 mW)
-     - ``VDD`` 6.53 mV (0.93%), ``VSS`` 6.21 mV (0.89%)
+   * - scan-shift power at 10 ns
+     - 14.87 mW
+     - the same run
+   * - static drop at 1.25 times decode (89.08 mW)
+     - ``VDD`` 4.16 mV (0.59%), ``VSS`` 4.94 mV (0.71%)
      - the same run
    * - sign-off's own decode power and drop
-     - 130.57 mW, with ``VDD`` at 1.33% and ``VSS`` at 1.74%
-     - *Release 1.0 sign-off*, sign-off's ``power`` and ``ir`` checks
+     - 85.55 mW, with worst rail 0.74% (5.16 mV)
+     - *Release 1.1 sign-off*, sign-off's ``power`` and ``ir`` checks
 
 Decode power assumes every macro active at 4 mW for each 256x128 macro and 1.5 mW for each 1R1W
-macro, 38 mW in all. The simulations have no delays, so glitch power is left out.
+macro, 38 mW in all. Idle and shift power take the macros' own Liberty figures. The simulations have
+no delays, so glitch power is left out. Release 1.0 gave 87.21 mW in decode, 70.00 mW idle after
+reset and 14.26 mW in shift (run record *Power baseline of release 1.0*).
 
 The IR budget of this level is a static drop of 3% per rail at 1.25 times the higher of decode and
 scan-shift power, which is 2.4% at the decode power itself. The block is flat, so the whole budget
@@ -332,11 +343,13 @@ Open in this release
 
 - The SRAM macros have typical timing and power views only. Their delays are derated as above, and
   every power and IR figure that includes them is an estimate. Sign-off's power figure
-  (130.57 mW) counts each macro twice and is an upper bound.
+  (85.55 mW) counts each macro twice and is an upper bound.
 - The throughput goal is met with almost no margin: 12.03 bytes a cycle at 16 copy lanes, 24.06
   scaled to 32 lanes, against 24 (*Veranda-LZD specification*, section Throughput).
-- The size is 104,355 placed instances without fill, against a first estimate of 50,000
+- The size is 93,115 standard cells placed instances without fill, against a first estimate of 50,000
   (*Veranda-LZD specification*, section Size).
 - Three mutants of the replay queue survive the testbench (*Veranda-LZD verification*).
+- Idle power is measured with the ring inputs held at zero. Ring traffic adds to it, since the ring
+  is clocked in every cycle and is not gated.
 - A halo, the share of the supply drop that the chip may take and the net of each bump position
   are not given.

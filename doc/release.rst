@@ -1,12 +1,13 @@
-Veranda-LZD release 1.0
+Veranda-LZD release 1.1
 =======================
 
-Release 1.0 is the layout that ``make signoff`` builds at commit 625f2a8. Its RTL is the one frozen
-at commit b729b33, whose logic last changed at commit cb246a3, and its outline is the one fixed at
-the first RTL freeze. ``make signoff`` applies the release bars, and from a clean checkout of that
-commit it ended with SIGNOFF PASS, with every project check on the final netlist passed. The run
-record *Release 1.0 sign-off* gives the lines of that run and of the runs before it, which built
-the same layout.
+Release 1.1 is the layout that ``make signoff`` builds from the clock-gated RTL frozen at commit
+87300f9, in the outline fixed at the first RTL freeze. ``make signoff SIGNOFF_ARGS=--record`` from
+a clean checkout of commit 05d2d04 ended with SIGNOFF PASS, with every project check on the final
+netlist passed, and renewed ``runs/signoff.csv``. The plain ``make signoff`` with that record,
+which judges the release, has not been run yet, so release 1.1 is not signed off until it passes.
+The run record *Release 1.1 sign-off* gives the lines of the run, a before-and-after table against
+release 1.0, and what went unchecked.
 
 What the block is
 -----------------
@@ -19,6 +20,17 @@ register file, production scan with 16 chains, March C- BIST on its 12 SRAM macr
 specification*, and what a chip must provide in *Veranda-LZD integration notes* and *Veranda-LZD
 test notes*.
 
+What changed from release 1.0
+-----------------------------
+
+Release 1.1 gates clocks. 145 clock gates drive 14,575 of the block's flops, by the load enables
+of their register groups, and 16 gates drive the macros' clock pins, by each macro's own enable
+(*Veranda-LZD specification*, section Clock gating). Every gate takes ``scan_en`` on its test
+enable, so scan shift opens them all. Function is unchanged at the ports but for one detail:
+``m_axis_tdata`` now holds the last beat's data while ``m_axis_tvalid`` is low (*Veranda-LZD
+interface*, section Output stream). The timing views, the constraints and the chain description
+are rebuilt, and the chains now hold 1,031 to 1,032 flops.
+
 Figures
 -------
 
@@ -26,39 +38,146 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - Clock
-     - 1.0 GHz; worst setup slack +11.2 ps at SS (``func`` and ``tap``), +13.6 ps in ``bist``
-   * - Hold
-     - +34.7 ps at SS and +13.5 ps at FF in every mode
-   * - Throughput on the 3:1 corpus
-     - 12.03 bytes a cycle at 16 copy lanes, 24.06 scaled to 32 lanes (goal 24)
-   * - Size
-     - 104,355 placed instances without fill, 12 of them SRAM macros; 81,177 cells from synthesis
-   * - Outline
-     - die 281.772 x 177.930 um (50,136 um\ :sup:`2`), 54.9% of the core in cells and macros
-   * - Power
-     - decode 87.21 mW and scan shift 14.26 mW in the project's power check; 130.57 mW in
-       sign-off's, which counts each macro twice
-   * - Static IR drop
-     - ``VDD`` 0.93% and ``VSS`` 0.89% at 1.25 times decode power; 1.33% and 1.74% at sign-off's
-       power
-   * - Test
-     - 16 scan chains of 1,030 to 1,031 flops with one lockup latch; March C- BIST on all 12
-       macros from APB and the TAP
-   * - Testbench
-     - 12 runs on the RTL and on both netlists; lines 99.7%, branches 99.1%; 30 of 30 and
-       17 of 20 mutants caught; 13 of 13 planted faults caught
+     - Release 1.1
+     - Release 1.0
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Target of release 1.1
+   * - Decode power, clock tree (mW)
+     - 8.12
+     - 5.58
+     - -
+   * - Decode power, registers (mW)
+     - 22.66
+     - 11.22
+     - -
+   * - Decode power, other cells (mW)
+     - 18.43
+     - 16.46
+     - -
+   * - Decode power, standard cells (mW)
+     - 49.21
+     - 33.26 (32.4% below)
+     - at most 39.4
+   * - Decode power, macros (mW)
+     - 38.00
+     - 38.00
+     - -
+   * - Decode power, total (mW)
+     - 87.21
+     - 71.26
+     - at most 77.4
+   * - Idle after reset: clock / registers / other / macros (mW)
+     - 8.12 / 17.16 / 0.13 / 44.59
+     - 2.44 / 2.75 / 0.13 / 1.55
+     - -
+   * - Idle after reset, total (mW)
+     - 70.00
+     - 6.86 (90.2% below)
+     - at least 60% below
+   * - Idle after a block: clock / registers / other / macros (mW)
+     - 8.12 / 19.22 / 0.15 / 44.59
+     - 2.44 / 2.86 / 0.15 / 1.55
+     - -
+   * - Idle after a block, total (mW)
+     - 72.08
+     - 6.99 (90.3% below)
+     - at least 60% below
+   * - Scan shift: clock / registers / other / macros (mW)
+     - 0.84 / 3.71 / 3.85 / 5.87
+     - 1.54 / 3.76 / 3.70 / 5.87
+     - -
+   * - Scan shift, total (mW)
+     - 14.26
+     - 14.87
+     - -
+   * - Standard-cell area (um2)
+     - 13,950.4
+     - 13,735.98
+     - not above 13,950.4
+   * - Standard cells without taps
+     - 97,060
+     - 93,115
+     - -
+   * - Utilization of the core
+     - 54.9%
+     - 54.4%
+     - not above 54.9%
+   * - Synthesis cells
+     - 81,177
+     - 74,658
+     - under 150,000
+   * - ``core_clk`` insertion delay, mean (min to max), SS (ps)
+     - 261.5 (232.3 to 285.1)
+     - 305.2 (238.4 to 331.6)
+     - -
+   * - ``core_clk`` insertion delay, mean (min to max), FF (ps)
+     - 156.0 (139.4 to 177.1)
+     - 182.0 (143.1 to 200.3)
+     - -
+   * - Sign-off clock skew / port skew / slew, SS (ps)
+     - 35.2 / 23.4 / 34.9
+     - 42.7 / 26.9 / 33.3
+     - -
+   * - Worst setup, ``func`` and ``tap``, SS (ps)
+     - +11.2
+     - +17.9
+     - met
+   * - Worst setup, ``bist``, SS (ps)
+     - +13.6
+     - +22.9
+     - met
+   * - Worst setup, ``scan_shift`` and ``scan_capture``, SS (ps)
+     - +1795.7
+     - +1812.1
+     - met
+   * - Worst setup, ``func``/``tap``, ``bist``, FF (ps)
+     - +178.4, +292.3
+     - +187.8, +189.1
+     - met
+   * - Worst hold, SS, every mode (ps)
+     - +34.7
+     - +34.6
+     - met
+   * - Worst hold, FF, every mode (ps)
+     - +13.5
+     - +8.7
+     - met
+   * - SLVT share
+     - 9.8%
+     - 10.2%
+     - at most 28%
+   * - Hold buffers, share of cell area
+     - 1.87%
+     - 3.62%
+     - under 8%
+   * - Static IR at 1.25 times decode, ``VDD`` / ``VSS``
+     - 0.93% / 0.89%
+     - 0.59% / 0.71%
+     - at most 3%
+   * - Sign-off decode power (counts each macro twice), worst IR
+     - 130.57 mW, 1.74%
+     - 85.55 mW, 0.74%
+     - -
+   * - Throughput at 16 lanes (32 scaled), bytes a cycle
+     - 12.03 (24.06)
+     - 12.03 (24.06)
+     - at least 12.0 (24)
 
 What is open
 ------------
 
-- Three mutants of the replay queue survive the testbench (*Veranda-LZD verification*, section
-  Coverage and mutants). They are weaknesses of the bench, not known faults of the design.
+- Three mutants of the replay queue survive the testbench, as in release 1.0 (*Veranda-LZD
+  verification*, section Coverage and mutants). They are weaknesses of the bench, not known faults
+  of the design.
 - The throughput goal is met with 0.06 to spare, and the size is about twice the first estimate
   of 50,000 placed instances (*Veranda-LZD specification*, sections Throughput and Size).
 - The SRAM macros have typical timing and power views only, so their paths are derated and every
-  power and IR figure that includes them is an estimate.
+  power and IR figure that includes them is an estimate, the macro gates' idle gain among them.
 - No ATPG patterns or fault coverage are given.
 
 What the release holds
@@ -66,14 +185,14 @@ What the release holds
 
 The committed views under ``views/`` (block LEF, Liberty of the mission and scan modes at SS and
 FF, one self-contained SDC per mode, and the scan chains in STIL and reStructuredText) equal the
-ones of the release build: sign-off's ``rebuilt`` check compared them in the release run. The GDS,
+ones of the release build: sign-off's ``rebuilt`` check compared them in the record run at 05d2d04. The GDS,
 the final netlist and the SPEF are not committed. The run record gives the size and SHA-256 of each
 as the release build made them.
 
 Rebuilding the views
 --------------------
 
-From a clean checkout of commit 625f2a8 or later, with the tools that the README lists:
+From a clean checkout of commit 05d2d04 or later, with the tools that the README lists:
 
 ::
 
@@ -83,8 +202,22 @@ From a clean checkout of commit 625f2a8 or later, with the tools that the README
 ``make views`` writes the LEF, Liberty, SPEF, SDC, the final netlist, the GDS and the chain
 description under ``build/views/``; ``views/README.rst`` lists them. Each stage is redone when the
 content of its inputs changes, so a second call rebuilds nothing. The flow pins its thread counts
-and seeds. Three clean builds gave byte-equal netlist and SPEF files, and GDS files that differ
-only in their write dates (``python3 check/gds_same.py A.gds B.gds`` compares two builds).
-``make signoff`` applies the release bars. They compare the main figures with ``runs/signoff.csv``,
-so they need a file that a run with ``SIGNOFF_ARGS=--record`` wrote from the same layout with every
-check.
+and seeds, and two clean builds gave the same final netlist byte for byte. ``make signoff`` applies
+the release bars. They compare the main figures with ``runs/signoff.csv``, so they need a file that
+a run with ``SIGNOFF_ARGS=--record`` wrote from the same layout with every check.
+
+Rebuilding release 1.0
+----------------------
+
+Release 1.0 is the layout that ``make signoff`` builds at commit 625f2a8, without clock gates
+(run record *Release 1.0 sign-off*):
+
+::
+
+   git checkout 625f2a8
+   make signoff
+
+Its figures, views and ``runs/signoff.csv`` are those of that commit. Its sign-off compares the
+testbench with the locked copy of today, which holds the testbench of commit 684147f (two bench
+additions after release 1.0), so the ``lock`` check fails there on ``tb/lzd_tb_tests.svh`` and the
+three macro models. Every other check judges the release 1.0 layout as its release run did.

@@ -116,8 +116,10 @@ Drive ``core_clk`` and ``apb_clk`` at 100 MHz from one tester waveform. The cons
 modes this way, with every ``core_clk`` port driven and sampled at 40% of the 10 ns period.
 ``scan_en`` at 1 selects shift and at 0 capture. It is a static case in each mode's constraints, so
 its change between shift and capture is not timed, and the settling time it needs is not given.
-Hold ``core_rst_n`` and ``apb_rst_n`` steady through each capture. The design has no clock gate,
-so ``scan_en`` reaches only the scan flops' scan enables. While ``scan_en`` is high the collars of the eight 256x128 history macros hold the
+Hold ``core_rst_n`` and ``apb_rst_n`` steady through each capture. Every clock gate takes
+``scan_en`` on its test enable, so all gates are open while you shift. In capture each gate
+follows its functional enable, so a register whose enable is low keeps its shifted value, as it
+would through a feedback multiplexer. While ``scan_en`` is high the collars of the eight 256x128 history macros hold the
 macro's chip enable low, so shifting cannot write the history. How the four register-file macros
 behave in shift and capture, and the history macros in capture, is not given.
 
@@ -138,31 +140,32 @@ that ``make views`` traces on the final netlist, in STIL (``lzd.stil``) and in r
      - Clocks
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - 1,030
-     - no
+     - 1,031
+     - yes
      - 1 (``scan_lockup_0``)
      - ``apb_clk``, then ``core_clk``
-   * - 4, 8 and 12
-     - ``scan_in[i]``, ``scan_out[i]``
-     - 1,030 each
-     - no
-     - none
-     - ``core_clk``
-   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
+   * - 1, 2, 4 to 6, 8 to 10, 12 to 14
      - ``scan_in[i]``, ``scan_out[i]``
      - 1,031 each
      - yes
      - none
      - ``core_clk``
+   * - 3, 7, 11 and 15
+     - ``scan_in[i]``, ``scan_out[i]``
+     - 1,032 each
+     - no
+     - none
+     - ``core_clk``
 
 Chain 0 passes from ``apb_clk`` to ``core_clk`` after ``u_apb.u_core_rst_sync.stage2_q`` through
 ``scan_lockup_0``, a ``DLLx1_ASAP7_75t_R`` latch clocked by ``apb_clk`` and open while it is low. The
-latch adds no shift cycle, so 1,031 shift cycles load every chain. A synchronizer's first stage
+latch adds no shift cycle, so 1,032 shift cycles load every chain. A synchronizer's first stage
 shifts only into its own second stage. On the final netlist of the released layout the
-chain trace found 16 chains of 1,030 to 1,031 flops (0.10% spread) with this one lockup latch,
-and four patterns shifted at 10 ns gave 49,492 ``scan_out`` bits and 49,476 flop states right
-(run record *Release 1.0 sign-off*, ``check-chains`` and ``check-scan-shift``).
-Scan-shift power at 10 ns with random data is 14.26 mW in the same record.
+chain trace found 16 chains of 1,031 to 1,032 flops (0.10% spread) with this one lockup latch,
+and four patterns shifted at 10 ns gave 49,548 ``scan_out`` bits and 49,500 flop states right
+(run record *Release 1.1 sign-off*, ``check-chains`` and ``check-scan-shift``).
+Scan-shift power at 10 ns with random data is 14.87 mW in the same record, against 14.26 mW in
+release 1.0, because shift opens every clock gate.
 
 Leave scan by taking the TAP through Test-Logic-Reset, by ``trst_n``, or by shifting 0 into
 ``SCAN_CFG``. Every scanned flop then holds the last shifted state, so assert ``core_rst_n`` and
@@ -172,7 +175,7 @@ Leave scan by taking the TAP through Test-Logic-Reset, by ``trst_n``, or by shif
 ATPG patterns, the fault models and the fault coverage are not given in this release. Sign-off's
 ``faults`` check plants faults of the design and of its checks, such as a swapped pair of ring bits
 or a BIST collar that reports the wrong address, and asks that a test or check catch each one (13
-of 13 in the run record *Release 1.0 sign-off*). It is no measure of manufacturing fault coverage.
+of 13 in the run record *Release 1.1 sign-off*). It is no measure of manufacturing fault coverage.
 
 Memory BIST
 -----------

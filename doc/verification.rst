@@ -121,6 +121,17 @@ because the specification states no timing that they break. The wake-up blocks o
 faults of the ``bist_stuck`` runs as well, the CI run of commit 684147f gave lines 99.9% and
 branches 99.5%, again with 30 of 30, 17 of 20 and the same survivors.
 
+On the clock-gated RTL of release 1.1 the locked testbench passes unchanged, and the record run at 05d2d04
+(run record *Release 1.1 sign-off*) gives lines 99.88% and branches 99.45%, mutants 30 of 30 and control mutants 17 of 20. The gated RTL changes the draw's
+numbering, not its survivors: mutants 102 and 109 each remove the wake-up term of one slot (11 and
+4), and mutant 104 keeps slot 12 taken in the free-pair search, the three kinds of the table
+below. The draw holds one mutant of a clock gate's enable, the enable of replay slot 1's gate stuck
+at 1, which ``test=workload`` catches, because the slot then loads the second allocation's fields
+in every cycle. No mutant of a gate enable survived, so none needed a unit bench of its own. A gate
+whose enable is stuck at 1 where the gate replaced a multiplexer exactly changes power alone; the
+mutants check proves such a mutant equivalent and replaces it, and only the power check's idle
+windows would show it.
+
 .. list-table::
    :header-rows: 1
 
@@ -209,10 +220,12 @@ Netlist checks
 ``make checks`` traces and shifts the 16 scan chains, checks that no control output is unknown
 after reset in four-state simulation of the RTL and a netlist, runs BIST on a netlist from APB
 and from the TAP with and without a stuck bit, and measures the SLVT share, the hold-buffer share,
-utilization and the ring's latency and pin order. ``make check-power-ir`` measures the power of
-sustained decode and of scan shift on the final netlist and solves the static IR drop of both
-rails at 1.25 times the higher. ``make checks-bad`` and ``make check-power-ir-bad`` show each check
-failing on a bad input. CI runs ``make checks`` on the final netlist of its own build, and
+utilization, the standard-cell area and the ring's latency and pin order. ``make
+check-power-ir`` measures the power of sustained decode, of two idle windows (after reset and after
+a decoded block has drained, 2,000 cycles each, checked idle in every cycle) and of scan shift on
+the final netlist by group, and solves the static IR drop of both rails at 1.25 times the higher of
+decode and shift. ``make checks-bad``, ``make check-power-ir-bad`` and ``make
+check-power-idle-bad`` show each check failing on a bad input. CI runs ``make checks`` on the final netlist of its own build, and
 ``make signoff`` runs every check after sign-off. The run records *Netlist checks on the placed
 netlist* and *Netlist checks on the final netlist* give the figures and the netlists they were
 measured on.

@@ -269,3 +269,53 @@ once the clock tree and routing exist.
      - 0
      - 26,198
      - *Release 1.0 sign-off*, section After the release
+   * - power baseline of release 1.0
+     - 2e56f33
+     - power check with idle windows on the layout of 684147f
+     - +11.2
+     - 0
+     - +13.5 (every mode, FF)
+     - 
+     - 
+     - 26,198
+     - *Power baseline of release 1.0*
+   * - first gated layout
+     - 884d4dc
+     - GDS, power check, sign-off's ``slack`` and ``electrical``; setup missed
+     - -6.6 (sign-off; 22 endpoints from ``m_axis_tready``)
+     - -29.8
+     - +13.2 (FF)
+     - 
+     - 0
+     - 26,197
+     - *Release 1.1 sign-off*, section Cause and fix
+   * - scan chains stitched by gate
+     - 2fb06fa
+     - GDS; flow's timing only
+     - -0.3 (flow)
+     - -0.5
+     - +14.2 (FF)
+     - 
+     - 0
+     - 25,902
+     - *Release 1.1 sign-off*, section Cause and fix
+   * - drain selects split on the ready
+     - 87300f9
+     - GDS, project checks, power check, sign-off's ``slack`` and ``electrical``
+     - +17.9 (sign-off)
+     - 0
+     - +8.7 (FF)
+     - 0 (12 gcell edges over the reserve)
+     - 0
+     - 26,000
+     - *Release 1.1 sign-off*
+   * - release 1.1 record run
+     - 05d2d04
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout: SIGNOFF PASS, every project check passed
+     - +17.9 (sign-off)
+     - 0
+     - +8.7 (FF)
+     - 0 (12 gcell edges over the reserve)
+     - 0
+     - 26,000
+     - *Release 1.1 sign-off*
