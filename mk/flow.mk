@@ -128,8 +128,9 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha
 equivalence: $(EQUIV_DIR)/equivalent
 
 # constraints and taps on the placed layout
+EARLY_RUN = signoff run signoff/lzd.toml --early $(PLACE_DEF) -j $(NUM_CORES) --out $(EARLY_DIR)
 early: $(PLACE_DEF)
-	signoff run signoff/lzd.toml --early $(PLACE_DEF) -j $(NUM_CORES) --out $(EARLY_DIR)
+	$(EARLY_RUN)
 
 # floorplan and scan targets on the placed layout
 # The check must also fail on a copy of the layout with one history macro flipped.
