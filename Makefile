@@ -24,8 +24,8 @@ help:
 # The sign-off bench and coverage (six jobs) run beside the flow (eight threads). After placement, early
 # sign-off, whose constraint audits take one thread a mode, runs beside the rest of the flow and the
 # netlist checks, so the flow's part ends with the longer of the two. The mutants check is left out of
-# CI: at six jobs it alone takes about 40 minutes, twice CI's aim of 20. make signoff runs it, and
-# make mutants runs it on its own.
+# CI: at six jobs it takes about 23 minutes on its own and brought CI to about 40 against its aim of
+# 20. make signoff runs it, and make mutants runs it on its own.
 .PHONY: ci ci-flow ci-layout ci-early signoff-ci mutants
 ci: model-test
 	$(MAKE) -j 2 --no-print-directory signoff-ci ci-flow
