@@ -3,7 +3,7 @@ Veranda-LZD integration notes
 
 Veranda-LZD (level ``lzd``) is one flat ASAP7 block with a die of 281.772 x 177.930 um, 12 SRAM
 macros and 93,115 standard cells without taps in its released layout (*Veranda-LZD release 1.1*,
-run record *Release 1.1 sign-off*, build of commit 05d2d04). You place it as a hard macro and connect three clocks, three resets, the two streams, the
+run record *Release 1.1 sign-off*, builds of commits 05d2d04 and f4e6e54). You place it as a hard macro and connect three clocks, three resets, the two streams, the
 result ring, APB, the TAP and the scan ports. Ports and behaviour are given in *Veranda-LZD
 interface*, and test use in *Veranda-LZD test notes*. This document gives what your chip must provide
 and what it can assume.

@@ -4,8 +4,9 @@ Veranda-LZD release 1.1
 Release 1.1 is the layout that ``make signoff`` builds from the clock-gated RTL frozen at commit
 87300f9, in the outline fixed at the first RTL freeze. ``make signoff SIGNOFF_ARGS=--record`` from
 a clean checkout of commit 05d2d04 ended with SIGNOFF PASS, with every project check on the final
-netlist passed, and renewed ``runs/signoff.csv``. The plain ``make signoff`` with that record,
-which judges the release, has not been run yet, so release 1.1 is not signed off until it passes.
+netlist passed, and renewed ``runs/signoff.csv``. The plain ``make signoff`` from a clean checkout
+of commit f4e6e54, with that record and the release bars, ended with SIGNOFF PASS and every project
+check passed, so release 1.1 is signed off at commit f4e6e54.
 The run record *Release 1.1 sign-off* gives the lines of the run, a before-and-after table against
 release 1.0, and what went unchecked.
 
@@ -179,13 +180,15 @@ What is open
 - The SRAM macros have typical timing and power views only, so their paths are derated and every
   power and IR figure that includes them is an estimate, the macro gates' idle gain among them.
 - No ATPG patterns or fault coverage are given.
+- CI leaves out the mutants check, which the release run and ``make mutants`` run, so that it ends
+  near its aim of 20 minutes.
 
 What the release holds
 ----------------------
 
 The committed views under ``views/`` (block LEF, Liberty of the mission and scan modes at SS and
 FF, one self-contained SDC per mode, and the scan chains in STIL and reStructuredText) equal the
-ones of the release build: sign-off's ``rebuilt`` check compared them in the record run at 05d2d04. The GDS,
+ones of the release build: sign-off's ``rebuilt`` check compared them in the record run at 05d2d04 and in the release run at f4e6e54. The GDS,
 the final netlist and the SPEF are not committed. The run record gives the size and SHA-256 of each
 as the release build made them.
 

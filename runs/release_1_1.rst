@@ -4,7 +4,7 @@ Release 1.1 sign-off
 Release 1.1 is the layout that ``make signoff`` builds from the clock-gated RTL frozen at commit
 87300f9, in the outline of release 1.0. It gates the clocks of 145 register groups and of the 12
 macros (*Veranda-LZD specification*, section Clock gating), and holds every target of release 1.0.
-Two runs of ``make signoff`` from clean checkouts are to judge the layout, each with the flow to GDS,
+Two runs of ``make signoff`` from clean checkouts judged the layout, each with the flow to GDS,
 the views, sign-off and the project's own checks on the final netlist:
 
 .. list-table::
@@ -16,9 +16,9 @@ the views, sign-off and the project's own checks on the final netlist:
    * - 05d2d04
      - every check with ``SIGNOFF_ARGS=--record``, writing every figure into ``runs/signoff.csv``
      - SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, levels, record; every project check passed
-   * - the commit that renews ``runs/signoff.csv``
+   * - f4e6e54, the commit that renews ``runs/signoff.csv``
      - release bars, the default, with the renewed ``runs/signoff.csv``
-     - not run: see below
+     - SIGNOFF PASS, 31 passed; not applicable: frozen, antenna, levels; every project check passed
 
 The record run gave the same layout as the development build that closed it: the final netlist
 (SHA-256 ``61cd1bfb9e5d5192...``) is equal byte for byte. The run with ``--record`` ran on a replacement machine from 08:30 to 14:06 UTC, of which
@@ -59,10 +59,53 @@ about 2 h 40 min were the three constraint audits (``exceptions``, ``clocks``, `
    PASS  faults       13 of 13 items passed, 1294 s
    SIGNOFF PASS lzd: 30 passed; not applicable: frozen, antenna, levels, record
 
-The plain run, with the renewed ``runs/signoff.csv`` and the release bars, has not been made: at
-that pace it needs about three hours, which did not remain. Only its ``record`` check can judge
-differently, since every other check sees the same inputs and the same layout. Release 1.1 is
-therefore not yet signed off by the plain run; that run is the open item of this release.
+The release run, ``make signoff`` from a clean checkout of f4e6e54 with the release bars, ran on
+the same replacement machine from 16:32 to 19:56 UTC: the flow and views took about eleven
+minutes, sign-off took 10,332 s before ``faults`` and 1,202 s for it, and of that the five
+constraint audits at SS (one per mode, one thread each) ran from about 17:29 to 19:35. It built the same final netlist (SHA-256
+``61cd1bfb9e5d5192...``), and its figures equal those of the record run:
+``setup_slack_ns=0.017889``, ``hold_slack_ns=0.008684``, ``power_mw=85.553``,
+``cell_area_um2=13736``, ``output_bytes_per_cycle_at_32_lanes=24.06``. Every project check passed
+with the same figures, among them ``POWER IR PASS: VDD 4.16 mV (0.59%), VSS 4.94 mV (0.71%) at 1.25
+x sustained decode power 71.26 mW``. Its verdict lines:
+
+::
+
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  rebuilt      12 of 12 items passed, 11 s
+   PASS  size         2 of 2 items passed, 78 s
+   PASS  placement    4 of 4 items passed, 81 s
+   PASS  design       14 of 14 items passed, 82 s
+   PASS  structure    7 of 7 items passed, 99 s
+   PASS  grid         7 of 7 items passed, 139 s
+   PASS  crossings    18 of 18 items passed, 476 s
+   PASS  equiv        6 of 6 items passed, 932 s
+   PASS  bench        17 of 17 items passed, 1235 s
+   PASS  rtl          6 of 6 items passed, 1404 s
+   PASS  coverage     3 of 3 items passed, 1547 s
+   PASS  lvs          7 of 7 items passed, 1640 s
+   PASS  parasitics   3 of 3 items passed, 2678 s
+   PASS  electrical   31 of 31 items passed, 2678 s
+   PASS  slack        120 of 120 items passed, 2693 s
+   PASS  corners      20 of 20 items passed, 2695 s
+   PASS  macros       15 of 15 items passed, 2722 s
+   PASS  drc          3 of 3 items passed, 2769 s
+   PASS  gatesim      24 of 24 items passed, 2790 s
+   PASS  mutants      2 of 2 items passed, 2985 s
+   PASS  routing      5 of 5 items passed, 3066 s
+   PASS  power        5 of 5 items passed, 3143 s
+   PASS  ir           2 of 2 items passed, 3440 s
+   PASS  exceptions   3 of 3 items passed, 10323 s
+   PASS  clocks       55 of 55 items passed, 10327 s
+   PASS  constrained  40 of 40 items passed, 10327 s
+   PASS  sdc          49 of 49 items passed, 10332 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       13 of 13 items passed, 1202 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lzd: 31 passed; not applicable: frozen, antenna, levels
+
+The commits after f4e6e54 change only the CI recipe (see Continuous integration below) and the
+documents; nothing that the layout, the views or the checks are built from.
 
 Before and after
 ----------------
@@ -398,6 +441,20 @@ macro models and is an estimate.
      - 6.86
      - 6.99
      - 14.87
+
+Continuous integration
+----------------------
+
+``.ci/run`` from a clean clone of f4e6e54, with an empty home, passed ("ci: every step passed") in
+2,431 s. Its last step was the mutants check inside ``make ci``'s sign-off part (``bench``,
+``coverage`` and ``mutants`` at six jobs), which ended at 2,420 s; the flow's part waited on early
+sign-off for about 1,000 s between placement and the clock tree. Commit 92858a0 moves the mutants
+check out of ``make ci`` into ``make mutants`` (``make signoff`` still runs it) and runs early
+sign-off beside the rest of the flow and the netlist checks. ``.ci/run`` from a clean clone of
+92858a0, with an empty home, then passed in 1,343 s, against the aim of 20 minutes, while the five
+constraint audits of the release run shared the machine. ``make mutants`` in that build passed
+(``mutants 2 of 2 items passed``) in 1,390 s at six jobs. CI therefore no longer judges the
+mutants; the release run does.
 
 What went unchecked
 -------------------

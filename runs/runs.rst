@@ -319,3 +319,23 @@ once the clock tree and routing exist.
      - 0
      - 26,000
      - *Release 1.1 sign-off*
+   * - release 1.1
+     - f4e6e54
+     - ``make signoff`` with the release bars from a clean checkout: SIGNOFF PASS, every project check passed
+     - +17.9 (sign-off)
+     - 0
+     - +8.7 (FF)
+     - 0 (12 gcell edges over the reserve)
+     - 0
+     - 26,000
+     - *Release 1.1 sign-off*
+   * - CI, mutants moved out
+     - 92858a0
+     - ``.ci/run`` from a clean clone with an empty home: every step passed in 1,343 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Release 1.1 sign-off*, section Continuous integration
