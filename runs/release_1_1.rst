@@ -452,7 +452,8 @@ sign-off for about 1,000 s between placement and the clock tree. Commit 92858a0 
 check out of ``make ci`` into ``make mutants`` (``make signoff`` still runs it) and runs early
 sign-off beside the rest of the flow and the netlist checks. ``.ci/run`` from a clean clone of
 92858a0, with an empty home, then passed in 1,343 s, against the aim of 20 minutes, while the five
-constraint audits of the release run shared the machine. ``make mutants`` in that build passed
+constraint audits of the release run shared the machine, and ``.ci/run`` from a clean clone of
+39535fa, with an empty home and the machine to itself, passed in 1,119 s. ``make mutants`` in that build passed
 (``mutants 2 of 2 items passed``) in 1,390 s at six jobs. CI therefore no longer judges the
 mutants; the release run does.
 

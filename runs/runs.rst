@@ -339,3 +339,13 @@ once the clock tree and routing exist.
      - 
      - 
      - *Release 1.1 sign-off*, section Continuous integration
+   * - CI, release documents
+     - 39535fa
+     - ``.ci/run`` from a clean clone with an empty home: every step passed in 1,119 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Release 1.1 sign-off*, section Continuous integration
