@@ -39,12 +39,6 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - Release 1.1
-     - Release 1.0
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
      - Release 1.0
      - Release 1.1
      - Target of release 1.1
