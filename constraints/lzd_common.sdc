@@ -167,7 +167,7 @@ if {!$lzd_scan} {
   set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 }
-# The BIST start toggle and the status toggle pass lzd_sync pairs, and the TAP's status copy loads only on a synchronized toggle edge. The faster period bounds each bus.
+# The BIST start requests, the status request and their acknowledges pass lzd_sync pairs, and the TAP takes the held status snapshot only on a synchronized acknowledge. The faster period bounds each bus.
 set tck_bound [expr {min($core_period, 20000)}]
 set_max_delay $tck_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
 set_max_delay $tck_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]

@@ -380,8 +380,11 @@ module lzd
   end
 
   // Memory BIST
-  logic tap_start_req;
-  logic tap_start_ack;
+  logic [1:0] tap_start_req;
+  logic [1:0] tap_start_ack;
+  logic tap_status_req;
+  logic tap_status_ack;
+  logic [111:0] tap_status_hold;
   logic apb_bist_start;
   logic bist_refused_clear;
   logic status_running;
@@ -391,7 +394,6 @@ module lzd
   logic status_source;
   logic [11:0] status_fail;
   logic [11:0][7:0] status_fail_addr;
-  logic status_toggle;
 
   lzd_bist u_bist (
     .clk(core_clk),
@@ -401,6 +403,9 @@ module lzd
     .apb_start(apb_bist_start),
     .tap_start_req(tap_start_req),
     .tap_start_ack(tap_start_ack),
+    .tap_status_req(tap_status_req),
+    .tap_status_ack(tap_status_ack),
+    .tap_status_hold(tap_status_hold),
     .refused_clear(bist_refused_clear),
     .macro_fail(macro_fail),
     .macro_fail_addr(macro_fail_addr),
@@ -416,8 +421,7 @@ module lzd
     .status_refused(status_refused),
     .status_source(status_source),
     .status_fail(status_fail),
-    .status_fail_addr(status_fail_addr),
-    .status_toggle(status_toggle)
+    .status_fail_addr(status_fail_addr)
   );
 
   // APB front end and register file
@@ -492,13 +496,9 @@ module lzd
     .test_mode(test_mode),
     .bist_start_req(tap_start_req),
     .bist_start_ack(tap_start_ack),
-    .status_running(status_running),
-    .status_done(status_done),
-    .status_pass(status_pass),
-    .status_refused(status_refused),
-    .status_fail(status_fail),
-    .status_fail_addr(status_fail_addr),
-    .status_toggle(status_toggle)
+    .status_req(tap_status_req),
+    .status_ack(tap_status_ack),
+    .status_hold(tap_status_hold)
   );
 
 endmodule

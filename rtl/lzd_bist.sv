@@ -6,8 +6,11 @@ module lzd_bist (
   input  logic test_en,
   input  logic dec_idle,
   input  logic apb_start,
-  input  logic tap_start_req,
-  output logic tap_start_ack,
+  input  logic [1:0] tap_start_req,
+  output logic [1:0] tap_start_ack,
+  input  logic tap_status_req,
+  output logic tap_status_ack,
+  output logic [111:0] tap_status_hold,
   input  logic refused_clear,
   input  logic [11:0] macro_fail,
   input  logic [11:0][7:0] macro_fail_addr,
@@ -23,8 +26,7 @@ module lzd_bist (
   output logic status_refused,
   output logic status_source,
   output logic [11:0] status_fail,
-  output logic [11:0][7:0] status_fail_addr,
-  output logic status_toggle
+  output logic [11:0][7:0] status_fail_addr
 );
 
   // March C- elements
@@ -33,11 +35,8 @@ module lzd_bist (
   // Cycles from the last operation until the collars' flags are settled
   localparam logic [1:0] SETTLE = 2'd2;
 
-  // Minimum spacing of status_toggle edges, so that the TAP sees each one
-  localparam logic [5:0] TOGGLE_SPACING = 6'd47;
-
-  logic tap_level;
-  logic tap_level_q;
+  logic [1:0] tap_level;
+  logic [1:0] tap_level_q;
   logic tap_start;
   logic start;
   logic accept;
@@ -51,30 +50,36 @@ module lzd_bist (
   logic [1:0] settle_q;
   logic finish;
   logic refused_next;
-  logic status_event_q;
-  logic toggle_pending_q;
-  logic [5:0] toggle_wait_q;
-  logic toggle_flip;
+  logic tap_status_req_sync;
+  logic tap_status_load;
+  logic tap_status_clock;
   logic march_load;
   logic march_clock;
   logic status_load;
   logic status_clock;
 
-  // Detect the rising edge of the TAP request
-  // The synchronizer is not reset, so a request left high across a core reset is acknowledged but
-  // does not start a run.
-  lzd_sync u_tap_sync (
+  // Detect the rising edge of either TAP request channel
+  // The synchronizers are not reset, so a request left high across a core reset is acknowledged
+  // but does not start a run.
+  lzd_sync u_tap_sync0 (
     .clk(clk),
     .rst(1'b0),
-    .d(tap_start_req),
-    .q(tap_level)
+    .d(tap_start_req[0]),
+    .q(tap_level[0])
+  );
+
+  lzd_sync u_tap_sync1 (
+    .clk(clk),
+    .rst(1'b0),
+    .d(tap_start_req[1]),
+    .q(tap_level[1])
   );
 
   always_ff @(posedge clk) begin
     tap_level_q <= tap_level;
   end
 
-  assign tap_start = tap_level && !tap_level_q;
+  assign tap_start = |(tap_level & ~tap_level_q);
   assign tap_start_ack = tap_level;
 
   // Accept or refuse a start
@@ -187,33 +192,25 @@ module lzd_bist (
     end
   end
 
-  // Flip status_toggle after each status change
-  // Edges are spaced because the TAP synchronizes the toggle on the slower tck, and two close edges
-  // would cancel. The first edge after a reset waits too, so a short core reset still shows.
+  // Hold a status snapshot for the TAP
+  // The acknowledge and the snapshot have no reset, so a core reset never changes them while the
+  // TAP may be taking them. A new snapshot is loaded only on a new request.
+  lzd_sync u_tap_status_sync (
+    .clk(clk),
+    .rst(1'b0),
+    .d(tap_status_req),
+    .q(tap_status_req_sync)
+  );
+
+  assign tap_status_load = tap_status_req_sync != tap_status_ack;
+  lzd_clock_gate u_tap_status_gate (.clk(clk), .en(tap_status_load), .test_en(test_en), .gclk(tap_status_clock));
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      status_event_q <= 1'b0;
-    end else begin
-      status_event_q <= accept || finish || refused_next != status_refused;
-    end
+    tap_status_ack <= tap_status_req_sync;
   end
 
-  assign toggle_flip = (status_event_q || toggle_pending_q) && toggle_wait_q == '0;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      status_toggle <= 1'b0;
-      toggle_pending_q <= 1'b1;
-      toggle_wait_q <= TOGGLE_SPACING;
-    end else begin
-      status_toggle <= status_toggle ^ toggle_flip;
-      toggle_pending_q <= (status_event_q || toggle_pending_q) && !toggle_flip;
-      if (toggle_flip) begin
-        toggle_wait_q <= TOGGLE_SPACING;
-      end else if (toggle_wait_q != '0) begin
-        toggle_wait_q <= toggle_wait_q - 6'd1;
-      end
-    end
+  always_ff @(posedge tap_status_clock) begin
+    tap_status_hold <= {status_fail_addr, status_fail, status_refused, status_pass, status_done, status_running};
   end
 
 endmodule

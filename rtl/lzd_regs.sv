@@ -41,7 +41,9 @@ module lzd_regs (
   localparam logic [31:0] ID_VALUE = 32'h4C5A_0001;
 
   logic req_sync;
+  logic repeat_pending;
   logic access;
+  logic first_access;
   logic [9:0] word;
   logic write_access;
   logic any_lane;
@@ -68,16 +70,30 @@ module lzd_regs (
   logic byte_clock;
 
   // request crossing
+  // Neither the synchronizer nor the acknowledge is reset. A core reset then leaves an acknowledged
+  // access acknowledged, and the front end never sees the acknowledge fall and rise again while it
+  // takes rdata.
   lzd_sync u_req_sync (
     .clk(clk),
-    .rst(rst),
+    .rst(1'b0),
     .d(req),
     .q(req_sync)
   );
 
+  // Perform an access held across a core reset once more after the reset, so that a write takes
+  // effect on the reset values.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      repeat_pending <= 1'b1;
+    end else if (access || !req_sync) begin
+      repeat_pending <= 1'b0;
+    end
+  end
+
   // The address, data and strobes come from apb_clk flops. They are stable while the
   // synchronized request is high, and access gates every use of them.
-  assign access = req_sync && !ack;
+  assign access = req_sync && (!ack || repeat_pending) && !rst;
+  assign first_access = access && !ack;
   assign word = addr[11:2];
   assign write_access = access && write;
   assign any_lane = |strb;
@@ -115,18 +131,16 @@ module lzd_regs (
 
   // handshake and read data
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ack <= 1'b0;
-    end else if (access) begin
+    if (access) begin
       ack <= 1'b1;
     end else if (!req_sync) begin
       ack <= 1'b0;
     end
   end
 
-  // Leave rdata and slverr without reset. A core reset can clear ack while apb_clk is still
-  // sampling them, so they must hold their value through the reset.
-  lzd_clock_gate u_read_gate (.clk(clk), .en(access), .test_en(test_en), .gclk(read_clock));
+  // Load rdata and slverr only while ack is low, since the front end takes them once it sees ack.
+  // A repeated read keeps the value from before the reset.
+  lzd_clock_gate u_read_gate (.clk(clk), .en(first_access), .test_en(test_en), .gclk(read_clock));
 
   always_ff @(posedge read_clock) begin
     rdata <= read_value;

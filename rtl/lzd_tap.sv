@@ -7,15 +7,11 @@ module lzd_tap (
   input  logic tdi,
   output logic tdo,
   output logic test_mode,
-  output logic bist_start_req,
-  input  logic bist_start_ack,
-  input  logic status_running,
-  input  logic status_done,
-  input  logic status_pass,
-  input  logic status_refused,
-  input  logic [11:0] status_fail,
-  input  logic [11:0][7:0] status_fail_addr,
-  input  logic status_toggle
+  output logic [1:0] bist_start_req,
+  input  logic [1:0] bist_start_ack,
+  output logic status_req,
+  input  logic status_ack,
+  input  logic [111:0] status_hold
 );
 
   typedef enum logic [3:0] {
@@ -58,9 +54,11 @@ module lzd_tap (
   logic select_scan_cfg;
   logic select_bist_ctrl;
   logic select_bist_status;
-  logic toggle_sync;
-  logic start_ack_sync;
-  logic toggle_seen;
+  logic status_ack_sync;
+  logic status_take;
+  logic [1:0] start_ack_sync;
+  logic [1:0] channel_free;
+  logic start_update;
 
   // controller
   always_comb begin
@@ -120,29 +118,30 @@ module lzd_tap (
   assign select_bist_ctrl = ir == IR_BIST_CTRL;
   assign select_bist_status = ir == IR_BIST_STATUS;
 
-  // Keep the toggle synchronizer out of trst_n, so that it tracks the real toggle level
-  // through a TAP reset and never shows a false edge.
-  lzd_sync u_toggle_sync (
+  // BIST status snapshot
+  // A two-phase handshake that the TAP restarts as soon as it has taken the last snapshot, so
+  // the copy follows the core's status within a few tck cycles of tck running, whatever changed
+  // while tck was stopped. The core holds each snapshot until the next request.
+  lzd_sync u_status_ack_sync (
     .clk(tck),
     .rst(1'b0),
-    .d(status_toggle),
-    .q(toggle_sync)
+    .d(status_ack),
+    .q(status_ack_sync)
   );
 
-  // Reset the edge detector to 1 rather than 0. The core resets status_toggle to 0 together
-  // with the status, so after trst_n the copy reloads whenever the toggle is low, while a high
-  // toggle means an earlier change has already loaded it.
+  assign status_take = status_ack_sync == status_req;
+
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      toggle_seen <= 1'b1;
-    end else begin
-      toggle_seen <= toggle_sync;
+      status_req <= 1'b0;
+    end else if (status_take) begin
+      status_req <= !status_req;
     end
   end
 
   always_ff @(posedge tck) begin
-    if (toggle_sync != toggle_seen) begin
-      status_copy <= {status_fail_addr, status_fail, status_refused, status_pass, status_done, status_running};
+    if (status_take) begin
+      status_copy <= status_hold;
     end
   end
 
@@ -187,22 +186,41 @@ module lzd_tap (
     end
   end
 
-  // BIST start request
-  // A four-phase request, so that a TAP reset cannot look like a new start to the core.
-  lzd_sync u_start_ack_sync (
+  // BIST start requests
+  // Each channel is a four-phase request, so that a TAP reset cannot look like a new start to the
+  // core. A start takes the first free channel, because the least DR sequence from one start to
+  // the next is shorter than a handshake.
+  lzd_sync u_start_ack_sync0 (
     .clk(tck),
     .rst(1'b0),
-    .d(bist_start_ack),
-    .q(start_ack_sync)
+    .d(bist_start_ack[0]),
+    .q(start_ack_sync[0])
   );
+
+  lzd_sync u_start_ack_sync1 (
+    .clk(tck),
+    .rst(1'b0),
+    .d(bist_start_ack[1]),
+    .q(start_ack_sync[1])
+  );
+
+  assign start_update = state == UPDATE_DR && select_bist_ctrl && dr_shift[0];
+  assign channel_free = ~bist_start_req & ~start_ack_sync;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      bist_start_req <= 1'b0;
-    end else if (start_ack_sync) begin
-      bist_start_req <= 1'b0;
-    end else if (state == UPDATE_DR && select_bist_ctrl && dr_shift[0]) begin
-      bist_start_req <= 1'b1;
+      bist_start_req <= '0;
+    end else begin
+      if (start_ack_sync[0]) begin
+        bist_start_req[0] <= 1'b0;
+      end else if (start_update && channel_free[0]) begin
+        bist_start_req[0] <= 1'b1;
+      end
+      if (start_ack_sync[1]) begin
+        bist_start_req[1] <= 1'b0;
+      end else if (start_update && !channel_free[0] && channel_free[1]) begin
+        bist_start_req[1] <= 1'b1;
+      end
     end
   end
 

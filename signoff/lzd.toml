@@ -80,13 +80,13 @@ reason = "core reset state, seen by the APB front end to refuse accesses"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.bist_start_req"]
-reason = "BIST start request from the TAP"
+from = ["u_tap.bist_start_req", "u_tap.status_req"]
+reason = "BIST start request levels and the status snapshot request from the TAP"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist.u_tap_sync.stage2_q", "u_bist.status_toggle"]
-reason = "BIST start acknowledge and status toggle back to tck"
+from = ["u_bist.u_tap_sync0.stage2_q", "u_bist.u_tap_sync1.stage2_q", "u_bist.tap_status_ack"]
+reason = "BIST start acknowledges and the status snapshot acknowledge back to tck"
 
 # Crossings: held data qualified by a synchronized level
 [[crossing]]
@@ -101,8 +101,8 @@ reason = "held by the register file while the acknowledge is high, taken after t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bist.status_*"]
-reason = "held BIST status, copied on tck only on a synchronized edge of the status toggle"
+from = ["u_bist.tap_status_hold"]
+reason = "BIST status snapshot, held by the core from one request to the next, copied on tck only once its acknowledge is synchronized"
 
 # Crossings: static configuration
 # u_tap.test_mode (the SCAN_CFG bit, a tck register) has no entry: every mode's constraints hold it constant by case
