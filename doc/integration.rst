@@ -344,8 +344,8 @@ Open in this release
 - The SRAM macros have typical timing and power views only. Their delays are derated as above, and
   every power and IR figure that includes them is an estimate. Sign-off's power figure
   (85.55 mW) counts each macro twice and is an upper bound.
-- The throughput goal is met with almost no margin: 12.03 bytes a cycle at 16 copy lanes, 24.06
-  scaled to 32 lanes, against 24 (*Veranda-LZD specification*, section Throughput).
+- The throughput goal is met with almost no margin, 12.03 bytes a cycle at the 16 copy lanes
+  built against the scaled target of 12.0 (*Veranda-LZD specification*, section Throughput).
 - The size is 93,115 standard cells placed instances without fill, against a first estimate of 50,000
   (*Veranda-LZD specification*, section Size).
 - Three mutants of the replay queue survive the testbench (*Veranda-LZD verification*).

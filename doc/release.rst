@@ -158,10 +158,10 @@ Figures
      - 130.57 mW, 1.74%
      - 85.55 mW, 0.74%
      - -
-   * - Throughput at 16 lanes (32 scaled), bytes a cycle
-     - 12.03 (24.06)
-     - 12.03 (24.06)
-     - at least 12.0 (24)
+   * - Throughput at the 16 lanes built, bytes a cycle
+     - 12.03
+     - 12.03
+     - at least 12.0, scaled from 24 at 32 lanes
 
 What is open
 ------------
@@ -169,7 +169,7 @@ What is open
 - Three mutants of the replay queue survive the testbench, as in release 1.0 (*Veranda-LZD
   verification*, section Coverage and mutants). They are weaknesses of the bench, not known faults
   of the design.
-- The throughput goal is met with 0.06 to spare, and the size is about twice the first estimate
+- The throughput goal is met with 0.03 to spare, and the size is about twice the first estimate
   of 50,000 placed instances (*Veranda-LZD specification*, sections Throughput and Size).
 - The SRAM macros have typical timing and power views only, so their paths are derated and every
   power and IR figure that includes them is an estimate, the macro gates' idle gain among them.

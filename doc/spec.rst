@@ -73,8 +73,9 @@ it out while the next block decodes into the other set.
        ``lzd_sync``, ``lzd_reset_sync``
      - macros with their BIST collars, the clock gate, two-flop synchronizers
 
-The number of copy byte lanes is the package parameter ``COPY_LANES``. The throughput target
-scales with it: 24 bytes a cycle at 32 lanes.
+The number of copy byte lanes is the package parameter ``COPY_LANES``, and the throughput target
+scales with it from 24 bytes a cycle at 32 lanes. More lanes do not raise the throughput past the
+parser bound of one sequence a cycle (section Throughput), so a 32-lane build does not reach 24.
 
 Input buffer and parser
 -----------------------
