@@ -425,7 +425,8 @@ The drain starts a frame when the copy engine reports a finished set. It reads w
 ``2k + 1`` in each cycle from banks ``2k mod 4`` and ``2k + 1 mod 4`` of that set, and holds the
 read data in a three-entry skid buffer behind the port register, so that back-pressure never
 loses a beat and a full-rate frame has no gaps. The first beat is valid five cycles after the
-drain takes the block, and frames are separated by one idle cycle. Bytes outside
+drain takes the block, and when the next block is already decoded, its frame follows after at most
+one idle cycle. Bytes outside
 ``m_axis_tkeep`` are 0 on every beat, the empty beat of an empty or aborted block included. While
 ``m_axis_tvalid`` is low, ``m_axis_tdata`` holds the last beat's data. When the last beat is taken,
 the set is released to the parser. ``m_axis_tready`` arrives 550 ps into the cycle, so the drain
