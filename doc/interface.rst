@@ -241,7 +241,7 @@ its synchronized reset is asserted.
      - ``apb_pready`` is low during the reset. An access that is in progress is abandoned. If it
        had already been handed to the core, a write may still take effect. The core and its
        registers are not affected. The first access after the reset ends completes normally,
-       with a few extra wait states.
+       with the extra cycles given under APB registers.
    * - ``trst_n`` alone
      - The TAP enters Test-Logic-Reset at once. The instruction becomes ``IDCODE`` and
        ``SCAN_CFG`` becomes 0. A shift that starts on the first ``tck`` rising edge after
@@ -261,7 +261,7 @@ APB registers
 
 An access takes five ``apb_clk`` cycles from its setup phase after an idle bus, and six back to
 back, because each crosses into the core domain and back. The first access after an APB reset
-takes two more. A write changes only the fields in byte lanes whose ``apb_pstrb`` bit is set. An access
+takes up to three more. A write changes only the fields in byte lanes whose ``apb_pstrb`` bit is set. An access
 to an address not listed ends with ``apb_pslverr`` set, reads 0 and has no effect.
 
 .. list-table::
