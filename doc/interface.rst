@@ -248,10 +248,11 @@ its synchronized reset is asserted.
        ``trst_n`` rises is served.
 
 APB accesses that start while the core is in reset, as seen on ``apb_clk`` through a two-flop
-synchronizer, end with ``apb_pslverr`` set after two cycles (setup and one access cycle), read 0
-and have no effect. Because of the synchronizer, an access whose setup phase falls within two
-``apb_clk`` edges after the core reset ends can still be refused this way, and an access that
-starts up to two edges after the core reset starts can still be handed to the core. An access
+synchronizer, end with ``apb_pslverr`` set after two cycles (setup and one access cycle), or three
+right after an access that reached the core, read 0 and have no effect. Because of the
+synchronizer, an access whose setup phase falls within two ``apb_clk`` edges after the core reset
+ends can still be refused this way, and an access that starts up to two edges after the core reset
+starts can still be handed to the core. An access
 already handed to the core when its reset starts is performed again after the reset ends, so a
 write takes effect on the reset values and a read returns either the value from before the
 reset or the reset value.
