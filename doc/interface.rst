@@ -191,7 +191,7 @@ Two frames have no data:
      - ``m_axis_tkeep``
      - ``m_axis_tlast``
      - ``m_axis_tuser``
-   * - empty block
+   * - empty block, or any block that decodes to no bytes
      - 1
      - 0
      - 1
