@@ -169,8 +169,10 @@ that the parser meets:
      - ``TRUNCATED``
      - the input ends inside extra length bytes, inside literals, or inside an offset
 
-An empty block (one beat, ``s_axis_tkeep`` zero, ``s_axis_tlast`` set) decodes to zero bytes.
-The bytes of an aborted block after the fault are read and discarded up to ``s_axis_tlast``.
+A length is checked once it is complete, so input that ends inside its extra bytes is
+``TRUNCATED``. An empty block (one beat, ``s_axis_tkeep`` zero, ``s_axis_tlast`` set) decodes to
+zero bytes. The bytes of an aborted block after the fault are read and discarded up to
+``s_axis_tlast``.
 
 Output stream
 -------------
