@@ -264,8 +264,9 @@ APB registers
 
 An access takes five ``apb_clk`` cycles from its setup phase after an idle bus, and six back to
 back, because each crosses into the core domain and back. The first access after an APB reset
-takes up to three more. A write changes only the fields in byte lanes whose ``apb_pstrb`` bit is set. An access
-to an address not listed ends with ``apb_pslverr`` set, reads 0 and has no effect.
+takes up to three more. Except for the counters, which are cleared whole, a write changes only the
+fields in byte lanes whose ``apb_pstrb`` bit is set. An access to an address not listed ends with
+``apb_pslverr`` set, reads 0 and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -289,15 +290,15 @@ to an address not listed ends with ``apb_pslverr`` set, reads 0 and has no effec
    * - 0x00C
      - ``BLOCKS``
      - RW
-     - frames sent, decoded and aborted; any write clears it
+     - frames sent, decoded and aborted; a write with any ``apb_pstrb`` bit set clears it
    * - 0x010
      - ``ERRORS``
      - RW
-     - aborted frames sent; any write clears it
+     - aborted frames sent; a write with any ``apb_pstrb`` bit set clears it
    * - 0x014
      - ``BYTES``
      - RW
-     - decoded bytes sent, modulo 2\ :sup:`32`; any write clears it
+     - decoded bytes sent, modulo 2\ :sup:`32`; a write with any ``apb_pstrb`` bit set clears it
    * - 0x020
      - ``BIST_CTRL``
      - WO
