@@ -265,8 +265,9 @@ APB registers
 An access takes five ``apb_clk`` cycles from its setup phase after an idle bus, and six back to
 back, because each crosses into the core domain and back. The first access after an APB reset
 takes up to three more. Except for the counters, which are cleared whole, a write changes only the
-fields in byte lanes whose ``apb_pstrb`` bit is set. An access to an address not listed ends with
-``apb_pslverr`` set, reads 0 and has no effect.
+fields in byte lanes whose ``apb_pstrb`` bit is set. A write to a read-only register is ignored
+and ends without ``apb_pslverr``. An access to an address not listed ends with ``apb_pslverr`` set,
+reads 0 and has no effect.
 
 .. list-table::
    :header-rows: 1
