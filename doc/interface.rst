@@ -314,7 +314,9 @@ reads 0 and has no effect.
      - RO
      - [7:0] first failing address of macro i (i = 0 to 11), valid when its fail flag is set
 
-The counters wrap. Where a write and a core update meet in the same cycle:
+``BLOCKS`` and ``ERRORS`` count a frame when its last beat is taken, and ``BYTES`` adds each beat's
+bytes when the beat is taken. The counters wrap. Where a write and a core update meet in the same
+cycle:
 
 - ``ERROR``: an abort recorded in the same cycle as a clearing write sets bit 0 again and writes
   its code, so no abort is lost.
