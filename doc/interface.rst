@@ -283,7 +283,8 @@ reads 0 and has no effect.
    * - 0x004
      - ``STATUS``
      - RO
-     - [0] decoder idle, [1] BIST running
+     - [0] decoder idle: no input beat held, no block decoding, no frame waiting or being sent,
+       [1] BIST running
    * - 0x008
      - ``ERROR``
      - RW1C
