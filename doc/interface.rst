@@ -206,7 +206,8 @@ Two frames have no data:
 
 ``m_axis_tdata`` is 0 on both. You can stall the output at any time with ``m_axis_tready``. The
 block holds ``m_axis_tvalid`` and the beat stable until the beat is taken. Between beats, while
-``m_axis_tvalid`` is low, ``m_axis_tdata`` holds the last beat's data.
+``m_axis_tvalid`` is low, ``m_axis_tdata`` holds the last beat's data until a core reset, after
+which it is undefined until the next beat.
 
 Decoding of the next block overlaps the output of the current one. Up to two decoded blocks are
 held inside the block, one being written and one being sent, so the input stalls only when the

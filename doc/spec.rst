@@ -426,12 +426,12 @@ The drain starts a frame when the copy engine reports a finished set. It reads w
 read data in a three-entry skid buffer behind the port register, so that back-pressure never
 loses a beat and a full-rate frame has no gaps. The first beat is valid five cycles after the
 drain takes the block, and when the next block is already decoded, its frame follows after at most
-one idle cycle. Bytes outside
-``m_axis_tkeep`` are 0 on every beat, the empty beat of an empty or aborted block included. While
-``m_axis_tvalid`` is low, ``m_axis_tdata`` holds the last beat's data. When the last beat is taken,
-the set is released to the parser. ``m_axis_tready`` arrives 550 ps into the cycle, so the drain
-works out its skid selects from its registers for both values of the ready and lets the ready pick
-one of the two last.
+one idle cycle. Bytes outside ``m_axis_tkeep`` are 0 on every beat, the empty beat of an empty or
+aborted block included. What ``m_axis_tdata`` holds while ``m_axis_tvalid`` is low is given in
+*Veranda-LZD interface*, section Output stream. When the last beat is taken, the set is released
+to the parser. ``m_axis_tready`` arrives 550 ps into the cycle, so the drain works out its skid
+selects from its registers for both values of the ready and lets the ready pick one of the two
+last.
 
 Clocks and resets
 -----------------
@@ -709,8 +709,9 @@ Most gated registers take the same value in every cycle as without the gate. The
 older value in cycles where nothing reads them: the literal stage and the copy engine's piece
 stages, rows and write data while their valid bits are clear, the descriptor queue entries while
 empty, the drain read data of the history, the BIST collar registers outside BIST, and a merge
-entry's full flag before the entry is first written. One of them shows at a port:
-``m_axis_tdata`` holds the last beat's data while ``m_axis_tvalid`` is low.
+entry's full flag before the entry is first written. One of them shows at a port, in what
+``m_axis_tdata`` holds while ``m_axis_tvalid`` is low (*Veranda-LZD interface*, section Output
+stream).
 
 A merge entry's set, row, mask and full flag keep their values after the entry is flushed, until
 it is next allocated, as they did without the gate, and every reader (the flush selection, the
