@@ -355,8 +355,8 @@ numbered as follows.
 A start comes from a write of 1 to ``BIST_CTRL`` bit 0 or from the TAP's ``BIST_CTRL`` register.
 It is accepted only while the decoder is idle (``STATUS`` bit 0) and no run is in progress.
 Otherwise it is refused: bit 3 of ``BIST_STATUS`` is set and nothing else changes. Starts from
-both ports in the same core cycle are one start, accepted or refused together, and the source bit
-then reads 0.
+both ports in the same core cycle are one start, accepted or refused together, and, when
+accepted, the source bit reads 0.
 
 An accepted start clears done, pass, the fail flags and the failing addresses and sets running.
 While BIST runs, ``s_axis_tready`` and ``m_axis_tvalid`` are low, and the history contents are
