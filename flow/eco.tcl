@@ -61,7 +61,8 @@ unset_case_analysis [get_ports scan_en]
 source $flow_dir/scan_hold_guard.tcl
 set scan_hold [worst_slack -min]
 puts [format "eco: scan_shift hold WNS %.1f ps" $scan_hold]
-if {$scan_hold < 0} {
+# Repair up to the margin, since sign-off's timing of the scan modes at FF read up to 2 ps less than this.
+if {$scan_hold < $::env(ECO_HOLD_MARGIN)} {
   report_checks -path_delay min -group_path_count 5 -format end
   reroute {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)

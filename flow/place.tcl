@@ -17,6 +17,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Buffer the ports
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
+# Keep each input's net between its port and its buffer
+# A repair after buffering once moved the TAP's tdo flop from the trst_n buffer onto the port's own net, which left the port unbuffered.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set loads [[$bterm getNet] getITerms]
+  if {[$bterm getIoType] eq "INPUT" && [llength $loads] == 1
+      && [[[lindex $loads 0] getInst] getMaster] eq [[ord::get_db] findMaster $::env(PORT_BUFFER)]} {
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
+  }
+}
+
 # Fence the ring ports' buffers with their stages
 # The inverter between a stage-2 flop's QN and its output buffer is fenced too, since unfenced it was placed up to 20 um west in the bank channel.
 set block [ord::get_db_block]
