@@ -39,35 +39,35 @@ set_load 10 [get_ports {m_axis_*}]
 
 # port budgets
 # The tester drives every core port at 40% of the scan period.
-set_input_delay -clock core_clk -reference_pin [get_pins {u_merge.g_entry_bank[1].g_entry[4].data_q[2]$_DFFE_PP_/CLK}] -max 4000.0 [get_ports {ring_in_data* ring_in_ctrl* s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid m_axis_tready scan_en scan_in*}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_merge.g_entry_bank[1].g_entry[4].data_q[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {ring_in_data* ring_in_ctrl* s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid m_axis_tready scan_en scan_in*}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_merge.g_entry_bank[1].g_entry[4].data_q[2]$_DFFE_PP_/CLK}] -max 4000.0 [get_ports {ring_out_data* ring_out_ctrl* s_axis_tready m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser m_axis_tvalid scan_out*}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_merge.g_entry_bank[1].g_entry[4].data_q[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {ring_out_data* ring_out_ctrl* s_axis_tready m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser m_axis_tvalid scan_out*}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_merge.g_entry_bank[3].g_entry[2].row_q[3]$_DFFE_PP_/CLK}] -max 4000.0 [get_ports {ring_in_data* ring_in_ctrl* s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid m_axis_tready scan_en scan_in*}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_merge.g_entry_bank[3].g_entry[2].row_q[3]$_DFFE_PP_/CLK}] -min 0 [get_ports {ring_in_data* ring_in_ctrl* s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid m_axis_tready scan_en scan_in*}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_merge.g_entry_bank[3].g_entry[2].row_q[3]$_DFFE_PP_/CLK}] -max 4000.0 [get_ports {ring_out_data* ring_out_ctrl* s_axis_tready m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser m_axis_tvalid scan_out*}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_merge.g_entry_bank[3].g_entry[2].row_q[3]$_DFFE_PP_/CLK}] -min 0 [get_ports {ring_out_data* ring_out_ctrl* s_axis_tready m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser m_axis_tvalid scan_out*}]
 
 # APB
-set_input_delay -clock apb_clk -reference_pin [get_pins {u_apb.apb_prdata[12]$_SDFFE_PP0P_/CLK}] -max 4000 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_pstrb*}]
-set_input_delay -clock apb_clk -reference_pin [get_pins {u_apb.apb_prdata[12]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_pstrb*}]
-set_output_delay -clock apb_clk -reference_pin [get_pins {u_apb.apb_prdata[12]$_SDFFE_PP0P_/CLK}] -max 4000 [get_ports {apb_pready apb_prdata* apb_pslverr}]
-set_output_delay -clock apb_clk -reference_pin [get_pins {u_apb.apb_prdata[12]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {apb_pready apb_prdata* apb_pslverr}]
+set_input_delay -clock apb_clk -reference_pin [get_pins {u_apb.u_reset_sync.stage2_q$_DFF_P_/CLK}] -max 4000 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_pstrb*}]
+set_input_delay -clock apb_clk -reference_pin [get_pins {u_apb.u_reset_sync.stage2_q$_DFF_P_/CLK}] -min 0 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_pstrb*}]
+set_output_delay -clock apb_clk -reference_pin [get_pins {u_apb.u_reset_sync.stage2_q$_DFF_P_/CLK}] -max 4000 [get_ports {apb_pready apb_prdata* apb_pslverr}]
+set_output_delay -clock apb_clk -reference_pin [get_pins {u_apb.u_reset_sync.stage2_q$_DFF_P_/CLK}] -min 0 [get_ports {apb_pready apb_prdata* apb_pslverr}]
 
 # TAP
 # trst_n takes a delay like the data pins, so its release is timed as recovery and removal at the TAP flops.
-set_input_delay -clock tck -reference_pin [get_pins {u_tap.dr_shift[38]$_DFFE_PP_/CLK}] -max 8000 [get_ports {tms tdi trst_n}]
-set_input_delay -clock tck -reference_pin [get_pins {u_tap.dr_shift[38]$_DFFE_PP_/CLK}] -min 0 [get_ports {tms tdi trst_n}]
-set_output_delay -clock tck -reference_pin [get_pins {u_tap.dr_shift[38]$_DFFE_PP_/CLK}] -max 8000 [get_ports {tdo}]
-set_output_delay -clock tck -reference_pin [get_pins {u_tap.dr_shift[38]$_DFFE_PP_/CLK}] -min 0 [get_ports {tdo}]
+set_input_delay -clock tck -reference_pin [get_pins {u_tap.dr_shift[56]$_DFFE_PP_/CLK}] -max 8000 [get_ports {tms tdi trst_n}]
+set_input_delay -clock tck -reference_pin [get_pins {u_tap.dr_shift[56]$_DFFE_PP_/CLK}] -min 0 [get_ports {tms tdi trst_n}]
+set_output_delay -clock tck -reference_pin [get_pins {u_tap.dr_shift[56]$_DFFE_PP_/CLK}] -max 8000 [get_ports {tdo}]
+set_output_delay -clock tck -reference_pin [get_pins {u_tap.dr_shift[56]$_DFFE_PP_/CLK}] -min 0 [get_ports {tdo}]
 
 # asynchronous resets
 # In the mission modes core_rst_n and apb_rst_n reach only the first stage of their reset synchronizers. In the scan modes test_mode bypasses the synchronizers and the tester holds each reset steady through a capture. Either way their paths are bounded by one period of the clock they enter, and hold is not checked.
-set_input_delay -clock core_clk -reference_pin [get_pins {u_merge.g_entry_bank[1].g_entry[4].data_q[2]$_DFFE_PP_/CLK}] 0 [get_ports {core_rst_n}]
-set_input_delay -clock apb_clk -reference_pin [get_pins {u_apb.apb_prdata[12]$_SDFFE_PP0P_/CLK}] 0 [get_ports {apb_rst_n}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_merge.g_entry_bank[3].g_entry[2].row_q[3]$_DFFE_PP_/CLK}] 0 [get_ports {core_rst_n}]
+set_input_delay -clock apb_clk -reference_pin [get_pins {u_apb.u_reset_sync.stage2_q$_DFF_P_/CLK}] 0 [get_ports {apb_rst_n}]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n}]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {apb_rst_n}]
 set_false_path -hold -from [get_ports {apb_rst_n}]
 
 # clock crossings
-# The BIST start toggle and the status toggle pass lzd_sync pairs, and the TAP's status copy loads only on a synchronized toggle edge. The faster period bounds each bus.
+# The BIST start requests, the status request and their acknowledges pass lzd_sync pairs, and the TAP takes the held status snapshot only on a synchronized acknowledge. The faster period bounds each bus.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks {tck}] -to [get_clocks {core_clk}]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks {core_clk}] -to [get_clocks {tck}]
 
