@@ -71,6 +71,7 @@ module lzd_tb;
   // The three clocks start at unrelated phases so that no edges meet.
   real tck_stretch = 0.0;
   realtime tck_fall_time = 0.0;
+  bit tck_stopped = 1'b0;
 
   task automatic run_core_clock();
     forever begin
@@ -89,10 +90,15 @@ module lzd_tb;
     end
   endtask
 
-  // Hold tck high for tck_stretch more once when it is set, to move the TAP's phase.
+  // Hold tck high for tck_stretch more once when it is set, to move the TAP's phase. While
+  // tck_stopped is set, tck stays low, and it rises again half a period after the release.
   task automatic run_tck();
     #7.3;
     forever begin
+      if (tck_stopped) begin
+        wait (!tck_stopped);
+        #(TCK_HALF);
+      end
       tck = 1'b1;
       #(TCK_HALF);
       if (tck_stretch > 0.0) begin
@@ -103,6 +109,17 @@ module lzd_tb;
       tck = 1'b0;
       #(TCK_HALF);
     end
+  endtask
+
+  // Stop tck at 0 between TAP requests, and return once it is low
+  task automatic stop_tck();
+    if (tap_requests != tap_completions) fail("bench: tck stopped inside a TAP request");
+    tck_stopped = 1'b1;
+    if (tck) @(negedge tck);
+  endtask
+
+  task automatic start_tck();
+    tck_stopped = 1'b0;
   endtask
 
   // reset synchronizer models
