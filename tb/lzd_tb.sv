@@ -625,6 +625,7 @@ module lzd_tb;
   `include "lzd_tb_tests.svh"
   `include "lzd_tb_doc.svh"
   `include "lzd_tb_pack.svh"
+  `include "lzd_tb_cross.svh"
 
   // run
   realtime time_limit = 300000.0;
@@ -712,6 +713,7 @@ module lzd_tb;
         "packing": test_packing();
         "parser_steps": test_parser_steps();
         "replay_slots": test_replay_slots();
+        "tap_status_stopped": test_tap_status_stopped();
         default: begin
           fail($sformatf("unknown test %s", test_names[i]));
           $display("BENCH FAIL");
