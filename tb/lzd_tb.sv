@@ -713,6 +713,7 @@ module lzd_tb;
         "packing": test_packing();
         "parser_steps": test_parser_steps();
         "replay_slots": test_replay_slots();
+        "tap_powerup": test_tap_powerup();
         "tap_status_stopped": test_tap_status_stopped();
         default: begin
           fail($sformatf("unknown test %s", test_names[i]));

@@ -147,3 +147,42 @@
     apb_compare(REG_BIST_STATUS, status, 32'h6, '1, "BIST_STATUS after a refusal set and cleared");
     tap_check_copy(expected, status, 112'h6, "refusal set and cleared in a run with tck stopped");
   endtask
+
+  // Power up with tck idle, and read the copy once tck runs. The test must be the first of its
+  // run, because tck must not have run since time 0.
+  task automatic test_tap_powerup();
+    logic [111:0] expected;
+    logic [31:0] status;
+    expected = '0;
+    status = '0;
+    if ($realtime > 0.0) begin
+      fail("bench: tap_powerup must be the first test of its run");
+      return;
+    end
+    tck_stopped = 1'b1;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    tms = 1'b1;
+
+    // Pulse trst_n from high, because a variable that starts at 0 gives no falling edge.
+    trst_n = 1'b1;
+    #1;
+    trst_n = 1'b0;
+    #59;
+    trst_n = 1'b1;
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    while (core_in_reset() || apb_in_reset()) @(negedge core_clk);
+    wait_cycles(500);
+    note("500 core cycles after the resets with tck idle");
+    apb_status_copy(expected, status);
+    apb_compare(REG_BIST_STATUS, status, 32'h0, '1, "BIST_STATUS after power-up");
+
+    // leave Test-Logic-Reset
+    start_tck();
+    tap_add_moves("0");
+    tap_go();
+    tap_check_copy(expected, status, '0, "after power-up with tck idle");
+  endtask
