@@ -715,6 +715,7 @@ module lzd_tb;
         "replay_slots": test_replay_slots();
         "tap_powerup": test_tap_powerup();
         "tap_status_stopped": test_tap_status_stopped();
+        "tap_bist_close": test_tap_bist_close();
         default: begin
           fail($sformatf("unknown test %s", test_names[i]));
           $display("BENCH FAIL");

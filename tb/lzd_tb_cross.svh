@@ -186,3 +186,158 @@
     tap_go();
     tap_check_copy(expected, status, '0, "after power-up with tck idle");
   endtask
+
+  // BIST starts close together
+  // s_axis_tready is low while BIST runs, so its edges show where a run starts and ends.
+  bit watch_ready_edges = 1'b0;
+  int ready_falls = 0;
+  realtime ready_rise_times[$];
+  realtime ready_fall_times[$];
+
+  always @(s_axis_tready) begin
+    if (watch_ready_edges) begin
+      if (s_axis_tready === 1'b1) begin
+        ready_rise_times.push_back($realtime);
+      end else begin
+        ready_fall_times.push_back($realtime);
+        ready_falls++;
+      end
+    end
+  end
+
+  function automatic void ready_edges_begin();
+    ready_rise_times.delete();
+    ready_fall_times.delete();
+    ready_falls = 0;
+    watch_ready_edges = 1'b1;
+  endfunction
+
+  // Return the first rise or fall of s_axis_tready after a time, or -1
+  function automatic realtime ready_rise_after(input realtime moment);
+    foreach (ready_rise_times[i]) if (ready_rise_times[i] > moment) return ready_rise_times[i];
+    return -1.0;
+  endfunction
+
+  function automatic realtime ready_fall_after(input realtime moment);
+    foreach (ready_fall_times[i]) if (ready_fall_times[i] > moment) return ready_fall_times[i];
+    return -1.0;
+  endfunction
+
+  // Make two BIST starts through the TAP, gap tck edges from one Update-DR to the next, with
+  // BIST_CTRL selected and the TAP in Run-Test/Idle. Each start is requested by the rising edge
+  // that leaves Update-DR. With a target, the first of them falls within a tck period before it.
+  task automatic tap_double_start(input int gap, input realtime target, output realtime first,
+                                  output realtime second);
+    // first Update-DR
+    tap_add_moves("100");
+    tap_add(1'b1, 1'b1);
+    tap_add_moves("1");
+
+    // second Update-DR, then Run-Test/Idle
+    tap_add_moves("100");
+    for (int i = 5; i < gap; i++) tap_add(1'b0, 1'b0);
+    tap_add(1'b1, 1'b1);
+    tap_add_moves("1");
+    tap_add_moves("0");
+
+    // run the steps
+    if (target > 0.0) begin
+      if (target - 13 * TCK_HALF < $realtime) fail("bench: TAP starts due before their steps can run");
+      else #(target - 13 * TCK_HALF - $realtime);
+    end
+    tap_go();
+    first = tap_first_fall + TCK_HALF + 10 * TCK_HALF;
+    second = first + 2 * gap * TCK_HALF;
+  endtask
+
+  // Check that the run after two TAP starts began one TAP latency after the start at request
+  function automatic void check_run_began(input realtime request, input realtime after,
+                                          input realtime latency, input string what);
+    realtime began;
+    began = ready_fall_after(after);
+    if (began < 0.0) begin
+      fail($sformatf("%s: no run began", what));
+    end else if (began - request - latency > 3 * core_period || request + latency - began > 3 * core_period) begin
+      fail($sformatf("%s: s_axis_tready fell %0.1f ns after that start, %0.1f ns expected", what,
+                     began - request, latency));
+    end
+  endfunction
+
+  task automatic test_tap_bist_close();
+    realtime fall;
+    realtime rise;
+    realtime first;
+    realtime second;
+    realtime request;
+    realtime run_length;
+    realtime tap_latency;
+    string what;
+    start_up();
+
+    // measure a run and a TAP start at the ports
+    ready_edges_begin();
+    apb_write(REG_BIST_CTRL, 32'h1);
+    wait_bist_done_quiet("run to measure");
+    if (ready_fall_times.size() == 0 || ready_rise_after(ready_fall_times[0]) < 0.0) begin
+      fail("bench: s_axis_tready did not fall and rise again around the run");
+      return;
+    end
+    run_length = ready_rise_after(ready_fall_times[0]) - ready_fall_times[0];
+    ready_edges_begin();
+    tap_bist_start();
+    request = $realtime;
+    wait_bist_done_quiet("TAP start to measure");
+    watch_ready_edges = 1'b0;
+    if (ready_fall_after(request) < 0.0) begin
+      fail("bench: s_axis_tready did not fall after the TAP start");
+      return;
+    end
+    tap_latency = ready_fall_after(request) - request;
+    apb_expect(REG_BIST_STATUS, 32'h16, '1, "BIST_STATUS after the TAP start to measure");
+    note($sformatf("a run holds s_axis_tready low for %0.0f core cycles, and it falls %0.1f ns after the edge that leaves Update-DR",
+                   run_length / core_period, tap_latency));
+
+    for (int gap = 5; gap <= 6; gap++) begin
+      // Refuse a TAP start that reaches the core 40 to 60 ns before an APB run ends, and run the
+      // next one.
+      what = $sformatf("TAP starts %0d edges apart around the end of an APB run", gap);
+      note(what);
+      ready_edges_begin();
+      apb_write(REG_BIST_CTRL, 32'h1);
+      wait (ready_falls > 0);
+      fall = ready_fall_times[0];
+      tap_double_start(gap, fall + run_length - tap_latency - 40.0, first, second);
+      apb_expect(REG_BIST_STATUS, 32'h19, '1, {"BIST_STATUS after ", what});
+      while ($realtime < second + tap_latency + 10 * core_period) @(negedge core_clk);
+      watch_ready_edges = 1'b0;
+      rise = ready_rise_after(fall);
+      if (rise < 0.0 || first + tap_latency > rise || second + tap_latency < rise) begin
+        fail($sformatf("bench: TAP starts at %0.3f and %0.3f ns, APB run ending at %0.3f ns", first,
+                       second, rise));
+      end
+      note($sformatf("the starts reach the core %0.1f ns before and %0.1f ns after s_axis_tready rises",
+                     rise - first - tap_latency, second + tap_latency - rise));
+      check_run_began(second, rise, tap_latency, {"second of the ", what});
+      apb_write(REG_BIST_STATUS, 32'h8, 4'b0001);
+      apb_expect(REG_BIST_STATUS, 32'h11, '1, {"BIST_STATUS after clearing the refusal of the ", what});
+      wait_bist_done_quiet(what);
+      apb_expect(REG_BIST_STATUS, 32'h16, '1, {"BIST_STATUS at the end of the run after the ", what});
+
+      // Run the first of two TAP starts and refuse the second.
+      what = $sformatf("TAP starts %0d edges apart with the decoder idle", gap);
+      note(what);
+      ready_edges_begin();
+      tap_double_start(gap, 0.0, first, second);
+      apb_expect(REG_BIST_STATUS, 32'h19, '1, {"BIST_STATUS after ", what});
+      watch_ready_edges = 1'b0;
+      check_run_began(first, first - 1.0, tap_latency, {"first of the ", what});
+      wait_bist_done_quiet(what);
+      apb_expect(REG_BIST_STATUS, 32'h1E, '1, {"BIST_STATUS at the end of the run after the ", what});
+      apb_write(REG_BIST_STATUS, 32'h8, 4'b0001);
+    end
+
+    // decode after the starts
+    queue_good_block(3000);
+    wait_idle(20000, "after the TAP starts");
+    check_counters("after the TAP starts");
+  endtask
