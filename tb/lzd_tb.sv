@@ -729,6 +729,7 @@ module lzd_tb;
         "tap_powerup": test_tap_powerup();
         "tap_status_stopped": test_tap_status_stopped();
         "tap_bist_close": test_tap_bist_close();
+        "regs_reset_read": test_regs_reset_read();
         default: begin
           fail($sformatf("unknown test %s", test_names[i]));
           $display("BENCH FAIL");

@@ -341,3 +341,68 @@
     wait_idle(20000, "after the TAP starts");
     check_counters("after the TAP starts");
   endtask
+
+  // Register read across a core reset
+  // Read BLOCKS and pulse core_rst_n low for length core cycles, starting offset core cycles after
+  // the apb_clk edge that takes the access. Every read must return the count or the reset value.
+  // The read data hold check on the crossing judges the timing of each point.
+  task automatic test_regs_reset_read();
+    logic [31:0] count;
+    logic [31:0] value;
+    realtime request;
+    realtime setup;
+    int zeros;
+    int points;
+    int errors_before;
+    start_up();
+    note("BLOCKS reads that meet core resets of 1 to 20 cycles, from 0 to 29 cycles after the request");
+    zeros = 0;
+    points = 0;
+    for (int length = 1; length <= 20; length++) begin
+      for (int offset = 0; offset < 30; offset++) begin
+        errors_before = error_count;
+
+        // count two blocks
+        for (int i = 0; i < 2; i++) begin
+          codec.clear();
+          void'(queue_block(CODE_OK, 1'b0, "empty"));
+        end
+        wait_idle(20000, "blocks before the read");
+        count = model_blocks;
+        apb_expect(REG_BLOCKS, count, '1, "BLOCKS before the read");
+
+        // read and reset
+        setup = apb_setup_time;
+        apb_post(REG_BLOCKS, 1'b0, '0, 4'b0000);
+        wait (apb_setup_time != setup);
+        request = apb_setup_time + APB_HALF;
+        #(request - $realtime + offset * core_period);
+        @(negedge core_clk);
+        #(core_period * 0.1);
+        core_rst_n = 1'b0;
+        repeat (length) @(negedge core_clk);
+        #(core_period * 0.1);
+        core_rst_n = 1'b1;
+        wait (apb_completions == apb_requests);
+        value = apb_judge(1'b0, 1'b0);
+        if (value !== count && value !== 32'h0) begin
+          fail($sformatf("BLOCKS read across a core reset of %0d cycles from %0d cycles after the request: 0x%08h, expected 0x%08h or 0",
+                         length, offset, value, count));
+        end
+        points++;
+        if (value === 32'h0) zeros++;
+        wait_cycles(4);
+        while (core_in_reset()) @(negedge core_clk);
+        if (error_count != errors_before) begin
+          note($sformatf("core reset of %0d cycles from %0d cycles after the request failed", length,
+                         offset));
+        end
+      end
+      note($sformatf("core resets of %0d cycles done", length));
+    end
+    note($sformatf("%0d reads across a core reset: %0d returned the count and %0d the reset value",
+                   points, points - zeros, zeros));
+    queue_good_block(2000);
+    wait_idle(20000, "after the reads");
+    check_counters("after the reads");
+  endtask
