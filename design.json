@@ -76,15 +76,13 @@
       "+test=random+replay_slots +seed=2",
       "+test=stalls+parser_steps +seed=3",
       "+test=errors+abort_reuse +seed=4",
-      "+test=resets+cut_block +seed=5",
+      "+test=resets+cut_block+regs_reset_read +seed=5",
       "+test=regs+tap_doc +seed=6",
-      "+test=bist+bist_beat +seed=7",
+      "+test=bist+bist_beat+tap_status_stopped+tap_bist_close +seed=7",
       "+test=bist_stuck +stuck_macro=lzd_tb.dut.u_history.u_set1_bank2.u_macro +stuck_bit=77 +stuck_value=1 +stuck_row=167 +couple_macro=lzd_tb.dut.u_in_buf.u_ram0.u_macro +couple_bit=41 +couple_value=1 +couple_aggressor=50 +couple_victim=19",
       "+test=bist_stuck +stuck_macro=lzd_tb.dut.u_desc_fifo.u_ram1.u_macro +stuck_bit=5 +stuck_value=0 +stuck_row=85 +couple_macro=lzd_tb.dut.u_history.u_set0_bank3.u_macro +couple_bit=100 +couple_value=0 +couple_aggressor=201 +couple_victim=58",
-      "+test=bist_stuck +stuck_macro=lzd_tb.dut.u_history.u_set0_bank1.u_macro +stuck_bit=9 +stuck_value=1",
-      "+test=hazards+packing +seed=8",
-      "+test=tap_powerup+tap_status_stopped+tap_bist_close +seed=9 +verilator+rand+reset+1",
-      "+test=regs_reset_read +seed=10"
+      "+test=tap_powerup+bist_stuck +stuck_macro=lzd_tb.dut.u_history.u_set0_bank1.u_macro +stuck_bit=9 +stuck_value=1 +verilator+rand+reset+1",
+      "+test=hazards+packing +seed=8"
     ]
   },
   "spec": "doc/spec.rst",

@@ -35,6 +35,14 @@ testbench, and those counts are not checked in every run.
 ``test=bist_beat`` failed before the input buffer counted a beat accepted in the start's cycle
 (DR-19), and passes since.
 
+The read data of the APB crossing is checked in every run by the register file's assertion
+``a_read_held``: once the register file has acknowledged a request, ``rdata`` and ``slverr`` must
+keep their value until the request falls, through a core reset too, because the front end may
+take them at any ``apb_clk`` edge in that time (*Veranda-LZD specification*, section Crossings).
+Zero-delay simulation resolves a read that meets a reload in one way, so ``test=regs_reset_read``
+relies on this assertion and not on the read value. The assertion watches only the register
+file's ports, because sign-off's bench may not reach inside the design.
+
 .. list-table::
    :header-rows: 1
 
@@ -59,14 +67,14 @@ testbench, and those counts are not checked in every run.
    * - ``test=errors`` (with ``abort_reuse``)
      - every abort code, each TRUNCATED case, each followed by a good block; ``ERROR`` and the
        counters over APB
-   * - ``test=resets`` (with ``cut_block``)
+   * - ``test=resets`` (with ``cut_block`` and ``regs_reset_read``)
      - each reset alone in mid-traffic, and an access in the first cycle after each reset ends
    * - ``test=regs`` (with ``tap_doc``)
      - every APB register and strobe, unmapped addresses, TAP IDCODE, BYPASS and SCAN_CFG
-   * - ``test=bist`` (with ``bist_beat``)
+   * - ``test=bist`` (with ``bist_beat``, ``tap_status_stopped`` and ``tap_bist_close``)
      - BIST from APB and from the TAP, a start refused while decoding, starts from both ports in
        the same cycle and a cycle apart
-   * - ``test=bist_stuck`` (three runs)
+   * - ``test=bist_stuck`` (three runs, the last after ``tap_powerup``)
      - a stuck bit in one row of a history bank and of a descriptor FIFO macro, reported with its
        first failing address, and a stuck bit in every row of another history bank, which fails
        first at address 0 and next at address 1. The first two runs also couple a bit of a lower
@@ -97,6 +105,25 @@ testbench, and those counts are not checked in every run.
      - DR-19, a BIST start against the first beat of a block from four cycles before to four after
    * - ``test=tap_doc``
      - the worked TAP sequences of *Veranda-LZD test notes*, driven exactly as written
+   * - ``test=tap_status_stopped``
+     - ``tck`` stopped at 0 across BIST status changes: from the edge that leaves Update-DR of a
+       TAP start to the end of its run, around an APB run after a core reset, around a core reset
+       and an APB start at once or 200 cycles later, and around a refusal set and cleared in a
+       run. Eight ``tck`` cycles after ``tck`` starts again, the TAP's ``BIST_STATUS`` must equal
+       the copy built from ``BIST_STATUS`` and ``BIST_FAIL_ADDR`` over APB
+   * - ``test=tap_powerup`` (first in the last ``bist_stuck`` run, every flop starting at 1)
+     - ``tck`` idle from power-up, ``trst_n`` pulsed and both resets released; 500 core cycles
+       later, eight ``tck`` cycles after leaving Test-Logic-Reset, ``BIST_STATUS`` must read all
+       zeros over the TAP. It must be the first test of its run
+   * - ``test=tap_bist_close``
+     - two TAP starts five and six ``tck`` edges apart (the least DR sequence that loads a 1
+       again), with the first refused about 50 ns before an APB run ends and the second run, and
+       with the decoder idle, where the first runs and the second is refused; the start that ran
+       is told by the fall of ``s_axis_tready``
+   * - ``test=regs_reset_read``
+     - 600 reads of ``BLOCKS`` holding 2, each met by a core reset of 1 to 20 cycles starting 0 to
+       29 core cycles after the access is taken; every read must return 2 or 0, and the read data
+       checker above must stay quiet
    * - ``test=packing``
      - two copy pieces in one cycle: pairs sharing a word, two copies finishing together, copies
        woken by a slot freed in the cycle before, reuse of a word completed in the merge buffer,

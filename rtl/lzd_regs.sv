@@ -68,6 +68,8 @@ module lzd_regs (
   logic block_clock;
   logic error_clock;
   logic byte_clock;
+  logic read_held;
+  logic [32:0] read_last;
 
   // request crossing
   // Neither the synchronizer nor the acknowledge is reset. A core reset then leaves an acknowledged
@@ -145,6 +147,14 @@ module lzd_regs (
   always_ff @(posedge read_clock) begin
     rdata <= read_value;
     slverr <= !mapped;
+  end
+
+  // Once ack is up, rdata and slverr must keep their value until the request falls, because the
+  // front end takes them at any apb_clk edge in that time. Each edge checks the edge before it.
+  always_ff @(posedge clk) begin
+    read_held <= req && (read_held || ack);
+    read_last <= {rdata, slverr};
+    a_read_held: assert (!read_held || {rdata, slverr} == read_last);
   end
 
   // BIST pulses

@@ -230,7 +230,17 @@ fails = "bench:run/test=regs+tap_doc,seed=6"
 [[fault]]
 name = "reset_bypass_inverted"
 patch = "tests/cases/faults/reset_bypass_inverted.patch"
-fails = "bench:run/test=resets+cut_block,seed=5"
+fails = "bench:run/test=resets+cut_block+regs_reset_read,seed=5"
+
+[[fault]]
+name = "read_data_reload"
+patch = "tests/cases/faults/read_data_reload.patch"
+fails = "bench:run/test=resets+cut_block+regs_reset_read,seed=5"
+
+[[fault]]
+name = "tap_status_toggle"
+patch = "tests/cases/faults/tap_status_toggle.patch"
+fails = "bench:run/test=bist+bist_beat+tap_status_stopped+tap_bist_close,seed=7"
 
 [[fault]]
 name = "chain_order"

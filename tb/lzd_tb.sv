@@ -516,19 +516,6 @@ module lzd_tb;
     end
   end
 
-  // read data hold
-  // The register file's read data and error cross to apb_clk qualified by the synchronized
-  // acknowledge. They must keep their value through every core_clk edge before which the front
-  // end's request is high and an acknowledge is in the register file or in either stage of the
-  // front end's synchronizer, because the front end may sample them then.
-  wire read_held = dut.u_apb.req && (dut.u_regs.ack || dut.u_apb.u_ack_sync.stage1_q
-                                     || dut.u_apb.u_ack_sync.stage2_q);
-
-  a_read_held: assert property (@(posedge core_clk) disable iff (!checks_on)
-                                read_held |=> $stable({dut.u_regs.rdata, dut.u_regs.slverr}))
-    else fail($sformatf("read data hold: u_regs.rdata changed to 0x%08h (slverr %0d) while the APB request was high and its acknowledge on the way back",
-                        dut.u_regs.rdata, dut.u_regs.slverr));
-
   // waits
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge core_clk);
