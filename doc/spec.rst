@@ -481,16 +481,20 @@ Crossings
      - two-flop synchronizer
    * - ``tck``
      - ``core_clk``
-     - BIST start request
-     - two-flop synchronizer, four-phase with the acknowledge below
+     - two BIST start request levels
+     - two-flop synchronizer each, four-phase with the acknowledges below
    * - ``core_clk``
      - ``tck``
-     - BIST start acknowledge
-     - two-flop synchronizer
+     - two BIST start acknowledge levels
+     - two-flop synchronizer each
+   * - ``tck``
+     - ``core_clk``
+     - status snapshot request
+     - two-flop synchronizer, two-phase with the acknowledge below
    * - ``core_clk``
      - ``tck``
-     - BIST status
-     - status toggle through a two-flop synchronizer, held status copied on its edge
+     - status snapshot acknowledge, then the held BIST status
+     - two-flop synchronizer, snapshot held and qualified by the synchronized acknowledge
    * - ``tck``
      - ``core_clk``, ``apb_clk``
      - ``test_mode``
@@ -500,6 +504,12 @@ The APB handshake is four-phase. The front end raises the request, the core perf
 once and raises the acknowledge, the front end ends the transfer and drops the request, and the
 core drops the acknowledge. The front end's acknowledge synchronizer resets to 1, so after an APB
 reset it waits for the real acknowledge to be low before it starts an access.
+
+The core's request synchronizer and acknowledge have no reset, so a core reset never drops an
+acknowledge that the front end may already have seen. An access that is pending when a core reset
+starts is performed once more after the reset. Read data and error are loaded only while the
+acknowledge is low, so a read repeated with the acknowledge already up keeps the value from before
+the reset, and the read data never changes while the front end can take it.
 
 Resets
 ~~~~~~
@@ -803,14 +813,19 @@ and addresses are loaded at the end of the run. While ``scan_en`` is high, the 2
 hold the macro's chip enable low, so that shifting cannot write the history.
 
 The TAP's BIST start is a four-phase request to the core, so that a TAP reset cannot look like a
-start. A request that is pending across a core reset is acknowledged and dropped. The core's BIST
-status reaches the TAP through a status toggle whose edges are at least 48 core cycles apart,
-the first one after a core reset included, and the TAP copies the held status on each
-synchronized edge. Every status change is followed by a toggle edge, so the TAP's last copy
-always holds the final status. A copy that the TAP takes while a later change is being made,
-up to four ``tck`` periods after an edge, can mix old and new bits until the next edge's copy
-replaces it, at most 48 core cycles and the synchronizer later.
+start. The TAP has two request channels and gives each start to the first free one, because the
+least DR sequence from one start to the next (five ``tck`` edges) is shorter than a handshake
+(six). Each start therefore reaches the core, which accepts or refuses it. A request that is
+pending across a core reset is acknowledged and dropped.
 
+The TAP takes the core's BIST status through a two-phase snapshot handshake. The TAP flips its
+request, the core loads the status into a snapshot register and returns the request level as its
+acknowledge, and once the acknowledge is synchronized the TAP copies the snapshot and flips the
+request again. The snapshot and the acknowledge have no reset, and the core loads a snapshot only
+on a new request, so the snapshot is stable while the TAP copies it. While ``tck`` runs a new copy
+is taken every three ``tck`` cycles, so the copy follows the status within six ``tck`` cycles,
+whatever changed while ``tck`` was stopped, and from power-up. The first copy after ``tck``
+starts can hold the contents of the snapshot from before, until the next copy replaces it.
 
 Memories
 --------
