@@ -280,3 +280,10 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 		grep '^FAILED' $(FINAL_CHECK_DIR)/checks.log | sed 's/^FAILED /signoff: failed /'; status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: at least one check failed, see above"; fi; \
 	exit $$status
+
+# least hold slack between apb_clk and core_clk in the scan modes at FF, on sign-off's parasitics
+SCAN_CROSSING_DIR := $(FLOW_BUILD)/scan_crossing
+.PHONY: scan-crossing
+scan-crossing:
+	@[ -f $(SIGNOFF_DIR)/parasitics/FF.spef ] || { echo "scan-crossing: no $(SIGNOFF_DIR)/parasitics/FF.spef; run sign-off first"; exit 1; }
+	$(call stage,scan_crossing,$(SCAN_CROSSING_DIR),env FINAL_DB=$(abspath $(FINAL_DB)) FAST_SPEF=$(abspath $(SIGNOFF_DIR)/parasitics/FF.spef) $(PNR_RUN) flow/report_scan_crossing.tcl)
