@@ -2,8 +2,8 @@ Veranda-LZD integration notes
 =============================
 
 Veranda-LZD (level ``lzd``) is one flat ASAP7 block with a die of 281.772 x 177.930 um, 12 SRAM
-macros and 93,115 standard cells without taps in its released layout (*Veranda-LZD release 1.1*,
-run record *Release 1.1 sign-off*, builds of commits 05d2d04 and f4e6e54). You place it as a hard macro and connect three clocks, three resets, the two streams, the
+macros and 91,313 standard cells without taps in its released layout (*Veranda-LZD release 1.2*,
+run record *Release 1.2 sign-off*, build of commit 06b64e7). You place it as a hard macro and connect three clocks, three resets, the two streams, the
 result ring, APB, the TAP and the scan ports. Ports and behaviour are given in *Veranda-LZD
 interface*, and test use in *Veranda-LZD test notes*. This document gives what your chip must provide
 and what it can assume.
@@ -39,10 +39,13 @@ these figures is not given. The crossings between the mission clocks are made in
 two-flop synchronizers (*Veranda-LZD specification*, section Crossings), so you need not relate the
 clocks to each other in mission mode. In the scan modes you must drive ``core_clk`` and ``apb_clk``
 from one tester waveform, because a chain passes from one clock to the other through a lockup latch
-and the paths between them are timed as synchronous.
+and the paths between them are timed as synchronous. At the block's ports, ``core_clk`` may then
+arrive at most 19.3 ps after ``apb_clk``, and ``apb_clk`` at most 105.7 ps after ``core_clk``. These
+are the least hold slacks at FF of the register paths from ``apb_clk`` to ``core_clk`` and back in
+the scan modes of the released layout (``make scan-crossing`` on the parasitics of the release run).
 
 The clock insertion delay from each clock port to the registers of the released layout is given
-below (run record *Release 1.1 sign-off*, section Clocks). The ``core_clk`` figures count the 12
+below (run record *Release 1.2 sign-off*, section Clocks). The ``core_clk`` figures count the 12
 macro clock pins too. The Liberty views hold the same trees in their arcs, which start at the clock
 ports, so a chip that times with them must not add these delays again.
 
@@ -54,24 +57,23 @@ ports, so a chip that times with them must not add these delays again.
      - Mean at FF (ps)
      - Spread at SS (ps)
    * - ``core_clk``
-     - 305.2
-     - 182.0
-     - 238.4 to 331.6
+     - 284.5
+     - 169.5
+     - 209.5 to 305.7
    * - ``apb_clk``
-     - 138.3
-     - 90.7
-     - 137.4 to 139.4
+     - 138.6
+     - 85.7
+     - 137.4 to 140.6
    * - ``tck``
-     - 167.9
-     - 102.2
-     - 166.6 to 168.9
+     - 173.5
+     - 109.4
+     - 172.5 to 174.7
 
-Release 1.1 gates the ``core_clk`` tree: 161 clock gates (``lzd_clock_gate``, an ``ICGx1`` cell each, of which
-the released layout holds 106 of the SLVT and 55 of the LVT flavour) drive 14,575 registers and the clock pins of the 12 macros (*Veranda-LZD specification*,
-section Clock gating). Every gate is open while ``scan_en`` is high. The ``core_clk`` insertion
-delay rose from 261.5 ps at SS in release 1.0, because the tree now passes through the gates. The
-ports are timed against the tree of their own registers, which lie within 16.0 ps of the mean at SS
-and 8.5 ps at FF.
+The ``core_clk`` tree is gated: 162 clock gates (``lzd_clock_gate``, an ``ICGx1`` cell each, of which
+the released layout holds 105 of the SLVT, 48 of the LVT and 9 of the RVT flavour) drive 14,687
+registers and the clock pins of the 12 macros (*Veranda-LZD specification*, section Clock gating).
+Every gate is open while ``scan_en`` is high. The ports are timed against the tree of their own
+registers, which lie within 21.3 ps of the mean at SS and 12.7 ps at FF.
 
 Resets
 ------
@@ -94,7 +96,8 @@ at once.
    * - ``apb_rst_n``
      - ``apb_pready`` is low during the reset and an access in progress is abandoned (a write that
        had already reached the core may still take effect). The core is not affected. The first
-       access after the reset takes a few more wait states.
+       access after the reset takes the extra cycles given in *Veranda-LZD interface*, section APB
+       registers.
    * - ``trst_n``
      - The TAP enters Test-Logic-Reset, the instruction becomes ``IDCODE`` and ``SCAN_CFG``
        (``test_mode``) becomes 0.
@@ -169,8 +172,8 @@ the ``m_axis`` outputs with 10 fF because they run to a distant fabric port. ``t
 falling edge of ``tck``, drives 0 outside the Shift-IR and Shift-DR states and has no output
 enable, so if you join it to other TAPs you must add the enable on the chip.
 
-With these budgets the released layout meets setup by +17.9 ps in ``func`` and ``tap`` and by +22.9 ps in ``bist`` at SS, and hold by +34.6 ps at SS and +8.7 ps at FF in every mode (run record
-*Release 1.1 sign-off*).
+With these budgets the released layout meets setup by +13.7 ps in ``func``, ``tap`` and ``bist`` at
+SS, and hold by +35.8 ps at SS and +12.6 ps at FF in every mode (run record *Release 1.2 sign-off*).
 
 Result ring
 -----------
@@ -250,20 +253,20 @@ bump position carries is not given in the repository.
      - Value
      - Run
    * - sustained decode power
-     - 71.26 mW (standard cells 33.26 mW, macros 38.00 mW)
-     - *Release 1.1 sign-off*, ``make check-power-ir`` on the released layout, typical corner
+     - 71.08 mW (standard cells 33.08 mW, macros 38.00 mW)
+     - *Release 1.2 sign-off*, ``make check-power-ir`` on the released layout, typical corner
    * - idle power, clocks running and both streams idle, after reset and after a drained block
-     - 6.86 mW and 6.99 mW
+     - 6.60 mW and 6.73 mW
      - the same run
    * - scan-shift power at 10 ns
-     - 14.87 mW
+     - 14.84 mW
      - the same run
-   * - static drop at 1.25 times decode (89.08 mW)
-     - ``VDD`` 4.16 mV (0.59%), ``VSS`` 4.94 mV (0.71%)
+   * - static drop at 1.25 times decode (88.85 mW)
+     - ``VDD`` 7.22 mV (1.03%), ``VSS`` 6.44 mV (0.92%)
      - the same run
    * - sign-off's own decode power and drop
-     - 85.55 mW, with worst rail 0.74% (5.16 mV)
-     - *Release 1.1 sign-off*, sign-off's ``power`` and ``ir`` checks
+     - 85.36 mW, with worst rail 0.74% (5.21 mV)
+     - *Release 1.2 sign-off*, sign-off's ``power`` and ``ir`` checks
 
 Decode power assumes every macro active at 4 mW for each 256x128 macro and 1.5 mW for each 1R1W
 macro, 38 mW in all. Idle and shift power take the macros' own Liberty figures. The simulations have
@@ -343,12 +346,13 @@ Open in this release
 
 - The SRAM macros have typical timing and power views only. Their delays are derated as above, and
   every power and IR figure that includes them is an estimate. Sign-off's power figure
-  (85.55 mW) counts each macro twice and is an upper bound.
+  (85.36 mW) counts each macro twice and is an upper bound.
 - The throughput goal is met with almost no margin, 12.03 bytes a cycle at the 16 copy lanes
   built against the scaled target of 12.0 (*Veranda-LZD specification*, section Throughput).
-- The size is 93,115 standard cells placed instances without fill, against a first estimate of 50,000
+- The size is 91,313 standard cells placed without taps and fill, against a first estimate of 50,000
   (*Veranda-LZD specification*, section Size).
-- Three mutants of the replay queue survive the testbench (*Veranda-LZD verification*).
+- Three mutants of the replay queue and one of the TAP's status copy survive the testbench
+  (*Veranda-LZD verification*).
 - Idle power is measured with the ring inputs held at zero. Ring traffic adds to it, since the ring
   is clocked in every cycle and is not gated.
 - A halo, the share of the supply drop that the chip may take and the net of each bump position

@@ -893,6 +893,10 @@ drain by up to 6.6 ps, so the drain's gates took registered enables (commit 76bf
 selects were split on the ready (commit 87300f9). The outline is kept, and the gates' savings in
 feedback multiplexers pay for the gates and the extra hold buffers.
 
+For release 1.2 the RTL is frozen at commit c2d7108. It changes only the TAP's BIST start and
+status crossings and the register file's handshake (sections Crossings and Test). Synthesis then
+gives 74,386 cells, and the outline is kept.
+
 The eight history macros stand in one row along the north edge of the core, unrotated, as four
 facing pairs. Set 0 bank ``i`` is mirrored (MY) so its pins face east, set 1 bank ``i`` stays R0 so
 its pins face west, and the channel between them holds the read registers, the BIST collars and

@@ -140,31 +140,31 @@ that ``make views`` traces on the final netlist, in STIL (``lzd.stil``) and in r
      - Clocks
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - 1,031
-     - yes
+     - 1,038
+     - no
      - 1 (``scan_lockup_0``)
      - ``apb_clk``, then ``core_clk``
-   * - 1, 2, 4 to 6, 8 to 10, 12 to 14
+   * - 1 to 6 and 8 to 14
      - ``scan_in[i]``, ``scan_out[i]``
-     - 1,031 each
-     - yes
+     - 1,038 each
+     - no
      - none
      - ``core_clk``
-   * - 3, 7, 11 and 15
+   * - 7 and 15
      - ``scan_in[i]``, ``scan_out[i]``
-     - 1,032 each
-     - no
+     - 1,039 each
+     - yes
      - none
      - ``core_clk``
 
 Chain 0 passes from ``apb_clk`` to ``core_clk`` after ``u_apb.u_core_rst_sync.stage2_q`` through
 ``scan_lockup_0``, a ``DLLx1_ASAP7_75t_R`` latch clocked by ``apb_clk`` and open while it is low. The
-latch adds no shift cycle, so 1,032 shift cycles load every chain. A synchronizer's first stage
+latch adds no shift cycle, so 1,039 shift cycles load every chain. A synchronizer's first stage
 shifts only into its own second stage. On the final netlist of the released layout the
-chain trace found 16 chains of 1,031 to 1,032 flops (0.10% spread) with this one lockup latch,
-and four patterns shifted at 10 ns gave 49,548 ``scan_out`` bits and 49,500 flop states right
-(run record *Release 1.1 sign-off*, ``check-chains`` and ``check-scan-shift``).
-Scan-shift power at 10 ns with random data is 14.87 mW in the same record, against 14.26 mW in
+chain trace found 16 chains of 1,038 to 1,039 flops (0.10% spread) with this one lockup latch,
+and four patterns shifted at 10 ns gave 49,886 ``scan_out`` bits and 49,830 flop states right
+(run record *Release 1.2 sign-off*, ``check-chains`` and ``check-scan-shift``).
+Scan-shift power at 10 ns with random data is 14.84 mW in the same record, against 14.26 mW in
 release 1.0, because shift opens every clock gate.
 
 Leave scan by taking the TAP through Test-Logic-Reset, by ``trst_n``, or by shifting 0 into
@@ -174,8 +174,8 @@ Leave scan by taking the TAP through Test-Logic-Reset, by ``trst_n``, or by shif
 
 ATPG patterns, the fault models and the fault coverage are not given in this release. Sign-off's
 ``faults`` check plants faults of the design and of its checks, such as a swapped pair of ring bits
-or a BIST collar that reports the wrong address, and asks that a test or check catch each one (13
-of 13 in the run record *Release 1.1 sign-off*). It is no measure of manufacturing fault coverage.
+or a BIST collar that reports the wrong address, and asks that a test or check catch each one (15
+of 15 in the run record *Release 1.2 sign-off*). It is no measure of manufacturing fault coverage.
 
 Memory BIST
 -----------
