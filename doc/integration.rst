@@ -40,9 +40,11 @@ two-flop synchronizers (*Veranda-LZD specification*, section Crossings), so you 
 clocks to each other in mission mode. In the scan modes you must drive ``core_clk`` and ``apb_clk``
 from one tester waveform, because a chain passes from one clock to the other through a lockup latch
 and the paths between them are timed as synchronous. At the block's ports, ``core_clk`` may then
-arrive at most 19.3 ps after ``apb_clk``, and ``apb_clk`` at most 105.7 ps after ``core_clk``. These
+arrive at most 19.2 ps after ``apb_clk``, and ``apb_clk`` at most 105.7 ps after ``core_clk``. These
 are the least hold slacks at FF of the register paths from ``apb_clk`` to ``core_clk`` and back in
-the scan modes of the released layout (``make scan-crossing`` on the parasitics of the release run).
+the scan modes of the released layout (``make scan-crossing`` on the parasitics of the release run,
+``u_apb.write`` to ``u_regs.byte_count[5]`` and ``u_regs.ack`` to the front end's acknowledge
+synchronizer).
 
 The clock insertion delay from each clock port to the registers of the released layout is given
 below (run record *Release 1.2 sign-off*, section Clocks). The ``core_clk`` figures count the 12

@@ -35,7 +35,7 @@ foreach mode {scan_shift scan_capture} {
       error "scan crossing: no hold path from $from to $to in $mode"
     }
     set path [lindex $paths 0]
-    set line [format "%-12s %-8s to %-8s least hold slack %6.1f ps, %s to %s" $mode $from $to \
+    set line [format "%-12s %-8s to %-8s least hold slack %6.2f ps, %s to %s" $mode $from $to \
       [sta::time_sta_ui [$path slack]] [get_full_name [$path startpoint]] [get_full_name [$path pin]]]
     puts "scan crossing: $line"
     puts $summary $line
