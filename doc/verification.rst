@@ -159,6 +159,18 @@ whose enable is stuck at 1 where the gate replaced a multiplexer exactly changes
 mutants check proves such a mutant equivalent and replaces it, and only the power check's idle
 windows would show it.
 
+On the RTL of release 1.2, ``make mutants`` at commit c2d7108 and the release run at 06b64e7
+(run record *Release 1.2 sign-off*) give mutants 29 of 30 and control mutants 17 of 20, and the
+release run gives lines 100% and branches 99.59%. Mutants 102 and 108 remove the wake-up term of one slot and 104
+keeps slot 12 taken, the same three kinds as before. The new survivor, mutant 8, inverts the
+condition under which the TAP copies the status snapshot, so the copy is taken in the ``tck``
+cycles in which the snapshot handshake waits and not in the one that completes it. Under the
+specification's clocks the snapshot is then already held, because the core loads it within three
+core cycles of a request and the next ``tck`` edge comes 20 ns later, so every copy is right and
+follows the status sooner than without the mutant. No bench run separates the two, because the
+specification allows eight ``tck`` cycles of lag. The mutant would break the crossing only with a
+``tck`` period near the core's synchronizer time.
+
 .. list-table::
    :header-rows: 1
 

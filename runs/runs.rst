@@ -349,3 +349,63 @@ once the clock tree and routing exist.
      - 
      - 
      - *Release 1.1 sign-off*, section Continuous integration
+   * - release 1.2, first layout
+     - 675af3e
+     - routed; sign-off's timing checks: ``port_buffers`` and scan-mode hold at FF failed
+     - +11.3 (sign-off)
+     - 0
+     - -1.6 (FF, scan modes)
+     - 0 (34 gcell edges over the reserve)
+     - 0
+     - 25,900
+     - *Release 1.2 sign-off*, section Layout
+   * - release 1.2, port nets kept, scan repair to its margin
+     - 675af3e and the flow edits of 07a5d6b without the scan sessions' bound
+     - routed; sign-off's timing checks: setup failed in ``func``, ``bist`` and ``tap``
+     - -4.9 (sign-off)
+     - -7.1
+     - +13.3 (FF)
+     - 0 (16 gcell edges over the reserve)
+     - 0
+     - 25,900
+     - *Release 1.2 sign-off*, section Layout
+   * - release 1.2, released layout
+     - 07a5d6b
+     - routed; sign-off's timing checks and the project checks passed
+     - +13.7 (sign-off)
+     - 0
+     - +12.6 (FF)
+     - 0 (22 gcell edges over the reserve)
+     - 0
+     - 25,867
+     - *Release 1.2 sign-off*, section Layout
+   * - release 1.2
+     - 06b64e7
+     - ``make signoff`` with the release bars from a clean checkout: SIGNOFF FAIL on ``record`` alone (``excepted_endpoints`` 10,074 against 10,080), every project check passed
+     - +13.7 (sign-off)
+     - 0
+     - +12.6 (FF)
+     - 0 (22 gcell edges over the reserve)
+     - 0
+     - 25,867
+     - *Release 1.2 sign-off*
+   * - release 1.2 record run
+     - 9d37eca
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout: SIGNOFF PASS, every project check passed
+     - +13.7 (sign-off)
+     - 0
+     - +12.6 (FF)
+     - 0 (22 gcell edges over the reserve)
+     - 0
+     - 25,867
+     - *Release 1.2 sign-off*
+   * - CI, release 1.2
+     - 0c3625d
+     - ``.ci/run`` from a clean clone with an empty home: every step passed in 692 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Release 1.2 sign-off*, section Continuous integration
