@@ -414,7 +414,9 @@ Continuous integration
 
 ``.ci/run`` from a clean clone of 9d37eca, with an empty home, passed ("ci: every step passed") in
 791 s, against the aim of 20 minutes, while the release run's constraint audits shared the
-machine, and from a clean clone of 0c3625d in 692 s, beside the record run's audits. Its sign-off part gave 17 of 17 bench items, lines 100% (1,715 of 1,715) and branches
+machine, from a clean clone of 0c3625d in 692 s, beside the record run's audits, and from a clean
+clone of eb3675a, which adds the renewed record and the release documents, in 696 s with the
+machine to itself. Its sign-off part gave 17 of 17 bench items, lines 100% (1,715 of 1,715) and branches
 99.59% (722 of 725). The three branches left are the parser's ``last_loaded`` else and the TAP's
 moves from Capture-DR and Capture-IR straight to Exit1. CI leaves out the mutants check, which the
 release run judged.
